@@ -91,6 +91,8 @@ or not it is live.
 * A frame bit on a word other than word 0, or a word 0 without a frame bit,
   sets the sticky frame error (``STATUS[1]``). The word index is then taken
   from the frame bit: a word with the frame bit set is word 0.
+* Words that arrive before the first frame bit after a reset are discarded
+  without an error.
 * A live partition that receives no lane word for 16 core cycles leaves the
   live state and sets the sticky lane-stopped error (``STATUS[3]``).
 * A partition that is not live sends no hit records and no slow sums, and its
@@ -110,7 +112,7 @@ previous sample ``p``, a pulse state and a pulse age. The integer baseline is
    lane seeds the baseline (``B = x << 8``) and ``p = x``.
 3. While live and idle, a hit starts when the channel is enabled and
    ``d > THRESHOLD[c]``. The hit's tick is ``t``, its peak is ``d`` and the
-   pulse age is 0.
+   pulse age is 0. The baseline does not update on the hit's first sample.
 4. While in a pulse the baseline is frozen. The peak is the largest ``d`` of
    ticks ``t0`` to ``t0 + 3``, where ``t0`` is the hit's tick.
 5. When the sample of tick ``t0 + 4`` is processed, the hit record is emitted
@@ -118,8 +120,9 @@ previous sample ``p``, a pulse state and a pulse age. The integer baseline is
    with ``d <= THRESHOLD[c]`` ends the pulse. The baseline updates again from
    the sample after the one that ended the pulse.
 6. A pulse whose age reaches ``PULSE_LIMIT`` ticks ends at that sample, and the
-   baseline is seeded from it (``B = x << 8``). This keeps a pedestal step from
-   freezing the baseline for good.
+   baseline is seeded from it (``B = x << 8``), even when ``d`` is also below
+   the threshold on that sample. This keeps a pedestal step from freezing the
+   baseline for good.
 7. In an idle tick the baseline updates as
    ``B = B + ((x << 8) - B) >>> BASELINE_SHIFT`` (arithmetic shift), then
    ``p = x``. ``p = x`` happens in every tick.
@@ -172,8 +175,14 @@ largest total (the earliest on a tie) is the S2 tick. Its position, in
 half-tile units, is ``X = floor((4 * MX + M0) / (2 * M0))`` and
 ``Y = floor((4 * MY + M0) / (2 * M0))``, each 0 to 15.
 
-S2s wait for the pairing engine in a queue of four. An S2 that finds the queue
-full is dropped and counted in ``S2_DROPS``.
+S2s wait for the pairing engine in a queue of four, and an S2 leaves the queue
+when its walk starts. An S2 that finds the queue full is dropped and counted in
+``S2_DROPS``.
+
+A tick is taken into the S2 finder once every used partition that has sent
+sums has delivered its word 3 of that tick. A partition that joins in the
+middle of a tick, or is masked off in the middle of a tick, gives zeros for
+that tick.
 
 S1 counter
 ----------
@@ -207,8 +216,11 @@ The best S1 is the first candidate found, which is the newest one and so the
 one with the shortest drift time. On equal ticks the entry written last wins.
 The limit flag is set when the walk stopped by the count while the list held
 256 valid entries, because older S1s inside the window may then have been
-overwritten. S1s written during a walk take the SRAM port first and do not
-change the walk's result.
+overwritten. S1s written during a walk take the SRAM port first. They do not
+change the walk's result while the list has room. When the list is full, a new
+S1 overwrites the oldest entry. If that entry has not been read yet, the walk
+stops before it and sets the limit flag, so a walk never reads an entry
+written after it began.
 
 Records
 -------
@@ -342,9 +354,11 @@ address name           bits  reset   description
 ======= ============== ===== ======= =========================================
 
 A configuration write takes effect from the next tick that the partition
-processes. A register write and a status update in the same cycle: the write
-wins for the bits it clears, and a new error sets its bit again in the next
-cycle.
+processes. A clipped register takes the bits of its field from the
+written word first and then clips them, so writing 0x10 to BASELINE_SHIFT gives
+1. Any write to BOXCAR_LENGTH clears the running sums, even with an unchanged
+value. A register write and a status update in the same cycle: the write wins
+for the bits it clears, and a new error sets its bit again in the next cycle.
 
 Resets
 ------

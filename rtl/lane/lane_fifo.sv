@@ -1,0 +1,144 @@
+// Eight-word FIFO from the lane clock to the core clock.
+module lane_fifo (
+  input  logic        lane_clk,
+  input  logic        lane_reset_n,     // either reset, released on lane_clk
+  input  logic        lane_rst_n,       // raw lane reset pin
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic [49:0] write_word,
+  output logic        read_valid,
+  output logic [49:0] read_word,
+  input  logic        read_ready,
+  output logic        read_reset_n,     // core side, low while either reset is low
+  output logic        overflow          // one core cycle per overflow report
+);
+
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // RESETS
+  // Both sides are held by either reset, so the FIFO restarts only when
+  // both are released. The lane side gets its reset from the capture.
+  reset_sync u_lane_reset_core (
+    .clk       (core_clk),
+    .rst_in_n  (lane_rst_n & core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (read_reset_n)
+  );
+
+  // POINTER SYNCHRONIZERS
+  logic [3:0] write_pointer;
+  logic [3:0] write_gray;
+  logic [3:0] read_pointer;
+  logic [3:0] read_gray;
+  logic [3:0] write_gray_core;
+  logic [3:0] read_gray_lane;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_pointer_sync
+    sync_bit u_write_sync (
+      .clk   (core_clk),
+      .rst_n (read_reset_n),
+      .d     (write_gray[bit_index]),
+      .q     (write_gray_core[bit_index])
+    );
+
+    sync_bit u_read_sync (
+      .clk   (lane_clk),
+      .rst_n (lane_reset_n),
+      .d     (read_gray[bit_index]),
+      .q     (read_gray_lane[bit_index])
+    );
+  end
+
+  // WRITE SIDE
+  logic [7:0][49:0] entries;
+  logic             full;
+  logic [3:0]       write_pointer_next;
+
+  assign full = write_gray == {~read_gray_lane[3:2], read_gray_lane[1:0]};
+  assign write_pointer_next = write_pointer + 4'd1;
+
+  always_ff @(posedge lane_clk or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
+      entries       <= '0;
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (!full) begin
+      entries[write_pointer[2:0]] <= write_word;
+      write_pointer               <= write_pointer_next;
+      write_gray                  <= to_gray(write_pointer_next);
+    end
+  end
+
+  // OVERFLOW REPORT
+  // A dropped word raises a request that stays up until the core side has
+  // seen it, so a burst of drops gives one report.
+  logic overflow_request;
+  logic overflow_request_core;
+  logic overflow_request_seen;
+  logic overflow_acknowledge;
+
+  always_ff @(posedge lane_clk or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
+      overflow_request <= 1'b0;
+    end else if (overflow_request) begin
+      overflow_request <= !overflow_acknowledge;
+    end else begin
+      overflow_request <= full && !overflow_acknowledge;
+    end
+  end
+
+  sync_bit u_overflow_sync (
+    .clk   (core_clk),
+    .rst_n (read_reset_n),
+    .d     (overflow_request),
+    .q     (overflow_request_core)
+  );
+
+  sync_bit u_acknowledge_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_reset_n),
+    .d     (overflow_request_core),
+    .q     (overflow_acknowledge)
+  );
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      overflow_request_seen <= 1'b0;
+      overflow              <= 1'b0;
+    end else begin
+      overflow_request_seen <= overflow_request_core;
+      overflow              <= overflow_request_core && !overflow_request_seen;
+    end
+  end
+
+  // READ SIDE
+  // The entry under the read pointer was written at least two core cycles
+  // before its pointer arrived, so it is stable when read here.
+  logic       empty;
+  logic       load;
+  logic [3:0] read_pointer_next;
+
+  assign empty = read_gray == write_gray_core;
+  assign load = !empty && (!read_valid || read_ready);
+  assign read_pointer_next = read_pointer + 4'd1;
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      read_valid   <= 1'b0;
+      read_word    <= '0;
+    end else if (load) begin
+      read_pointer <= read_pointer_next;
+      read_gray    <= to_gray(read_pointer_next);
+      read_valid   <= 1'b1;
+      read_word    <= entries[read_pointer[2:0]];
+    end else if (read_ready) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+endmodule

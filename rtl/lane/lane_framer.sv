@@ -1,0 +1,178 @@
+// Word framing, time marks and the tick counter of the partition.
+module lane_framer (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        stream_rst_n,     // core reset or synchronized lane reset
+  input  logic        in_valid,
+  input  logic [49:0] in_word,          // {sync, frame, data}
+  output logic        in_ready,
+  output logic        word_valid,
+  output logic [1:0]  word_index,
+  output logic [47:0] word_data,
+  output logic [31:0] word_tick,
+  output logic        word_live,
+  output logic        frame_start,      // a word 0 is taken in this cycle
+  output logic        live,
+  output logic [31:0] tick,
+  output logic        frame_error,
+  output logic        sync_error,
+  output logic        lane_stopped
+);
+
+  logic sync_value;
+  logic frame_value;
+
+  assign sync_value  = in_word[49];
+  assign frame_value = in_word[48];
+
+  // WORD INDEX
+  // A word 0 is held back while another word 0 left less than four cycles
+  // ago, so that a short frame never brings a channel back to the pipes
+  // before its context is written. Input also waits while a code is checked.
+  logic       framed;
+  logic [1:0] index;
+  logic [2:0] recent_start;
+  logic       check_first;
+  logic       check_second;
+  logic       starts_frame;
+  logic       take;
+  logic [1:0] next_index;
+
+  assign starts_frame = frame_value || (framed && index == 2'd3);
+  assign in_ready = !(starts_frame && |recent_start) && !check_first && !check_second;
+  assign take = in_valid && in_ready && (framed || frame_value);
+  assign next_index = frame_value ? 2'd0 : index + 2'd1;
+  assign frame_start = take && starts_frame;
+
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      framed       <= 1'b0;
+      index        <= '0;
+      recent_start <= '0;
+      frame_error  <= 1'b0;
+    end else begin
+      recent_start <= {recent_start[1:0], frame_start};
+      frame_error  <= take && framed && (frame_value != (index == 2'd3));
+      if (take) begin
+        framed <= 1'b1;
+        index  <= next_index;
+      end
+    end
+  end
+
+  // CODE RECEIVER
+  logic        receiving;
+  logic [4:0]  code_bits;
+  logic [31:0] code;
+  logic [4:0]  mark_frames;                // frames begun since the mark
+
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      receiving   <= 1'b0;
+      code_bits   <= '0;
+      code        <= '0;
+      mark_frames <= '0;
+      check_first <= 1'b0;
+    end else begin
+      check_first <= 1'b0;
+      if (take && receiving) begin
+        code      <= {code[30:0], sync_value};
+        code_bits <= code_bits + 5'd1;
+        if (frame_start && mark_frames != 5'd31) begin
+          mark_frames <= mark_frames + 5'd1;
+        end
+        if (code_bits == 5'd31) begin
+          receiving   <= 1'b0;
+          check_first <= 1'b1;
+        end
+      end else if (frame_start && sync_value) begin
+        receiving   <= 1'b1;
+        code_bits   <= '0;
+        mark_frames <= '0;
+      end
+    end
+  end
+
+  // MARK CHECK
+  // A code plus the frames since its mark is the tick of the current frame.
+  // While not live the tick counter is loaded with it at every mark, and it
+  // counts frames in between, so a match means that two marks agree. While
+  // live the same compare checks the counter.
+  logic [31:0] expected;
+  logic        mark_valid;
+  logic        armed;
+  logic        tick_match;
+  logic        load_tick;
+  logic        stop;
+  logic [3:0]  idle_cycles;
+
+  assign tick_match = expected == tick;
+  assign load_tick = check_second && !live && !armed;
+  assign stop = live && !in_valid && idle_cycles == 4'd15;
+
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      expected     <= '0;
+      mark_valid   <= 1'b0;
+      check_second <= 1'b0;
+      armed        <= 1'b0;
+      live         <= 1'b0;
+      sync_error   <= 1'b0;
+      lane_stopped <= 1'b0;
+      idle_cycles  <= '0;
+    end else begin
+      check_second <= check_first;
+      sync_error   <= check_second && live && !tick_match;
+      lane_stopped <= stop;
+      expected     <= code + {27'd0, mark_frames};
+      if (load_tick) begin
+        mark_valid <= 1'b1;
+        armed      <= mark_valid && tick_match;
+      end
+
+      if (in_valid || !live) begin
+        idle_cycles <= '0;
+      end else begin
+        idle_cycles <= idle_cycles + 4'd1;
+      end
+
+      if (stop) begin
+        live  <= 1'b0;
+        armed <= 1'b0;
+      end else if (frame_start && armed) begin
+        live  <= 1'b1;
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  // TICK COUNTER
+  // Only a core reset clears the tick, because TICK is a register.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tick <= '0;
+    end else if (load_tick) begin
+      tick <= expected;
+    end else if (frame_start) begin
+      tick <= tick + 32'd1;
+    end
+  end
+
+  // WORD OUTPUT
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      word_valid <= 1'b0;
+      word_index <= '0;
+      word_data  <= '0;
+      word_tick  <= '0;
+      word_live  <= 1'b0;
+    end else begin
+      word_valid <= take;
+      word_index <= next_index;
+      word_data  <= in_word[47:0];
+      word_tick  <= frame_start ? tick + 32'd1 : tick;
+      word_live  <= frame_start ? live || armed : live;
+    end
+  end
+
+endmodule
