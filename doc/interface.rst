@@ -350,7 +350,7 @@ address name           bits  reset   description
                                      flushed, write clears
 0x16    TICK           31:0  0       tick counter, read-only
 0x17    HIT_WINDOW     3:0   4       constant
-0x18    HIT_FIFO_DEPTH 5:0   16      constant, the partition's FIFO depth
+0x18    HIT_FIFO_DEPTH 5:0   8       constant, the partition's FIFO depth
 ======= ============== ===== ======= =========================================
 
 A configuration write takes effect from the next tick that the partition

@@ -162,10 +162,14 @@ FIFO depths
   ``hit_valid`` are registered on both sides of the boundary, a round trip of
   four cycles, so four entries keep one input at one record a cycle. The final
   node's inputs are next to their senders and need 2.
-* Hit FIFO, ``HIT_FIFO_DEPTH`` records (16 planned, 8 to 32 accepted). All 16
-  channels of a partition can start a hit in one tick, which arrives as four
-  writes a cycle for four cycles against one read a cycle, a peak of about 12
-  records. The chosen depth is set from the first synthesis (runs/).
+* Hit FIFO, ``HIT_FIFO_DEPTH`` records (16 planned, 8 to 32 accepted). The
+  first synthesis gave 21,429 logic cells at 16, 20,480 at 12 and 19,085 at
+  8, so we set 8, which comes nearest the 17,000-cell estimate. The records of
+  one tick arrive as up to four writes a word against one read a cycle. After
+  ``k`` words of a tick the FIFO holds at most ``3k + 1`` records, so a tick in
+  which the hits fill the third word's group as well overflows 8 entries. The
+  lost records are counted in ``HIT_DROPS``. Sustained throughput does not
+  depend on the depth, because the tree takes one record a cycle.
 * S2 queue, 4 entries. A walk over a full S1 list reads 256 entries, about
   2 us. S2 pulses last several ticks and follow each other at most once every
   few hundred nanoseconds of light, so four hold the S2s that end during one

@@ -1,6 +1,6 @@
 // Lane partition of the trigger: one ADC lane of 16 channels.
 module trg_lane #(
-  parameter int HIT_FIFO_DEPTH = 16
+  parameter int HIT_FIFO_DEPTH = 8
 ) (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
