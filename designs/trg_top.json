@@ -22,6 +22,7 @@
     "rtl/top/merge_tree.sv",
     "rtl/top/s1_counter.sv",
     "rtl/top/divider.sv",
+    "rtl/top/s2_assembly.sv",
     "rtl/top/s2_finder.sv",
     "rtl/top/pairing_engine.sv",
     "rtl/top/record_fifo.sv",
