@@ -1,0 +1,99 @@
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LANE_SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(LANE_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+LAYOUT = /usr/local/bin/laypnr
+LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(LANE_THREADS)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(CURDIR)/$(LANE_ORFS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE_NETLIST) \
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LANE_THREADS)
+
+# SYNTHESIS
+$(LANE_NETLIST): $(LANE_SUMS)/synth.sum
+	mkdir -p $(LANE_BUILD)/synth
+	rm -rf $(LANE_BUILD)/synth/stages
+	SYNTH_TOP=trg_lane SYNTH_OUT=$(LANE_BUILD)/synth SYNTH_THREADS=$(LANE_THREADS) \
+	SYNTH_MACROS="$(LANE_MACROS)" SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=$(LANE_FUNC_SDC) \
+	gatesyn --run-record $(LANE_BUILD)/synth/run.json tools/synth.tcl > $(LANE_BUILD)/synth/synth.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/synth/synth.log; exit 1)
+	grep FLOW-040 $(LANE_BUILD)/synth/synth.log
+	cat $(LANE_BUILD)/synth/counts.txt
+
+# LAYOUT STAGES
+# Each stage restarts the flow at its own step from the database that the stage before it saved.
+$(LANE_RESULTS)/2_1_floorplan.odb: $(LANE_SUMS)/floorplan.sum
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
+	cp $(LANE_FUNC_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan
+
+$(LANE_RESULTS)/2_2_floorplan_macro.odb: $(LANE_SUMS)/macros.sum
+	$(ORFS) do-2_2_floorplan_macro
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_SUMS)/grid.sum
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# The pins are fixed by the pin script, so the flow's own pin placement is passed over.
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_SUMS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(LANE_RESULTS)/3_1_place_gp_skip_io.odb $(LANE_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_SUMS)/resize.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(LANE_PLACED_DEF): $(LANE_SUMS)/export.sum
+	mkdir -p $(LANE_BUILD)/placed
+	LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_OUT=$(LANE_BUILD)/placed LANE_SDC=$(LANE_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	$(LAYOUT_RUN) flow/lane/export.tcl > $(LANE_BUILD)/placed/export.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/placed/export.log; exit 1)
+
+# VIEWS FOR THE TOP
+# Each corner's timing view comes from a session with that corner alone loaded.
+$(LANE_VIEWS)/trg_lane.lef: $(LANE_SUMS)/export.sum
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow fast; do \
+	  LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_VIEWS=$(LANE_VIEWS) LANE_CORNER=$$corner \
+	  LANE_SDC=$(LANE_FUNC_SDC) $(LAYOUT_RUN) flow/lane/views.tcl > $(LANE_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+
+# EQUIVALENCE
+# The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder with
+# each input one level down. Scan outputs are taken off both sides and scan_en is held low.
+LANE_EQ = $(realpath $(dir $(LANE_BUILD)))/$(notdir $(LANE_BUILD))/eq
+.PHONY: lane-eq-run
+lane-eq-run: $(LANE_PLACED_DEF)
+	rm -rf $(LANE_EQ)
+	mkdir -p $(LANE_EQ)/ref $(LANE_EQ)/net
+	cp -r $(LANE_BUILD)/synth/stages $(LANE_EQ)/stages
+	cp $(LANE_BUILD)/placed/trg_lane_eq.v $(LANE_EQ)/net/trg_lane.v
+	gatesyn ref --top trg_lane $(foreach lib,$(LANE_SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out \
+	  -o $(LANE_EQ)/ref/ref.v --findings $(LANE_EQ)/ref/findings.txt $(LANE_RTL) > $(LANE_EQ)/ref.log 2>&1 \
+	  || (tail -20 $(LANE_EQ)/ref.log; exit 1)
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['ref/ref.v', 'ref/ref.v.boxes']" \
+	  "  - ['net/trg_lane.v', 'ref/ref.v.boxes']" \
+	  "verilog_design1_top: trg_lane" \
+	  "verilog_design2_top: trg_lane" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LANE_SLOW_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, lane_clk]" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {core_rst_n: 0, lane_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "control_rule: off" \
+	  "hints: ['stages']" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(LANE_THREADS)" > $(LANE_EQ)/job.yaml
+	cd $(LANE_EQ) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
