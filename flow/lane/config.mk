@@ -1,0 +1,61 @@
+export DESIGN_NAME = trg_lane
+export DESIGN_NICKNAME = trg_lane
+export PLATFORM = ihp-sg13g2
+
+export LANE_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+LANE_ROOT := $(abspath $(LANE_DIR)/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# SYNTHESIS
+# The netlist is made outside the flow, so the flow's own synthesis never runs.
+export SYNTH_NETLIST_FILES ?= $(LANE_ROOT)/build/lane/synth/trg_lane.v
+export SDC_FILE = $(LANE_ROOT)/constraints/trg_lane_func.sdc
+export LANE_SDC = $(SDC_FILE)
+export LANE_SCAN_FREE = 1
+
+# LIBRARIES
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# FLOORPLAN
+# The core holds the synthesized cells, their scan flops and 10% for the tree and repair at 53%, beside the
+# SRAMs and their full halos. The width plus one 40 um channel is ten TopMetal1 pitches, so that the straps
+# of all four copies line up with the top's.
+export DIE_AREA = 0 0 880 1239.84
+export CORE_AREA = 4.8 3.78 875.04 1236.06
+export LANE_UTILIZATION = 53
+export LANE_STRAP_PITCH = 92
+export LANE_HALO = 20
+export MAKE_TRACKS = $(LANE_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(LANE_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_SYNTH_TCL = $(LANE_DIR)/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(LANE_DIR)/scan_swap.tcl
+
+# MACROS AND PINS
+export MACRO_PLACE_HALO = $(LANE_HALO) $(LANE_HALO)
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(LANE_DIR)/pin_place.tcl
+export TAPCELL_TCL = $(LANE_DIR)/tapcell.tcl
+
+# POWER GRID
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LANE_DIR)/check_supply.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/scan_stitch.tcl
+export LANE_SCAN_CHAINS = 10
+export LANE_SCAN_MAX_LENGTH = 500
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0

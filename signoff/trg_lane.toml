@@ -1,0 +1,148 @@
+include = "signoff/trg_lane.limits.toml"
+design = "designs/trg_lane.json"
+
+[files]
+synth = "build/lane/synth/trg_lane.v"
+def = "build/lane/placed/trg_lane.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# The top's SRAMs, for the top's bench that tests this partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# CORE PORT BUDGETS
+# Both sides of every core port are registered, so the partition and the top take half the core period each.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.2, 3.75]
+
+[[timing.port]]
+name = "hit_ready"
+modes = ["func"]
+input_ns = [0.2, 3.75]
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func"]
+input_ns = [0.2, 3.75]
+
+[[timing.port]]
+name = "cfg_read"
+modes = ["func"]
+input_ns = [0.2, 3.75]
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [0.2, 3.75]
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func"]
+input_ns = [0.2, 3.75]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "hit_valid"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "hit_data*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "hit_time*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "hit_live"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "sum_*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.2, 3.75]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+# SHIFT MODE AND EVERY PORT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo.write_gray*", "u_lane_fifo.read_gray*", "u_lane_fifo.overflow_request", "u_lane_fifo.u_overflow_sync.u_stage2"]
+reason = "Gray pointers of the lane FIFO and the overflow request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo.entries*"]
+reason = "lane FIFO words, read only under the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane_rst_n"]
+reason = "the lane reset pin is asynchronous and enters each side of the lane FIFO through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_capture.u_reset_sync.u_sync.*"]
+reason = "the core reset also holds the lane side of the FIFO, through the lane clock's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["lane_rst_n", "core_rst_n"]
+reason = "in shift the reset synchronizers are bypassed so that the pins control every flop"
