@@ -68,3 +68,20 @@ S5    minor    The "best" S1 of an event had no definition.           The best S
                                                                       found by the walk; equal ticks go to the entry   reported.
                                                                       written last.
 ===== ======== ====================================================== ================================================ ==========================================
+
+Changes after the reviews
+-------------------------
+
+These changes to the plan came from the first synthesis. They have not been
+through an independent review yet, and they are listed here for the next one.
+
+===== ======== ====================================================== ================================================ ==========================================
+id    severity failing case                                           fix                                              covered by
+===== ======== ====================================================== ================================================ ==========================================
+C1    serious  The first synthesis of the top held 8,391 flops in     The top's scan ports widen from 48 to 56, so the The chain lengths of the scan stitch and
+               45,988 logic cells. Eight top chains would need 1,049  top has 16 chains. The S2 finder, S1 counter    the floorplan check, and the synthesis
+               flops each against the limit of 500, and the cell      and merge tree are rebuilt for area.             counts in runs/.
+               count passed the top's limit.
+C2    minor    The lane partition synthesized to 21,429 logic cells   ``HIT_FIFO_DEPTH`` set to 8 (19,085 cells), the  runs/first-synthesis.rst, and the
+               with a 16-record hit FIFO, 26% over the estimate.      nearest the estimate in the accepted range.      ``overflow`` run.
+===== ======== ====================================================== ================================================ ==========================================

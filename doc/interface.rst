@@ -49,8 +49,8 @@ rec_data            64    out    record
 scan_clk            1     in     scan clock, 20 MHz, used only with test_mode
 scan_en             1     in     scan shift enable
 test_mode           1     in     selects scan_clk at every clock root
-scan_in             48    in     scan chain inputs (10 for each partition, 8 top)
-scan_out            48    out    scan chain outputs
+scan_in             56    in     scan chain inputs (10 for each partition, 16 top)
+scan_out            56    out    scan chain outputs
 =================== ===== ====== ==============================================
 
 Lane inputs are sampled on the rising edge of their own lane clock. At the pins
@@ -60,7 +60,7 @@ stream outputs must be valid 3.4 ns before it.
 
 The scan ports carry chains that are stitched after synthesis. In the RTL
 ``scan_out`` is tied low, and ``scan_in`` and ``scan_en`` drive nothing. Bits
-``10p`` to ``10p+9`` belong to partition ``p``, and bits 40 to 47 to the top.
+``10p`` to ``10p+9`` belong to partition ``p``, and bits 40 to 55 to the top.
 
 Lane words and time marks
 -------------------------

@@ -146,7 +146,9 @@ The ``func`` mode has ``test_mode`` low. The ``shift`` mode has ``test_mode`` an
 synchronizers pass the raw reset, so that the reset pins control every flop
 during shift. Chains never cross a clock domain, so no lockup latches are
 needed. A chain holds at most 500 flops: 10 chains in each partition (one of
-them in the lane domain) and 8 at the top.
+them in the lane domain) and 16 at the top. The plan's first estimate of 8 top
+chains assumed about 3,000 flops at the top. The first synthesis of the top
+held 8,391, so the top's scan ports were widened from 48 to 56.
 
 Sizes and margins
 -----------------
