@@ -1,0 +1,10 @@
+TOP_PNR = /usr/local/bin/laypnr
+TOP_FLOW_TOOLS = OPENROAD_EXE=$(TOP_PNR)
+
+# SYNTHESIS
+define top_synthesis
+	mkdir -p $(TOP_BUILD)/synth
+	TOP_SYNTH_OUT=$(TOP_BUILD)/synth TOP_SYNTH_THREADS=4 TOP_SYNTH_FILES="$(TOP_RTL_FILES)" \
+	TOP_SYNTH_SDC=$(TOP_FUNC_SDC) LANE_VIEWS=$(LANE_VIEWS) \
+	gatesyn tools/top_synth.tcl > $(TOP_BUILD)/synth/synth.log 2>&1
+endef
