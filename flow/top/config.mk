@@ -1,0 +1,77 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = trg_top
+export DESIGN_NICKNAME = trg_top
+export PLATFORM = ihp-sg13g2
+
+# INPUTS
+export TOP_BUILD ?= $(PROJECT_ROOT)/build/top
+export SDC_FILE = $(PROJECT_ROOT)/constraints/trg_top_func.sdc
+export TOP_SCAN_FREE = 1
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/trg_top.v
+
+# MACROS
+# The lane partition comes as the abstract and the per-corner timing views
+# that the partition flow writes from its placed database.
+export LANE_VIEWS ?= $(PROJECT_ROOT)/build/lane/views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+                         $(LANE_VIEWS)/trg_lane.lef
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+                        $(wildcard $(LANE_VIEWS)/trg_lane.gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+                              $(LANE_VIEWS)/trg_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+                              $(LANE_VIEWS)/trg_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+                             $(wildcard $(LANE_VIEWS)/trg_lane_typ.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The outline is derived from the partition abstract and the top's cell area
+# by outline.tcl, which writes DIE_AREA and CORE_AREA here.
+-include $(TOP_BUILD)/outline.mk
+export TOP_UTILIZATION = 0.53
+export TOP_HALO = 20
+export TOP_PARTITION_LIFT = 20
+export TOP_EAST_CHANNEL = 100
+export TOP_BAND_HEIGHT ?=
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(TOP_HALO) $(TOP_HALO)
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_joins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_CHAINS = 8
+export TOP_SCAN_FIRST_BIT = 40
+export TOP_SCAN_MAX_LENGTH = 500
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# TOP STEPS
+.PHONY: do-top-outline do-top-cuts do-top-timing do-top-export
+do-top-outline:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/outline.tcl
+
+do-top-cuts:
+	$(OPENROAD_CMD) $(PROJECT_ROOT)/scripts/count_cuts.tcl
+
+do-top-timing:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/placed_timing.tcl
+
+do-top-export:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/export.tcl

@@ -1,0 +1,127 @@
+include = "signoff/trg_top.limits.toml"
+design = "designs/trg_top.json"
+
+# KIT MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[files]
+synth = "build/top/synth/trg_top.v"
+def = "build/top/placed/trg_top.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_top_shift.sdc"]
+
+# PARTITION
+[[macro]]
+name = "trg_lane"
+lef = "build/lane/views/trg_lane.lef"
+gds = "build/lane/views/trg_lane.gds"
+lib = { slow_1p08V_125C = "build/lane/views/trg_lane_slow.lib", typ_1p20V_25C = "build/lane/views/trg_lane_typ.lib", fast_1p32V_m40C = "build/lane/views/trg_lane_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
+
+# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
+# The scan ports are timed in functional mode with the stream budgets, and the
+# functional ports in shift mode with the tester's scan budgets, so that every
+# port keeps a check in both modes.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.4]
+load_ff = 10
+
+[[timing.port]]
+name = "lane*_data*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "lane*_frame"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "lane*_sync"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+# CROSSINGS
+# The lane FIFO pointers and the partitions' own synchronizers sit inside
+# trg_lane and are listed in its configuration.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset is synchronized once at the top before it is retimed to the top logic and to every partition"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+reason = "each lane reset goes straight to its partition, which synchronizes it into its lane and core domains"
+
+[[crossing]]
+scheme = "other"
+from = ["reset_partition_q"]
+to = ["u_lane*.core_rst_n"]
+reason = "the retimed core reset also flushes the lane side of each partition's lane FIFO through the partition's own synchronizer"
