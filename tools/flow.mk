@@ -43,21 +43,39 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_SUMS)/place.sum
 	cp $(LANE_RESULTS)/3_1_place_gp_skip_io.odb $(LANE_RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_SUMS)/resize.sum
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(LANE_RESULTS)/3_5_place_dp.odb: $(LANE_SUMS)/resize.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
+# Setup repair runs outside the flow's own steps, so that it sees the slow corner alone. The repaired
+# database also becomes 3_place.odb, which the clock tree step reads.
+LANE_LOGS = $(LANE_ORFS)/logs/ihp-sg13g2/trg_lane/base
+$(LANE_RESULTS)/3_6_place_repair.odb: $(LANE_SUMS)/repair.sum
+	LANE_RESULTS=$(LANE_RESULTS) LANE_SDC=$(LANE_FUNC_SDC) LANE_SCAN_FREE=1 FLOW_HOME=$(FLOW_HOME) \
+	$(LAYOUT_RUN) flow/lane/place_repair.tcl > $(LANE_LOGS)/3_6_place_repair.log 2>&1 \
+	  || (tail -20 $(LANE_LOGS)/3_6_place_repair.log; exit 1)
+	grep -E '^(worst slack|tns)|RSZ-00(38|39|40|51|59)' $(LANE_LOGS)/3_6_place_repair.log
+	cp $@ $(LANE_RESULTS)/3_place.odb
+
+# Placed timing is reported from one session per corner, with scan_en held low as sign-off reads it.
 $(LANE_PLACED_DEF): $(LANE_SUMS)/export.sum
 	mkdir -p $(LANE_BUILD)/placed
-	LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_OUT=$(LANE_BUILD)/placed LANE_SDC=$(LANE_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	LANE_ODB=$(LANE_RESULTS)/3_6_place_repair.odb LANE_OUT=$(LANE_BUILD)/placed \
 	$(LAYOUT_RUN) flow/lane/export.tcl > $(LANE_BUILD)/placed/export.log 2>&1 \
 	  || (tail -20 $(LANE_BUILD)/placed/export.log; exit 1)
+	for corner in slow fast; do \
+	  LANE_ODB=$(LANE_RESULTS)/3_6_place_repair.odb LANE_OUT=$(LANE_BUILD)/placed LANE_CORNER=$$corner \
+	  LANE_SDC=$(LANE_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_RUN) flow/lane/place_timing.tcl > $(LANE_BUILD)/placed/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_BUILD)/placed/timing_$$corner.log; exit 1; }; \
+	  head -1 $(LANE_BUILD)/placed/timing_$$corner.txt; \
+	done
 
 # VIEWS FOR THE TOP
 # Each corner's timing view comes from a session with that corner alone loaded.
 $(LANE_VIEWS)/trg_lane.lef: $(LANE_SUMS)/export.sum
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
-	  LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_VIEWS=$(LANE_VIEWS) LANE_CORNER=$$corner \
+	for corner in slow typ fast; do \
+	  LANE_ODB=$(LANE_RESULTS)/3_6_place_repair.odb LANE_VIEWS=$(LANE_VIEWS) LANE_CORNER=$$corner \
 	  LANE_SDC=$(LANE_FUNC_SDC) $(LAYOUT_RUN) flow/lane/views.tcl > $(LANE_VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
