@@ -17,7 +17,7 @@ LANE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 LANE_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/trg_lane.json'))['files']))")
 LANE_HOOKS = $(addprefix flow/lane/,config.mk check_constraints.tcl scan_swap.tcl tracks.tcl fastroute.tcl)
 
-.PHONY: lane-synth lane-place lane-views lane-eq lane-early lane-check FORCE
+.PHONY: lane-synth lane-place lane-views lane-eq lane-early lane-check lane-picture lane-ci FORCE
 
 lane-synth: $(LANE_NETLIST)
 
@@ -34,6 +34,23 @@ lane-check: $(LANE_PLACED_DEF)
 	CHECK_DEF=$(LANE_PLACED_DEF) CHECK_CONFIG=flow/lane/config.mk FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
+# The picture is drawn by OpenROAD from the placed DEF, in a session without a screen.
+LANE_PICTURE = $(LANE_BUILD)/picture/trg_lane_placed.png
+lane-picture: $(LANE_PICTURE)
+
+$(LANE_PICTURE): $(LANE_PLACED_DEF) flow/lane/picture.tcl
+	mkdir -p $(dir $@)
+	LANE_DEF=$(LANE_PLACED_DEF) LANE_PICTURE=$(CURDIR)/$@ LANE_PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash -exit flow/lane/picture.tcl > $(LANE_BUILD)/picture/picture.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/picture/picture.log; exit 1)
+
+# Each step stops the run on its first failure.
+lane-ci:
+	$(MAKE) --no-print-directory lane-place
+	$(MAKE) --no-print-directory lane-check
+	$(MAKE) --no-print-directory lane-eq
+	$(MAKE) --no-print-directory lane-early
+
 # CONTENT SUMS
 # A stage is redone when the sum of its inputs changes. The sum file is rewritten only then, so its date
 # moves with the content and not with the inputs' dates.
@@ -46,10 +63,11 @@ endef
 
 $(eval $(call content_sum,synth,$(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl))
 $(eval $(call content_sum,floorplan,$(LANE_NETLIST) $(LANE_FUNC_SDC) $(LANE_HOOKS)))
-$(eval $(call content_sum,macros,$(LANE_RESULTS)/2_1_floorplan.odb flow/lane/macro_place.tcl flow/lane/check_macros.tcl flow/lane/pin_place.tcl))
-$(eval $(call content_sum,grid,$(LANE_RESULTS)/2_2_floorplan_macro.odb flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/lane/check_supply.tcl))
-$(eval $(call content_sum,place,$(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_constraints.tcl))
-$(eval $(call content_sum,resize,$(LANE_RESULTS)/3_3_place_gp.odb))
-$(eval $(call content_sum,export,$(LANE_RESULTS)/3_place.odb flow/lane/export.tcl flow/lane/views.tcl))
+$(eval $(call content_sum,macros,$(LANE_RESULTS)/2_1_floorplan.odb flow/lane/macro_place.tcl flow/lane/check_macros.tcl flow/lane/pin_place.tcl flow/lane/config.mk))
+$(eval $(call content_sum,grid,$(LANE_RESULTS)/2_2_floorplan_macro.odb flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/lane/check_supply.tcl flow/lane/config.mk))
+$(eval $(call content_sum,place,$(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
+$(eval $(call content_sum,resize,$(LANE_RESULTS)/3_3_place_gp.odb flow/lane/scan_enable_tree.tcl flow/lane/config.mk))
+$(eval $(call content_sum,repair,$(LANE_RESULTS)/3_5_place_dp.odb $(LANE_FUNC_SDC) flow/lane/place_repair.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
+$(eval $(call content_sum,export,$(LANE_RESULTS)/3_6_place_repair.odb flow/lane/export.tcl flow/lane/views.tcl flow/lane/place_timing.tcl))
 
 include tools/flow.mk

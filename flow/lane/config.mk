@@ -24,12 +24,12 @@ export ADDITIONAL_GDS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/gds/$(macro).
 
 # FLOORPLAN
 # The core holds the synthesized cells, their scan flops and 10% for the tree and repair at 53%, beside the
-# SRAMs and their full halos. The width plus one 40 um channel is ten TopMetal1 pitches, so that the straps
-# of all four copies line up with the top's.
+# SRAMs and their full halos. The width plus one 36.8 um channel is ten TopMetal1 pitches and a whole number
+# of Metal2 pitches, so that the straps and tracks of all four copies line up with the top's.
 export DIE_AREA = 0 0 880 1239.84
 export CORE_AREA = 4.8 3.78 875.04 1236.06
 export LANE_UTILIZATION = 53
-export LANE_STRAP_PITCH = 92
+export LANE_STRAP_PITCH = 91.68
 export LANE_HALO = 20
 export MAKE_TRACKS = $(LANE_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(LANE_DIR)/fastroute.tcl
@@ -55,6 +55,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/scan_stitch.tcl
 export LANE_SCAN_CHAINS = 10
 export LANE_SCAN_MAX_LENGTH = 500
+export PRE_RESIZE_TCL = $(LANE_DIR)/scan_enable_tree.tcl
+export LANE_SCAN_ENABLE_FANOUT = 8
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
