@@ -2,31 +2,35 @@
 module merge_input_fifo #(
   parameter int QUEUE_DEPTH = 3,  // entries behind the boundary register
   parameter int READY_LAG   = 2,  // cycles from ready to arrive_valid
-  parameter bit KEEP_BOUND  = 1'b1
+  parameter bit KEEP_BOUND  = 1'b1,
+  parameter int WIDTH       = 67    // late flag, 4-bit stamp, then the tick in the next 32 bits
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        arrive_valid,
-  input  logic [71:0] arrive_record,
+  input  logic [3:0]  stale_stamp,  // stamp of a record that has waited 15 cycles
+  input  logic [WIDTH-1:0] arrive_record,
   input  logic [31:0] arrive_key,   // record tick, or watermark when nothing arrives
   input  logic        restart,      // start the bound afresh from arrive_key
   input  logic        flush,
   input  logic        pop,
   output logic        head_valid,
   output logic [31:0] head_key,
-  output logic [71:0] head_record,
+  output logic [WIDTH-1:0] head_record,
   output logic [2:0]  drop_count,
   output logic        ready
 );
 
   // STATE
   logic                   entry_valid;
-  logic [71:0]            entry_record;
+  logic [WIDTH-1:0]            entry_record;
   logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [71:0]            queue_record [QUEUE_DEPTH];
+  logic [WIDTH-1:0]            queue_record [QUEUE_DEPTH];
   logic [31:0]            key;
   logic [31:0]            bound;
   logic [(READY_LAG > 1 ? READY_LAG - 1 : 0):0] ready_line;
+
+  localparam int TICK = WIDTH - 37;  // lowest bit of the tick
 
   function automatic logic earlier(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] difference;
@@ -34,9 +38,28 @@ module merge_input_fifo #(
     return (difference != 32'd0) && !difference[31];
   endfunction
 
+  // LATE FLAGS
+  // A record that has waited 15 cycles gets its late flag, so the 4-bit stamp never wraps unseen.
+  logic [WIDTH-1:0] entry_marked;
+  logic [WIDTH-1:0] queue_marked [QUEUE_DEPTH];
+
+  function automatic logic [WIDTH-1:0] mark(input logic [WIDTH-1:0] record);
+    logic [WIDTH-1:0] marked;
+    marked          = record;
+    marked[WIDTH-1] = record[WIDTH-1] | (record[WIDTH-2 -: 4] == stale_stamp);
+    return marked;
+  endfunction
+
+  always_comb begin
+    entry_marked = mark(entry_record);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_marked[i] = mark(queue_record[i]);
+    end
+  end
+
   // HEAD
   assign head_valid  = queue_valid[0] | entry_valid;
-  assign head_record = queue_valid[0] ? queue_record[0] : entry_record;
+  assign head_record = queue_valid[0] ? queue_marked[0] : entry_marked;
   assign head_key    = key;
   assign ready       = ready_line[0];
 
@@ -45,10 +68,10 @@ module merge_input_fifo #(
   logic [QUEUE_DEPTH:0]   at_tail;
   logic [QUEUE_DEPTH-1:0] hold_valid;
   logic [QUEUE_DEPTH-1:0] shift_valid;
-  logic [71:0]            hold_record  [QUEUE_DEPTH];
-  logic [71:0]            shift_record [QUEUE_DEPTH];
+  logic [WIDTH-1:0]            hold_record  [QUEUE_DEPTH];
+  logic [WIDTH-1:0]            shift_record [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_valid_next;
-  logic [71:0]            queue_record_next [QUEUE_DEPTH];
+  logic [WIDTH-1:0]            queue_record_next [QUEUE_DEPTH];
 
   always_comb begin
     at_tail[0] = ~queue_valid[0];
@@ -59,13 +82,13 @@ module merge_input_fifo #(
 
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       hold_valid[i]  = queue_valid[i] | (entry_valid & at_tail[i]);
-      hold_record[i] = queue_valid[i] ? queue_record[i] : entry_record;
+      hold_record[i] = queue_valid[i] ? queue_marked[i] : entry_marked;
       if (i + 1 < QUEUE_DEPTH) begin
         shift_valid[i]  = queue_valid[i+1] | (entry_valid & at_tail[i+1]);
-        shift_record[i] = queue_valid[i+1] ? queue_record[i+1] : entry_record;
+        shift_record[i] = queue_valid[i+1] ? queue_marked[i+1] : entry_marked;
       end else begin
         shift_valid[i]  = entry_valid & at_tail[i+1];
-        shift_record[i] = entry_record;
+        shift_record[i] = entry_marked;
       end
     end
 
@@ -99,8 +122,8 @@ module merge_input_fifo #(
       bound_next = bound;
     end
 
-    key_hold  = hold_valid[0] ? hold_record[0][63:32] : bound_next;
-    key_shift = shift_valid[0] ? shift_record[0][63:32] : bound_next;
+    key_hold  = hold_valid[0] ? hold_record[0][TICK +: 32] : bound_next;
+    key_shift = shift_valid[0] ? shift_record[0][TICK +: 32] : bound_next;
 
     if (flush) begin
       key_next = bound_next;
@@ -151,6 +174,8 @@ module merge_input_fifo #(
       entry_valid  <= entry_valid_next;
       if (arrive_valid) begin
         entry_record <= arrive_record;
+      end else begin
+        entry_record <= entry_marked;
       end
       queue_valid  <= queue_valid_next;
       key          <= key_next;
@@ -197,14 +222,14 @@ module merge_input_fifo #(
     pop |-> head_valid);
 
   head_key_check : assert property (@(posedge clk) disable iff (!checks_enabled)
-    head_valid && !flush |-> head_key == head_record[63:32]);
+    head_valid && !flush |-> head_key == head_record[TICK +: 32]);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order
     queued_key_check : assert property (@(posedge clk) disable iff (!checks_enabled)
-      queue_valid[i] |-> !earlier(queue_record[i][63:32], key));
+      queue_valid[i] |-> !earlier(queue_record[i][TICK +: 32], key));
   end
 
   entry_key_check : assert property (@(posedge clk) disable iff (!checks_enabled)
-    entry_valid && !flush |-> !earlier(entry_record[63:32], key));
+    entry_valid && !flush |-> !earlier(entry_record[TICK +: 32], key));
 
 endmodule

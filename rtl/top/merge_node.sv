@@ -1,22 +1,26 @@
 // Two-input merge node: pops the earlier head by a modular compare of the registered keys.
-module merge_node (
+module merge_node #(
+  parameter int WIDTH = 67
+) (
   input  logic        a_used,
   input  logic        a_valid,
   input  logic [31:0] a_key,
-  input  logic [71:0] a_record,
+  input  logic [WIDTH-1:0] a_record,
   input  logic        b_used,
   input  logic        b_valid,
   input  logic [31:0] b_key,
-  input  logic [71:0] b_record,
+  input  logic [WIDTH-1:0] b_record,
   input  logic        out_ready,
   input  logic [31:0] hold_key,  // output key while neither input is used
   output logic        pop_a,
   output logic        pop_b,
   output logic        out_valid,
-  output logic [71:0] out_record,
+  output logic [WIDTH-1:0] out_record,
+  output logic        out_from_b,
   output logic [31:0] out_key
 );
 
+  logic [31:0] difference;
   logic        a_first;
   logic        b_first;
   logic        a_lead;
@@ -24,16 +28,11 @@ module merge_node (
   logic        a_wins;
 
   // COMPARE
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic logic not_later(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] difference;
-    difference = b - a;
-    return ~difference[31];
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
-
-  assign a_first = not_later(a_key, b_key);
-  assign b_first = not_later(b_key, a_key);
+  // One subtraction serves both directions. A tie makes both inputs lead, so that b may pop while a is
+  // empty with its watermark at b's tick.
+  assign difference = b_key - a_key;
+  assign a_first    = ~difference[31];
+  assign b_first    = difference[31] | (difference == 32'd0);
 
   // POP
   // An input leads when its key is not later than the other used key. Ties go to input a.
@@ -46,6 +45,7 @@ module merge_node (
   // OUTPUT
   assign out_valid  = pop_a | pop_b;
   assign out_record = a_wins ? a_record : b_record;
+  assign out_from_b = ~a_wins;
 
   always_comb begin
     if (a_lead) begin

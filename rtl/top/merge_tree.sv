@@ -4,7 +4,7 @@ module merge_tree (
   input  logic         rst_n,
   input  logic [3:0]   hit_valid,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [255:0] hit_data,       // partition p at 64p+63 to 64p, its bits 31:30 are replaced
+  input  logic [255:0] hit_data,       // partition p at 64p+63 to 64p, its bits 31:30 are zero
   // verilator lint_on UNUSEDSIGNAL
   input  logic [127:0] hit_time,       // partition p at bits 32p+31 to 32p
   input  logic [3:0]   hit_live,
@@ -19,36 +19,40 @@ module merge_tree (
 );
 
   // BOUNDARY STATE
-  logic [7:0] cycle_count;
+  logic [3:0] cycle_count;
+  logic [3:0] stale_stamp;
   logic [3:0] live;
   logic [3:0] used;
   logic [3:0] used_before;
   logic [3:0] joined;
 
-  assign used = live & partition_mask;
+  assign used        = live & partition_mask;
+  assign stale_stamp = cycle_count + 4'd1;
 
   // FIRST NODE INPUTS
   logic [3:0]  input_valid;
   logic [31:0] input_key [4];
-  logic [71:0] input_record [4];
+  logic [66:0] input_record [4];
   logic [2:0]  input_drops [4];
   logic [3:0]  input_pop;
 
   for (genvar p = 0; p < 4; p++) begin : g_input
-    logic [71:0] arrive_record;
+    logic [66:0] arrive_record;
     logic [31:0] arrive_key;
     logic        head_valid;
 
-    assign arrive_record = {cycle_count, hit_data[64*p+32 +: 32], 2'(p), hit_data[64*p +: 30]};
+    assign arrive_record = {1'b0, cycle_count, hit_data[64*p+32 +: 32], hit_data[64*p +: 30]};
     assign arrive_key    = hit_valid[p] ? hit_data[64*p+32 +: 32] : hit_time[32*p +: 32];
 
     merge_input_fifo #(
       .QUEUE_DEPTH (3),
       .READY_LAG   (2),
-      .KEEP_BOUND  (1'b1)
+      .KEEP_BOUND  (1'b1),
+      .WIDTH       (67)
     ) u_fifo (
       .clk           (clk),
       .rst_n         (rst_n),
+      .stale_stamp   (stale_stamp),
       .arrive_valid  (hit_valid[p]),
       .arrive_record (arrive_record),
       .arrive_key    (arrive_key),
@@ -67,14 +71,18 @@ module merge_tree (
 
   // FIRST NODES
   logic [1:0]  pair_valid;
-  logic [71:0] pair_record [2];
+  logic [66:0] pair_node_record [2];
+  logic [1:0]  pair_from_b;
+  logic [67:0] pair_record [2];
   logic [31:0] pair_key [2];
   logic [31:0] pair_hold_key [2];
   logic [1:0]  pair_ready;
   logic [1:0]  pair_used;
 
   for (genvar k = 0; k < 2; k++) begin : g_pair
-    merge_node u_node (
+    merge_node #(
+      .WIDTH (67)
+    ) u_node (
       .a_used     (used[2*k]),
       .a_valid    (input_valid[2*k]),
       .a_key      (input_key[2*k]),
@@ -88,9 +96,12 @@ module merge_tree (
       .pop_a      (input_pop[2*k]),
       .pop_b      (input_pop[2*k+1]),
       .out_valid  (pair_valid[k]),
-      .out_record (pair_record[k]),
+      .out_record (pair_node_record[k]),
+      .out_from_b (pair_from_b[k]),
       .out_key    (pair_key[k])
     );
+
+    assign pair_record[k] = {pair_node_record[k], pair_from_b[k]};
   end
 
   // FINAL NODE INPUTS
@@ -99,17 +110,19 @@ module merge_tree (
   logic [2:0]  final_drops [2];  // the final node never drops
   // verilator lint_on UNUSEDSIGNAL
   logic [31:0] final_key [2];
-  logic [71:0] final_record [2];
+  logic [67:0] final_record [2];
   logic [1:0]  final_pop;
 
   for (genvar k = 0; k < 2; k++) begin : g_final_input
     merge_input_fifo #(
       .QUEUE_DEPTH (1),
       .READY_LAG   (0),
-      .KEEP_BOUND  (1'b0)
+      .KEEP_BOUND  (1'b0),
+      .WIDTH       (68)
     ) u_fifo (
       .clk           (clk),
       .rst_n         (rst_n),
+      .stale_stamp   (stale_stamp),
       .arrive_valid  (pair_valid[k]),
       .arrive_record (pair_record[k]),
       .arrive_key    (pair_key[k]),
@@ -126,10 +139,13 @@ module merge_tree (
 
   // FINAL NODE
   logic        tree_valid;
-  logic [71:0] tree_record;
+  logic [67:0] tree_record;
+  logic        tree_from_b;
   logic [31:0] tree_key;
 
-  merge_node u_final_node (
+  merge_node #(
+    .WIDTH (68)
+  ) u_final_node (
     .a_used     (pair_used[0] | final_valid[0]),
     .a_valid    (final_valid[0]),
     .a_key      (final_key[0]),
@@ -144,25 +160,36 @@ module merge_tree (
     .pop_b      (final_pop[1]),
     .out_valid  (tree_valid),
     .out_record (tree_record),
+    .out_from_b (tree_from_b),
     .out_key    (tree_key)
   );
 
   // OUTPUT REGISTER
-  logic [7:0] out_stamp;
+  // The partition number is made here from the two node choices, so the queues do not carry it.
+  logic        out_late;
+  logic [3:0]  out_stamp;
+  logic [61:0] out_fields;
+  logic [1:0]  out_partition;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid     <= 1'b0;
-      out_record    <= '0;
+      out_late      <= 1'b0;
       out_stamp     <= '0;
+      out_fields    <= '0;
+      out_partition <= '0;
       out_watermark <= '0;
     end else begin
       out_valid     <= tree_valid;
-      out_record    <= tree_record[63:0];
-      out_stamp     <= tree_record[71:64];
+      out_late      <= tree_record[67] | (tree_record[66:63] == stale_stamp);
+      out_stamp     <= tree_record[66:63];
+      out_fields    <= tree_record[62:1];
+      out_partition <= {tree_from_b, tree_record[0]};
       out_watermark <= tree_key;
     end
   end
+
+  assign out_record = {out_fields[61:30], out_partition, out_fields[29:0]};
 
   // JOINING
   // A partition that becomes used takes part in the compare at once but has its records dropped until
@@ -205,7 +232,7 @@ module merge_tree (
       emit_tick     <= '0;
       emit_age      <= 8'hFF;
     end else begin
-      cycle_count <= cycle_count + 8'd1;
+      cycle_count <= cycle_count + 4'd1;
       live        <= hit_live;
       used_before <= used;
       joined      <= joined_next;
@@ -213,14 +240,14 @@ module merge_tree (
         pair_used[k]     <= used[2*k] | used[2*k+1];
         pair_hold_key[k] <= pair_key[k];
         if (pair_valid[k]) begin
-          pair_pop_tick[k] <= pair_record[k][63:32];
+          pair_pop_tick[k] <= pair_record[k][62:31];
           pair_pop_age[k]  <= '0;
         end else if (pair_pop_age[k] != 8'hFF) begin
           pair_pop_age[k] <= pair_pop_age[k] + 8'd1;
         end
       end
       if (tree_valid) begin
-        emit_tick <= tree_record[63:32];
+        emit_tick <= tree_record[62:31];
         emit_age  <= '0;
       end else if (emit_age != 8'hFF) begin
         emit_age <= emit_age + 8'd1;
@@ -248,11 +275,8 @@ module merge_tree (
   // HIT LATENCY
   // The stamp is the cycle count of the port cycle, so a record that passes the three registers of
   // the tree without waiting shows 3.
-  logic [7:0] latency_full;
   logic [3:0] latency_now;
   logic       latency_valid;
-
-  assign latency_full = cycle_count - out_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,7 +285,7 @@ module merge_tree (
       hit_latency   <= '0;
     end else begin
       latency_valid <= out_valid;
-      latency_now   <= (latency_full > 8'd15) ? 4'd15 : latency_full[3:0];
+      latency_now   <= out_late ? 4'd15 : cycle_count - out_stamp;
       if (latency_clear) begin
         hit_latency <= latency_valid ? latency_now : 4'd0;
       end else if (latency_valid && latency_now > hit_latency) begin
@@ -302,7 +326,7 @@ module merge_tree (
 
   for (genvar k = 0; k < 2; k++) begin : g_pair_checks
     pair_watermark_check : assert property (@(posedge clk) disable iff (!checks_enabled)
-      pair_valid[k] |-> !earlier(pair_record[k][63:32], pair_key[k]));
+      pair_valid[k] |-> !earlier(pair_record[k][62:31], pair_key[k]));
 
     final_held_check : assert property (@(posedge clk) disable iff (!checks_enabled)
       final_valid[k] |-> !earlier(final_key[k], out_watermark));

@@ -14,8 +14,6 @@ module s1_counter (
   output logic [31:0] s1_time
 );
 
-  localparam logic [4:0] AGE_OUT = 5'd16;  // at or beyond every window
-
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic earlier(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] difference;
@@ -40,7 +38,8 @@ module s1_counter (
   end
 
   // STAGE A: TICK STEP
-  // Ages are kept relative to the tick of the previous hit, so the step is clipped at the age limit.
+  // Ages are kept relative to the tick of the previous hit. A step of 16 or more empties the window,
+  // so the step is clipped to 16.
   logic [31:0] last_tick;
   logic        last_seen;
   logic [31:0] step_full;
@@ -54,7 +53,7 @@ module s1_counter (
 
   always_comb begin
     if (!last_seen || (!step_full[31] && step_full >= 32'd16)) begin
-      step = AGE_OUT;
+      step = 5'd16;
     end else if (step_full[31]) begin
       step = 5'd0;
     end else begin
@@ -82,90 +81,70 @@ module s1_counter (
     end
   end
 
-  // STAGE B: CHANNEL AGES
-  logic [4:0] age [64];
-  logic [4:0] aged [64];
-  logic       b_valid;
+  // STAGE B: CHANNEL AGES AND HIT TICKS
+  // Each channel keeps the age of its last hit while it is under 16 ticks. A channel is in the window
+  // when its age at the new tick is under W. recent[a] is set when any hit came a ticks before the
+  // last hit, including earlier hits of a channel that hit again.
+  logic [63:0] channel_valid;
+  logic [3:0]  channel_age [64];
+  logic [15:0] recent;
+  logic [63:0] in_window;
+  logic [63:0] keep;
+  logic [3:0]  aged [64];
+  logic [15:0] recent_next;
+  logic        b_valid;
   logic [31:0] b_tick;
-  logic       b_was_in;
+  logic        b_was_in;
+  logic [63:0] b_inside;
 
   always_comb begin
     for (int c = 0; c < 64; c++) begin
-      logic [5:0] sum;
-      sum     = {1'b0, age[c]} + {1'b0, a_step};
-      aged[c] = (sum >= 6'(AGE_OUT)) ? AGE_OUT : sum[4:0];
+      logic [4:0] sum;
+      sum       = {1'b0, channel_age[c]} + a_step;
+      aged[c]   = sum[3:0];
+      keep[c]   = channel_valid[c] & ~sum[4];
+      in_window[c] = channel_valid[c] & (sum < window);
     end
+    recent_next = (a_step[4] ? 16'd0 : recent << a_step[3:0]) | 16'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age      <= '{default: AGE_OUT};
-      b_valid  <= 1'b0;
-      b_tick   <= '0;
-      b_was_in <= 1'b0;
+      channel_valid <= '0;
+      channel_age   <= '{default: '0};
+      recent        <= '0;
+      b_valid       <= 1'b0;
+      b_tick        <= '0;
+      b_was_in      <= 1'b0;
+      b_inside      <= '0;
     end else begin
       b_valid <= a_valid;
       if (a_valid) begin
         for (int c = 0; c < 64; c++) begin
-          age[c] <= (6'(c) == a_channel) ? 5'd0 : aged[c];
+          channel_valid[c] <= keep[c] | (6'(c) == a_channel);
+          channel_age[c]   <= (6'(c) == a_channel) ? 4'd0 : aged[c];
+          b_inside[c]      <= in_window[c] | (6'(c) == a_channel);
         end
+        recent   <= recent_next;
         b_tick   <= a_tick;
-        b_was_in <= aged[a_channel] < window;
+        b_was_in <= in_window[a_channel];
       end
     end
   end
 
-  // STAGE C: GROUP COUNTS AND AGES PRESENT
-  logic [4:0]  group_count [4];
-  logic [15:0] present;
-  logic        c_valid;
-  logic [31:0] c_tick;
-  logic        c_was_in;
-  logic [4:0]  c_group_count [4];
-  logic [15:0] c_present;
+  // STAGE C: COUNT AND EMIT
+  logic [6:0]  total;
+  logic [3:0]  spread;
+  logic [42:0] s1_fields;  // record bits 60:18, the others are zero
 
   always_comb begin
-    present = '0;
-    for (int g = 0; g < 4; g++) begin
-      group_count[g] = '0;
-      for (int i = 0; i < 16; i++) begin
-        group_count[g] = group_count[g] + {4'd0, age[16*g+i] < window};
-      end
-    end
+    total = '0;
     for (int c = 0; c < 64; c++) begin
-      if (age[c] != AGE_OUT) begin
-        present[age[c][3:0]] = 1'b1;
-      end
+      total = total + {6'd0, b_inside[c]};
     end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c_valid       <= 1'b0;
-      c_tick        <= '0;
-      c_was_in      <= 1'b0;
-      c_group_count <= '{default: '0};
-      c_present     <= '0;
-    end else begin
-      c_valid <= b_valid;
-      if (b_valid) begin
-        c_tick        <= b_tick;
-        c_was_in      <= b_was_in;
-        c_group_count <= group_count;
-        c_present     <= present;
-      end
-    end
-  end
-
-  // STAGE D: EMIT
-  logic [6:0] total;
-  logic [3:0] spread;
-
-  always_comb begin
-    total = 7'(c_group_count[0]) + 7'(c_group_count[1]) + 7'(c_group_count[2]) + 7'(c_group_count[3]);
     spread = '0;
     for (int a = 0; a < 16; a++) begin
-      if (c_present[a] && 5'(a) < window) begin
+      if (recent[a] && 5'(a) < window) begin
         spread = 4'(a);
       end
     end
@@ -174,14 +153,16 @@ module s1_counter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid  <= 1'b0;
-      s1_record <= '0;
+      s1_fields <= '0;
     end else begin
-      s1_valid <= c_valid && !c_was_in && total == count_limit;
-      if (c_valid) begin
-        s1_record <= {3'b000, c_tick, count_limit, spread, 18'd0};
+      s1_valid <= b_valid && !b_was_in && total == count_limit;
+      if (b_valid) begin
+        s1_fields <= {b_tick, count_limit, spread};
       end
     end
   end
+
+  assign s1_record = {3'b000, s1_fields, 18'd0};
 
   // WATERMARK
   // The oldest hit still in the pipeline bounds every S1 to come. Ticks are in order, so that is the
@@ -189,8 +170,6 @@ module s1_counter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_time <= '0;
-    end else if (c_valid) begin
-      s1_time <= c_tick;
     end else if (b_valid) begin
       s1_time <= b_tick;
     end else if (a_valid) begin

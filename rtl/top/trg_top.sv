@@ -32,9 +32,9 @@ module trg_top (
   input  logic        scan_en,
   input  logic        test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [47:0] scan_in,  // bits 47:40 feed the top chains stitched after synthesis
+  input  logic [55:0] scan_in,  // bits 55:40 feed the top chains stitched after synthesis
   // verilator lint_on UNUSEDSIGNAL
-  output logic [47:0] scan_out
+  output logic [55:0] scan_out
 );
 
   // CLOCK ROOTS
@@ -254,7 +254,7 @@ module trg_top (
     .cfg_rdata  (cfg_rdata[127:96])
   );
 
-  assign scan_out[47:40] = '0;
+  assign scan_out[55:40] = '0;
 
   // COMMANDS AND REGISTERS
   logic [3:0]  partition_mask;
