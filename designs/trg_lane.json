@@ -50,7 +50,6 @@
       "rtl/top/merge_node.sv",
       "rtl/top/merge_tree.sv",
       "rtl/top/s1_counter.sv",
-      "rtl/top/divider.sv",
       "rtl/top/s2_assembly.sv",
       "rtl/top/s2_finder.sv",
       "rtl/top/pairing_engine.sv",

@@ -21,7 +21,6 @@
     "rtl/top/merge_node.sv",
     "rtl/top/merge_tree.sv",
     "rtl/top/s1_counter.sv",
-    "rtl/top/divider.sv",
     "rtl/top/s2_assembly.sv",
     "rtl/top/s2_finder.sv",
     "rtl/top/pairing_engine.sv",
@@ -102,7 +101,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backlog",
+      "+test=phases",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=overflow",
+      "+test=boxcar",
+      "+test=stopped_lane",
+      "+test=sync_error",
+      "+test=pairing",
+      "+test=pedestal"
     ]
   },
   "spec": "doc/interface.rst",

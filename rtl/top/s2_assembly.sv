@@ -4,156 +4,177 @@ module s2_assembly (
   input  logic         rst_n,
   input  logic         clear,
   input  logic         release_hold,
+  input  logic [7:0]   open_tick,
   input  logic         write,
   input  logic [1:0]   word,
   input  logic [7:0]   tick,
   input  logic [71:0]  data,
-  output logic         hold_valid,
-  output logic [7:0]   hold_tick,
-  output logic [3:0]   hold_mask,        // words present in the held tick
+  output logic         complete,         // all four words of the open tick
+  output logic         passed,           // nothing more will come for the open tick
   output logic [287:0] hold_data,
   output logic [21:0]  hold_total,
   output logic [17:0]  hold_peak,
   output logic [3:0]   hold_index,       // local channel of hold_peak
-  output logic         commit,
-  output logic [7:0]   commit_tick,
-  output logic         overrun
+  output logic         far_ahead
 );
 
-  // ASSEMBLY
-  // Word 3 is parked here only while the held tick still waits to be finalized.
-  logic [287:0] part_data;
-  logic [3:0]   part_mask;
-  logic [7:0]   part_tick;
-  logic [21:0]  part_total;
-  logic [17:0]  part_peak;
-  logic [3:0]   part_index;
+  // EARLY WORDS
+  // Words of the next tick park here while the open tick is held, with their
+  // own running total and peak. At the release all of them move into the hold
+  // at once, so a partition that runs ahead never falls further behind. With
+  // 22 ns of lane skew and bubbles, all four words of the next tick were seen
+  // to arrive before the release, so the park holds a whole tick.
+  logic [287:0] park_data;
+  logic [3:0]   park_valid;
+  logic [21:0]  park_total;
+  logic [17:0]  park_peak;
+  logic [3:0]   park_index;
+  logic [3:0]   hold_mask;
 
-  // WORD TOTAL AND PEAK
-  logic [17:0] value [4];
-  logic [19:0] word_total;
-  logic [17:0] word_peak;
-  logic [1:0]  word_lane;
+  logic [7:0]   lead;
+  logic         current;
+  logic         early;
+  logic         parked;
 
   always_comb begin
-    logic [17:0] low_peak;
-    logic [17:0] high_peak;
-    logic        low_pick;
-    logic        high_pick;
-    for (int j = 0; j < 4; j++) begin
-      value[j] = data[18*j +: 18];
-    end
-    word_total = 20'(value[0]) + 20'(value[1]) + 20'(value[2]) + 20'(value[3]);
-    low_pick = value[1] > value[0];
-    high_pick = value[3] > value[2];
-    low_peak = low_pick ? value[1] : value[0];
-    high_peak = high_pick ? value[3] : value[2];
-    if (high_peak > low_peak) begin
-      word_peak = high_peak;
-      word_lane = {1'b1, high_pick};
-    end else begin
-      word_peak = low_peak;
-      word_lane = {1'b0, low_pick};
-    end
+    lead = tick - open_tick;
+    current = write && !clear && lead == 8'd0 && !hold_mask[3] && !release_hold;
+    early = write && !clear && lead == 8'd1;
+    parked = park_valid != 4'd0;
   end
 
-  // RUNNING TOTAL AND PEAK
-  // Words of a tick arrive in channel order, so a strict compare keeps the
-  // lowest channel on a tie. A new tick starts from a peak of zero on channel 0.
-  logic        hold_busy;
-  logic        parked;
-  logic        later;
-  logic        move;
-  logic        direct;
+  assign complete = hold_mask == 4'hF;
+  assign passed = hold_mask[3] || parked || (write && !lead[7] && lead != 8'd0);
+  assign far_ahead = write && !clear && !lead[7] && lead > 8'd1;
+
+  // WORD TOTAL AND PEAK
+  // The five candidates (running peak, then channels in order) are compared
+  // pairwise in one level, so the lowest channel wins a tie.
+  logic [17:0] value [5];
+  logic [19:0] word_total;
   logic        fresh;
-  logic [21:0] base_total;
-  logic [17:0] base_peak;
-  logic [3:0]  base_index;
   logic [21:0] next_total;
   logic [17:0] next_peak;
   logic [3:0]  next_index;
 
   always_comb begin
-    hold_busy = hold_valid && !release_hold && !clear;
-    parked = part_mask[3];
-    later = write && part_mask != 4'd0 && part_tick != tick;
-    move = !clear && part_mask != 4'd0 && (parked || later) && !hold_busy;
-    direct = write && word == 2'd3 && !hold_busy && !parked && !later;
-    fresh = clear || part_mask == 4'd0 || part_tick != tick || move;
-    base_total = fresh ? 22'd0 : part_total;
-    base_peak = fresh ? 18'd0 : part_peak;
-    base_index = fresh ? 4'd0 : part_index;
-    next_total = base_total + 22'(word_total);
-    if (word_peak > base_peak) begin
-      next_peak = word_peak;
-      next_index = {word, word_lane};
+    logic [4:0] win;
+    logic       above [5][5];
+    logic [21:0] base_total;
+    logic [3:0]  base_index;
+
+    if (early) begin
+      fresh = !parked;
+      value[0] = fresh ? 18'd0 : park_peak;
+      base_total = fresh ? 22'd0 : park_total;
+      base_index = fresh ? 4'd0 : park_index;
     end else begin
-      next_peak = base_peak;
+      fresh = hold_mask == 4'd0;
+      value[0] = fresh ? 18'd0 : hold_peak;
+      base_total = fresh ? 22'd0 : hold_total;
+      base_index = fresh ? 4'd0 : hold_index;
+    end
+    for (int j = 0; j < 4; j++) begin
+      value[j + 1] = data[18*j +: 18];
+    end
+    word_total = 20'(value[1]) + 20'(value[2]) + 20'(value[3]) + 20'(value[4]);
+    next_total = base_total + 22'(word_total);
+
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 5; b++) begin
+        above[a][b] = value[a] > value[b];
+      end
+    end
+    for (int a = 0; a < 5; a++) begin
+      win[a] = 1'b1;
+      for (int b = 0; b < 5; b++) begin
+        if (b < a && !above[a][b]) begin
+          win[a] = 1'b0;
+        end
+        if (b > a && above[b][a]) begin
+          win[a] = 1'b0;
+        end
+      end
+    end
+
+    next_peak = '0;
+    next_index = '0;
+    for (int a = 0; a < 5; a++) begin
+      if (win[a]) begin
+        next_peak = next_peak | value[a];
+      end
+    end
+    if (win[0]) begin
       next_index = base_index;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (win[j + 1]) begin
+        next_index = next_index | {word, 2'(j)};
+      end
     end
   end
 
-  assign commit = direct || move;
-  assign commit_tick = direct ? tick : part_tick;
-  assign overrun = later && hold_busy;
-
+  // HOLD
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_data <= '0;
-      part_mask <= '0;
-      part_tick <= '0;
-      part_total <= '0;
-      part_peak <= '0;
-      part_index <= '0;
-      hold_valid <= 1'b0;
-      hold_tick <= '0;
       hold_mask <= '0;
       hold_data <= '0;
       hold_total <= '0;
       hold_peak <= '0;
       hold_index <= '0;
+      park_data <= '0;
+      park_valid <= '0;
+      park_total <= '0;
+      park_peak <= '0;
+      park_index <= '0;
+    end else if (clear) begin
+      hold_mask <= '0;
+      park_valid <= '0;
     end else begin
-      if (clear || move) begin
-        part_mask <= '0;
-      end
-      if (clear || release_hold) begin
-        hold_valid <= 1'b0;
-      end
-
-      // word 3 goes straight to the hold when it is free
-      if (direct) begin
-        hold_valid <= 1'b1;
-        hold_tick <= tick;
-        hold_mask <= {1'b1, fresh ? 3'd0 : part_mask[2:0]};
-        hold_data <= {data, part_data[215:0]};
+      if (current) begin
+        hold_mask <= hold_mask | 4'(1 << word);
         hold_total <= next_total;
         hold_peak <= next_peak;
         hold_index <= next_index;
-        part_mask <= '0;
-      end
-
-      // a parked tick, or one cut short by a later word, moves on
-      if (move) begin
-        hold_valid <= 1'b1;
-        hold_tick <= part_tick;
-        hold_mask <= part_mask;
-        hold_data <= part_data;
-        hold_total <= part_total;
-        hold_peak <= part_peak;
-        hold_index <= part_index;
-      end
-
-      if (write && !direct) begin
         for (int w = 0; w < 4; w++) begin
           if (word == 2'(w)) begin
-            part_data[72*w +: 72] <= data;
+            hold_data[72*w +: 72] <= data;
           end
         end
-        part_mask <= (fresh ? 4'd0 : part_mask) | 4'(1 << word);
-        part_tick <= tick;
-        part_total <= next_total;
-        part_peak <= next_peak;
-        part_index <= next_index;
+      end
+
+      if (early && !release_hold) begin
+        park_total <= next_total;
+        park_peak <= next_peak;
+        park_index <= next_index;
+        for (int w = 0; w < 4; w++) begin
+          if (word == 2'(w)) begin
+            park_data[72*w +: 72] <= data;
+            park_valid[w] <= 1'b1;
+          end
+        end
+      end
+
+      // parked words and an early word at the release edge open the next tick
+      if (release_hold) begin
+        hold_mask <= park_valid | (early ? 4'(1 << word) : 4'd0);
+        park_valid <= '0;
+        if (early) begin
+          hold_total <= next_total;
+          hold_peak <= next_peak;
+          hold_index <= next_index;
+        end else begin
+          hold_total <= park_total;
+          hold_peak <= park_peak;
+          hold_index <= park_index;
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (early && word == 2'(w)) begin
+            hold_data[72*w +: 72] <= data;
+          end else if (park_valid[w]) begin
+            hold_data[72*w +: 72] <= park_data[72*w +: 72];
+          end
+        end
       end
     end
   end
