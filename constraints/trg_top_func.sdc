@@ -79,7 +79,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
 # partition runs in its lane domain, so its two ports are timed against that
 # lane's clock.
 set core_chain_ports {}
-for {set bit 0} {$bit < 48} {incr bit} {
+set chain_bits [llength [get_ports {scan_in[*]}]]
+for {set bit 0} {$bit < $chain_bits} {incr bit} {
   if {$bit < 40 && $bit % 10 == 0} {
     set lane [expr {$bit / 10}]
     set chain_in [get_ports "scan_in\[$bit\]"]

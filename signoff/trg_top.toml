@@ -38,7 +38,7 @@ lib = { slow_1p08V_125C = "build/lane/views/trg_lane_slow.lib", typ_1p20V_25C = 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
+reason = "the top's flops are swapped to scan flops after the floorplan and stitched into sixteen chains after global placement"
 
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
 # The scan ports are timed in functional mode with the stream budgets, and the

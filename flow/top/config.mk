@@ -38,7 +38,12 @@ export TOP_UTILIZATION = 0.53
 export TOP_HALO = 20
 export TOP_PARTITION_LIFT = 20
 export TOP_EAST_CHANNEL = 100
+export TOP_ASPECT = 2.5
 export TOP_BAND_HEIGHT ?=
+# Partition plus channel is ten strap pitches (916.8 um), which is also a
+# whole number of 0.48 um Metal2 pitches, so every copy stays on the tracks.
+export TOP_STRAP_PITCH = 91.68
+export TOP_COPY_PITCHES = 10
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -55,20 +60,26 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export TOP_SCAN_CHAINS = 8
+export TOP_SCAN_CHAINS = 16
 export TOP_SCAN_FIRST_BIT = 40
 export TOP_SCAN_MAX_LENGTH = 500
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/fanout_trees.tcl
+export TOP_TREE_LEAF_FANOUT = 8
+export TOP_TREE_BRANCH_FANOUT = 4
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 
 # TOP STEPS
-.PHONY: do-top-outline do-top-cuts do-top-timing do-top-export
+.PHONY: do-top-outline do-top-cuts do-top-repair do-top-timing do-top-export
 do-top-outline:
 	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/outline.tcl
 
 do-top-cuts:
 	$(OPENROAD_CMD) $(PROJECT_ROOT)/scripts/count_cuts.tcl
+
+do-top-repair:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/place_repair.tcl
 
 do-top-timing:
 	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/placed_timing.tcl

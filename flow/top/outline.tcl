@@ -20,30 +20,43 @@ set width [expr {[$lane_master getWidth] / $um}]
 set height [expr {[$lane_master getHeight] / $um}]
 
 # STRAP PITCH
-# The partition's own TopMetal1 supply pins give the pitch that every copy
-# and the top must share.
-set strap_x {}
-foreach mpin [[$lane_master findMTerm VDD] getMPins] {
-  foreach box [$mpin getGeometry] {
-    if {[[$box getTechLayer] getName] eq "TopMetal1"} {
-      lappend strap_x [expr {[$box xMin] / $um}]
+# The partition's own TopMetal1 supply pins must repeat at the pitch that the
+# top is planned for, or the copies miss the top's straps.
+set pitch $::env(TOP_STRAP_PITCH)
+foreach net {VDD VSS} {
+  set strap_x {}
+  foreach mpin [[$lane_master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend strap_x [expr {[$box xMin] / $um}]
+      }
+    }
+  }
+  set strap_x [lsort -real -unique $strap_x]
+  if {[llength $strap_x] < 2} {
+    error "trg_lane has fewer than two TopMetal1 $net straps"
+  }
+  foreach x [lrange $strap_x 1 end] {
+    set steps [expr {($x - [lindex $strap_x 0]) / $pitch}]
+    if {abs($steps - round($steps)) * $pitch > 0.005} {
+      error [format "trg_lane %s straps at %.3f and %.3f um are not on the %.2f um pitch" \
+        $net [lindex $strap_x 0] $x $pitch]
     }
   }
 }
-set strap_x [lsort -real -unique $strap_x]
-if {[llength $strap_x] < 2} {
-  error "trg_lane has fewer than two TopMetal1 VDD straps"
-}
-set pitch [expr {[lindex $strap_x 1] - [lindex $strap_x 0]}]
 
 # PARTITION ROW
-# The copy pitch is the smallest whole number of strap pitches that leaves a
-# channel of at least one halo between partitions.
-set copies [expr {int(ceil(($width + $halo) / $pitch - 1e-6))}]
-set copy_pitch [expr {$copies * $pitch}]
+# The copy pitch must also be a whole number of 0.48 um Metal2 pitches, and
+# the channel at least one halo and at most 40 um wide.
+set copy_pitch [expr {$::env(TOP_COPY_PITCHES) * $pitch}]
+set tracks [expr {$copy_pitch / 0.48}]
+if {abs($tracks - round($tracks)) > 1e-6} {
+  error [format "copy pitch of %.3f um is off the 0.48 um track grid" $copy_pitch]
+}
 set channel [expr {$copy_pitch - $width}]
-if {$channel > 40.0 + 1e-6} {
-  error [format "channel of %.2f um is over 40 um: partition width %.2f, strap pitch %.2f" $channel $width $pitch]
+if {$channel < $halo - 1e-6 || $channel > 40.0 + 1e-6} {
+  error [format "channel of %.2f um is outside %d to 40 um: partition width %.2f, copy pitch %.2f" \
+    $channel $halo $width $copy_pitch]
 }
 set row_width [expr {4 * $width + 3 * $channel}]
 set die_width [expr {$halo + $row_width + $east}]
@@ -86,21 +99,27 @@ foreach sram $srams {
 set partition_blocked [expr {($row_width + 2 * $halo) * ($height + $halo)}]
 set needed [expr {$planned_area / $utilization + $partition_blocked + $sram_blocked}]
 set band [expr {$needed / $die_width - $lift - $height}]
+set area_band $band
 # The band holds at least the SRAM row with its halo and 60 um of logic
 # under it. TOP_BAND_HEIGHT raises it where the cut count asks for more.
 set band_floor [expr {$sram_height + 2 * $halo + 60.0}]
 if {[info exists ::env(TOP_BAND_HEIGHT)] && $::env(TOP_BAND_HEIGHT) ne ""} {
   set band_floor [expr {max($band_floor, $::env(TOP_BAND_HEIGHT))}]
 }
-set band [expr {max($band, $band_floor)}]
+# The band is raised to the planned aspect ratio where the area leaves room.
+set die_width [expr {ceil($die_width / 0.48) * 0.48}]
+set aspect_band [expr {$die_width / $::env(TOP_ASPECT) - $lift - $height}]
+set band [expr {max($band, $band_floor, $aspect_band)}]
 set band [expr {ceil($band / 3.78) * 3.78}]
 set die_height [expr {$lift + $height + $band}]
-set die_width [expr {ceil($die_width / 0.48) * 0.48}]
 set die_height [expr {ceil($die_height / 0.42) * 0.42}]
+set limit [expr {$area_band > max($band_floor, $aspect_band) ? "cell area" : ($band_floor > $aspect_band ? "band floor" : "aspect ratio")}]
 
 set free [expr {$die_width * $die_height - $partition_blocked - $sram_blocked}]
-set summary [format "die %.2f x %.2f um, partitions %.2f x %.2f um, strap pitch %.2f um, channel %.2f um, band %.2f um" \
-  $die_width $die_height $width $height $pitch $channel $band]
+set summary [format "die %.2f x %.2f um (%.2f:1, band set by %s), partitions %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $limit $width $height]
+append summary [format "\ncopy pitch %.2f um, strap pitch %.2f um, channel %.2f um, band %.2f um (%.2f um from cell area, %.2f um at %.1f:1)" \
+  $copy_pitch $pitch $channel $band $area_band $aspect_band $::env(TOP_ASPECT)]
 append summary [format "\ncells %.0f um2, flops %d, planned %.0f um2, free %.0f um2, planned utilization %.1f%%" \
   $cell_area $flops $planned_area $free [expr {100.0 * $planned_area / $free}]]
 puts $summary
@@ -109,7 +128,6 @@ set out [open $::env(TOP_BUILD)/outline.mk w]
 puts $out [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
 puts $out [format "export CORE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
 puts $out [format "export TOP_CHANNEL = %.3f" $channel]
-puts $out [format "export TOP_STRAP_PITCH = %.3f" $pitch]
 close $out
 set report [open $::env(TOP_BUILD)/outline.txt w]
 puts $report $summary

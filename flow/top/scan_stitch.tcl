@@ -2,42 +2,7 @@ set block [ord::get_db_block]
 set um [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 
 # CLOCK DOMAINS
-# A flop belongs to the root that its clock net reaches through buffers,
-# inverters and gates: a test mux or a port.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set hop 0} {$hop < 16} {incr hop} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {[string match *mux2* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input ""
-    foreach other [$inst getITerms] {
-      if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
-        set input $other
-        break
-      }
-    }
-    if {$input eq ""} {
-      return [$inst getName]
-    }
-    set net [$input getNet]
-  }
-  return [$net getName]
-}
-
+source [file dirname [info script]]/clock_root.tcl
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -77,7 +42,7 @@ proc center {inst} {
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create [ord::get_db_block] $name]
     $iterm connect $net
   }
   return $net
@@ -160,3 +125,5 @@ foreach root $domain_names {
 }
 close $report
 puts "scan stitch: $total flops on $chain_count chains"
+
+source [file dirname [info script]]/scan_check.tcl

@@ -2,45 +2,139 @@ TOP_BUILD = $(CURDIR)/build/top
 LANE_VIEWS ?= $(CURDIR)/build/lane/views
 TOP_RTL_FILES ?= $(wildcard rtl/lib/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
 TOP_FUNC_SDC = constraints/trg_top_func.sdc
+TOP_SUMS = $(TOP_BUILD)/sums
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/trg_top/base
+TOP_NETLIST = $(TOP_BUILD)/synth/trg_top.v
+TOP_PLACED_DEF = $(TOP_BUILD)/placed/trg_top.def
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) NUM_CORES=4 $(TOP_FLOW_TOOLS)
-TOP_SCRIPTS = $(wildcard flow/top/*.tcl) flow/top/config.mk
+TOP_CONFIG = flow/top/config.mk
+TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/top/,outline.tcl macros.tcl rows.tcl pdn.tcl pdn_joins.tcl tracks.tcl route_layers.tcl scan_swap.tcl)
+TOP_SCAN_SCRIPTS = $(addprefix flow/top/,scan_stitch.tcl scan_check.tcl clock_root.tcl)
+TOP_TIMES = $(TOP_BUILD)/stage_times.txt
 
-.PHONY: top-synth top-floorplan top-cuts top-place top-timing
+.PHONY: top-synth top-floorplan top-cuts top-place top-repair top-export top-timing top-early top-early-synth top-picture top-force
+
+# CONTENT SUMS
+# A stage is redone when the sum of its inputs changes. The sum file is
+# rewritten only then, so its date follows the content and not the inputs'
+# dates.
+define top_content_sum
+$(TOP_SUMS)/$(1).sum: $(2) top-force
+	@mkdir -p $(TOP_SUMS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
+endef
+
+$(eval $(call top_content_sum,synth,$(TOP_RTL_FILES) $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib tools/top_synth.tcl))
+$(eval $(call top_content_sum,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane.lef $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS)))
+$(eval $(call top_content_sum,cuts,$(TOP_RESULTS)/2_floorplan.odb scripts/count_cuts.tcl flow/top/route_layers.tcl))
+$(eval $(call top_content_sum,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/cuts.txt $(TOP_CONFIG) $(TOP_SCAN_SCRIPTS) flow/top/fanout_trees.tcl))
+$(eval $(call top_content_sum,repair,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(TOP_CONFIG) flow/top/place_repair.tcl))
+$(eval $(call top_content_sum,export,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_SCAN_SCRIPTS) flow/top/export.tcl))
+$(eval $(call top_content_sum,timing,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib flow/top/placed_timing.tcl))
+$(eval $(call top_content_sum,picture,$(TOP_PLACED_DEF) $(LANE_VIEWS)/trg_lane.lef flow/top/picture.tcl))
+
+top-force:
+
+# Each stage appends its start and end time, in seconds, to the stage log.
+top_stamp = @echo "$(1) $(2) $$(date +%s)" >> $(TOP_TIMES)
 
 # SYNTHESIS
-top-synth: $(TOP_BUILD)/synth/trg_top.v
+top-synth: $(TOP_NETLIST)
 
-$(TOP_BUILD)/synth/trg_top.v: $(TOP_RTL_FILES) $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib tools/top_synth.tcl
+$(TOP_NETLIST): $(TOP_SUMS)/synth.sum
+	$(call top_stamp,synth,start)
 	$(top_synthesis)
+	cat $(TOP_BUILD)/synth/unit_counts.txt
+	$(call top_stamp,synth,end)
 
 # FLOORPLAN
 # The outline is derived between reading the netlist and the floorplan, so
 # it follows the partition abstract and the top's cell area.
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth/trg_top.v $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane.lef $(TOP_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_SUMS)/floorplan.sum
+	$(call top_stamp,floorplan,start)
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_BUILD)/synth/trg_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 	$(TOP_FLOW) do-top-outline
+	cat $(TOP_BUILD)/outline.txt
 	$(TOP_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call top_stamp,floorplan,end)
 
 # BAND CUTS
 top-cuts: $(TOP_BUILD)/cuts.txt
 
-$(TOP_BUILD)/cuts.txt: $(TOP_RESULTS)/2_floorplan.odb scripts/count_cuts.tcl
+$(TOP_BUILD)/cuts.txt: $(TOP_SUMS)/cuts.sum
+	$(call top_stamp,cuts,start)
 	$(TOP_FLOW) do-top-cuts
+	$(call top_stamp,cuts,end)
 
 # PLACEMENT
-top-place: $(TOP_RESULTS)/3_place.odb
+# The scan chains are stitched after global placement and checked there, and
+# the fanout trees are built before the placed design is resized.
+top-place: $(TOP_RESULTS)/3_5_place_dp.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/cuts.txt
-	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(TOP_FLOW) do-top-export
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_SUMS)/place.sum
+	$(call top_stamp,place,start)
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	$(call top_stamp,place,end)
 
-top-timing: $(TOP_RESULTS)/3_place.odb
-	$(TOP_FLOW) do-top-timing
+# PLACEMENT REPAIR
+# Setup is repaired at the slow corner alone. The repaired database also
+# becomes 3_place.odb, which the clock tree step reads.
+top-repair: $(TOP_RESULTS)/3_6_place_repair.odb
+
+$(TOP_RESULTS)/3_6_place_repair.odb: $(TOP_SUMS)/repair.sum
+	$(call top_stamp,repair,start)
+	$(TOP_FLOW) do-top-repair > $(TOP_BUILD)/repair.log 2>&1 || (tail -20 $(TOP_BUILD)/repair.log; exit 1)
+	grep -E '^(before|after) repair' $(TOP_BUILD)/repair.log
+	cp $@ $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-3_place.sdc
+	$(call top_stamp,repair,end)
+
+# EXPORT
+top-export: $(TOP_PLACED_DEF)
+
+$(TOP_PLACED_DEF): $(TOP_SUMS)/export.sum
+	$(call top_stamp,export,start)
+	mkdir -p $(TOP_BUILD)/placed
+	$(TOP_FLOW) do-top-export > $(TOP_BUILD)/placed/export.log 2>&1 || (tail -20 $(TOP_BUILD)/placed/export.log; exit 1)
+	grep '^scan check' $(TOP_BUILD)/placed/export.log
+	$(call top_stamp,export,end)
+
+# PLACED TIMING
+# One session per corner, with ideal clocks and scan_en held low.
+top-timing: $(TOP_BUILD)/placed/timing_fast.txt
+
+$(TOP_BUILD)/placed/timing_fast.txt: $(TOP_SUMS)/timing.sum
+	$(call top_stamp,timing,start)
+	mkdir -p $(TOP_BUILD)/placed
+	for corner in slow fast; do \
+	  $(TOP_FLOW) do-top-timing TOP_CORNER=$$corner > $(TOP_BUILD)/placed/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/placed/timing_$$corner.log; exit 1; }; \
+	  head -1 $(TOP_BUILD)/placed/timing_$$corner.txt; \
+	done
+	$(call top_stamp,timing,end)
+
+# EARLY SIGN-OFF
+top-early: $(TOP_PLACED_DEF)
+	signoff run signoff/trg_top.toml --early $(TOP_PLACED_DEF)
+
+top-early-synth: $(TOP_NETLIST)
+	signoff run signoff/trg_top.toml --early $(TOP_NETLIST)
+
+# PICTURE
+# OpenROAD draws the placed DEF in a session without a screen.
+TOP_PICTURE = $(TOP_BUILD)/picture/trg_top_placed.png
+top-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP_SUMS)/picture.sum
+	mkdir -p $(dir $@)
+	TOP_DEF=$(TOP_PLACED_DEF) TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1000 LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/picture/picture.log; exit 1)

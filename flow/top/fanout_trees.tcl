@@ -1,0 +1,139 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# HIGH FANOUT NETS
+# The scan enable and the retimed core resets each reach thousands of pins.
+# Left to the repair they become long buffer chains (the first placement lost
+# 2.62 ns of recovery on the reset), so each gets a tree by location here,
+# before the repair of the placed design.
+proc tree_roots {} {
+  set roots [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *reset_mux* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend roots [$iterm getNet]
+      }
+    }
+  }
+  return $roots
+}
+
+# Buffers already on a net are taken out, so that every load hangs on the
+# root net again.
+proc collapse_buffers {root} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      set net [$output getNet]
+      set loads {}
+      if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {$load ne $output} {
+            lappend loads $load
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      foreach load $loads {
+        $load connect $root
+      }
+      incr removed
+      set again 1
+      break
+    }
+  }
+  return $removed
+}
+
+proc center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of at most the given size, cut across the longer side in proportion
+# to the groups on each side.
+proc split_groups {sinks size} {
+  set count [llength $sinks]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$groups <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
+  set cut [expr {round($count * ($groups / 2) / double($groups))}]
+  return [concat [split_groups [lrange $sorted 0 $cut-1] $size] [split_groups [lrange $sorted $cut end] $size]]
+}
+
+# TREES
+# Each level puts one buffer at the middle of every group and moves the
+# group's pins onto that buffer's own net. Buffers and nets are marked
+# dont_touch, because the repairs would otherwise rebuild the trees.
+set leaf_fanout $::env(TOP_TREE_LEAF_FANOUT)
+set branch_fanout $::env(TOP_TREE_BRANCH_FANOUT)
+set tree_index 0
+foreach root [tree_roots] {
+  set removed [collapse_buffers $root]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[center $iterm] $iterm]
+    }
+  }
+  set root_name [$root getName]
+  if {[llength $sinks] <= $leaf_fanout} {
+    puts "fanout tree: $root_name has [llength $sinks] loads and keeps none"
+    continue
+  }
+  set loads [llength $sinks]
+  set level 0
+  set fanout $leaf_fanout
+  set counts {}
+  set tree {}
+  while {[llength $sinks] > $branch_fanout} {
+    set master [$db findMaster [expr {$level ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    set next {}
+    set index 0
+    foreach group [split_groups $sinks $fanout] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      set name fanout_tree_${tree_index}_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      foreach sink $group {
+        set pin [lindex $sink 2]
+        $pin disconnect
+        $pin connect $net
+      }
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend tree $buffer $net
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    lappend counts $index
+    set sinks $next
+    set fanout $branch_fanout
+    incr level
+  }
+  foreach {buffer net} $tree {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+  puts "fanout tree $tree_index: $root_name, $loads loads, $removed buffers taken out, $level levels, buffers per level from the loads up: $counts"
+  incr tree_index
+}

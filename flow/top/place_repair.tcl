@@ -1,0 +1,30 @@
+# SLOW CORNER
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_5_place_dp.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+estimate_parasitics -placement
+puts [format "before repair: worst slack %.3f ns, tns %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_checks -path_delay max -format end -group_path_count 3
+
+# SETUP REPAIR
+# Hold waits for the clock tree, where the real insertion delays are known.
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "after repair: worst slack %.3f ns, tns %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_checks -path_delay max -format end -group_path_count 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/3_6_place_repair.odb
