@@ -71,3 +71,19 @@ $(eval $(call content_sum,repair,$(LANE_RESULTS)/3_5_place_dp.odb $(LANE_FUNC_SD
 $(eval $(call content_sum,export,$(LANE_RESULTS)/3_6_place_repair.odb flow/lane/export.tcl flow/lane/views.tcl flow/lane/place_timing.tcl))
 
 include tools/flow.mk
+include tools/top.mk flow/top/top.mk
+
+# SPECIFICATION CHECKS
+# Lock, design and bench of both levels, each into a folder of its own because a run empties its folder.
+.PHONY: check-function ci all
+
+check-function:
+	signoff run signoff/trg_top.toml --only lock,design,bench --out build/check/trg_top
+	signoff run signoff/trg_lane.toml --only lock,design,bench --out build/check/trg_lane
+
+# CONTINUOUS INTEGRATION
+# The lane partition is taken through placement with its own checks, equivalence and the early sign-off
+# check. The top is judged early on its synthesized netlist, which needs the partition's views.
+ci: check-function lane-ci top-early-synth
+
+all: lane-ci top-export top-timing top-early

@@ -135,6 +135,6 @@ top-picture: $(TOP_PICTURE)
 
 $(TOP_PICTURE): $(TOP_SUMS)/picture.sum
 	mkdir -p $(dir $@)
-	TOP_DEF=$(TOP_PLACED_DEF) TOP_PICTURE=$@ TOP_PICTURE_WIDTH=1000 LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	TOP_DEF=$(TOP_PLACED_DEF) TOP_PICTURE=$@ TOP_PICTURE_WIDTH=2000 LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/picture/picture.log; exit 1)
