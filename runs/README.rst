@@ -18,3 +18,53 @@ specification's uncertainty, in ns.
      - DRC
      - cell area um2
      - record
+   * - first-synthesis
+     - trg_lane
+     - synthesis
+     - +0.009 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 343,895 (logic)
+     - first-synthesis.rst
+   * - lane-placement-1
+     - trg_lane
+     - placement, no repair
+     - -1.53
+     - -34.68
+     - -0.65
+     - --
+     - --
+     - --
+     - lane-placement-1.rst
+   * - top-placement-1
+     - trg_top
+     - placement, no repair
+     - -2.65
+     - -2,581
+     - -0.68
+     - --
+     - --
+     - 744,990 (logic)
+     - top-placement-1.rst
+   * - lane-placement-2
+     - trg_lane
+     - placement with repair
+     - +0.122
+     - 0
+     - -0.650
+     - --
+     - --
+     - --
+     - lane-placement-2.rst
+   * - top-placement-2
+     - trg_top
+     - placement with repair
+     - +0.010
+     - 0
+     - -0.677
+     - --
+     - --
+     - 678,231 (logic)
+     - top-placement-2.rst
