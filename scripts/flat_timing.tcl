@@ -1,0 +1,140 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(CHECK_CORNER)
+set lib_suffix [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
+set lane_srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set top_srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set failures 0
+
+proc report_item {name passed detail} {
+  global failures
+  puts [format "%-4s %-26s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr failures
+  }
+}
+
+# PLACEMENT ESTIMATES
+# Until the router has run, each level's placed DEF gives estimated wires, written as SPEF so that the
+# flat session below reads them exactly as it will read the extracted files.
+if {[info exists ::env(CHECK_ESTIMATE_DEF)]} {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
+  foreach sram [concat $lane_srams $top_srams] {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+    read_liberty $kit/sg13g2_sram/lib/${sram}_${corner}_[lindex $lib_suffix 1].lib
+  }
+  if {[info exists ::env(CHECK_LANE_LEF)]} {
+    read_lef $::env(CHECK_LANE_LEF)
+    read_liberty $::env(CHECK_LANE_LIB)
+  }
+  read_def $::env(CHECK_ESTIMATE_DEF)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement -spef_file $::env(CHECK_ESTIMATE_SPEF)
+  exit 0
+}
+
+# FLAT DESIGN
+# Both levels' netlists are linked into one design, and each partition copy reads the partition's own
+# parasitics under its instance path.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
+foreach sram [concat $lane_srams $top_srams] {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_${corner}_[lindex $lib_suffix 1].lib
+}
+read_verilog $::env(CHECK_LANE_NETLIST)
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design trg_top
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == trg_lane" *] { get_full_name $cell }]]
+report_item partitions [expr {[llength $partitions] == 4}] "[llength $partitions] trg_lane copies linked: $partitions"
+
+read_spef $::env(CHECK_TOP_SPEF_$corner)
+foreach partition $partitions {
+  read_spef -path $partition $::env(CHECK_LANE_SPEF_$corner)
+}
+
+# Drivers without parasitics are allowed only where nothing is loaded, such as an SRAM output left open,
+# or where the net is constant: a tie cell, or a buffer or inverter fed by one.
+proc constant_driver {pin depth} {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match sg13g2_tie* $master]} {
+    return 1
+  }
+  if {$depth > 3 || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+    return 0
+  }
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+    return [constant_driver $driver [expr {$depth + 1}]]
+  }
+  return 0
+}
+
+set listing $::env(CHECK_REPORT).annotation
+report_parasitic_annotation -report_unannotated > $listing
+set stream [open $listing]
+set lines [split [string trim [read $stream]] "\n"]
+close $stream
+set bare_count unknown
+if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> bare_count]} {
+  report_item annotation 0 "unreadable annotation report: [lindex $lines 0]"
+  set lines {}
+}
+set loaded_bare {}
+foreach line [lrange $lines 1 end] {
+  if {[string match "Found *" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin eq ""} {
+    lappend loaded_bare "[string trim $line] (not found)"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+      && ![constant_driver $pin 0]} {
+    lappend loaded_bare [string trim $line]
+  }
+}
+report_item annotation [expr {[llength $loaded_bare] == 0}] \
+  [string trim "[llength $loaded_bare] loaded drivers of $bare_count without parasitics ($::env(CHECK_PARASITICS)) [lrange $loaded_bare 0 2]"]
+
+# MODE
+# Once a tree exists, the port budgets in the constraints count from its mean arrival.
+set clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
+read_sdc $::env(CHECK_SDC)
+set mode $::env(CHECK_MODE)
+# The top's constraints see each partition as a timing model, which already covers the crossings inside
+# it. Flat, those crossings are the partition's own, so its bounds are applied to every lane clock.
+if {$mode eq "func"} {
+  foreach lane {0 1 2 3} {
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
+  }
+}
+set clocks $::env(CHECK_CLOCKS)
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# SLACK
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set basis "$::env(CHECK_PARASITICS), $clocks clocks"
+report_item setup/$mode/$corner [expr {$setup_wns >= 0.0}] [format "wns %.3f ns tns %.3f ns (%s)" $setup_wns $setup_tns $basis]
+report_item hold/$mode/$corner [expr {$hold_wns >= 0.0}] [format "wns %.3f ns tns %.3f ns (%s)" $hold_wns $hold_tns $basis]
+
+set report $::env(CHECK_REPORT)
+report_checks -path_delay max -group_path_count 5 -format end > $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} >> $report
+report_checks -path_delay min -fields {slew cap fanout} >> $report
+
+if {$failures} {
+  puts "flat timing $mode $corner: $failures failed"
+  exit 1
+}
+puts "flat timing $mode $corner: all passed"

@@ -1,0 +1,1 @@
+s/\.SCD(\\u_config\.threshold\[126\] ),/.SCD(scan_in[1]),/
