@@ -30,7 +30,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
@@ -60,14 +60,22 @@
       "tb/trg_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backlog",
+      "+test=phases",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=overflow",
+      "+test=boxcar",
+      "+test=stopped_lane",
+      "+test=sync_error",
+      "+test=pairing",
+      "+test=pedestal"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1661 @@
+// Self-checking testbench of trg_top against the reference model.
+module trg_tb;
+  import trg_model_pkg::*;
+
+  localparam real LANE_PERIOD = 8.0;
+  localparam real TICK_NS     = 32.0;
+  localparam real ORIGIN_NS   = 20.0;
+
+  // DUT PORTS
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic [3:0]  lane_clk = 0;
+  logic [3:0]  lane_rst_n = 0;
+  logic [47:0] lane_data [4];
+  logic [3:0]  lane_frame = 0;
+  logic [3:0]  lane_sync = 0;
+  logic        cmd_valid = 0;
+  wire         cmd_ready;
+  logic [31:0] cmd_data = 0;
+  wire         rec_valid;
+  logic        rec_ready = 0;
+  wire  [63:0] rec_data;
+  logic        scan_clk = 0;
+  logic        scan_en = 0;
+  logic        test_mode = 1;
+  logic [55:0] scan_in = 0;
+  wire  [55:0] scan_out;
+
+  initial
+    for (int lane = 0; lane < 4; lane++)
+      lane_data[lane] = 0;
+
+  trg_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane0_clk   (lane_clk[0]),
+    .lane0_rst_n (lane_rst_n[0]),
+    .lane0_data  (lane_data[0]),
+    .lane0_frame (lane_frame[0]),
+    .lane0_sync  (lane_sync[0]),
+    .lane1_clk   (lane_clk[1]),
+    .lane1_rst_n (lane_rst_n[1]),
+    .lane1_data  (lane_data[1]),
+    .lane1_frame (lane_frame[1]),
+    .lane1_sync  (lane_sync[1]),
+    .lane2_clk   (lane_clk[2]),
+    .lane2_rst_n (lane_rst_n[2]),
+    .lane2_data  (lane_data[2]),
+    .lane2_frame (lane_frame[2]),
+    .lane2_sync  (lane_sync[2]),
+    .lane3_clk   (lane_clk[3]),
+    .lane3_rst_n (lane_rst_n[3]),
+    .lane3_data  (lane_data[3]),
+    .lane3_frame (lane_frame[3]),
+    .lane3_sync  (lane_sync[3]),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_data    (cmd_data),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_data    (rec_data),
+    .scan_clk    (scan_clk),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  trg_model    model;
+  string       test_name;
+  int          errors = 0;
+  bit          plan_ready = 0;
+  int          pedestal [4][16];
+  int          marks[$];
+  int unsigned plan_state;
+  int unsigned bench_state = 32'h1234_5678;
+
+  // Every mismatch is printed and counted, and the run ends with one $error. The
+  // simulator stops at its first $error, and later checks would go unreported.
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60)
+      $display("MISMATCH at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int unsigned plan_random();
+    plan_state = plan_state * 1664525 + 1013904223;
+    return plan_state >> 8;
+  endfunction
+
+  function automatic int unsigned bench_random();
+    bench_state = bench_state * 1103515245 + 12345;
+    return bench_state >> 8;
+  endfunction
+
+  function automatic int tick_now();
+    return int'($floor(($realtime - ORIGIN_NS) / TICK_NS));
+  endfunction
+
+  task automatic wait_tick(int tick);
+    realtime target;
+    target = ORIGIN_NS + tick * TICK_NS;
+    if ($realtime < target)
+      #(target - $realtime);
+  endtask
+
+  // CLOCKS
+  real core_period = 7.5;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk)
+    cycle = cycle + 1;
+
+  initial
+    forever #25.0 scan_clk = ~scan_clk;
+
+  // Power-up reset runs in test mode, where every reset follows its pin and every
+  // flop takes the scan clock, so two scan edges reset the whole design whatever
+  // state it powers up in. Functional clocks take over while the resets are low.
+  initial
+    #80.0 test_mode = 0;
+
+  // LANES
+  real lane_phase [4] = '{0.0, 1.3, 2.9, 5.1};
+  int  stop_first [4] = '{-1, -1, -1, -1};
+  int  stop_last  [4] = '{-1, -1, -1, -1};
+  int  step_tick  [4] = '{-1, -1, -1, -1};
+  real step_ns    [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  task automatic drive_word(int lane, int tick, int word);
+    logic [47:0] data;
+    logic sync;
+    for (int j = 0; j < 4; j++) begin
+      if (tick < model.nt)
+        data[12 * j +: 12] = model.samples[model.sample_index(lane, tick, 4 * word + j)];
+      else
+        data[12 * j +: 12] = model.samples[model.sample_index(lane, model.nt - 1, 4 * word + j)];
+    end
+    sync = (tick < model.nt) ? model.sync_bits[model.sync_index(lane, tick, word)] : 1'b0;
+    lane_data[lane] = data;
+    lane_frame[lane] = (word == 0);
+    lane_sync[lane] = sync;
+  endtask
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    initial begin
+      longint words;
+      wait (plan_ready);
+      #(ORIGIN_NS + lane_phase[lane] - LANE_PERIOD / 2.0 - $realtime);
+      words = 0;
+      forever begin
+        int tick;
+        tick = int'(words / 4);
+        drive_word(lane, tick, int'(words % 4));
+        #(LANE_PERIOD / 2.0);
+        if (!(tick >= stop_first[lane] && tick < stop_last[lane]))
+          lane_clk[lane] = 1;
+        #(LANE_PERIOD / 2.0);
+        lane_clk[lane] = 0;
+        words++;
+        if (step_tick[lane] >= 0 && words == longint'(step_tick[lane]) * 4)
+          #(step_ns[lane]);
+      end
+    end
+  end
+
+  // STIMULUS PLAN
+  int mark_interval [8] = '{64, 88, 72, 112, 80, 96, 128, 68};
+
+  function automatic void plan_start(int ticks, int unsigned first_tick, int unsigned seed);
+    int mark;
+    int index;
+    model = new(ticks, first_tick);
+    plan_state = seed;
+    for (int lane = 0; lane < 4; lane++)
+      for (int chan = 0; chan < 16; chan++)
+        pedestal[lane][chan] = 180 + ((lane * 16 + chan) * 53) % 320;
+    fill_flat(4'hF, 0, ticks - 1);
+    marks.delete();
+    mark = 12;
+    index = 0;
+    while (mark + 9 < ticks) begin
+      marks.push_back(mark);
+      for (int lane = 0; lane < 4; lane++)
+        put_mark(lane, mark, first_tick + mark);
+      mark += mark_interval[index % 8];
+      index++;
+    end
+  endfunction
+
+  function automatic void put_sync(int lane, int word_number, bit value);
+    int tick;
+    tick = word_number / 4;
+    if (tick < model.nt)
+      model.sync_bits[model.sync_index(lane, tick, word_number % 4)] = value;
+  endfunction
+
+  function automatic void put_mark(int lane, int tick, int unsigned code);
+    put_sync(lane, 4 * tick, 1'b1);
+    for (int i = 0; i < 32; i++)
+      put_sync(lane, 4 * tick + 1 + i, code[31 - i]);
+  endfunction
+
+  function automatic void set_sample(int lane, int tick, int chan, int value);
+    if (tick < 0 || tick >= model.nt)
+      return;
+    if (value < 0)
+      value = 0;
+    if (value > 4095)
+      value = 4095;
+    model.samples[model.sample_index(lane, tick, chan)] = 12'(value);
+  endfunction
+
+  function automatic int get_sample(int lane, int tick, int chan);
+    if (tick < 0 || tick >= model.nt)
+      return 0;
+    return model.samples[model.sample_index(lane, tick, chan)];
+  endfunction
+
+  function automatic void add_sample(int lane, int tick, int chan, int delta);
+    set_sample(lane, tick, chan, get_sample(lane, tick, chan) + delta);
+  endfunction
+
+  function automatic void fill_flat(int lanes, int first, int last);
+    if (last >= model.nt)
+      last = model.nt - 1;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        for (int tick = first; tick <= last; tick++)
+          for (int chan = 0; chan < 16; chan++)
+            set_sample(lane, tick, chan, pedestal[lane][chan]);
+  endfunction
+
+  function automatic void fill_flat_channel(int lane, int chan, int first, int last);
+    for (int tick = first; tick <= last; tick++)
+      set_sample(lane, tick, chan, pedestal[lane][chan]);
+  endfunction
+
+  // On a channel whose baseline sits exactly on its pedestal, a one-tick step gives a
+  // two-sample sum of exactly its height.
+  function automatic void add_step(int lane, int chan, int tick, int height);
+    add_sample(lane, tick, chan, height);
+  endfunction
+
+  function automatic void fill_noise(int lanes, int first, int last);
+    if (last >= model.nt)
+      last = model.nt - 1;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        for (int tick = first; tick <= last; tick++)
+          for (int chan = 0; chan < 16; chan++)
+            set_sample(lane, tick, chan, pedestal[lane][chan] + int'(plan_random() % 5) - 2);
+  endfunction
+
+  function automatic void add_pulse(int lane, int chan, int tick, int amplitude);
+    add_sample(lane, tick, chan, amplitude);
+    add_sample(lane, tick + 1, chan, amplitude / 2);
+    add_sample(lane, tick + 2, chan, amplitude / 4);
+  endfunction
+
+  function automatic void add_pulse_global(int chan, int tick, int amplitude);
+    add_pulse(chan / 16, chan % 16, tick, amplitude);
+  endfunction
+
+  // Slow light on the 3x3 tiles around (cx, cy), weights 4:2:1, ramped at both ends.
+  function automatic void add_light(int cx, int cy, int amplitude, int tick, int duration);
+    for (int y = cy - 1; y <= cy + 1; y++)
+      for (int x = cx - 1; x <= cx + 1; x++) begin
+        int weight;
+        int chan;
+        if (x < 0 || x > 7 || y < 0 || y > 7)
+          continue;
+        weight = 4 >> ((x != cx) + (y != cy));
+        chan = y * 8 + x;
+        for (int t = 0; t < duration; t++) begin
+          int level;
+          level = amplitude * weight / 4;
+          if (t == 0 || t == duration - 1)
+            level = level / 3;
+          else if (t == 1 || t == duration - 2)
+            level = level * 2 / 3;
+          add_sample(chan / 16, tick + t, chan % 16, level);
+        end
+      end
+  endfunction
+
+  function automatic void add_tile_level(int chan, int tick, int duration, int level);
+    for (int t = 0; t < duration; t++)
+      add_sample(chan / 16, tick + t, chan % 16, level);
+  endfunction
+
+  // Random pulses at a rate given in thousandths per channel and tick. A channel
+  // rests 8 ticks after each pulse so that the pulse has ended.
+  function automatic void random_pulses(int lanes, int first, int last, int per_mille, int low = 250, int high = 700);
+    if (last >= model.nt)
+      last = model.nt - 1;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        for (int chan = 0; chan < 16; chan++) begin
+          int next_free;
+          next_free = first;
+          for (int tick = first; tick <= last; tick++)
+            if (tick >= next_free && int'(plan_random() % 1000) < per_mille) begin
+              add_pulse(lane, chan, tick, low + int'(plan_random() % (high - low + 1)));
+              next_free = tick + 8;
+            end
+        end
+  endfunction
+
+  // One pulse on a channel of every bank at the same tick.
+  function automatic void equal_tick_pulses(int tick, int chan);
+    for (int lane = 0; lane < 4; lane++)
+      add_pulse(lane, (chan + 5 * lane) % 16, tick, 800);
+  endfunction
+
+  function automatic int mark_after(int tick);
+    foreach (marks[i])
+      if (marks[i] >= tick)
+        return marks[i];
+    return 1 << 30;
+  endfunction
+
+  // First live tick of a partition whose lane or core reset ends at the given tick.
+  function automatic int live_after(int tick);
+    int first;
+    first = mark_after(tick + 3);
+    return mark_after(first + 1) + 9;
+  endfunction
+
+  // Tick of an S2 in the plan, from the model run on the plan alone with the boxcar
+  // length and S2 threshold that the test will write before any traffic.
+  function automatic int probe_s2_tick(int length, int threshold, int which);
+    trg_model probe;
+    probe = new(model.nt, model.base);
+    probe.samples = model.samples;
+    probe.sync_bits = model.sync_bits;
+    for (int lane = 0; lane < 4; lane++) begin
+      probe.log_interval(LOG_LANE_RESET, lane, 0, 2);
+      probe.log_write(lane, LANE_BOXCAR_LENGTH, length, 4);
+    end
+    probe.log_interval(LOG_CORE_RESET, 0, 0, 3);
+    probe.log_write(TARGET_TOP, TOP_S2_THRESHOLD, threshold, 4);
+    probe.run_framing();
+    probe.run_channels();
+    probe.run_s2();
+    if (probe.s2_found.size() <= which) begin
+      fail("probe: the plan has too few S2s");
+      return 0;
+    end
+    return probe.s2_found[which].tick;
+  endfunction
+
+  // COMMANDS
+  typedef struct {
+    bit [31:0] header;
+    bit        has_data;
+    bit [31:0] data;
+    bit        is_write;
+    int        target;
+    int        addr;
+  } command_t;
+
+  typedef struct {
+    int          target;
+    int          addr;
+    int unsigned value;
+    int unsigned mask;
+    int          slot;
+  } readback_t;
+
+  command_t    command_queue[$];
+  readback_t   readback_queue[$];
+  int          commands_issued = 0;
+  int          commands_done = 0;
+  bit          command_gaps = 0;
+  int unsigned top_shadow [16];
+  int unsigned lane_shadow [4][32];
+  int unsigned map_shadow [256];
+  int unsigned slot_value [int];
+  longint      slot_tick [int];
+
+  function automatic void shadow_reset();
+    for (int addr = 0; addr < 16; addr++)
+      top_shadow[addr] = top_default(addr);
+    for (int part = 0; part < 4; part++)
+      for (int addr = 0; addr < 32; addr++)
+        lane_shadow[part][addr] = lane_default(addr);
+  endfunction
+
+  function automatic int unsigned shadow_value(int target, int addr);
+    if (target == TARGET_TOP)
+      return (addr < 16) ? top_shadow[addr] : 0;
+    if (target < 4)
+      return (addr < 32) ? lane_shadow[target][addr] : 0;
+    if (target == TARGET_MAP)
+      return map_shadow[addr];
+    return 0;
+  endfunction
+
+  function automatic void issue_write(int target, int addr, int unsigned data);
+    command_t command;
+    command.header = {2'b01, 3'(target), 19'd0, 8'(addr)};
+    command.has_data = 1;
+    command.data = data;
+    command.is_write = 1;
+    command.target = target;
+    command.addr = addr;
+    command_queue.push_back(command);
+    commands_issued++;
+    if (target == TARGET_TOP && top_writable(addr))
+      top_shadow[addr] = top_field(addr, data);
+    else if (target < 4 && lane_writable(addr))
+      lane_shadow[target][addr] = lane_field(addr, data);
+    else if (target == TARGET_MAP)
+      map_shadow[addr] = data;
+  endfunction
+
+  function automatic void issue_read(int target, int addr, int unsigned value, int unsigned mask = 32'hFFFF_FFFF, int slot = -1);
+    command_t command;
+    readback_t expected;
+    command.header = {2'b10, 3'(target), 19'd0, 8'(addr)};
+    command.has_data = 0;
+    command.data = 0;
+    command.is_write = 0;
+    command.target = target;
+    command.addr = addr;
+    command_queue.push_back(command);
+    commands_issued++;
+    expected.target = target;
+    expected.addr = addr;
+    expected.value = value;
+    expected.mask = mask;
+    expected.slot = slot;
+    readback_queue.push_back(expected);
+  endfunction
+
+  function automatic void issue_header(bit [31:0] header);
+    command_t command;
+    command.header = header;
+    command.has_data = 0;
+    command.data = 0;
+    command.is_write = 0;
+    command.target = -1;
+    command.addr = 0;
+    command_queue.push_back(command);
+    commands_issued++;
+  endfunction
+
+  function automatic void read_config(int target, int addr);
+    issue_read(target, addr, shadow_value(target, addr));
+  endfunction
+
+  function automatic void write_all_lanes(int addr, int unsigned data);
+    for (int part = 0; part < 4; part++)
+      issue_write(part, addr, data);
+  endfunction
+
+  function automatic void write_map_range(int x_low, int x_high, int y_low, int y_high, int dmin, int dmax);
+    for (int y = y_low; y <= y_high; y++)
+      for (int x = x_low; x <= x_high; x++)
+        if (x >= 0 && x < 16 && y >= 0 && y < 16)
+          issue_write(TARGET_MAP, y * 16 + x, {16'(dmax), 16'(dmin)});
+  endfunction
+
+  function automatic void write_map_default();
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 16; x++)
+        issue_write(TARGET_MAP, y * 16 + x, {16'(40 + 6 * y + x), 16'(2 + (x & 3))});
+  endfunction
+
+  task automatic send_word(bit [31:0] word);
+    cmd_data = word;
+    cmd_valid = 1;
+    forever begin
+      @(negedge core_clk);
+      if (cmd_ready === 1'b1)
+        break;
+    end
+    @(posedge core_clk);
+    #1.0;
+    cmd_valid = 0;
+    cmd_data = bench_random();
+  endtask
+
+  initial begin
+    @(posedge core_clk);
+    #1.0;
+    forever begin
+      command_t command;
+      if (command_queue.size() == 0 || (command_gaps && bench_random() % 4 == 0)) begin
+        @(posedge core_clk);
+        #1.0;
+        continue;
+      end
+      command = command_queue[0];
+      send_word(command.header);
+      if (command.has_data) begin
+        while (command_gaps && bench_random() % 3 == 0) begin
+          @(posedge core_clk);
+          #1.0;
+        end
+        send_word(command.data);
+      end
+      if (command.is_write)
+        model.log_write(command.target, command.addr, command.data, tick_now());
+      void'(command_queue.pop_front());
+      commands_done++;
+    end
+  end
+
+  task automatic wait_commands(int limit_cycles = 5000);
+    longint start;
+    start = cycle;
+    while (commands_done < commands_issued && cycle - start < limit_cycles)
+      @(posedge core_clk);
+    if (commands_done < commands_issued)
+      fail($sformatf("%0d commands not accepted after %0d cycles", commands_issued - commands_done, limit_cycles));
+  endtask
+
+  task automatic wait_readbacks(int limit_cycles = 5000);
+    longint start;
+    start = cycle;
+    while (readback_queue.size() > 0 && cycle - start < limit_cycles)
+      @(posedge core_clk);
+    if (readback_queue.size() > 0)
+      fail($sformatf("%0d readbacks missing after %0d cycles", readback_queue.size(), limit_cycles));
+  endtask
+
+  // Setup commands must be through before the planned traffic starts.
+  task automatic finish_setup(int traffic_tick);
+    wait_commands(20000);
+    if (tick_now() >= traffic_tick - 10)
+      fail($sformatf("setup ran until tick index %0d, traffic starts at %0d", tick_now(), traffic_tick));
+  endtask
+
+  // RECORD STREAM
+  bit [63:0]   s1_seen[$];
+  longint      s1_cycle[$];
+  bit [63:0]   events_seen[$];
+  int          events_tick[$];
+  int          overflow_total = 0;
+  int          overflow_records = 0;
+  bit          have_last_s1 = 0;
+  int unsigned last_s1_tick;
+  int          rec_ready_mode = 0;
+  bit          monitor_armed = 0;
+  int          reset_low_cycles = 0;
+
+  always @(posedge core_clk) begin
+    #1.0;
+    case (rec_ready_mode)
+      0:       rec_ready = 1;
+      1:       rec_ready = (bench_random() % 10) < 7;
+      default: rec_ready = 0;
+    endcase
+  end
+
+  function automatic void take_readback(bit [63:0] rec);
+    readback_t expected;
+    if (readback_queue.size() == 0) begin
+      fail($sformatf("unexpected %s", describe(rec)));
+      return;
+    end
+    expected = readback_queue.pop_front();
+    if (rec[60:43] != 0 || rec[42:40] != 3'(expected.target) || rec[39:32] != 8'(expected.addr)
+        || ((rec[31:0] ^ expected.value) & expected.mask) != 0)
+      fail($sformatf("readback mismatch: seen %s, expected target=%0d addr=%02h data=%08h mask=%08h",
+                     describe(rec), expected.target, expected.addr, expected.value, expected.mask));
+    if (expected.slot >= 0) begin
+      slot_value[expected.slot] = rec[31:0];
+      slot_tick[expected.slot] = tick_now();
+    end
+  endfunction
+
+  function automatic void take_record(bit [63:0] rec, longint when);
+    if (rec[63]) begin
+      events_seen.push_back(rec);
+      events_tick.push_back(tick_now());
+      return;
+    end
+    case (rec[63:61])
+      3'b000: begin
+        if (have_last_s1 && $signed(rec[60:29] - last_s1_tick) < 0)
+          fail($sformatf("S1 tick went back from %08h to %08h", last_s1_tick, rec[60:29]));
+        have_last_s1 = 1;
+        last_s1_tick = rec[60:29];
+        s1_seen.push_back(rec);
+        s1_cycle.push_back(when);
+      end
+      3'b010: take_readback(rec);
+      3'b011: begin
+        if (rec[60:32] != 0)
+          fail($sformatf("overflow record with bits set above the count: %016h", rec));
+        overflow_total += rec[31:0];
+        overflow_records++;
+      end
+      default: fail($sformatf("record of unknown kind %016h", rec));
+    endcase
+  endfunction
+
+  // ASSERTIONS
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      reset_low_cycles++;
+    else
+      reset_low_cycles = 0;
+    if (core_rst_n === 1'b0 && reset_low_cycles >= 2)
+      monitor_armed = 1;
+    if (monitor_armed) begin
+      if ($isunknown(cmd_ready) || $isunknown(rec_valid))
+        fail("cmd_ready or rec_valid unknown after reset");
+      if (rec_valid === 1'b1 && $isunknown(rec_data))
+        fail("rec_data unknown while rec_valid");
+      if (core_rst_n === 1'b0 && reset_low_cycles >= 3 && (cmd_ready !== 1'b0 || rec_valid !== 1'b0))
+        fail("cmd_ready or rec_valid high during core reset");
+      if (core_rst_n === 1'b1 && rec_valid === 1'b1 && rec_ready === 1'b1)
+        take_record(rec_data, cycle + 1);
+    end
+  end
+
+  // RESETS AND LANE EVENTS
+  task automatic start_run();
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    bench_state = bench_state ^ seed;
+    shadow_reset();
+    plan_ready = 1;
+    wait_tick(2);
+    lane_rst_n = 4'hF;
+    for (int lane = 0; lane < 4; lane++)
+      model.log_interval(LOG_LANE_RESET, lane, 0, tick_now());
+    wait_tick(3);
+    @(posedge core_clk);
+    #1.0;
+    core_rst_n = 1;
+    model.log_interval(LOG_CORE_RESET, 0, 0, tick_now());
+  endtask
+
+  // The read is placed so that it is on the port in the first cycle after release.
+  task automatic core_reset(int low_ticks, bit read_after);
+    int first;
+    int wanted;
+    longint released;
+    wait_commands();
+    wait_readbacks();
+    @(negedge core_clk);
+    first = tick_now();
+    core_rst_n = 0;
+    have_last_s1 = 0;
+    shadow_reset();
+    wait_tick(first + low_ticks);
+    @(posedge core_clk);
+    #0.5;
+    if (read_after)
+      issue_read(TARGET_TOP, TOP_ID, ID_VALUE);
+    wanted = commands_issued;
+    #0.5;
+    core_rst_n = 1;
+    released = cycle;
+    model.log_interval(LOG_CORE_RESET, 0, first, tick_now());
+    if (read_after) begin
+      while (commands_done < wanted && cycle - released < 8)
+        @(posedge core_clk);
+      if (commands_done < wanted)
+        fail("command after the core reset not accepted within 8 cycles");
+    end
+  endtask
+
+  task automatic lane_reset(int lane, int low_ticks);
+    int first;
+    @(negedge core_clk);
+    first = tick_now();
+    lane_rst_n[lane] = 0;
+    wait_tick(first + low_ticks);
+    @(posedge core_clk);
+    #0.5;
+    issue_read(lane, LANE_STATUS, 0, 'h10F);
+    #0.5;
+    lane_rst_n[lane] = 1;
+    model.log_interval(LOG_LANE_RESET, lane, first, tick_now());
+  endtask
+
+  function automatic void plan_stop(int lane, int first, int last);
+    stop_first[lane] = first;
+    stop_last[lane] = last;
+    model.log_interval(LOG_LANE_STOP, lane, first, last);
+  endfunction
+
+  // CHECKS
+  function automatic int compare_stream(string kind, expect_t expected[$], bit [63:0] seen[$]);
+    int next;
+    int skipped;
+    next = 0;
+    skipped = 0;
+    foreach (seen[i]) begin
+      int found;
+      found = -1;
+      for (int j = next; j < expected.size(); j++) begin
+        if (expected[j].rec == seen[i]) begin
+          found = j;
+          break;
+        end
+        if (!expected[j].optional)
+          break;
+      end
+      if (found >= 0) begin
+        skipped += found - next;
+        next = found + 1;
+        continue;
+      end
+      fail($sformatf("%s %0d: seen %s, expected %s", kind, i, describe(seen[i]),
+                     (next < expected.size()) ? describe(expected[next].rec) : "nothing"));
+      for (int j = next; j < expected.size(); j++)
+        if (expected[j].rec == seen[i]) begin
+          for (int k = next; k < j; k++)
+            if (!expected[k].optional)
+              fail($sformatf("%s missing: %s", kind, describe(expected[k].rec)));
+          next = j + 1;
+          break;
+        end
+    end
+    for (int j = next; j < expected.size(); j++) begin
+      if (expected[j].optional)
+        skipped++;
+      else
+        fail($sformatf("%s missing: %s", kind, describe(expected[j].rec)));
+    end
+    $display("CHECK %s: %0d expected, %0d seen, %0d optional not seen", kind, expected.size(), seen.size(), skipped);
+    return skipped;
+  endfunction
+
+  function automatic void check_slot(int slot, int unsigned low, int unsigned high, string what);
+    if (!slot_value.exists(slot)) begin
+      fail($sformatf("%s: no readback", what));
+      return;
+    end
+    if (slot_value[slot] < low || slot_value[slot] > high)
+      fail($sformatf("%s: read %0d, expected %0d to %0d", what, slot_value[slot], low, high));
+  endfunction
+
+  function automatic longint s1_cycle_at(int tick);
+    foreach (s1_seen[i])
+      if (s1_seen[i][60:29] == model.base + tick)
+        return s1_cycle[i];
+    return -1;
+  endfunction
+
+  function automatic bit no_hit_drops();
+    for (int part = 0; part < 4; part++)
+      if (!slot_value.exists(40 + part) || slot_value[40 + part] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Merge rate from the cycles at which the S1s that close each group leave the
+  // record port. It holds only while no hit was dropped on the way.
+  function automatic real merge_rate(int group_tick[$], int group_size[$], int first, int last);
+    longint first_cycle;
+    longint last_cycle;
+    int pops;
+    if (!no_hit_drops()) begin
+      fail("merge rate not measured: hits were dropped");
+      return 0.0;
+    end
+    first_cycle = s1_cycle_at(group_tick[first]);
+    last_cycle = s1_cycle_at(group_tick[last]);
+    if (first_cycle < 0 || last_cycle <= first_cycle) begin
+      fail("merge rate: group S1s not seen");
+      return 0.0;
+    end
+    pops = 0;
+    for (int g = first; g < last; g++)
+      pops += group_size[g];
+    return real'(pops) / real'(last_cycle - first_cycle);
+  endfunction
+
+  // Records between optional_first and optional_last may be missing, as while the
+  // record FIFO overflows. Their count is kept for the drop checks.
+  int optional_first = -1;
+  int optional_last = -1;
+  int dropped_expected = 0;
+
+  task automatic finish_run();
+    int missing;
+    wait_tick(model.nt - 1);
+    wait_commands();
+    wait_readbacks();
+    repeat (300) @(posedge core_clk);
+    model.run();
+    foreach (model.problems[i])
+      fail($sformatf("stimulus: %s", model.problems[i]));
+    if (optional_first >= 0) begin
+      foreach (model.s1_expect[i])
+        if (model.s1_expect[i].tick >= optional_first && model.s1_expect[i].tick <= optional_last)
+          model.s1_expect[i].optional = 1;
+      foreach (model.event_expect[i])
+        if (model.event_expect[i].tick >= optional_first && model.event_expect[i].tick <= optional_last)
+          model.event_expect[i].optional = 1;
+    end
+    missing = compare_stream("S1", model.s1_expect, s1_seen);
+    missing += compare_stream("event", model.event_expect, events_seen);
+    dropped_expected = missing;
+    if (optional_first < 0 && overflow_records > 0)
+      fail($sformatf("%0d overflow records without an overflow", overflow_records));
+    if (command_queue.size() > 0 || readback_queue.size() > 0)
+      fail("commands or readbacks outstanding at the end");
+  endtask
+
+  task automatic conclude();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Reads that close every run: error flags, drop counters and the register constants.
+  function automatic void read_end_state(int unsigned status_expected [4], bit hit_drops_zero, bit s2_drops_zero = 1);
+    for (int part = 0; part < 4; part++) begin
+      issue_read(part, LANE_STATUS, status_expected[part], 'h10F);
+      if (hit_drops_zero)
+        issue_read(part, LANE_HIT_DROPS, 0, 32'hFFFF_FFFF, 40 + part);
+      issue_read(part, LANE_HIT_WINDOW, lane_default(LANE_HIT_WINDOW));
+      issue_read(part, LANE_HIT_FIFO_DEPTH, lane_default(LANE_HIT_FIFO_DEPTH));
+    end
+    issue_read(TARGET_TOP, TOP_S2_DROPS, 0, s2_drops_zero ? 32'hFFFF_FFFF : 0, 50);
+    issue_read(TARGET_TOP, TOP_ID, ID_VALUE);
+  endfunction
+
+  function automatic void setup_lanes_common();
+    for (int part = 0; part < 4; part++)
+      for (int chan = 0; chan < 16; chan++)
+        issue_write(part, LANE_THRESHOLD + chan, 70 + ((part * 16 + chan) * 13) % 60);
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int group_tick[$];
+    int group_size[$];
+    int next_chan [4] = '{0, 0, 0, 0};
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    real rate;
+    int start;
+
+    // traffic starts once the x-y map and the thresholds are written
+    start = 600;
+    plan_start(start + 1300, 32'hFFFF_FC00, 11);
+    lane_phase = '{0.0, 1.3, 2.9, 5.1};
+    fill_noise(4'hF, 100, start + 1299);
+    random_pulses(4'hF, start + 150, start + 495, 15);
+    add_light(2, 3, 1500, start + 200, 10);
+    add_light(6, 1, 1800, start + 330, 12);
+    add_light(5, 6, 1400, start + 430, 8);
+    random_pulses(4'hF, start + 530, start + 635, 15);
+    add_light(4, 5, 1500, start + 565, 12);
+
+    for (int g = 0; g < 36; g++) begin
+      int tick;
+      tick = start + 700 + 2 * g;
+      group_tick.push_back(tick);
+      group_size.push_back(9);
+      for (int part = 0; part < 4; part++)
+        for (int n = 0; n < ((part == g % 4) ? 3 : 2); n++) begin
+          if (part == 0 && next_chan[part] == 3)
+            next_chan[part] = 4;
+          add_pulse(part, next_chan[part], tick, 600);
+          next_chan[part] = (next_chan[part] + 1) % 16;
+        end
+    end
+
+    random_pulses(4'hF, start + 805, start + 1140, 15);
+    add_light(1, 1, 1600, start + 850, 10);
+    add_light(7, 7, 2000, start + 1000, 10);
+    add_light(3, 4, 1500, start + 1080, 14);
+
+    start_run();
+    setup_lanes_common();
+    issue_write(0, LANE_CHANNEL_ENABLE, 'hFFF7);
+    issue_write(2, LANE_BASELINE_SHIFT, 5);
+    issue_write(1, LANE_PULSE_LIMIT, 300);
+
+    // register limits, while nothing is live
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 1);
+    read_config(TARGET_TOP, TOP_S1_WINDOW);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 31);
+    read_config(TARGET_TOP, TOP_S1_WINDOW);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 0);
+    read_config(TARGET_TOP, TOP_S1_COUNT);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 100);
+    read_config(TARGET_TOP, TOP_S1_COUNT);
+    issue_write(3, LANE_BASELINE_SHIFT, 0);
+    read_config(3, LANE_BASELINE_SHIFT);
+    issue_write(3, LANE_BASELINE_SHIFT, 15);
+    read_config(3, LANE_BASELINE_SHIFT);
+    issue_write(3, LANE_BASELINE_SHIFT, 4);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 4);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 3);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
+    write_map_default();
+    finish_setup(start + 150);
+
+    wait_tick(start + 150);
+    rec_ready_mode = 1;
+    command_gaps = 1;
+
+    wait_tick(start + 300);
+    for (int addr = 0; addr < 4; addr++)
+      read_config(TARGET_TOP, addr);
+    read_config(TARGET_MAP, 7 * 16 + 9);
+
+    wait_tick(start + 512);
+    issue_write(TARGET_TOP, TOP_CONTROL, 'h7);
+    read_config(TARGET_TOP, TOP_CONTROL);
+    wait_tick(start + 655);
+    issue_write(TARGET_TOP, TOP_CONTROL, 'hF);
+    issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0, 0, 1);
+
+    wait_tick(start + 665);
+    rec_ready_mode = 0;
+    command_gaps = 0;
+    // With nine hits a group and a window of two ticks, an S1 marks the last hit
+    // of every group, and only when all nine arrived.
+    wait_tick(start + 685);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 9);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    wait_tick(start + 790);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 3);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 4);
+
+    wait_tick(start + 810);
+    rec_ready_mode = 1;
+    command_gaps = 1;
+    wait_tick(start + 900);
+    for (int addr = 0; addr < 16; addr++)
+      if (addr <= TOP_S2_THRESHOLD)
+        read_config(TARGET_TOP, addr);
+    issue_read(TARGET_TOP, TOP_RECORD_DROPS, 0);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
+    issue_read(TARGET_TOP, TOP_S1_VALID, 0, 0, 2);
+    issue_read(TARGET_TOP, TOP_WATERMARK, 0, 0, 3);
+    issue_read(TARGET_TOP, 'h0A, 0);
+    issue_read(TARGET_TOP, 'hFF, 0);
+    issue_write(TARGET_TOP, TOP_ID, 0);
+    issue_header(32'h0000_000F);
+    issue_header(32'hC000_000F);
+    issue_read(TARGET_TOP, TOP_ID, ID_VALUE);
+    for (int addr = 0; addr < 'h14; addr++)
+      read_config(1, addr);
+    issue_read(1, LANE_STATUS, 'h100, 'h10F);
+    issue_read(1, LANE_HIT_DROPS, 0);
+    issue_read(1, LANE_TICK, 0, 0, 4);
+    issue_read(1, LANE_HIT_WINDOW, 4);
+    issue_read(1, LANE_HIT_FIFO_DEPTH, lane_default(LANE_HIT_FIFO_DEPTH));
+    issue_read(1, 'h19, 0);
+    issue_read(6, 0, 0);
+    issue_read(7, 'h0F, 0);
+    for (int addr = 0; addr < 256; addr += 37)
+      read_config(TARGET_MAP, addr);
+
+    wait_tick(start + 1160);
+    rec_ready_mode = 0;
+    command_gaps = 0;
+    read_end_state(status_ok, 1);
+    issue_read(TARGET_TOP, TOP_RECORD_DROPS, 0);
+    finish_run();
+
+    check_slot(1, model.merge_drops[3], model.merge_drops[3], "MERGE_DROPS after partition 3 was masked");
+    if (model.merge_drops[3] == 0)
+      fail("no hits on the masked partition");
+    begin
+      int low;
+      int high;
+      low = 0;
+      high = 0;
+      foreach (model.s1_list[i]) begin
+        if (model.s1_list[i].tick <= int'(slot_tick[2]) - 16)
+          low++;
+        if (model.s1_list[i].tick <= int'(slot_tick[2]))
+          high++;
+      end
+      check_slot(2, (low > 256) ? 256 : low, (high > 256) ? 256 : high, "S1_VALID");
+    end
+    check_slot(3, model.base + int'(slot_tick[3]) - 16, model.base + int'(slot_tick[3]), "WATERMARK");
+    check_slot(4, model.base + int'(slot_tick[4]) - 8, model.base + int'(slot_tick[4]) + 1, "TICK of partition 1");
+
+    for (int g = 0; g < 36; g++)
+      if (s1_cycle_at(group_tick[g]) < 0)
+        fail($sformatf("group %0d of the backlog stretch did not arrive whole", g));
+    rate = merge_rate(group_tick, group_size, 6, 34);
+    $display("FIGURE merge_hits_per_cycle %.4f", rate);
+    conclude();
+  endtask
+
+  // One input backlogged alone, then one input winning 16 cycles against a backlogged one.
+  // Group A (channels 8 to 15) leaves the partition on words 2 and 3, and group B
+  // (channels 0 to 3) two ticks later on word 0, so B queues behind A.
+  task automatic test_backlog();
+    int group_tick[$];
+    int group_size[$];
+    int winner [8] = '{0, 1, 2, 3, 0, 3, 1, 2};
+    int loser [8] = '{1, 0, 3, 2, 3, 0, 2, 1};
+    int pair_tick [8];
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    real rate_lane [2];
+
+    plan_start(520, 32'h0001_0000, 22);
+    lane_phase = '{0.0, 2.0, 4.0, 6.0};
+    fill_noise(4'hF, 100, 519);
+
+    for (int side = 0; side < 2; side++)
+      for (int r = 0; r < 12; r++) begin
+        int lane;
+        int tick;
+        lane = 3 * side;
+        tick = 120 + 80 * side + 5 * r;
+        for (int chan = 8; chan < 16; chan++)
+          add_pulse(lane, chan, tick, 700);
+        for (int chan = 0; chan < 4; chan++)
+          add_pulse(lane, chan, tick + 2, 700);
+        group_tick.push_back(tick);
+        group_tick.push_back(tick + 2);
+        group_size.push_back(8);
+        group_size.push_back(4);
+      end
+
+    // The winner sends 16 hits over ticks t and t + 3, eight at a time so that its
+    // hit FIFO keeps up. The loser's eight wait at t + 3 when it is the higher input
+    // (ties go to the lower) and at t + 4 otherwise.
+    for (int i = 0; i < 8; i++) begin
+      int tick;
+      tick = 300 + 14 * i;
+      pair_tick[i] = (loser[i] > winner[i]) ? tick + 3 : tick + 4;
+      for (int chan = 8; chan < 16; chan++)
+        add_pulse(winner[i], chan, tick, 700);
+      for (int chan = 0; chan < 8; chan++)
+        add_pulse(winner[i], chan, tick + 3, 700);
+      for (int chan = 0; chan < 8; chan++)
+        add_pulse(loser[i], 4 + chan, pair_tick[i], 700);
+    end
+
+    start_run();
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    finish_setup(120);
+    wait_tick(280);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 24);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 5);
+    wait_tick(430);
+    read_end_state(status_ok, 1);
+    issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0);
+    issue_read(TARGET_TOP, TOP_RECORD_DROPS, 0);
+    finish_run();
+
+    for (int i = 0; i < 8; i++)
+      if (s1_cycle_at(pair_tick[i]) < 0)
+        fail($sformatf("no S1 for lane %0d winning against lane %0d", winner[i], loser[i]));
+    for (int side = 0; side < 2; side++) begin
+      longint pops;
+      longint cycles;
+      pops = 0;
+      cycles = 0;
+      for (int r = 2; r < 12; r++) begin
+        int g;
+        g = 24 * side + 2 * r;
+        pops += group_size[g];
+        cycles += s1_cycle_at(group_tick[g + 1]) - s1_cycle_at(group_tick[g]);
+        if (s1_cycle_at(group_tick[g + 1]) < 0 || s1_cycle_at(group_tick[g]) < 0)
+          fail("backlog group S1 not seen");
+      end
+      rate_lane[side] = (cycles > 0) ? real'(pops) / real'(cycles) : 0.0;
+    end
+    $display("NOTE merge rate with lane 0 alone %.4f, with lane 3 alone %.4f", rate_lane[0], rate_lane[1]);
+    if (!no_hit_drops())
+      fail("merge rate not measured: hits were dropped");
+    else
+      $display("FIGURE merge_hits_per_cycle %.4f", (rate_lane[0] < rate_lane[1]) ? rate_lane[0] : rate_lane[1]);
+    conclude();
+  endtask
+
+  task automatic test_phases();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int latency;
+
+    plan_start(820, 32'h00A0_0000, 33);
+    lane_phase = '{0.0, 2.3, 4.6, 6.9};
+    step_tick[1] = 450;
+    step_ns[1] = 3.0;
+    fill_noise(4'hF, 100, 819);
+    for (int i = 0; i < 28; i++)
+      add_pulse(i % 4, (i * 5) % 16, 150 + 4 * i, 600);
+    for (int i = 0; i < 4; i++)
+      equal_tick_pulses(300 + 20 * i, i);
+    random_pulses(4'hF, 390, 440, 20);
+    random_pulses(4'hF, 460, 510, 20);
+    for (int i = 0; i < 28; i++)
+      add_pulse((i + 1) % 4, (i * 7) % 16, 540 + 4 * i, 600);
+    for (int i = 0; i < 3; i++)
+      equal_tick_pulses(680 + 20 * i, 8 + i);
+
+    start_run();
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    finish_setup(140);
+    wait_tick(140);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
+    wait_tick(275);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 'hFFFF_FFF0, 10);
+    wait_tick(530);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
+    wait_tick(665);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 'hFFFF_FFF0, 11);
+    wait_tick(760);
+    read_end_state(status_ok, 1);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0);
+    finish_run();
+
+    for (int i = 0; i < 4; i++)
+      if (s1_cycle_at(300 + 20 * i) < 0)
+        fail($sformatf("no S1 for the pulse on all banks at tick index %0d", 300 + 20 * i));
+    for (int i = 0; i < 3; i++)
+      if (s1_cycle_at(680 + 20 * i) < 0)
+        fail($sformatf("no S1 for the pulse on all banks at tick index %0d", 680 + 20 * i));
+    latency = 0;
+    if (!slot_value.exists(10) || !slot_value.exists(11))
+      fail("HIT_LATENCY not read");
+    else
+      latency = (slot_value[10] > slot_value[11]) ? slot_value[10] : slot_value[11];
+    $display("FIGURE hit_to_s1_cycles %0d", latency);
+    conclude();
+  endtask
+
+  task automatic test_core_reset();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int live_tick;
+    int single_hit;
+    int reset_tick;
+    int start;
+
+    start = 400;
+    reset_tick = start + 400;
+    plan_start(start + 760, 32'h0123_4000, 44);
+    lane_phase = '{0.5, 3.1, 1.7, 6.2};
+    fill_noise(4'hF, 100, start + 759);
+    random_pulses(4'hF, start + 150, reset_tick - 8, 15);
+    add_light(3, 2, 1500, start + 200, 10);
+    fill_flat(4'hF, reset_tick - 4, reset_tick + 20);
+    live_tick = live_after(reset_tick + 12);
+    single_hit = live_tick + 20;
+    add_pulse(1, 6, single_hit, 700);
+    add_light(3, 3, 1600, live_tick + 60, 10);
+    random_pulses(4'hF, live_tick + 100, live_tick + 160, 15);
+
+    start_run();
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
+    write_map_default();
+    finish_setup(start + 150);
+    wait_tick(start + 150);
+    rec_ready_mode = 1;
+    wait_tick(reset_tick - 2);
+    rec_ready_mode = 0;
+    core_reset(12, 1);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    write_map_range(4, 8, 3, 8, 20, 3000);
+    read_config(TARGET_TOP, TOP_S1_COUNT);
+    issue_read(TARGET_TOP, TOP_S1_VALID, 0);
+    issue_read(0, LANE_THRESHOLD + 3, 100);
+    finish_setup(live_tick);
+    wait_tick(live_tick + 40);
+    issue_read(TARGET_TOP, TOP_S1_VALID, 1);
+    wait_tick(live_tick + 200);
+    read_end_state(status_ok, 1);
+    finish_run();
+
+    begin
+      int found;
+      found = 0;
+      foreach (events_seen[i])
+        if ($signed(events_seen[i][62:31] - (model.base + reset_tick)) > 0) begin
+          found++;
+          if (events_seen[i][5:0] != 1)
+            fail($sformatf("event after the reset paired with %0d S1s, expected the one post-reset S1", events_seen[i][5:0]));
+        end
+      if (found == 0)
+        fail("no event after the core reset");
+    end
+    conclude();
+  endtask
+
+  task automatic test_lane_reset();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int reset_tick [4];
+    int live_tick [4];
+    int check_tick [4];
+    int tick;
+    int edge_tick;
+
+    mark_interval = '{64, 72, 64, 80, 64, 72, 64, 80};
+    plan_start(1120, 32'h0200_0000, 55);
+    lane_phase = '{1.0, 5.5, 3.3, 7.4};
+    fill_noise(4'hF, 100, 1119);
+    tick = 140;
+    for (int lane = 0; lane < 4; lane++) begin
+      reset_tick[lane] = mark_after(tick + 12) - 10;
+      live_tick[lane] = live_after(reset_tick[lane] + 4);
+      check_tick[lane] = live_tick[lane] + 12;
+      tick = check_tick[lane] + 10;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      int first;
+      first = (lane == 0) ? 140 : check_tick[lane - 1] + 10;
+      random_pulses(4'hF & ~(1 << lane), first, check_tick[lane] - 10, 12);
+      random_pulses(1 << lane, first, reset_tick[lane] - 14, 12);
+      fill_flat(1 << lane, reset_tick[lane] - 2, live_tick[lane] + 4);
+      equal_tick_pulses(check_tick[lane], lane);
+    end
+
+    // window edges with S1_COUNT 4 and S1_WINDOW 2
+    edge_tick = check_tick[3] + 20;
+    add_pulse_global(2, edge_tick, 700);
+    add_pulse_global(21, edge_tick, 700);
+    add_pulse_global(40, edge_tick + 1, 700);
+    add_pulse_global(59, edge_tick + 1, 700);
+    add_pulse_global(7, edge_tick + 20, 700);
+    add_pulse_global(26, edge_tick + 20, 700);
+    add_pulse_global(45, edge_tick + 22, 700);
+    add_pulse_global(60, edge_tick + 22, 700);
+
+    start_run();
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    finish_setup(140);
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_tick(reset_tick[lane]);
+      lane_reset(lane, 4);
+      wait_tick(check_tick[lane] + 8);
+      issue_read(lane, LANE_STATUS, 'h100, 'h10F);
+    end
+    wait_tick(edge_tick + 40);
+    read_end_state(status_ok, 1);
+    issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0);
+    if (edge_tick + 80 > model.nt)
+      fail("lane reset plan longer than the run");
+    finish_run();
+
+    if (s1_cycle_at(edge_tick + 1) < 0 || s1_cycle_at(edge_tick + 22) >= 0)
+      fail("S1 window edges wrong");
+
+    for (int lane = 0; lane < 4; lane++)
+      if (s1_cycle_at(check_tick[lane]) < 0)
+        fail($sformatf("no S1 for the pulse on all banks after lane %0d rejoined", lane));
+    conclude();
+  endtask
+
+  task automatic test_overflow();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int held;
+
+    plan_start(800, 32'h0300_0000, 66);
+    lane_phase = '{0.0, 2.0, 4.0, 6.0};
+    fill_noise(4'hF, 100, 799);
+    for (int burst = 0; burst < 10; burst++)
+      for (int chan = 0; chan < 64; chan++)
+        add_pulse_global(chan, 120 + 5 * burst, 500);
+    for (int i = 0; i < 36; i++)
+      add_pulse_global((i * 11) % 64, 330 + 2 * i, 600);
+    for (int i = 0; i < 24; i++)
+      add_pulse_global((i * 13) % 64, 640 + 2 * i, 600);
+
+    start_run();
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    finish_setup(120);
+    wait_tick(200);
+    for (int part = 0; part < 4; part++) begin
+      issue_read(part, LANE_HIT_DROPS, 0, 0, 20 + part);
+      issue_read(part, LANE_STATUS, 'h100, 'h10F);
+    end
+    wait_tick(210);
+    for (int part = 0; part < 4; part++) begin
+      issue_write(part, LANE_HIT_DROPS, 0);
+      issue_read(part, LANE_HIT_DROPS, 0);
+    end
+    wait_readbacks();
+
+    wait_tick(230);
+    rec_ready_mode = 2;
+    for (int i = 0; i < 250; i++)
+      issue_read(TARGET_TOP, TOP_ID, ID_VALUE);
+    // The port register may take the read behind the waiting one, so the check is
+    // on the third read and on cmd_ready staying low.
+    wait_tick(410);
+    issue_read(TARGET_TOP, TOP_S1_COUNT, 1);
+    issue_read(TARGET_TOP, TOP_ID, ID_VALUE);
+    issue_read(TARGET_TOP, TOP_S1_WINDOW, 2);
+    held = commands_issued;
+    wait_tick(425);
+    while (tick_now() < 450) begin
+      @(negedge core_clk);
+      if (cmd_ready !== 1'b0) begin
+        fail("cmd_ready high while a readback waits for a full record FIFO");
+        break;
+      end
+    end
+    if (commands_done >= held)
+      fail("third read accepted while a readback waits for a full record FIFO");
+    rec_ready_mode = 0;
+
+    // a second overflow, whose record must count only its own drops
+    wait_tick(520);
+    rec_ready_mode = 2;
+    for (int i = 0; i < 250; i++)
+      issue_read(TARGET_TOP, TOP_ID, ID_VALUE);
+    wait_tick(700);
+    rec_ready_mode = 0;
+    wait_tick(730);
+    issue_read(TARGET_TOP, TOP_RECORD_DROPS, 0, 0, 30);
+    read_end_state(status_ok, 1);
+    optional_first = 320;
+    optional_last = 700;
+    finish_run();
+
+    if (overflow_records < 2)
+      fail($sformatf("%0d overflow records, two overflows were made", overflow_records));
+
+    for (int part = 0; part < 4; part++)
+      check_slot(20 + part, 1, model.hit_count[part], $sformatf("HIT_DROPS of partition %0d after the bursts", part));
+    if (dropped_expected == 0)
+      fail("no S1 record was dropped while rec_ready was low");
+    if (overflow_total != dropped_expected)
+      fail($sformatf("overflow records count %0d drops, %0d S1 records are missing", overflow_total, dropped_expected));
+    check_slot(30, dropped_expected, dropped_expected, "RECORD_DROPS");
+    $display("NOTE %0d S1 records dropped, %0d overflow records", dropped_expected, overflow_records);
+    conclude();
+  endtask
+
+  task automatic test_boxcar();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int start;
+
+    start = 400;
+    plan_start(start + 1000, 32'h0400_0000, 77);
+    lane_phase = '{0.7, 2.2, 5.9, 3.8};
+    fill_noise(4'hF, 100, start + 999);
+    random_pulses(4'hF, start + 140, start + 960, 4);
+    add_light(3, 2, 900, start + 160, 10);
+    add_light(6, 5, 1200, start + 230, 6);
+    add_light(1, 6, 900, start + 360, 20);
+    add_tile_level(36, start + 480, 64, 3000);
+    add_tile_level(35, start + 480, 64, 1100);
+    add_light(0, 0, 1600, start + 700, 8);
+    add_light(7, 3, 1000, start + 800, 15);
+
+    start_run();
+    issue_write(0, LANE_BOXCAR_LENGTH, 4);
+    read_config(0, LANE_BOXCAR_LENGTH);
+    issue_write(0, LANE_BOXCAR_LENGTH, 100);
+    read_config(0, LANE_BOXCAR_LENGTH);
+    write_all_lanes(LANE_BOXCAR_LENGTH, 8);
+    read_config(0, LANE_BOXCAR_LENGTH);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 6000);
+    write_map_default();
+    finish_setup(start + 140);
+    wait_tick(start + 150);
+    rec_ready_mode = 1;
+    wait_tick(start + 285);
+    write_all_lanes(LANE_BOXCAR_LENGTH, 64);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
+    read_config(3, LANE_BOXCAR_LENGTH);
+    wait_tick(start + 640);
+    write_all_lanes(LANE_BOXCAR_LENGTH, 24);
+    wait_tick(start + 650);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 15000);
+    read_config(2, LANE_BOXCAR_LENGTH);
+    wait_tick(start + 940);
+    rec_ready_mode = 0;
+    read_end_state(status_ok, 1);
+    finish_run();
+
+    begin
+      int bright;
+      bright = 0;
+      foreach (model.s2_found[i])
+        if (model.s2_found[i].tick >= start + 480 && model.s2_found[i].tick < start + 620) begin
+          bright++;
+          if (model.s2_found[i].total <= 4 * 65535)
+            fail("bright S2 does not exceed 16-bit sums");
+        end
+      if (bright != 1)
+        fail($sformatf("model finds %0d bright S2s, expected one", bright));
+    end
+    conclude();
+  endtask
+
+  task automatic test_stopped_lane();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int stop_tick;
+    int restart_tick;
+    int live_tick;
+    int during;
+    int start;
+
+    start = 400;
+    plan_start(start + 900, 32'h0500_0000, 88);
+    lane_phase = '{3.0, 0.4, 6.1, 2.2};
+    stop_tick = mark_after(start + 240) + 30;
+    restart_tick = stop_tick + 150;
+    live_tick = live_after(restart_tick);
+    fill_noise(4'hF, 100, start + 899);
+    random_pulses(4'hF, start + 150, stop_tick - 14, 12);
+    random_pulses(4'b1101, stop_tick - 13, live_tick + 100, 12, 250, 500);
+    fill_flat(4'b0010, stop_tick - 12, live_tick + 6);
+    random_pulses(4'b0010, live_tick + 8, live_tick + 100, 12, 250, 500);
+    add_light(5, 3, 1800, stop_tick + 60, 10);
+    during = stop_tick + 100;
+    for (int i = 0; i < 4; i++)
+      add_pulse_global((i < 2) ? 3 + 5 * i : 33 + 9 * i, during, 900);
+    plan_stop(1, stop_tick, restart_tick);
+
+    start_run();
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    write_map_default();
+    finish_setup(start + 150);
+    wait_tick(stop_tick + 40);
+    issue_read(1, LANE_STATUS, 'h008, 'h10F);
+    issue_read(0, LANE_STATUS, 'h100, 'h10F);
+    issue_read(2, LANE_STATUS, 'h100, 'h10F);
+    wait_tick(live_tick + 10);
+    issue_read(1, LANE_STATUS, 'h108, 'h10F);
+    issue_write(1, LANE_STATUS, 'hF);
+    issue_read(1, LANE_STATUS, 'h100, 'h10F);
+    wait_tick(live_tick + 110);
+    read_end_state(status_ok, 1);
+    finish_run();
+
+    if (s1_cycle_at(during) < 0)
+      fail("no S1 from the other three lanes while lane 1 was stopped");
+    conclude();
+  endtask
+
+  task automatic test_sync_error();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int bad_mark;
+    int spurious;
+
+    plan_start(700, 32'h0600_0000, 99);
+    lane_phase = '{2.5, 6.0, 0.3, 4.4};
+    bad_mark = mark_after(200);
+    spurious = mark_after(bad_mark + 1) + 30;
+    put_mark(3, bad_mark, model.base + bad_mark + 'h100);
+    put_sync(3, 4 * spurious, 1'b1);
+    fill_noise(4'hF, 100, 699);
+    random_pulses(4'hF, 150, bad_mark + 20, 12);
+    equal_tick_pulses(bad_mark + 40, 2);
+    random_pulses(4'hF, bad_mark + 50, spurious + 20, 12);
+    equal_tick_pulses(spurious + 40, 9);
+    random_pulses(4'hF, spurious + 50, spurious + 120, 12);
+
+    start_run();
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    finish_setup(150);
+    wait_tick(bad_mark + 20);
+    issue_read(3, LANE_STATUS, 'h104, 'h10F);
+    issue_read(2, LANE_STATUS, 'h100, 'h10F);
+    issue_write(3, LANE_STATUS, 'h4);
+    issue_read(3, LANE_STATUS, 'h100, 'h10F);
+    wait_tick(spurious + 20);
+    issue_read(3, LANE_STATUS, 'h104, 'h10F);
+    issue_write(3, LANE_STATUS, 'h4);
+    issue_read(3, LANE_STATUS, 'h100, 'h10F);
+    wait_tick(spurious + 140);
+    read_end_state(status_ok, 1);
+    finish_run();
+
+    if (model.sync_errors[3] != 2)
+      fail($sformatf("model counts %0d sync errors on lane 3, the plan has two", model.sync_errors[3]));
+    if (s1_cycle_at(bad_mark + 40) < 0 || s1_cycle_at(spurious + 40) < 0)
+      fail("no S1 for a pulse on all banks after a sync error");
+    conclude();
+  endtask
+
+  task automatic test_pairing();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int start;
+    int third_s2;
+    int burst_x [4] = '{2, 5, 2, 5};
+    int burst_y [4] = '{2, 5, 3, 4};
+
+    start = 600;
+    plan_start(start + 1400, 32'hFFFF_FB00, 111);
+    lane_phase = '{1.1, 4.2, 2.6, 7.0};
+    fill_noise(4'hF, 100, start + 1399);
+    for (int i = 0; i < 270; i++)
+      add_pulse_global((i * 19) % 64, start + 120 + 2 * i, 600);
+    add_light(2, 2, 1500, start + 672, 8);
+    add_light(5, 5, 1500, start + 692, 6);
+    add_pulse_global(13, start + 800, 600);
+    add_pulse_global(50, start + 810, 600);
+    add_light(6, 1, 1500, start + 825, 8);
+
+    // S1s at exactly DMAX and just beyond it, either side of the walk's stop
+    third_s2 = probe_s2_tick(8, 8000, 2);
+    add_pulse_global(29, third_s2 - 60, 600);
+    add_pulse_global(38, third_s2 - 61 - 2, 600);
+
+    // S2s every 13 ticks, each with a walk over the full list, against a queue of four
+    for (int i = 0; i < 8; i++)
+      add_light(burst_x[i % 4], burst_y[i % 4], 3000, start + 920 + 13 * i, 4);
+
+    start_run();
+    write_all_lanes(LANE_BOXCAR_LENGTH, 8);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 8000);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    write_map_default();
+    write_map_range(2, 6, 2, 6, 0, 65535);
+    write_map_range(8, 12, 8, 12, 0, 65535);
+    write_map_range(10, 14, 0, 4, 12, 60);
+    finish_setup(start + 120);
+    wait_tick(start + 665);
+    issue_read(TARGET_TOP, TOP_S1_VALID, 256);
+    wait_tick(start + 1340);
+    read_end_state(status_ok, 1, 0);
+    issue_read(TARGET_TOP, TOP_RECORD_DROPS, 0);
+    optional_first = start + 915;
+    optional_last = start + 1040;
+    finish_run();
+
+    check_slot(50, dropped_expected, dropped_expected, "S2_DROPS against the events missing");
+    $display("NOTE %0d of the burst's S2s dropped at the queue", dropped_expected);
+
+    if (model.s2_found.size() >= 2 && events_tick.size() >= 1 && events_tick[0] <= model.s2_found[1].tick_end)
+      fail("the second S2 did not end during the first walk");
+    if (events_seen.size() >= 3) begin
+      if (!events_seen[0][6] || events_seen[0][5:0] != 63)
+        fail("first walk over the full list: limit flag or count wrong");
+      if (events_seen[2][5:0] != 3 || events_seen[2][22:7] != model.s2_found[2].tick - (start + 810))
+        fail("best-S1 case: expected three candidates, the newest at tick index 810 after the start");
+    end else
+      fail($sformatf("pairing: %0d events seen, expected three", events_seen.size()));
+    conclude();
+  endtask
+
+  task automatic test_pedestal();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+
+    plan_start(760, 32'h0700_0000, 123);
+    lane_phase = '{4.0, 1.0, 7.0, 2.5};
+    pedestal[0][5] = 2500;
+    pedestal[2][11] = 400;
+    fill_flat(4'hF, 0, 759);
+    fill_noise(4'hF, 100, 759);
+    for (int chan = 12; chan < 16; chan++)
+      fill_flat_channel(0, chan, 0, 759);
+    step_pedestal_plan(1, 9, 300, 70);
+    step_pedestal_plan(3, 2, 400, 220);
+    step_pedestal_plan(2, 3, 480, -150);
+    random_pulses(4'hF, 150, 640, 8);
+    add_pulse(1, 9, 342, 500);
+    add_pulse(3, 2, 442, 500);
+
+    // threshold boundary, with the default threshold of 100
+    add_step(0, 12, 660, 100);
+    add_step(0, 13, 670, 101);
+    add_step(0, 12, 690, 101);
+    add_step(0, 14, 700, 99);
+    for (int i = 0; i < 6; i++) begin
+      add_pulse(1, 9, 360 + 20 * i, 500);
+      add_pulse(3, 2, 460 + 20 * i, 500);
+      add_pulse(0, 5, 200 + 30 * i, 400);
+      add_pulse(2, 7, 200 + 30 * i, 600);
+    end
+
+    start_run();
+    write_all_lanes(LANE_PULSE_LIMIT, 5);
+    read_config(2, LANE_PULSE_LIMIT);
+    write_all_lanes(LANE_PULSE_LIMIT, 40);
+    read_config(2, LANE_PULSE_LIMIT);
+    issue_write(0, LANE_BASELINE_SHIFT, 1);
+    issue_write(1, LANE_BASELINE_SHIFT, 4);
+    issue_write(2, LANE_BASELINE_SHIFT, 8);
+    issue_write(3, LANE_BASELINE_SHIFT, 3);
+    issue_write(2, LANE_CHANNEL_ENABLE, 'hFF7F);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    for (int part = 0; part < 4; part++)
+      for (int addr = LANE_CHANNEL_ENABLE; addr <= LANE_PULSE_LIMIT; addr++)
+        read_config(part, addr);
+    finish_setup(150);
+    wait_tick(720);
+    read_end_state(status_ok, 1);
+    finish_run();
+
+    if (s1_cycle_at(660) >= 0 || s1_cycle_at(700) >= 0)
+      fail("hit on a two-sample sum that does not exceed the threshold");
+    if (s1_cycle_at(670) < 0 || s1_cycle_at(690) < 0)
+      fail("no hit on a two-sample sum one above the threshold");
+    begin
+      int long_pulses;
+      long_pulses = 0;
+      foreach (model.hits[i])
+        if ((model.hits[i].part == 1 && model.hits[i].chan == 9) || (model.hits[i].part == 3 && model.hits[i].chan == 2))
+          if (model.hits[i].base > pedestal[model.hits[i].part][model.hits[i].chan] + 50)
+            long_pulses++;
+      if (long_pulses < 8)
+        fail($sformatf("only %0d hits after the pedestal steps settled", long_pulses));
+    end
+    conclude();
+  endtask
+
+  function automatic void step_pedestal_plan(int lane, int chan, int tick, int delta);
+    for (int t = tick; t < model.nt; t++)
+      add_sample(lane, t, chan, delta);
+  endfunction
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    fork
+      begin
+        wait (plan_ready);
+        #(ORIGIN_NS + model.nt * TICK_NS + 40000.0);
+        fail("watchdog: the run did not finish");
+        conclude();
+      end
+    join_none
+    case (test_name)
+      "workload":     test_workload();
+      "backlog":      test_backlog();
+      "phases":       test_phases();
+      "core_reset":   test_core_reset();
+      "lane_reset":   test_lane_reset();
+      "overflow":     test_overflow();
+      "boxcar":       test_boxcar();
+      "stopped_lane": test_stopped_lane();
+      "sync_error":   test_sync_error();
+      "pairing":      test_pairing();
+      "pedestal":     test_pedestal();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        conclude();
+      end
+    endcase
+  end
+
+endmodule
