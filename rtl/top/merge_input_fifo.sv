@@ -215,21 +215,21 @@ module merge_input_fifo #(
     end
   end
 
-  overflow_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     !(arrive_valid && entry_stuck));
 
-  pop_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  pop_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     pop |-> head_valid);
 
-  head_key_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  head_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     head_valid && !flush |-> head_key == head_record[TICK +: 32]);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order
-    queued_key_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+    queued_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
       queue_valid[i] |-> !earlier(queue_record[i][TICK +: 32], key));
   end
 
-  entry_key_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  entry_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     entry_valid && !flush |-> !earlier(entry_record[TICK +: 32], key));
 
 endmodule

@@ -318,22 +318,22 @@ module merge_tree (
     end
   end
 
-  output_order_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  output_order_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     out_valid && last_out_seen |-> !earlier(out_record[63:32], last_out_tick));
 
-  output_watermark_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  output_watermark_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     out_valid |-> !earlier(out_record[63:32], out_watermark));
 
   for (genvar k = 0; k < 2; k++) begin : g_pair_checks
-    pair_watermark_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+    pair_watermark_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
       pair_valid[k] |-> !earlier(pair_record[k][62:31], pair_key[k]));
 
-    final_held_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+    final_held_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
       final_valid[k] |-> !earlier(final_key[k], out_watermark));
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_input_checks
-    input_held_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+    input_held_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
       input_valid[p] |-> !earlier(input_key[p], out_watermark));
   end
 

@@ -293,13 +293,13 @@ module record_fifo (
     end
   end
 
-  buffer_overflow_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  buffer_overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     macro_read && ram_data_valid && !out_pop |-> !buffer_held[1]);
 
-  in_flight_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  in_flight_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     in_flight <= 3'd3);
 
-  readback_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  readback_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     readback_valid && !take_readback |-> !write_now);
 
 endmodule

@@ -190,7 +190,7 @@ module s1_counter (
     end
   end
 
-  hit_order_check : assert property (@(posedge clk) disable iff (!checks_enabled)
+  hit_order_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
     hit_valid && last_seen |-> !earlier(hit_record[63:32], last_tick));
 
 endmodule
