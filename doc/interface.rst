@@ -180,9 +180,12 @@ when its walk starts. An S2 that finds the queue full is dropped and counted in
 ``S2_DROPS``.
 
 A tick is taken into the S2 finder once every used partition that has sent
-sums has delivered its word 3 of that tick. A partition that joins in the
-middle of a tick, or is masked off in the middle of a tick, gives zeros for
-that tick.
+sums has delivered its word 3 of that tick, or as soon as a used partition
+delivers a word of the tick after next, whichever comes first. A partition that
+has not delivered all four words of a tick when the tick is taken (one that
+joins or is masked off in the middle of the tick, or has fallen more than a
+tick behind) gives zeros for that tick, and its later words of that tick are
+dropped.
 
 S1 counter
 ----------

@@ -15,6 +15,7 @@ module s2_assembly (
   output logic [21:0]  hold_total,
   output logic [17:0]  hold_peak,
   output logic [3:0]   hold_index,       // local channel of hold_peak
+  output logic         ahead,            // word two ticks past the open tick
   output logic         far_ahead
 );
 
@@ -24,6 +25,8 @@ module s2_assembly (
   // at once, so a partition that runs ahead never falls further behind. With
   // 22 ns of lane skew and bubbles, all four words of the next tick were seen
   // to arrive before the release, so the park holds a whole tick.
+  // A word two ticks ahead comes only with a release, because the finder
+  // finalizes on it, and it starts a new park.
   logic [287:0] park_data;
   logic [3:0]   park_valid;
   logic [21:0]  park_total;
@@ -35,17 +38,20 @@ module s2_assembly (
   logic         current;
   logic         early;
   logic         parked;
+  logic         parking;
 
   always_comb begin
     lead = tick - open_tick;
     current = write && !clear && lead == 8'd0 && !hold_mask[3] && !release_hold;
     early = write && !clear && lead == 8'd1;
+    ahead = write && !clear && lead == 8'd2;
     parked = park_valid != 4'd0;
+    parking = release_hold ? ahead : early;
   end
 
   assign complete = hold_mask == 4'hF;
   assign passed = hold_mask[3] || parked || (write && !lead[7] && lead != 8'd0);
-  assign far_ahead = write && !clear && !lead[7] && lead > 8'd1;
+  assign far_ahead = write && !clear && !lead[7] && lead > 8'd1 && !parking;
 
   // WORD TOTAL AND PEAK
   // The five candidates (running peak, then channels in order) are compared
@@ -69,7 +75,7 @@ module s2_assembly (
       base_total = fresh ? 22'd0 : park_total;
       base_index = fresh ? 4'd0 : park_index;
     end else begin
-      fresh = hold_mask == 4'd0;
+      fresh = hold_mask == 4'd0 || ahead;
       value[0] = fresh ? 18'd0 : hold_peak;
       base_total = fresh ? 22'd0 : hold_total;
       base_index = fresh ? 4'd0 : hold_index;
@@ -143,18 +149,6 @@ module s2_assembly (
         end
       end
 
-      if (early && !release_hold) begin
-        park_total <= next_total;
-        park_peak <= next_peak;
-        park_index <= next_index;
-        for (int w = 0; w < 4; w++) begin
-          if (word == 2'(w)) begin
-            park_data[72*w +: 72] <= data;
-            park_valid[w] <= 1'b1;
-          end
-        end
-      end
-
       // parked words and an early word at the release edge open the next tick
       if (release_hold) begin
         hold_mask <= park_valid | (early ? 4'(1 << word) : 4'd0);
@@ -173,6 +167,18 @@ module s2_assembly (
             hold_data[72*w +: 72] <= data;
           end else if (park_valid[w]) begin
             hold_data[72*w +: 72] <= park_data[72*w +: 72];
+          end
+        end
+      end
+
+      if (parking) begin
+        park_total <= next_total;
+        park_peak <= next_peak;
+        park_index <= next_index;
+        for (int w = 0; w < 4; w++) begin
+          if (word == 2'(w)) begin
+            park_data[72*w +: 72] <= data;
+            park_valid[w] <= 1'b1;
           end
         end
       end

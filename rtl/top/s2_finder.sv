@@ -42,6 +42,11 @@ module s2_finder (
   end
 
   // OPEN TICK
+  // A partition that falls more than a tick behind (a stopped lane before its
+  // watchdog ends live) must not hold up the others. The first word two ticks
+  // past the open tick finalizes it, and the lagging partition gives zeros.
+  // Finalize is held off for the cycle after a finalize, because the next tick
+  // can already be complete when a lagging partition leaves.
   logic [31:0] open_tick;
   logic        open_valid;
   logic [3:0]  progress_valid;          // partition has sent sums since it was used
@@ -54,9 +59,11 @@ module s2_finder (
   logic [7:0]  reference;
   logic [3:0]  waiting;
   logic [3:0]  passed;
+  logic [3:0]  ahead;
   logic [3:0]  complete;
   logic        closing;
   logic        finalize;
+  logic        finalize_last;
 
   always_comb begin
     live_word = in_valid & in_used;
@@ -75,7 +82,7 @@ module s2_finder (
 
     waiting = in_used & progress_valid;
     closing = open_valid && waiting == 4'd0;
-    finalize = open_valid && !closing && (passed | ~waiting) == 4'hF;
+    finalize = open_valid && !closing && !finalize_last && ((passed | ~waiting) == 4'hF || ahead != 4'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,6 +90,7 @@ module s2_finder (
       open_valid <= 1'b0;
       open_tick <= '0;
       progress_valid <= '0;
+      finalize_last <= 1'b0;
     end else begin
       if (starting) begin
         open_valid <= 1'b1;
@@ -95,6 +103,7 @@ module s2_finder (
         open_tick <= open_tick + 32'd1;
       end
       progress_valid <= in_used & (progress_valid | in_valid);
+      finalize_last <= finalize;
     end
   end
 
@@ -119,6 +128,7 @@ module s2_finder (
       .data         (in_data[72*p +: 72]),
       .complete     (complete[p]),
       .passed       (passed[p]),
+      .ahead        (ahead[p]),
       .hold_data    (hold_data[p]),
       .hold_total   (hold_total[p]),
       .hold_peak    (hold_peak[p]),
@@ -337,7 +347,7 @@ module s2_finder (
   end
 
   // S2 OUTPUT
-  // Finalize never comes in two cycles running (finalize_never_twice), so the
+  // Finalize never comes in two cycles running (finalize_last), so the
   // best tick's position is settled when the end of its pulse gets here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,15 +366,9 @@ module s2_finder (
   end
 
   // ASSERTIONS
-  logic finalize_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      finalize_last <= 1'b0;
-    end else begin
-      finalize_last <= finalize;
+    if (rst_n) begin
       word_never_far_ahead: assert (far_ahead == 4'd0);
-      finalize_never_twice: assert (!(finalize && finalize_last));
       weight_never_zero: assert (!(moment_take && moment_zero == 22'd0));
     end
   end
