@@ -177,6 +177,24 @@ FIFO depths
   few hundred nanoseconds of light, so four hold the S2s that end during one
   full walk.
 
+S2 finder storage
+~~~~~~~~~~~~~~~~~
+
+The finder must hold the 64 slow sums of a tick (18 bits each) until the
+tick's largest tile is known, because the 3x3 neighbourhood is read around it.
+Partitions deliver a tick a few core cycles apart, and the fastest can deliver
+all four words of the next tick before the slowest has finished the current
+one, so each partition has a hold set and a park set of 16 sums. The kit has no
+enable flop, so each held bit costs a flop and a multiplexer, which is most of
+the finder's 21,000 cells. The largest tile and the tick total are kept as the
+words arrive. The position comes from comparing ``4 dx`` with ``M0`` and
+``3 M0`` (``dx`` is the moment about the largest tile), which gives the same
+result as dividing.
+
+A partition whose lane stops stays live until its watchdog fires, 16 cycles
+later. The finder does not wait for it: a word of the tick after next from
+another partition closes the open tick, and the late partition gives zeros.
+
 Hit latency
 ~~~~~~~~~~~
 
@@ -215,8 +233,22 @@ trg_top     15,000     315,000        --            3,550 x 1,420
 =========== ========== ============== ============= ============
 
 The macro area includes the halos (``u_delay_lo`` 703 x 137 um and
-``u_delay_hi`` 420 x 137 um). The outlines are recomputed from the first
-synthesis (runs/).
+``u_delay_hi`` 420 x 137 um). The outlines were recomputed from the first
+synthesis:
+
+=========== =========== ============== ============================ ===========
+level       logic cells cell area um2  outline um                   ratio
+=========== =========== ============== ============================ ===========
+trg_lane    19,085      343,895        880 x 1,239.84               --
+trg_top     41,932      678,231        3,750.72 x 1,758.96          2.13:1
+=========== =========== ============== ============================ ===========
+
+The partition's core holds its cells, the scan swap (62,590 um2) and 10% for
+the tree and repair at 53%, beside the SRAMs with full halos. The top's band
+must hold 41,932 cells, and at 53% it needs 495 um of height across the die.
+At 2.5:1 the band would be 240 um, so the block is 2.13:1, the shape that the
+top's area forces. The top is 2.8 times its estimate, most of it in the S2
+finder (below).
 
 Partition
 ~~~~~~~~~
