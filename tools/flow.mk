@@ -7,10 +7,12 @@ space := $(empty) $(empty)
 LAYOUT = /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(LANE_THREADS)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(CURDIR)/$(LANE_ORFS) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(LANE_NETLIST) \
-  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LANE_THREADS)
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(1)
+ORFS = $(call ORFS_CALL,$(LANE_THREADS))
+lane_stamp = @echo "$(1) $(2) $$(date +%s)" >> $(LANE_TIMES)
 
 # SYNTHESIS
 $(LANE_NETLIST): $(LANE_SUMS)/synth.sum
@@ -70,15 +72,66 @@ $(LANE_PLACED_DEF): $(LANE_SUMS)/export.sum
 	  head -1 $(LANE_BUILD)/placed/timing_$$corner.txt; \
 	done
 
+# CLOCK TREE
+# The tree step builds the lane_clk branches and both trees, then its hook reads the SDC again with the
+# tree in place and repairs setup and hold at both corners. Hold in shift mode is repaired after it in a
+# session of its own, and that database becomes 4_cts.odb, which global routing reads.
+$(LANE_RESULTS)/4_cts.odb: $(LANE_SUMS)/cts.sum
+	$(call lane_stamp,cts,start)
+	$(ORFS) do-4_1_cts
+	grep -E '^clock branches|^worst slack|^tns|RSZ-00(32|38|40|41|46|51|59|60|62|64)|CTS-09(11|57)' $(LANE_LOGS)/4_1_cts.log
+	LANE_RESULTS=$(LANE_RESULTS) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) HOLD_SLACK_MARGIN=$(LANE_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
+	$(LAYOUT_RUN) flow/lane/shift_hold.tcl > $(LANE_LOGS)/4_2_shift_hold.log 2>&1 \
+	  || (tail -20 $(LANE_LOGS)/4_2_shift_hold.log; exit 1)
+	grep -E '^worst slack|RSZ-00(32|46|60|62|64)' $(LANE_LOGS)/4_2_shift_hold.log
+	cp $(LANE_RESULTS)/4_2_shift_hold.odb $@
+	$(call lane_stamp,cts,end)
+
+# ROUTING
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_SUMS)/grt.sum
+	$(call lane_stamp,grt,start)
+	$(ORFS) do-5_1_grt
+	grep -E '^port diodes|^\[INFO GRT-0096\]|Total +[0-9]|RSZ-00(32|38|40|41|46|51|59)|ANT-|Found [0-9]+ antenna' $(LANE_LOGS)/5_1_grt.log | tail -30
+	$(call lane_stamp,grt,end)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_SUMS)/route.sum
+	$(call lane_stamp,route,start)
+	$(call ORFS_CALL,$(LANE_ROUTE_THREADS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'DRT-0199|violations|ANT-|antenna' $(LANE_LOGS)/5_2_route.log | tail -12
+	$(call lane_stamp,route,end)
+
+# FINAL DATABASE AND GDS
+# The flow's final report writes the routed DEF and netlist, and its merge streams the GDS.
+$(LANE_ROUTED_DEF): $(LANE_SUMS)/final.sum
+	$(call lane_stamp,final,start)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(LANE_FINAL)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL)/trg_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/trg_lane.v
+	cp $(LANE_RESULTS)/6_final.def $@
+	for mode in func shift; do \
+	  sdc=$(LANE_FUNC_SDC); [ $$mode = shift ] && sdc=$(LANE_SHIFT_SDC); \
+	  for corner in slow fast; do \
+	    LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_OUT=$(LANE_FINAL) LANE_CORNER=$$corner LANE_MODE=$$mode \
+	    LANE_SDC=$$sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_RUN) flow/lane/route_timing.tcl > $(LANE_FINAL)/timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(LANE_FINAL)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -E '^(routed|clock|capture)' $(LANE_FINAL)/timing_$${mode}_$$corner.txt; \
+	  done; \
+	done
+	$(call lane_stamp,final,end)
+
 # VIEWS FOR THE TOP
-# Each corner's timing view comes from a session with that corner alone loaded.
-$(LANE_VIEWS)/trg_lane.lef: $(LANE_SUMS)/export.sum
+# Each corner's timing view comes from a session with that corner alone loaded, on routed parasitics.
+$(LANE_VIEWS)/trg_lane.lef: $(LANE_SUMS)/views.sum
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typ fast; do \
-	  LANE_ODB=$(LANE_RESULTS)/3_6_place_repair.odb LANE_VIEWS=$(LANE_VIEWS) LANE_CORNER=$$corner \
-	  LANE_SDC=$(LANE_FUNC_SDC) $(LAYOUT_RUN) flow/lane/views.tcl > $(LANE_VIEWS)/views_$$corner.log 2>&1 \
+	  LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_VIEWS=$(LANE_VIEWS) LANE_CORNER=$$corner \
+	  LANE_SDC=$(LANE_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_RUN) flow/lane/views.tcl > $(LANE_VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/trg_lane.gds
 
 # EQUIVALENCE
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder with
