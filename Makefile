@@ -13,17 +13,40 @@ LANE_VIEWS = $(LANE_BUILD)/views
 LANE_NETLIST = $(LANE_BUILD)/synth/trg_lane.v
 LANE_PLACED_DEF = $(LANE_BUILD)/placed/trg_lane.def
 LANE_FUNC_SDC = constraints/trg_lane_func.sdc
+LANE_SHIFT_SDC = constraints/trg_lane_shift.sdc
 LANE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 LANE_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/trg_lane.json'))['files']))")
 LANE_HOOKS = $(addprefix flow/lane/,config.mk check_constraints.tcl scan_swap.tcl tracks.tcl fastroute.tcl)
+LANE_ROUTE_THREADS = 8
+LANE_FINAL = $(LANE_BUILD)/final
+LANE_ROUTED_DEF = $(LANE_FINAL)/trg_lane.def
+LANE_TIMES = $(LANE_BUILD)/stage_times.txt
+LANE_SIGNOFF = build/signoff/trg_lane
+LANE_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/lane/config.mk)
 
-.PHONY: lane-synth lane-place lane-views lane-eq lane-early lane-check lane-picture lane-ci FORCE
+.PHONY: lane-synth lane-place lane-cts lane-grt lane-route lane-final lane-views lane-eq lane-early lane-check \
+  lane-picture lane-ci lane-signoff lane-slack FORCE
 
 lane-synth: $(LANE_NETLIST)
 
-lane-place: $(LANE_PLACED_DEF) $(LANE_VIEWS)/trg_lane.lef
+lane-place: $(LANE_PLACED_DEF)
+
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+lane-final: $(LANE_ROUTED_DEF)
 
 lane-views: $(LANE_VIEWS)/trg_lane.lef
+
+# The whole sign-off takes about ten minutes here. lane-slack is the quick look between layouts.
+lane-signoff: $(LANE_ROUTED_DEF) $(LANE_VIEWS)/trg_lane.lef
+	signoff run signoff/trg_lane.toml --out $(LANE_SIGNOFF) -j $(LANE_ROUTE_THREADS)
+
+lane-slack: $(LANE_ROUTED_DEF)
+	signoff run signoff/trg_lane.toml --only slack,electrical --out $(LANE_SIGNOFF)_slack -j $(LANE_ROUTE_THREADS)
 
 lane-eq: lane-eq-run
 
@@ -50,6 +73,7 @@ lane-ci:
 	$(MAKE) --no-print-directory lane-check
 	$(MAKE) --no-print-directory lane-eq
 	$(MAKE) --no-print-directory lane-early
+	$(MAKE) --no-print-directory lane-views
 
 # CONTENT SUMS
 # A stage is redone when the sum of its inputs changes. The sum file is rewritten only then, so its date
@@ -68,10 +92,15 @@ $(eval $(call content_sum,grid,$(LANE_RESULTS)/2_2_floorplan_macro.odb flow/lane
 $(eval $(call content_sum,place,$(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
 $(eval $(call content_sum,resize,$(LANE_RESULTS)/3_3_place_gp.odb flow/lane/scan_enable_tree.tcl flow/lane/config.mk))
 $(eval $(call content_sum,repair,$(LANE_RESULTS)/3_5_place_dp.odb $(LANE_FUNC_SDC) flow/lane/place_repair.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
-$(eval $(call content_sum,export,$(LANE_RESULTS)/3_6_place_repair.odb flow/lane/export.tcl flow/lane/views.tcl flow/lane/place_timing.tcl))
+$(eval $(call content_sum,export,$(LANE_RESULTS)/3_6_place_repair.odb flow/lane/export.tcl flow/lane/place_timing.tcl))
+$(eval $(call content_sum,cts,$(LANE_RESULTS)/3_6_place_repair.odb $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) flow/lane/clock_branches.tcl flow/lane/cts_repair.tcl flow/lane/shift_hold.tcl flow/lane/config.mk))
+$(eval $(call content_sum,grt,$(LANE_RESULTS)/4_cts.odb flow/lane/port_diodes.tcl flow/lane/fastroute.tcl flow/lane/config.mk))
+$(eval $(call content_sum,route,$(LANE_RESULTS)/5_1_grt.odb flow/lane/config.mk))
+$(eval $(call content_sum,final,$(LANE_RESULTS)/5_route.odb flow/lane/route_timing.tcl flow/lane/config.mk))
+$(eval $(call content_sum,views,$(LANE_ROUTED_DEF) $(LANE_FUNC_SDC) flow/lane/views.tcl))
 
 include tools/flow.mk
-include tools/top.mk flow/top/top.mk
+include tools/top.mk flow/top/top.mk tools/checks.mk
 
 # SPECIFICATION CHECKS
 # Lock, design and bench of both levels, each into a folder of its own because a run empties its folder.

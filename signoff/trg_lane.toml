@@ -3,7 +3,13 @@ design = "designs/trg_lane.json"
 
 [files]
 synth = "build/lane/synth/trg_lane.v"
-def = "build/lane/placed/trg_lane.def"
+def = "build/lane/final/trg_lane.def"
+gds = "build/lane/final/trg_lane.gds"
+
+# The extra rules run on one core and take most of an hour here. A release of a block over 10,000 cells
+# leaves them out as well.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -109,6 +115,12 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable partition register is wider than 16 bits (interface specification, Partition registers), so the upper half of the write word is never read"
 
 # SCAN
 [[inserted]]

@@ -59,5 +59,21 @@ export PRE_RESIZE_TCL = $(LANE_DIR)/scan_enable_tree.tcl
 export LANE_SCAN_ENABLE_FANOUT = 8
 
 # REPAIR
+# The SRAM inputs need 0.1 ns of hold margin, and one margin serves every endpoint.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# CLOCK TREE
+# Leaves drive at most 8 sinks, the library's fanout limit. The tree is built on the two lane_clk branch
+# nets and on core_clk, and repair runs from the hook once the SDC has been read again with the tree.
+export PRE_CTS_TCL = $(LANE_DIR)/clock_branches.tcl
+export LANE_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size 8 -max_skew $(LANE_MAX_SKEW) -clk_nets {core_clk lane_clk_capture lane_clk_fifo}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_DIR)/cts_repair.tcl
+
+# ROUTING
+# Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fill cells.
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/port_diodes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

@@ -58,9 +58,8 @@ while {[llength $sinks] > $branch_fanout} {
   foreach group [lane_split $sinks $fanout] {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
-    set name scan_en_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_branch_${level}_$index]
     foreach sink $group {
       set pin [lindex $sink 2]
       $pin disconnect

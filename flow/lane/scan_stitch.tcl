@@ -97,6 +97,8 @@ set chains [concat [lane_cut $lane_order $lane_chains] [lane_cut $core_order $co
 
 # A port buffer between a scan port and its chain, placed at the pin. An input port keeps its net and the
 # buffer drives the given net. An output port leaves its tie net and the buffer reads the given net.
+# The buffer is marked dont_touch, because the setup repair otherwise removes the input ones and leaves
+# the port wired straight to the first flop of the chain.
 proc lane_port_buffer {block bterm net name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
   if {[$bterm getIoType] eq "INPUT"} {
@@ -115,6 +117,7 @@ proc lane_port_buffer {block bterm net name} {
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
 # STITCHING

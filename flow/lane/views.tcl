@@ -22,10 +22,12 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $filtered
+set ::clock_tree_built 1
 read_sdc $views/trg_lane_views.sdc
+set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # VIEWS
 write_timing_model -library_name trg_lane_$corner $views/trg_lane_$corner.lib

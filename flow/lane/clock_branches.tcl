@@ -1,0 +1,46 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# LANE CLOCK BRANCHES
+# The capture flops get their own branch from lane_clk, apart from the FIFO write side, so that their
+# insertion stays short and is not balanced against the 400 FIFO entries. Both branch cells stand at
+# the lane_clk pin and each branch net then gets its own tree.
+# The capture branch starts with a delay cell. Its own tree is only about 0.3 ns at the slow corner, and
+# the delay moves the capture edge towards the middle of the data eye.
+set port [$block findBTerm lane_clk]
+set root [$port getNet]
+set core [$block getCoreArea]
+set pin [[lindex [$port getBPins] 0] getBBox]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10000)}]
+
+set branches {}
+set roots {}
+foreach {name master} {lane_clk_capture sg13g2_dlygate4sd2_1 lane_clk_fifo sg13g2_buf_8} {
+  set cell [odb::dbInst_create $block [$db findMaster $master] ${name}_root]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$cell findITerm X] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  dict set branches $name $net
+  lappend roots $cell
+}
+
+set moved {lane_clk_capture 0 lane_clk_fifo 0}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  set branch [expr {[string match u_capture.capture_word* [$inst getName]] ? "lane_clk_capture" : "lane_clk_fifo"}]
+  $iterm disconnect
+  $iterm connect [dict get $branches $branch]
+  dict incr moved $branch
+}
+foreach cell $roots {
+  [$cell findITerm A] connect $root
+  $cell setDoNotTouch 1
+}
+global_connect
+if {[dict get $moved lane_clk_capture] != 50} {
+  error "clock branches: [dict get $moved lane_clk_capture] capture flops found, 50 expected"
+}
+puts "clock branches: [dict get $moved lane_clk_capture] capture flops and [dict get $moved lane_clk_fifo] FIFO sinks split at lane_clk"
