@@ -75,7 +75,8 @@
       "+test=stopped_lane",
       "+test=sync_error",
       "+test=pairing",
-      "+test=pedestal"
+      "+test=pedestal",
+      "+test=position"
     ]
   },
   "spec": "doc/interface.rst",

@@ -178,6 +178,7 @@ package trg_model_pkg;
     int unsigned base;
     bit [11:0]   samples[];     // [(lane * nt + tick) * 16 + channel]
     bit          sync_bits[];   // [(lane * nt + tick) * 4 + word]
+    bit          absent[];      // sample never sent, same index as samples
 
     log_entry_t  top_log[$];
     log_entry_t  lane_log[$];
@@ -205,6 +206,7 @@ package trg_model_pkg;
       base = first_tick;
       samples = new[4 * nt * 16];
       sync_bits = new[4 * nt * 4];
+      absent = new[4 * nt * 16];
       down = new[4 * nt];
       live = new[4 * nt];
       seed = new[4 * nt];
@@ -472,6 +474,8 @@ package trg_model_pkg;
             int b;
             int dsum;
             x = samples[sample_index(part, tick, chan)];
+            if (absent[sample_index(part, tick, chan)])
+              continue;
             if (seed[index]) begin
               baseline[chan] = x << 8;
               previous[chan] = x;

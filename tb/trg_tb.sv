@@ -130,6 +130,7 @@ module trg_tb;
   real lane_phase [4] = '{0.0, 1.3, 2.9, 5.1};
   int  stop_first [4] = '{-1, -1, -1, -1};
   int  stop_last  [4] = '{-1, -1, -1, -1};
+  int  short_tick [4] = '{-1, -1, -1, -1};   // frame without words 2 and 3
   int  step_tick  [4] = '{-1, -1, -1, -1};
   real step_ns    [4] = '{0.0, 0.0, 0.0, 0.0};
 
@@ -159,7 +160,7 @@ module trg_tb;
         tick = int'(words / 4);
         drive_word(lane, tick, int'(words % 4));
         #(LANE_PERIOD / 2.0);
-        if (!(tick >= stop_first[lane] && tick < stop_last[lane]))
+        if (!(tick >= stop_first[lane] && tick < stop_last[lane]) && !(tick == short_tick[lane] && words % 4 >= 2))
           lane_clk[lane] = 1;
         #(LANE_PERIOD / 2.0);
         lane_clk[lane] = 0;
@@ -610,7 +611,7 @@ module trg_tb;
       reset_low_cycles++;
     else
       reset_low_cycles = 0;
-    if (core_rst_n === 1'b0 && reset_low_cycles >= 2)
+    if (core_rst_n === 1'b0 && reset_low_cycles >= 2 && test_mode === 1'b0)
       monitor_armed = 1;
     if (monitor_armed) begin
       if ($isunknown(cmd_ready) || $isunknown(rec_valid))
@@ -619,7 +620,7 @@ module trg_tb;
         fail("rec_data unknown while rec_valid");
       if (core_rst_n === 1'b0 && reset_low_cycles >= 3 && (cmd_ready !== 1'b0 || rec_valid !== 1'b0))
         fail("cmd_ready or rec_valid high during core reset");
-      if (core_rst_n === 1'b1 && rec_valid === 1'b1 && rec_ready === 1'b1)
+      if (core_rst_n === 1'b1 && test_mode === 1'b0 && rec_valid === 1'b1 && rec_ready === 1'b1)
         take_record(rec_data, cycle + 1);
     end
   end
@@ -686,6 +687,14 @@ module trg_tb;
     lane_rst_n[lane] = 1;
     model.log_interval(LOG_LANE_RESET, lane, first, tick_now());
   endtask
+
+  // Words 2 and 3 of one frame get no clock edge, so the next frame bit comes
+  // early and channels 8 to 15 miss that tick.
+  function automatic void plan_short_frame(int lane, int tick);
+    short_tick[lane] = tick;
+    for (int chan = 8; chan < 16; chan++)
+      model.absent[model.sample_index(lane, tick, chan)] = 1;
+  endfunction
 
   function automatic void plan_stop(int lane, int first, int last);
     stop_first[lane] = first;
@@ -859,6 +868,10 @@ module trg_tb;
     random_pulses(4'hF, start + 150, start + 495, 15);
     add_light(2, 3, 1500, start + 200, 10);
     add_light(6, 1, 1800, start + 330, 12);
+
+    // A tile on partition 3 within 8192 of the light's peak on partition 1, so
+    // that a bit of the peak compare above 13 bits decides the largest tile.
+    add_tile_level(54, start + 196, 18, 400);
     add_light(5, 6, 1400, start + 430, 8);
     random_pulses(4'hF, start + 530, start + 635, 15);
     add_light(4, 5, 1500, start + 565, 12);
@@ -1451,6 +1464,55 @@ module trg_tb;
     conclude();
   endtask
 
+  // With test_mode high and scan_en low every root takes the scan clock and the
+  // design keeps working, so no partition may leave the live state. The reads
+  // are driven on the scan clock here, outside the command and record queues.
+  task automatic scan_clock_reads();
+    repeat (20) @(posedge core_clk);
+    test_mode = 1;
+    repeat (8) @(posedge scan_clk);
+    for (int part = 0; part < 4; part++) begin
+      bit [63:0] rec;
+      int waited;
+      @(negedge scan_clk);
+      cmd_data = {2'b10, 3'(part), 19'd0, 8'(LANE_STATUS)};
+      cmd_valid = 1;
+      waited = 0;
+      while (cmd_ready !== 1'b1 && waited < 50) begin
+        @(negedge scan_clk);
+        waited++;
+      end
+      @(posedge scan_clk);
+      #1.0;
+      cmd_valid = 0;
+      // records of the garbled lane words are passed over
+      rec = 0;
+      while (waited < 100) begin
+        @(negedge scan_clk);
+        waited++;
+        if (rec_valid === 1'b1 && rec_data[63:61] == 3'b010) begin
+          rec = rec_data;
+          break;
+        end
+      end
+      if (waited >= 100 || rec[63:61] != 3'b010 || rec[42:40] != 3'(part) || rec[39:32] != 8'(LANE_STATUS))
+        fail($sformatf("read of partition %0d in test mode: no readback, seen %s", part, describe(rec)));
+      else if (!rec[8])
+        fail($sformatf("partition %0d left the live state in test mode", part));
+      @(posedge scan_clk);
+    end
+
+    // In test mode the core reset pin acts on the flops at once.
+    @(negedge scan_clk);
+    core_rst_n = 0;
+    repeat (2) @(negedge scan_clk);
+    if (cmd_ready !== 1'b0 || rec_valid !== 1'b0)
+      fail("cmd_ready or rec_valid high during a core reset in test mode");
+    core_rst_n = 1;
+    repeat (4) @(posedge scan_clk);
+    test_mode = 0;
+  endtask
+
   task automatic test_sync_error();
     int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
     int bad_mark;
@@ -1490,6 +1552,7 @@ module trg_tb;
       fail($sformatf("model counts %0d sync errors on lane 3, the plan has two", model.sync_errors[3]));
     if (s1_cycle_at(bad_mark + 40) < 0 || s1_cycle_at(spurious + 40) < 0)
       fail("no S1 for a pulse on all banks after a sync error");
+    scan_clock_reads();
     conclude();
   endtask
 
@@ -1573,11 +1636,27 @@ module trg_tb;
     add_pulse(1, 9, 342, 500);
     add_pulse(3, 2, 442, 500);
 
+    // a hit whose sample of t0 + 4 never arrives, behind a frame error
+    plan_short_frame(3, 650);
+    for (int chan = 8; chan < 16; chan++)
+      add_pulse(3, chan, 646, 500);
+    status_ok[3] = 'h102;
+
     // threshold boundary, with the default threshold of 100
     add_step(0, 12, 660, 100);
     add_step(0, 13, 670, 101);
     add_step(0, 12, 690, 101);
     add_step(0, 14, 700, 99);
+    add_step(0, 13, 680, 100);
+    add_step(0, 15, 710, 100);
+    add_step(0, 15, 720, 101);
+    add_step(0, 14, 730, 101);
+    add_step(0, 13, 740, 99);
+
+    // A sample of the frame that carries the last code bit is still tracked, and
+    // only the next frame may start the hit.
+    add_pulse(3, 13, live_after(3) - 1, 400);
+    add_pulse(1, 6, live_after(3) - 1, 400);
     for (int i = 0; i < 6; i++) begin
       add_pulse(1, 9, 360 + 20 * i, 500);
       add_pulse(3, 2, 460 + 20 * i, 500);
@@ -1602,13 +1681,24 @@ module trg_tb;
         read_config(part, addr);
     finish_setup(150);
     wait_tick(720);
-    read_end_state(status_ok, 1);
+    // The records that miss their window are lost at the hit FIFO, which may count them.
+    read_end_state(status_ok, 0);
+    for (int part = 0; part < 3; part++)
+      issue_read(part, LANE_HIT_DROPS, 0);
+    issue_read(3, LANE_HIT_DROPS, 0, 0, 60);
     finish_run();
 
     if (s1_cycle_at(660) >= 0 || s1_cycle_at(700) >= 0)
       fail("hit on a two-sample sum that does not exceed the threshold");
-    if (s1_cycle_at(670) < 0 || s1_cycle_at(690) < 0)
+    if (s1_cycle_at(670) < 0 || s1_cycle_at(690) < 0 || s1_cycle_at(720) < 0 || s1_cycle_at(730) < 0)
       fail("no hit on a two-sample sum one above the threshold");
+    if (s1_cycle_at(680) >= 0 || s1_cycle_at(710) >= 0 || s1_cycle_at(740) >= 0)
+      fail("hit on a two-sample sum that does not exceed the threshold");
+    if (s1_cycle_at(646) >= 0)
+      fail("record of a hit whose window sample was never sent");
+    check_slot(60, 0, 8, "HIT_DROPS of partition 3 after the short frame");
+    if (s1_cycle_at(live_after(3) - 1) >= 0 || s1_cycle_at(live_after(3)) < 0)
+      fail("hit on the frame of the last code bit, or none on the first live frame");
     begin
       int long_pulses;
       long_pulses = 0;
@@ -1619,6 +1709,46 @@ module trg_tb;
       if (long_pulses < 8)
         fail($sformatf("only %0d hits after the pedestal steps settled", long_pulses));
     end
+    conclude();
+  endtask
+
+  // S2 positions exactly on a rounding edge. Every lane is flat, so a tile sum is
+  // the added level times N, and a peak tile three times its right neighbour puts
+  // the centroid a quarter tile to the right of it, where X rounds up. Lane 3
+  // leads the others by about 20 ns, so its early words park in the S2 finder.
+  task automatic test_position();
+    int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
+    int peak_chan [4] = '{48, 52, 56, 60};
+    int expected_x [4];
+    int expected_y [4];
+    int first_tick [4];
+
+    plan_start(560, 32'h0800_0000, 131);
+    lane_phase = '{20.0, 19.0, 21.0, 0.0};
+    for (int i = 0; i < 4; i++) begin
+      first_tick[i] = 200 + 70 * i;
+      add_tile_level(peak_chan[i], first_tick[i], 8, 1500);
+      add_tile_level(peak_chan[i] + 1, first_tick[i], 8, 500);
+      expected_x[i] = 2 * (peak_chan[i] % 8) + 1;
+      expected_y[i] = 2 * (peak_chan[i] / 8);
+    end
+
+    start_run();
+    write_all_lanes(LANE_BOXCAR_LENGTH, 8);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 10000);
+    for (int i = 0; i < 4; i++)
+      write_map_range(expected_x[i], expected_x[i], expected_y[i], expected_y[i], 2, 40);
+    finish_setup(150);
+    wait_tick(520);
+    read_end_state(status_ok, 1);
+    finish_run();
+
+    if (events_seen.size() != 4)
+      fail($sformatf("%0d events seen, four S2s were made", events_seen.size()));
+    else
+      for (int i = 0; i < 4; i++)
+        if (events_seen[i][30:27] != expected_x[i] || events_seen[i][26:23] != expected_y[i] || events_seen[i][62:31] != model.base + first_tick[i] + 7)
+          fail($sformatf("S2 %0d: seen %s, expected X=%0d Y=%0d at tick index %0d", i, describe(events_seen[i]), expected_x[i], expected_y[i], first_tick[i] + 7));
     conclude();
   endtask
 
@@ -1651,6 +1781,7 @@ module trg_tb;
       "sync_error":   test_sync_error();
       "pairing":      test_pairing();
       "pedestal":     test_pedestal();
+      "position":     test_position();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         conclude();
