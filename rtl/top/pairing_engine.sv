@@ -354,12 +354,13 @@ module pairing_engine (
   end
 
   // ASSERTIONS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      walk_within_count: assert (!walk_issue || walk_issued < walk_length);
-      queue_within_size: assert (queue_count <= 3'd4);
-      walk_reads_unwritten: assert (!walk_issue || walk_room != 9'd0);
-    end
-  end
+  walk_within_count : assert property (@(posedge clk) disable iff (!rst_n)
+    !walk_issue || walk_issued < walk_length);
+
+  queue_within_size : assert property (@(posedge clk) disable iff (!rst_n)
+    queue_count <= 3'd4);
+
+  walk_reads_unwritten : assert property (@(posedge clk) disable iff (!rst_n)
+    !walk_issue || walk_room != 9'd0);
 
 endmodule

@@ -366,11 +366,10 @@ module s2_finder (
   end
 
   // ASSERTIONS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      word_never_far_ahead: assert (far_ahead == 4'd0);
-      weight_never_zero: assert (!(moment_take && moment_zero == 22'd0));
-    end
-  end
+  word_never_far_ahead : assert property (@(posedge clk) disable iff (!rst_n)
+    far_ahead == 4'd0);
+
+  weight_never_zero : assert property (@(posedge clk) disable iff (!rst_n)
+    !(moment_take && moment_zero == 22'd0));
 
 endmodule
