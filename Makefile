@@ -103,12 +103,14 @@ include tools/flow.mk
 include tools/top.mk flow/top/top.mk tools/checks.mk
 
 # SPECIFICATION CHECKS
-# Lock, design and bench of both levels, each into a folder of its own because a run empties its folder.
+# Lock, design, bench, coverage and mutants of both levels, each into a folder of its own because a run
+# empties its folder.
 .PHONY: check-function ci all
+CHECK_THREADS = 8
 
 check-function:
-	signoff run signoff/trg_top.toml --only lock,design,bench --out build/check/trg_top
-	signoff run signoff/trg_lane.toml --only lock,design,bench --out build/check/trg_lane
+	signoff run signoff/trg_top.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out build/check/trg_top
+	signoff run signoff/trg_lane.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out build/check/trg_lane
 
 # CONTINUOUS INTEGRATION
 # The lane partition is taken through placement with its own checks, equivalence and the early sign-off
