@@ -1,5 +1,8 @@
 TOP_PNR = /usr/local/bin/laypnr
-TOP_FLOW_TOOLS = OPENROAD_EXE=$(TOP_PNR)
+TOP_FLOW_TOOLS = OPENROAD_EXE=$(TOP_PNR) \
+  TOP_CTS_HOOK=$(CURDIR)/tools/top_cts.tcl \
+  TOP_CONGESTION_HOOK=$(CURDIR)/tools/top_congestion.tcl \
+  TOP_ROUTE_REPAIR_HOOK=$(CURDIR)/tools/top_route_repair.tcl
 
 # SYNTHESIS
 define top_synthesis
