@@ -1,5 +1,6 @@
 include = "signoff/trg_top.limits.toml"
 design = "designs/trg_top.json"
+patience = 3
 
 # KIT MACROS
 [[macro]]
@@ -16,7 +17,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [files]
 synth = "build/top/synth/trg_top.v"
-def = "build/top/placed/trg_top.def"
+def = "build/top/final/trg_top.def"
+gds = "build/top/final/trg_top.gds"
+
+# The die is over 1 mm2 and the top holds over 10,000 cells, so the kit's
+# extra rules are left out as at a release.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -67,11 +67,26 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/fanout_trees.tcl
 export TOP_TREE_LEAF_FANOUT = 8
 export TOP_TREE_BRANCH_FANOUT = 4
 
+# CLOCK TREE
+export TOP_CTS_CLUSTER_SIZE = 8
+export TOP_CTS_CLUSTER_DIAMETER = 60
+export TOP_CTS_MAX_SKEW = 0.3
+export HOLD_SLACK_MARGIN = 0.1
+# The repair on extracted wires reads the rules' nominal capacitance, 12%
+# below sign-off's slow corner, where the command decoder's long nets lost
+# up to 0.6 ns. Setup repair keeps that much in hand, and the design repair
+# keeps capacitance and slew 15% under their limits.
+export TOP_SETUP_MARGIN = 0.6
+export TOP_DESIGN_MARGIN = 15
+
+# ROUTE AND FILL
+export TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 
 # TOP STEPS
-.PHONY: do-top-outline do-top-cuts do-top-repair do-top-timing do-top-export
+.PHONY: do-top-outline do-top-cuts do-top-repair do-top-timing do-top-export do-top-cts do-top-grt do-top-route do-top-fill do-top-final
 do-top-outline:
 	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/outline.tcl
 
@@ -86,3 +101,18 @@ do-top-timing:
 
 do-top-export:
 	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/export.tcl
+
+do-top-cts:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/cts.tcl
+
+do-top-grt:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/global_route.tcl
+
+do-top-route:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/detail_route.tcl
+
+do-top-fill:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/fill.tcl
+
+do-top-final:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/final.tcl

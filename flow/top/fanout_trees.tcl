@@ -79,8 +79,10 @@ proc split_groups {sinks size} {
 
 # TREES
 # Each level puts one buffer at the middle of every group and moves the
-# group's pins onto that buffer's own net. Buffers and nets are marked
-# dont_touch, because the repairs would otherwise rebuild the trees.
+# group's pins onto that buffer's own net. The net takes the buffer's name
+# with _net added, since a netlist can't give a cell and a wire one name.
+# Buffers and nets are marked dont_touch, because the repairs would
+# otherwise rebuild the trees.
 set leaf_fanout $::env(TOP_TREE_LEAF_FANOUT)
 set branch_fanout $::env(TOP_TREE_BRANCH_FANOUT)
 set tree_index 0
@@ -111,7 +113,7 @@ foreach root [tree_roots] {
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
       set name fanout_tree_${tree_index}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       foreach sink $group {
         set pin [lindex $sink 2]
         $pin disconnect

@@ -61,6 +61,13 @@ for {set number 0} {$number < 3} {incr number} {
 block_area $row_west $band_floor $row_east [expr {$band_floor + $halo}]
 block_area $row_east $lift [expr {$row_east + $halo}] [expr {$band_floor + $halo}]
 
+# The strip is also kept free of the band's logic by a soft blockage, which
+# the global placer heeds and legalization does not. Without it the placer
+# spread command decoder registers along the strip up to 1.8 mm from their
+# ports, and their port wires detoured at the global route.
+set strip [odb::dbBlockage_create $block 0 0 [to_dbu [expr {$row_east + $halo}]] [to_dbu $lift]]
+$strip setSoft
+
 # TOP SRAMS
 # All three lie along the north edge with their pins facing south. The x-y
 # map and the S1 list are at the west end beside the pairing engine, with the

@@ -13,8 +13,12 @@ TOP_CONFIG = flow/top/config.mk
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/top/,outline.tcl macros.tcl rows.tcl pdn.tcl pdn_joins.tcl tracks.tcl route_layers.tcl scan_swap.tcl)
 TOP_SCAN_SCRIPTS = $(addprefix flow/top/,scan_stitch.tcl scan_check.tcl clock_root.tcl)
 TOP_TIMES = $(TOP_BUILD)/stage_times.txt
+TOP_ROUTE_THREADS = 8
+TOP_FINAL = $(TOP_BUILD)/final
+TOP_SIGNOFF = build/signoff/trg_top
 
 .PHONY: top-synth top-floorplan top-cuts top-place top-repair top-export top-timing top-early top-early-synth top-picture top-force
+.PHONY: top-cts top-grt top-route top-fill top-final top-gds top-signoff top-slack
 
 # CONTENT SUMS
 # A stage is redone when the sum of its inputs changes. The sum file is
@@ -34,6 +38,12 @@ $(eval $(call top_content_sum,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/
 $(eval $(call top_content_sum,repair,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(TOP_CONFIG) flow/top/place_repair.tcl))
 $(eval $(call top_content_sum,export,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_SCAN_SCRIPTS) flow/top/export.tcl))
 $(eval $(call top_content_sum,timing,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib flow/top/placed_timing.tcl))
+$(eval $(call top_content_sum,cts,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib $(TOP_CONFIG) $(addprefix flow/top/,cts.tcl corners.tcl corner_rc.tcl clock_report.tcl) tools/top_cts.tcl))
+$(eval $(call top_content_sum,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(addprefix flow/top/,global_route.tcl partition_diodes.tcl route_layers.tcl corner_rc.tcl) tools/top_congestion.tcl))
+$(eval $(call top_content_sum,route,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/top/detail_route.tcl flow/top/corner_rc.tcl tools/top_route_repair.tcl))
+$(eval $(call top_content_sum,fill,$(TOP_RESULTS)/5_2_route.odb $(TOP_CONFIG) flow/top/fill.tcl))
+$(eval $(call top_content_sum,final,$(TOP_RESULTS)/5_route.odb $(TOP_FUNC_SDC) $(TOP_CONFIG) $(addprefix flow/top/,final.tcl corners.tcl clock_report.tcl)))
+$(eval $(call top_content_sum,gds,$(TOP_FINAL)/trg_top.def $(wildcard $(LANE_VIEWS)/trg_lane.gds)))
 $(eval $(call top_content_sum,picture,$(TOP_PLACED_DEF) $(LANE_VIEWS)/trg_lane.lef flow/top/picture.tcl))
 
 top-force:
@@ -120,6 +130,83 @@ $(TOP_BUILD)/placed/timing_fast.txt: $(TOP_SUMS)/timing.sum
 	  head -1 $(TOP_BUILD)/placed/timing_$$corner.txt; \
 	done
 	$(call top_stamp,timing,end)
+
+# CLOCK TREE
+# The tree is built on the core clock alone, then setup and hold are
+# repaired at both corners against the SDC as read after the tree.
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_SUMS)/cts.sum
+	$(call top_stamp,cts,start)
+	mkdir -p $(TOP_BUILD)/cts
+	$(TOP_FLOW) do-top-cts > $(TOP_BUILD)/cts/cts.log 2>&1 || (tail -20 $(TOP_BUILD)/cts/cts.log; exit 1)
+	grep -E '^(before|after) repair' $(TOP_BUILD)/cts/cts.log
+	cp $(TOP_RESULTS)/4_1_cts.odb $@
+	$(call top_stamp,cts,end)
+
+# GLOBAL ROUTE
+# Diodes are placed beside the partitions first, and the router's trial
+# judges congestion before the real route.
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_SUMS)/grt.sum
+	$(call top_stamp,grt,start)
+	mkdir -p $(TOP_BUILD)/route
+	$(TOP_FLOW) do-top-grt > $(TOP_BUILD)/route/global_route.log 2>&1 || (tail -20 $(TOP_BUILD)/route/global_route.log; exit 1)
+	grep -E '^(partition diodes|routability|global route|after repair)' $(TOP_BUILD)/route/global_route.log
+	$(call top_stamp,grt,end)
+
+# DETAILED ROUTE
+top-route: $(TOP_RESULTS)/5_2_route.odb
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_SUMS)/route.sum
+	$(call top_stamp,route,start)
+	mkdir -p $(TOP_BUILD)/route
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) do-top-route > $(TOP_BUILD)/route/detail_route.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/route/detail_route.log; exit 1)
+	grep '^detailed route' $(TOP_BUILD)/route/detail_route.log
+	$(call top_stamp,route,end)
+
+# FILL
+top-fill: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_SUMS)/fill.sum
+	$(call top_stamp,fill,start)
+	$(TOP_FLOW) do-top-fill > $(TOP_BUILD)/route/fill.log 2>&1 || (tail -20 $(TOP_BUILD)/route/fill.log; exit 1)
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $@
+	$(call top_stamp,fill,end)
+
+# FINAL DEF, NETLIST AND TIMING
+top-final: $(TOP_FINAL)/trg_top.def
+
+$(TOP_FINAL)/trg_top.def: $(TOP_SUMS)/final.sum
+	$(call top_stamp,final,start)
+	mkdir -p $(TOP_FINAL)
+	$(TOP_FLOW) do-top-final > $(TOP_FINAL)/final.log 2>&1 || (tail -20 $(TOP_FINAL)/final.log; exit 1)
+	grep '^routed' $(TOP_FINAL)/final.log
+	$(call top_stamp,final,end)
+
+# GDS
+# KLayout streams the final DEF with the cells' own layouts, the SRAMs' and
+# the partition's, so the four copies come from the partition's GDS.
+top-gds: $(TOP_FINAL)/trg_top.gds
+
+$(TOP_FINAL)/trg_top.gds: $(TOP_SUMS)/gds.sum
+	$(call top_stamp,gds,start)
+	test -f $(LANE_VIEWS)/trg_lane.gds
+	$(TOP_FLOW) do-gds > $(TOP_FINAL)/gds.log 2>&1 || (tail -20 $(TOP_FINAL)/gds.log; exit 1)
+	cp $(TOP_RESULTS)/6_final.gds $@
+	$(call top_stamp,gds,end)
+
+# SIGN-OFF
+# The whole run takes about an hour at this level, most of it in the DRC
+# deck, so it is started by hand. top-slack is the quick look between
+# layouts.
+top-signoff: $(TOP_FINAL)/trg_top.gds
+	signoff run signoff/trg_top.toml --out $(TOP_SIGNOFF) -j $(TOP_ROUTE_THREADS)
+
+top-slack: $(TOP_FINAL)/trg_top.def
+	signoff run signoff/trg_top.toml --only slack,electrical --out $(TOP_SIGNOFF)_slack -j 4
 
 # EARLY SIGN-OFF
 top-early: $(TOP_PLACED_DEF)

@@ -1,0 +1,9 @@
+# BOTH CORNERS
+# The partition's views load beside the kit's libraries of the same corner.
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
