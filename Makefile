@@ -118,3 +118,31 @@ check-function:
 ci: check-function lane-ci top-early-synth
 
 all: lane-ci top-export top-timing top-early
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on the partition and then on the top (whose levels
+# check reads the partition's run), and the project's own checks on the routed netlists with the parasitics
+# that sign-off extracted. Every step runs, and the target fails at the end if any of them failed.
+SIGNED_LANE = build/signoff/trg_lane
+SIGNED_TOP = build/signoff/trg_top
+SIGNOFF_THREADS = 8
+ROUTED_CHECKS = CHECK_LANE_NETLIST=build/lane/final/trg_lane.v CHECK_TOP_NETLIST=build/top/final/trg_top.v \
+  CHECK_LANE_DEF=build/lane/final/trg_lane.def CHECK_TOP_DEF=build/top/final/trg_top.def \
+  CHECK_LANE_SPEF_slow=$(SIGNED_LANE)/parasitics/slow_1p08V_125C.spef \
+  CHECK_LANE_SPEF_fast=$(SIGNED_LANE)/parasitics/fast_1p32V_m40C.spef \
+  CHECK_TOP_SPEF_slow=$(SIGNED_TOP)/parasitics/slow_1p08V_125C.spef \
+  CHECK_TOP_SPEF_fast=$(SIGNED_TOP)/parasitics/fast_1p32V_m40C.spef \
+  CHECK_LANE_TABLE=runs/lane_table.rst
+
+.PHONY: signoff check-routed
+
+signoff:
+	$(MAKE) --no-print-directory lane-final lane-views top-gds
+	status=0; \
+	signoff run signoff/trg_lane.toml -j $(SIGNOFF_THREADS) --out $(SIGNED_LANE) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/trg_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNED_TOP) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	exit $$status
+
+check-routed:
+	$(MAKE) --no-print-directory check-own $(ROUTED_CHECKS)
