@@ -316,3 +316,23 @@ merge throughput                   1.0 hit a cycle
 scan chain length                  500 flops at most
 static IR drop                     1.5% a level, 3% in all
 ================================== =========================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ed3b228. At that point the bench passed all
+twelve runs, coverage was 99.6% of lines and 98.5% of branches in the
+partition and 99.1% and 98.0% at the top, the mutant check passed at both
+levels, and both levels had been routed and taken through a whole sign-off
+run. A later change to rtl/ needs a reason from a report, a review or a failing
+test, named in its commit.
+
+The frozen RTL gives these outlines at 53% utilization, from the measured cell
+areas:
+
+=========== ============================ ==============
+level       outline um                   die area um2
+=========== ============================ ==============
+trg_lane    880 x 1,239.84               1,091,059
+trg_top     3,750.72 x 1,758.96          6,597,366
+=========== ============================ ==============
