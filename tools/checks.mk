@@ -7,8 +7,7 @@ export PDK_ROOT FLOW_HOME
 
 # LAYOUT DATA
 # Placed data by default. For the routed run give the final netlists and DEFs, the SPEF of each level
-# and corner (CHECK_LANE_SPEF_slow and so on), and CHECK_CLOCKS=propagated if the default does not
-# already follow from the SPEF.
+# and corner (CHECK_LANE_SPEF_slow and so on), and the top's chain report from the routed flow.
 CHECK_LANE_NETLIST ?= build/lane/placed/trg_lane.v
 CHECK_TOP_NETLIST ?= build/top/placed/trg_top.v
 CHECK_LANE_DEF ?= build/lane/placed/trg_lane.def
@@ -69,7 +68,8 @@ check-flat: check-estimates
 	    CHECK_REPORT=$(CHECK_BUILD)/flat/$${mode}_$$corner.rpt \
 	    $(CHECK_TIMER) scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
-	    grep -E '^(PASS|FAIL) |^flat timing' $$log || { tail -5 $$log; echo "FAIL flat/$$mode/$$corner no result"; }; \
+	    grep -E '^(PASS|FAIL) |^flat timing' $$log; \
+	    grep -q '^flat timing' $$log || { tail -5 $$log; echo "FAIL flat/$$mode/$$corner no result"; failed=1; }; \
 	    [ $$status -eq 0 ] || failed=1; \
 	  done; \
 	done; \
@@ -85,7 +85,8 @@ check-lane-table: check-estimates
 	  CHECK_TABLE_ROWS=$(CHECK_BUILD)/lane_table/$$corner.rows \
 	  $(CHECK_TIMER) scripts/lane_table.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(PASS|FAIL) |^lane table' $$log || { tail -5 $$log; echo "FAIL lane_table/$$corner no result"; }; \
+	  grep -E '^(PASS|FAIL) |^lane table' $$log; \
+	  grep -q '^lane table' $$log || { tail -5 $$log; echo "FAIL lane_table/$$corner no result"; failed=1; }; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; \
 	CHECK_TABLE_ROWS="$(foreach corner,$(CHECK_CORNERS),$(CHECK_BUILD)/lane_table/$(corner).rows)" \
@@ -102,7 +103,8 @@ check-clock-tree: check-estimates
 	  $(call check_flat_session,$$corner) CHECK_SDC=$(CHECK_CONSTRAINTS)/trg_top_func.sdc \
 	  $(CHECK_TIMER) scripts/clock_tree.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(PASS|FAIL) |^clock tree' $$log || { tail -5 $$log; echo "FAIL clock_tree/$$corner no result"; }; \
+	  grep -E '^(PASS|FAIL) |^clock tree' $$log; \
+	  grep -q '^clock tree' $$log || { tail -5 $$log; echo "FAIL clock_tree/$$corner no result"; failed=1; }; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
@@ -113,7 +115,8 @@ check-top-floorplan:
 	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LANE_LEF=$(CHECK_LANE_LEF) CHECK_CONFIG=$(CHECK_TOP_CONFIG) \
 	$(CHECK_TIMER) scripts/check_top_floorplan.tcl > $(CHECK_BUILD)/floorplan/top.log 2>&1; \
 	status=$$?; \
-	grep -E '^(PASS|FAIL) |^top floorplan' $(CHECK_BUILD)/floorplan/top.log || { tail -5 $(CHECK_BUILD)/floorplan/top.log; echo "FAIL top_floorplan no result"; exit 1; }; \
+	grep -E '^(PASS|FAIL) |^top floorplan' $(CHECK_BUILD)/floorplan/top.log; \
+	grep -q '^top floorplan' $(CHECK_BUILD)/floorplan/top.log || { tail -5 $(CHECK_BUILD)/floorplan/top.log; echo "FAIL top_floorplan no result"; exit 1; }; \
 	exit $$status
 
 # SCAN SHIFT
