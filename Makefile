@@ -132,6 +132,7 @@ ROUTED_CHECKS = CHECK_LANE_NETLIST=build/lane/final/trg_lane.v CHECK_TOP_NETLIST
   CHECK_LANE_SPEF_fast=$(SIGNED_LANE)/parasitics/fast_1p32V_m40C.spef \
   CHECK_TOP_SPEF_slow=$(SIGNED_TOP)/parasitics/slow_1p08V_125C.spef \
   CHECK_TOP_SPEF_fast=$(SIGNED_TOP)/parasitics/fast_1p32V_m40C.spef \
+  CHECK_TOP_CHAINS=build/top/reports/ihp-sg13g2/trg_top/base/scan_chains.txt \
   CHECK_LANE_TABLE=runs/lane_table.rst
 
 .PHONY: signoff check-routed

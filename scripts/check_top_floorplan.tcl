@@ -168,9 +168,13 @@ report_check pin_places [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [lrange $misplaced 0 3]" : "lane, stream and core clock pins in their planned places"}]
 
 # ROUTING LAYERS
-# TopMetal2 belongs to the SoC, so no pin, wire or grid shape of the top may use it.
+# TopMetal2 belongs to the SoC, so no pin, wire or grid shape of the top may use it. A routed net's
+# shapes are read through a wire shape iterator, because dbWire itself lists none.
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
 set on_top_metal2 0
+set routed_nets 0
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -190,7 +194,9 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
+    incr routed_nets
+    $wire_shapes begin [$net getWire]
+    while {[$wire_shapes next $shape]} {
       if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
         incr on_top_metal2
       }
@@ -198,7 +204,7 @@ foreach net [$block getNets] {
   }
 }
 report_check layers [expr {$max_layer eq "TopMetal1" && $on_top_metal2 == 0}] \
-  "flow tops out at $max_layer, $on_top_metal2 shapes on TopMetal2"
+  "flow tops out at $max_layer, $on_top_metal2 shapes on TopMetal2, $routed_nets routed nets read"
 
 if {$failures} {
   puts "top floorplan: $failures failed"

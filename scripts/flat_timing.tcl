@@ -113,6 +113,21 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
   }
 }
+# In shift mode the raw resets pass each partition's synchronizer bypass and reach all its flops. The
+# top's 7.5 ns reset bound covers its own wires and buffers up to the partition pins, while the partition
+# times the same pins as inputs on scan_clk with the tester's budget. Flat, the bound is therefore kept
+# for the top's endpoints only, and the flops inside a partition get the recovery check on scan_clk.
+if {$mode eq "shift"} {
+  set reset_inputs [get_ports {core_rst_n lane*_rst_n}]
+  set top_endpoints {}
+  foreach pin [get_fanout -from $reset_inputs -endpoints_only -flat] {
+    if {[lsearch -exact $partitions [lindex [split [get_full_name $pin] /] 0]] < 0} {
+      lappend top_endpoints $pin
+    }
+  }
+  unset_path_exceptions -setup -from $reset_inputs
+  set_max_delay 7.5 -from $reset_inputs -to $top_endpoints
+}
 set clocks $::env(CHECK_CLOCKS)
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
