@@ -68,3 +68,43 @@ specification's uncertainty, in ns.
      - --
      - 678,231 (logic)
      - top-placement-2.rst
+   * - lane-route-1
+     - trg_lane
+     - GDS, whole sign-off
+     - +0.675
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 475,233
+     - lane-route-1.rst
+   * - top-route-1
+     - trg_top
+     - GDS, whole sign-off
+     - +0.210
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 942,180
+     - top-route-1.rst
+   * - signoff-1
+     - both
+     - make signoff from a clean checkout
+     - +0.210
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - --
+     - signoff-1.rst
+   * - signoff-2
+     - both
+     - SIGNOFF PASS at both levels
+     - +0.210
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - --
+     - signoff-2.rst
