@@ -75,7 +75,7 @@ specification's uncertainty, in ns.
      - 0
      - +0.105
      - 0
-     - 0
+     - about 3,900 (adjusted capacity), detailed route clean
      - 475,233
      - lane-route-1.rst
    * - top-route-1
@@ -85,7 +85,7 @@ specification's uncertainty, in ns.
      - 0
      - +0.127
      - 0
-     - 0
+     - 168 on 166 edges after repair, detailed route clean
      - 942,180
      - top-route-1.rst
    * - signoff-1
@@ -95,7 +95,7 @@ specification's uncertainty, in ns.
      - 0
      - +0.105
      - 0
-     - 0
+     - as the route runs
      - --
      - signoff-1.rst
    * - signoff-2
@@ -105,6 +105,6 @@ specification's uncertainty, in ns.
      - 0
      - +0.105
      - 0
-     - 0
+     - as the route runs
      - --
      - signoff-2.rst
