@@ -74,8 +74,8 @@ specification's uncertainty, in ns.
      - +0.675
      - 0
      - +0.105
-     - 0
      - about 3,900 (adjusted capacity), detailed route clean
+     - 0
      - 475,233
      - lane-route-1.rst
    * - top-route-1
@@ -84,8 +84,8 @@ specification's uncertainty, in ns.
      - +0.210
      - 0
      - +0.127
-     - 0
      - 168 on 166 edges after repair, detailed route clean
+     - 0
      - 942,180
      - top-route-1.rst
    * - signoff-1
@@ -94,8 +94,8 @@ specification's uncertainty, in ns.
      - +0.210
      - 0
      - +0.105
-     - 0
      - as the route runs
+     - 0
      - --
      - signoff-1.rst
    * - signoff-2
@@ -104,7 +104,7 @@ specification's uncertainty, in ns.
      - +0.210
      - 0
      - +0.105
-     - 0
      - as the route runs
+     - 0
      - --
      - signoff-2.rst
