@@ -58,6 +58,38 @@ foreach lane {0 1 2 3} {
 }
 set_dont_touch [get_cells lane*_chain_delay*]
 
+# LANE CHAIN INPUTS
+# The partition's timing view asks for scan_in only 0.2 ns after the mean
+# arrival, but the first flop of each chain sits late in the partition's own
+# tree, so a port buffer alone misses hold there at the fast corner. Two delay
+# cells beside each scan_in pin add about 0.3 ns at that corner. The top's
+# repair cannot see this path through the view, so the cells are dont_touch.
+foreach lane {0 1 2 3} {
+  set partition [$block findInst u_lane$lane]
+  set lane_box [$partition getBBox]
+  foreach chain {0 1 2 3 4 5 6 7 8 9} {
+    set pin [$partition findITerm "scan_in\[$chain\]"]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $um}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $um}]
+    if {[$pin_box yMin] <= [$lane_box yMin]} {
+      set y [expr {$y - 4.0}]
+    } elseif {[$pin_box yMax] >= [$lane_box yMax]} {
+      set y [expr {$y + 4.0}]
+    } elseif {[$pin_box xMin] <= [$lane_box xMin]} {
+      set x [expr {$x - 4.0}]
+    } else {
+      set x [expr {$x + 4.0}]
+    }
+    foreach {stage cell} {0 sg13g2_dlygate4sd3_1 1 sg13g2_dlygate4sd1_1} {
+      insert_buffer -net [[$pin getNet] getName] -buffer_cell $cell \
+        -buffer_name lane${lane}_scan_in_delay${chain}_$stage -net_name lane${lane}_scan_in_delayed${chain}_$stage \
+        -location [list $x $y]
+    }
+  }
+}
+set_dont_touch [get_cells lane*_scan_in_delay*]
+
 # CORE TREE
 # The partitions' core_clk pins are balanced with their internal latency from
 # the timing views, so the top's registers end up as late as the partitions'
