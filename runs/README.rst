@@ -108,3 +108,13 @@ specification's uncertainty, in ns.
      - 0
      - --
      - signoff-2.rst
+   * - signoff-3
+     - both
+     - SIGNOFF PASS at both levels, flat shift hold open
+     - +0.150
+     - 0
+     - +0.105
+     - as the route runs
+     - 0
+     - 940,420 (top)
+     - signoff-3.rst

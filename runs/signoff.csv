@@ -16,16 +16,16 @@ trg_lane,timed_endpoints,26441
 trg_lane,wire_length_um,2.56165e+06
 trg_top,bench_hit_to_s1_cycles,3
 trg_top,bench_merge_hits_per_cycle,1
-trg_top,cell_area_um2,942182
+trg_top,cell_area_um2,940422
 trg_top,core_area_um2,6.59264e+06
 trg_top,die_area_um2,6.59737e+06
 trg_top,excepted_endpoints,15156
 trg_top,exceptions,12
-trg_top,hold_slack_ns,0.126599
+trg_top,hold_slack_ns,0.127282
 trg_top,max_delays_ns,7.5
 trg_top,period_ns,7.5
-trg_top,power_mw,306.774
-trg_top,setup_slack_ns,0.210372
+trg_top,power_mw,306.648
+trg_top,setup_slack_ns,0.149792
 trg_top,synth_cells,44513
 trg_top,timed_endpoints,46577
-trg_top,wire_length_um,4.13954e+06
+trg_top,wire_length_um,4.14048e+06
