@@ -56,3 +56,10 @@ ir_drop_pct = 1.5                  # half of the 3% rail budget, the top has the
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# OUTLINE
+# The die that 53% utilization gives from the frozen RTL's cell area and
+# the two SRAMs with their halos.
+[[goal]]
+figure = "die_area_um2"
+max = 1100000

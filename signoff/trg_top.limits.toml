@@ -96,3 +96,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_to_s1_cycles"
 max = 5
+
+# OUTLINE
+# The die that 53% utilization gives from the frozen RTL's routed cell areas, with
+# the partitions, their channels and the strips.
+[[goal]]
+figure = "die_area_um2"
+max = 6700000
