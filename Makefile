@@ -23,6 +23,7 @@ LANE_ROUTED_DEF = $(LANE_FINAL)/trg_lane.def
 LANE_TIMES = $(LANE_BUILD)/stage_times.txt
 LANE_SIGNOFF = build/signoff/trg_lane
 LANE_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/lane/config.mk)
+LANE_SHIFT_HOLD_MARGIN = $(shell sed -n 's/^export LANE_SHIFT_HOLD_MARGIN = //p' flow/lane/config.mk)
 
 .PHONY: lane-synth lane-place lane-cts lane-grt lane-route lane-final lane-views lane-eq lane-early lane-check \
   lane-picture lane-ci lane-signoff lane-slack FORCE
@@ -96,8 +97,8 @@ $(eval $(call content_sum,export,$(LANE_RESULTS)/3_6_place_repair.odb flow/lane/
 $(eval $(call content_sum,cts,$(LANE_RESULTS)/3_6_place_repair.odb $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) flow/lane/clock_branches.tcl flow/lane/cts_repair.tcl flow/lane/shift_hold.tcl flow/lane/config.mk))
 $(eval $(call content_sum,grt,$(LANE_RESULTS)/4_cts.odb flow/lane/port_diodes.tcl flow/lane/fastroute.tcl flow/lane/config.mk))
 $(eval $(call content_sum,route,$(LANE_RESULTS)/5_1_grt.odb flow/lane/config.mk))
-$(eval $(call content_sum,final,$(LANE_RESULTS)/5_route.odb flow/lane/route_timing.tcl flow/lane/config.mk))
-$(eval $(call content_sum,views,$(LANE_ROUTED_DEF) $(LANE_FUNC_SDC) flow/lane/views.tcl))
+$(eval $(call content_sum,final,$(LANE_RESULTS)/5_route.odb flow/lane/route_timing.tcl flow/extract_corner.tcl flow/lane/config.mk))
+$(eval $(call content_sum,views,$(LANE_ROUTED_DEF) $(LANE_FUNC_SDC) flow/lane/views.tcl flow/extract_corner.tcl))
 
 include tools/flow.mk
 include tools/top.mk flow/top/top.mk tools/checks.mk

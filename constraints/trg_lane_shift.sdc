@@ -6,6 +6,26 @@ create_clock -name scan_clk -period 50.0 [get_ports {core_clk lane_clk}]
 set_clock_uncertainty -setup 1.5 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# CLOCK PIN WINDOW
+# In test mode the top delays the scan clock ahead of each lane mux, so that lane_clk trails core_clk by
+# about the lead that this partition's core tree has over its lane FIFO branch (0.46 ns slow, 0.29 ns fast).
+# What the top delivers lies in a window of lane pin lead, measured at each corner with derates, which is
+# carried here with margin as least delays on the lane FIFO's crossings, so that hold repair pads them. The
+# window's late end is zero, so the lane-to-core crossings keep the ordinary hold check. A session without
+# a corner role takes the slow corner's window.
+set clock_windows {slow {-1.1 0.0} typical {-0.8 0.0} fast {-0.55 0.0}}
+set clock_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set clock_role $::env(SIGNOFF_ROLE)
+}
+lassign [dict get $clock_windows $clock_role] least_lead most_lead
+set lane_senders [get_cells {u_lane_fifo.entries* u_lane_fifo.write_gray* u_lane_fifo.overflow_request$*}]
+set core_receivers [get_cells {u_lane_fifo.read_word* u_lane_fifo.g_pointer_sync*.u_write_sync.u_stage1 u_lane_fifo.u_overflow_sync.u_stage1}]
+set_min_delay $most_lead -from $lane_senders -to $core_receivers
+set core_senders [get_cells {u_lane_fifo.read_gray* u_lane_fifo.u_overflow_sync.u_stage2}]
+set lane_receivers [get_cells {u_lane_fifo.g_pointer_sync*.u_read_sync.u_stage1 u_lane_fifo.u_acknowledge_sync.u_stage1}]
+set_min_delay [expr {-$least_lead}] -from $core_senders -to $lane_receivers
+
 # MODE
 # The raw resets pass the bypass muxes, and every scan flop loads its scan input.
 set_case_analysis 1 [get_ports test_mode]

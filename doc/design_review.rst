@@ -72,8 +72,9 @@ S5    minor    The "best" S1 of an event had no definition.           The best S
 Changes after the reviews
 -------------------------
 
-These changes to the plan came from the first synthesis. They have not been
-through an independent review yet, and they are listed here for the next one.
+C1 and C2 came from the first synthesis, and C3 and C4 from the first routed
+sign-off. All four change the architecture, so they are reviewed as the plan
+was (below).
 
 ===== ======== ====================================================== ================================================ ==========================================
 id    severity failing case                                           fix                                              covered by
@@ -84,4 +85,44 @@ C1    serious  The first synthesis of the top held 8,391 flops in     The top's 
                count passed the top's limit.
 C2    minor    The lane partition synthesized to 21,429 logic cells   ``HIT_FIFO_DEPTH`` set to 8 (19,085 cells), the  runs/first-synthesis.rst, and the
                with a 16-record hit FIFO, 26% over the estimate.      nearest the estimate in the accepted range.      ``overflow`` run.
+C3    serious  The block came out 2.13:1 against about 2.5:1, because The partitions become 960 x 1,137.78 um on a     The top floorplan check at 2.4 to 2.6:1
+               the band was raised to hold the top's cells while the  998.4 um pitch (ten TopMetal1 pitches of 99.84   and 3 points of 53%, and the die-area
+               partition kept the estimate's shape.                   um) and the band is 483.84 um: 4,075.20 x        goals of both levels in sign-off.
+                                                                      1,641.78 um, 2.48:1.
+C4    serious  In shift the top brought ``scan_clk`` to a partition's Delay cells ahead of each lane mux's test     Flat timing in shift at both corners, and
+               ``lane_clk`` pin about 1 ns before its ``core_clk``    input bring the two pins together at both        the clock window check of the top against
+               pin, so the lane FIFO paths into core flops failed     corners, and the partition's shift constraints   the partition's constraints.
+               hold flat by 1.09 ns in a capture cycle.               carry the rest of the window as least delays
+                                                                      on its crossings, which its hold repair pads.
 ===== ======== ====================================================== ================================================ ==========================================
+
+First reading of the changes
+----------------------------
+
+A first reading of the changed plan against the routed figures of signoff-3
+found the following. Each was fixed in the plan before the layouts were
+rebuilt.
+
+===== ========== ===================================================== ================================================ ==========================================
+id    severity   failing case                                          fix                                              covered by
+===== ========== ===================================================== ================================================ ==========================================
+G1    serious    A tap of the core tree to each lane root, matched at  The window is budgeted between the levels (C4):  ``check-clock-window`` at both corners,
+                 one corner, misses at the other. Wire delay hardly    the top measures it at both corners with         and flat timing in shift.
+                 moves between corners while cells run about 1.9       derates, and the partition's constraints carry
+                 times slower at slow, so with derates on the          it. The delay cells are chosen to fit the
+                 unshared branches the crossing lands 0.05 to 0.25 ns  partition's window at both corners, not to
+                 short at slow when matched at fast.                   match one.
+G2    serious    At ``HIT_FIFO_DEPTH = 8`` a tick whose hits fill the  None in the design. The depth lies in the        ``overflow`` run (drops counted), and the
+      (accepted  third and fourth word of one bank overflows: 16 hits  accepted range of 8 to 32, and the drops are     integration notes.
+      range)     in one tick lose about 5.                             counted in ``HIT_DROPS``. The integration notes
+                                                                       state the burst capacity.
+G3    moderate   Partitions about 960 um wide on a pitch near 993 um   The strap pitch is chosen so that the partition  The top's grid check in sign-off, and the
+                 miss the 48.25 um TopMetal1 strap pitch by up to      width plus channel is ten pitches: 99.84 um.     outline step, which stops on a partition
+                 37 um.                                                                                                 whose straps are off the pitch.
+G4    moderate   A band of 460 um would run at 55 to 56%, since the    The band is sized from the routed growth (1.16   The top floorplan check (53% within 3
+                 routed top measured 55.2% on the old outline.         over the synthesized area with scan flops):      points).
+                                                                       483.84 um.
+G5    moderate   The plan still listed 48 scan ports and 8 top chains, Ports ``scan_in[55:0]`` and ``scan_out[55:0]``,  The scan shift check through every chain.
+                 which cannot hold 7,544 flops at 500 a chain.         16 top chains, as built.
+===== ========== ===================================================== ================================================ ==========================================
+

@@ -191,11 +191,14 @@ S1 counter
 ----------
 
 The S1 counter takes every merged hit in tick order. For a hit at tick ``t``
-it counts the distinct channels with a hit at ticks ``t - W + 1`` to ``t``
-among the hits seen so far, this one included (``W`` is ``S1_WINDOW``). When
-that count rises from ``N_S1 - 1`` to ``N_S1`` (``N_S1`` is ``S1_COUNT``), an
-S1 record with tick ``t`` is emitted. The count falls as hits leave the
-window, and a later rise to ``N_S1`` emits another S1.
+on channel ``c`` it looks at the hits seen before it at ticks ``t - W + 1`` to
+``t`` (``W`` is ``S1_WINDOW``). An S1 record with tick ``t`` is emitted when
+exactly ``N_S1 - 1`` distinct channels have such hits and ``c`` is not one of
+them (``N_S1`` is ``S1_COUNT``). A hit on a channel that is already in the
+window emits nothing. As an example with ``W = 2`` and ``N_S1 = 3``, hits on
+channel 0 at tick 10, channels 1 and 2 at tick 11 and channel 3 at tick 12 give
+an S1 at tick 11 (channel 2 completes channels 0, 1 and 2) and another at
+tick 12 (channels 1 and 2 are in the window 11 to 12, and channel 3 is new).
 
 Every S1 record goes to the S1 list and to the record FIFO. The S1 list keeps
 the last 256 S1s and the number of valid entries (0 to 256), which a core reset
@@ -252,7 +255,7 @@ bits    field
 63:61   ``000``
 60:29   tick ``t`` of the hit that completed the count
 28:22   ``N_S1`` at that moment
-21:18   ``t`` minus the earliest hit tick counted in the window
+21:18   ``t`` minus the earliest tick of any hit in the window, a channel's earlier hits included
 17:0    zero
 ======= ======================================================================
 

@@ -93,6 +93,76 @@ registers. Each ``laneN_clk`` enters among lane N's pins, passes its multiplexer
 in the strip under the partition, and clocks only its capture flops and FIFO
 write side. The capture flops sit on their own short branch.
 
+Test clock at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``shift`` mode ``scan_clk`` reaches a partition's ``lane_clk`` pin
+through one multiplexer in the strip, and its ``core_clk`` pin at the end of
+the core tree. The partition is signed off with one scan clock on both pins,
+and the kit's scan flops check setup and hold on D whatever ``scan_en`` is, so
+every path across the lane FIFO is a hold path in a capture cycle at
+``scan_clk``: from the lane side (the FIFO words, the write pointer's Gray code
+and the overflow request) into core flops, and from the core side (the read
+pointer's Gray code and the overflow acknowledge) into the lane synchronizers.
+On the routed top of signoff-3, with the scan clock taken straight to each lane
+multiplexer, the lane pin led the core pin by 0.82 to 1.55 ns at the slow
+corner and 0.35 to 0.78 ns at the fast one, and the lane-to-core paths failed
+hold flat by up to 1.09 ns.
+
+We treat the crossing as a budget between the levels:
+
+* Inside the partition the core tree reaches its flops about 0.46 ns (slow)
+  and 0.29 ns (fast) after the lane FIFO branch reaches its own. The
+  partition's ``shift`` constraints therefore allow the lane pin a window of
+  lead over the core pin from -1.1 to 0 ns at the slow corner and from -0.55
+  to 0 ns at the fast one, so that the lane pin trails. The window is carried
+  as least delays (``set_min_delay``) on the crossings in both directions,
+  and the partition's hold repair pads them, one corner a session, since the
+  two windows differ.
+* The window's late end is zero, so the lane-to-core paths need only their
+  ordinary hold check, which the internal lead of the core tree already
+  eases. These paths share the read word's D pin with a core-clock path of
+  the functional mode, which must keep its setup slack, so their pads are
+  kept small. The core-to-lane paths end on synchronizer first stages with
+  nothing else on their D pin, so they take the larger pads.
+* At the top a chain of buffers ahead of each lane multiplexer's test input
+  moves the lane pin into the window. The flow adds one buffer at a time while
+  the lead moves nearer the middle of the window at the worse of the two
+  corners, measured with both corners' derates. Buffers are used because they
+  slow down between corners about as the core tree does. Delay cells slowed
+  2.4 times from fast to slow against 1.9 for the difference of the two paths,
+  and left one lane outside the fast window at any count.
+* The functional lane path is untouched. The buffers sit on the test input of
+  the multiplexer, and the pads lie behind the capture flops, on crossings that
+  the functional constraints bound by ``set_max_delay`` without clock latency.
+
+The top's clock window check measures the lead at every partition at both
+corners on the routed top and holds it to the window that the partition's
+constraints carry. The flat timing check then times these paths across both
+levels in both modes.
+
+Clock measurement
+~~~~~~~~~~~~~~~~~
+
+Insertion and skew are read flat, across both levels, on the routed netlists
+with the extracted parasitics of sign-off, at the slow and the fast corner.
+
+* Core clock: every flop that ``core_clk`` reaches in the top and in the four
+  partitions (SRAM clock pins are left out, because their insertion belongs to
+  the macro's own timing). Insertion is the latest arrival. Skew is the spread
+  of the late arrivals, so the 5% late derate applies to every flop alike and
+  the skew is 1.05 times the spread without derates. On-chip variation between
+  branches is left to the timing checks, which apply early and late derates to
+  each path.
+* Lane clocks: the 50 capture flops of each lane, from the lane table
+  (insertion and skew per lane at both corners, each flop at the middle of its
+  early and late arrival, as the port budgets count).
+
+The sign-off command's own ``clock_skew_ns`` figure of the top counts only the
+top's own registers, and between the earliest early and the latest late
+arrival, so it includes the derates. It read 0.70 ns at the slow corner in
+signoff-3, where the flat spread above read 0.543 ns.
+
 Lane capture budget
 ~~~~~~~~~~~~~~~~~~~
 
@@ -148,7 +218,10 @@ during shift. Chains never cross a clock domain, so no lockup latches are
 needed. A chain holds at most 500 flops: 10 chains in each partition (one of
 them in the lane domain) and 16 at the top. The plan's first estimate of 8 top
 chains assumed about 3,000 flops at the top. The first synthesis of the top
-held 8,391, so the top's scan ports were widened from 48 to 56.
+held 8,391, so the top's scan ports were widened from 48 to 56. The rebuilt S2
+finder, S1 counter and merge tree brought the top down to 7,544 flops, which
+16 chains hold at 472 at most. The partition holds 4,307 scan flops: 471 on
+the lane chain and at most 427 on each of its nine core chains.
 
 Sizes and margins
 -----------------
@@ -173,9 +246,13 @@ FIFO depths
   lost records are counted in ``HIT_DROPS``. Sustained throughput does not
   depend on the depth, because the tree takes one record a cycle.
 * S2 queue, 4 entries. A walk over a full S1 list reads 256 entries, about
-  2 us. S2 pulses last several ticks and follow each other at most once every
-  few hundred nanoseconds of light, so four hold the S2s that end during one
-  full walk.
+  1.9 us. A pulse ends at the first tick whose total is at or below the
+  threshold, so a new pulse can start at the tick after that, and S2s end at
+  most once every two ticks (64 ns). Up to 30 S2s can therefore end during one
+  full walk, which no short queue holds. Four entries hold the S2s of a burst
+  whose spacing averages 480 ns or more. Those beyond are dropped and counted
+  in ``S2_DROPS``, and a walk is shorter when ``DMAX`` is small or the S1 list
+  is not full.
 
 S2 finder storage
 ~~~~~~~~~~~~~~~~~
@@ -186,8 +263,11 @@ Partitions deliver a tick a few core cycles apart, and the fastest can deliver
 all four words of the next tick before the slowest has finished the current
 one, so each partition has a hold set and a park set of 16 sums. The kit has no
 enable flop, so each held bit costs a flop and a multiplexer, which is most of
-the finder's 21,000 cells. The largest tile and the tick total are kept as the
-words arrive. The position comes from comparing ``4 dx`` with ``M0`` and
+the finder's 21,000 cells. Each partition's assembly keeps its own running
+total and largest tile as its words arrive, with a mask of the words it has
+delivered. When the tick is taken only the partitions that delivered all four
+words are combined, and the 3x3 read around the largest tile takes zeros from
+the others, as the specification requires. The position comes from comparing ``4 dx`` with ``M0`` and
 ``3 M0`` (``dx`` is the moment about the largest tile), which gives the same
 result as dividing.
 
@@ -233,28 +313,53 @@ trg_top     15,000     315,000        --            3,550 x 1,420
 =========== ========== ============== ============= ============
 
 The macro area includes the halos (``u_delay_lo`` 703 x 137 um and
-``u_delay_hi`` 420 x 137 um). The outlines were recomputed from the first
-synthesis:
+``u_delay_hi`` 420 x 137 um). At the first synthesis the partition came to
+19,085 logic cells (343,895 um2) and the top to 41,932 (678,231 um2), and the
+first routed outline was 880 x 1,239.84 um for the partition and 3,750.72 x
+1,758.96 um for the block (2.13:1), with the partition's shape taken from the
+estimate.
 
-=========== =========== ============== ============================ ===========
-level       logic cells cell area um2  outline um                   ratio
-=========== =========== ============== ============================ ===========
-trg_lane    19,085      343,895        880 x 1,239.84               --
-trg_top     41,932      678,231        3,750.72 x 1,758.96          2.13:1
-=========== =========== ============== ============================ ===========
+The partition's shape is free, so the block keeps about 2.5:1 by making the
+partitions wider and lower rather than the band taller. The outline is derived
+as follows:
 
-The partition's core holds its cells, the scan swap (62,590 um2) and 10% for
-the tree and repair at 53%, beside the SRAMs with full halos. The top's band
-must hold 41,932 cells, and at 53% it needs 495 um of height across the die.
-At 2.5:1 the band would be 240 um, so the block is 2.13:1, the shape that the
-top's area forces. The top is 2.8 times its estimate, most of it in the S2
-finder (below).
+* TopMetal1 strap pitch 99.84 um (208 Metal2 pitches of 0.48 um). Ten pitches
+  give the copy pitch of 998.4 um, so every copy's straps and tracks line up
+  with the top's. A partition 960 um wide then leaves channels of 38.4 um
+  (at most 40 um allowed).
+* Partition height: its die keeps the area that 53% gives from its cells, the
+  scan swap and 10% for tree and repair beside the SRAMs with full halos
+  (about 1,091,000 um2). At 960 um that is 1,136.5 um, rounded up to 301 rows
+  of 3.78 um: 960 x 1,137.78 um, 1,092,269 um2.
+* Die width: 20.16 um of halo to the west, four partitions and three channels
+  (3,955.2 um) and the east port channel of about 100 um, 4,075.20 um in all.
+* Band: the routed top of signoff-3 held 940,420 um2 of cells against
+  811,175 um2 synthesized with scan flops, a growth of 1.16. Utilization is
+  counted, as for the partition, over the whole free area of the top: the
+  band, the strip under the partitions, the channels and the east port
+  channel, less the SRAMs and the partition row with their halos. At 53% that
+  needs a band of 482.6 um across the die, rounded up to rows 483.84 um,
+  against 472.3 um at exactly 2.5:1. The strip and the channels hold only port
+  buffers and clock multiplexers, so the band itself runs at about 57%. A band
+  at 53% alone would need about 517 um and a die of 6.84 mm2, over the goal of
+  6,700,000 um2. The top routed clean at this density (runs/top-route-2.rst).
+* Die height: 20 um lift, the partitions and the band, 1,641.78 um.
+
+=========== ============================ ============== ===========
+level       outline um                   die area um2   ratio
+=========== ============================ ============== ===========
+trg_lane    960 x 1,137.78               1,092,269      --
+trg_top     4,075.20 x 1,641.78          6,690,582      2.48:1
+=========== ============================ ============== ===========
+
+The top is 2.8 times its cell estimate, most of it in the S2 finder (below).
 
 Partition
 ~~~~~~~~~
 
 * ``u_delay_lo`` lies along the south edge, west of the lane pins, flipped so
-  that its pins face north. ``u_delay_hi`` lies in the north-west corner with
+  that its pins face north. East of it and its halo about 230 um of the south
+  edge remain for the 74 lane and test pins and the capture cluster. ``u_delay_hi`` lies in the north-west corner with
   its pins facing south.
 * The lane pins and the capture cluster sit in the south-east corner, with
   ``lane_clk`` in the middle of its 50 pins. Test pins are on the south edge.
@@ -272,7 +377,7 @@ Top
   pitches, so every copy's straps line up with the top's.
 * The strip under the partitions holds the top's lane port buffers and the lane
   clock multiplexers.
-* The top band, about 260 um tall, runs the width of the die. The first merge
+* The top band, 483.84 um tall, runs the width of the die. The first merge
   nodes sit above the boundaries between partitions 0 and 1 and between 2 and
   3. The final node, the S1 counter and the S2 finder sit near the middle. The
   pairing engine with ``u_s1_list`` and ``u_xy_map`` sits at the west end and
@@ -327,12 +432,6 @@ levels, and both levels had been routed and taken through a whole sign-off
 run. A later change to rtl/ needs a reason from a report, a review or a failing
 test, named in its commit.
 
-The frozen RTL gives these outlines at 53% utilization, from the measured cell
-areas:
-
-=========== ============================ ==============
-level       outline um                   die area um2
-=========== ============================ ==============
-trg_lane    880 x 1,239.84               1,091,059
-trg_top     3,750.72 x 1,758.96          6,597,366
-=========== ============================ ==============
+The frozen RTL gives the outline derived under Floorplan at 53%
+utilization: 960 x 1,137.78 um for the partition and 4,075.20 x 1,641.78 um for
+the block, within the die-area goals of 1,100,000 um2 and 6,700,000 um2.

@@ -1,7 +1,8 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set channel_limit 40.0
-set aspect_band {2.0 3.0} ;# about 2.5:1
+set aspect_band {2.4 2.6} ;# about 2.5:1
+set utilization_points 3.0
 set failures 0
 
 proc report_check {name passed detail} {
@@ -94,9 +95,9 @@ set free [expr {$die_width * $die_height - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free}]
 set band_free [expr {$die_width * ($die_height - $band_bottom) - $band_blocked}]
 set band_utilization [expr {100.0 * $band_area / $band_free}]
-report_check utilization [expr {abs($utilization - $target) <= 5.0}] \
-  [format "%.1f %% of %.0f um2 (target %.0f %%, within 5 points), band %.1f %% of %.0f um2" \
-    $utilization $free $target $band_utilization $band_free]
+report_check utilization [expr {abs($utilization - $target) <= $utilization_points}] \
+  [format "%.1f %% of %.0f um2 (target %.0f %%, within %.0f points), band %.1f %% of %.0f um2" \
+    $utilization $free $target $utilization_points $band_utilization $band_free]
 
 # CHANNELS
 for {set number 0} {$number < 3} {incr number} {

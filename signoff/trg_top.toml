@@ -132,3 +132,11 @@ scheme = "other"
 from = ["reset_partition_q"]
 to = ["u_lane*.core_rst_n"]
 reason = "the retimed core reset also flushes the lane side of each partition's lane FIFO through the partition's own synchronizer"
+
+# FAULTS
+# One partition's hit ticks moved by one at its hit port, where a fault that
+# only one lane sees would sit, since all four copies are one netlist.
+[[fault]]
+name = "phases_lane2_tick"
+patch = "tests/cases/phases_lane2_tick.patch"
+fails = "bench:run/test=phases"

@@ -24,12 +24,13 @@ export ADDITIONAL_GDS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/gds/$(macro).
 
 # FLOORPLAN
 # The core holds the synthesized cells, their scan flops and 10% for the tree and repair at 53%, beside the
-# SRAMs and their full halos. The width plus one 36.8 um channel is ten TopMetal1 pitches and a whole number
-# of Metal2 pitches, so that the straps and tracks of all four copies line up with the top's.
-export DIE_AREA = 0 0 880 1239.84
-export CORE_AREA = 4.8 3.78 875.04 1236.06
+# SRAMs and their full halos. The width plus one 38.4 um channel is ten TopMetal1 pitches of 99.84 um and a
+# whole number of Metal2 pitches, so that the straps and tracks of all four copies line up with the top's.
+# The height takes up the rounding to whole rows.
+export DIE_AREA = 0 0 960 1137.78
+export CORE_AREA = 4.8 3.78 955.04 1134.0
 export LANE_UTILIZATION = 53
-export LANE_STRAP_PITCH = 91.68
+export LANE_STRAP_PITCH = 99.84
 export LANE_HALO = 20
 export MAKE_TRACKS = $(LANE_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(LANE_DIR)/fastroute.tcl
@@ -59,8 +60,11 @@ export PRE_RESIZE_TCL = $(LANE_DIR)/scan_enable_tree.tcl
 export LANE_SCAN_ENABLE_FANOUT = 8
 
 # REPAIR
-# The SRAM inputs need 0.1 ns of hold margin, and one margin serves every endpoint.
+# The SRAM inputs need 0.1 ns of hold margin, and one margin serves every endpoint in the functional mode.
+# The shift-mode pads on the lane FIFO crossings are repaired at the tree with 0.15 ns, because the setup
+# repair after global routing sizes cells on the read word's paths, which it shares.
 export HOLD_SLACK_MARGIN = 0.1
+export LANE_SHIFT_HOLD_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # CLOCK TREE

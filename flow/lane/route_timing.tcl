@@ -10,11 +10,12 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} 
   read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}_[lindex $suffix 1].lib
 }
 read_db $::env(LANE_ODB)
+set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set ::env(EXTRACT_CORNER) $corner
+source [file dirname [info script]]/../extract_corner.tcl
 
 # Early and late arrival of the rising edge at each pin, from the timer's own report.
 proc lane_arrivals {pins} {

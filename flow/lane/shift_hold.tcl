@@ -1,19 +1,21 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set results $::env(LANE_RESULTS)
 
-# BOTH CORNERS
-define_corners slow fast
-foreach {corner suffix} {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $suffix 0].lib
-  foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_${corner}_[lindex $suffix 1].lib
-  }
+# ONE CORNER
+# The shift constraints give the lane pin a window of its own at each corner, so each corner is repaired
+# in a session of its own with that corner's window.
+set corner $::env(LANE_HOLD_CORNER)
+set suffix [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $suffix 0].lib
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}_[lindex $suffix 1].lib
 }
-read_db $results/4_1_cts.odb
+read_db $results/$::env(LANE_HOLD_FROM).odb
+set ::env(SIGNOFF_ROLE) $corner
 
 # SHIFT MODE
-# In shift both clock ports carry scan_clk, so the lane FIFO crossings become hold paths from the lane tree
-# to the later core tree. The functional constraints drop their hold checks, so the tree step never sees
+# In shift both clock ports carry scan_clk, so the lane FIFO crossings become hold paths from the lane pin
+# to the later core pin. The functional constraints drop their hold checks, so the tree step never sees
 # them and they get their own hold repair here.
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SHIFT_SDC)
@@ -33,4 +35,4 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
-write_db $results/4_2_shift_hold.odb
+write_db $results/$::env(LANE_HOLD_TO).odb

@@ -26,8 +26,8 @@ set ::clock_tree_built 1
 read_sdc $views/trg_lane_views.sdc
 set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set ::env(EXTRACT_CORNER) $corner
+source [file dirname [info script]]/../extract_corner.tcl
 
 # VIEWS
 write_timing_model -library_name trg_lane_$corner $views/trg_lane_$corner.lib

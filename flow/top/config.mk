@@ -39,10 +39,13 @@ export TOP_HALO = 20
 export TOP_PARTITION_LIFT = 20
 export TOP_EAST_CHANNEL = 100
 export TOP_ASPECT = 2.5
+# The routed top of signoff-3 held 940,420 um2 of cells against 811,175 um2
+# synthesized with scan flops, so the band is sized for that growth.
+export TOP_CELL_GROWTH = 1.16
 export TOP_BAND_HEIGHT ?=
-# Partition plus channel is ten strap pitches (916.8 um), which is also a
+# Partition plus channel is ten strap pitches (998.4 um), which is also a
 # whole number of 0.48 um Metal2 pitches, so every copy stays on the tracks.
-export TOP_STRAP_PITCH = 91.68
+export TOP_STRAP_PITCH = 99.84
 export TOP_COPY_PITCHES = 10
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
@@ -71,12 +74,18 @@ export TOP_TREE_BRANCH_FANOUT = 4
 export TOP_CTS_CLUSTER_SIZE = 8
 export TOP_CTS_CLUSTER_DIAMETER = 60
 export TOP_CTS_MAX_SKEW = 0.3
+export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/trg_top_shift.sdc
+export TOP_LANE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/trg_lane_shift.sdc
+# Plain buffers slow down between corners about as the core tree does. Delay
+# cells slowed 2.4 times from fast to slow and left one lane outside the fast
+# window whatever their count.
+export TOP_TEST_CLOCK_CELL = sg13g2_buf_1
 export HOLD_SLACK_MARGIN = 0.1
-# The repair on extracted wires reads the rules' nominal capacitance, 12%
-# below sign-off's slow corner, where the command decoder's long nets lost
-# up to 0.6 ns. Setup repair keeps that much in hand, and the design repair
-# keeps capacitance and slew 15% under their limits.
-export TOP_SETUP_MARGIN = 0.6
+# The repair on extracted wires reads nominal capacitance, 12% below sign-off's
+# slow corner. On the signoff-3 layout its view was up to 0.515 ns better than
+# sign-off's, on the command decoder's long nets, so setup repair keeps 0.55 ns
+# in hand. The design repair keeps capacitance and slew 15% under their limits.
+export TOP_SETUP_MARGIN = 0.55
 export TOP_DESIGN_MARGIN = 15
 
 # ROUTE AND FILL
@@ -86,7 +95,7 @@ export TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_REPORT_METRICS = 1
 
 # TOP STEPS
-.PHONY: do-top-outline do-top-cuts do-top-repair do-top-timing do-top-export do-top-cts do-top-grt do-top-route do-top-fill do-top-final
+.PHONY: do-top-outline do-top-cuts do-top-repair do-top-timing do-top-export do-top-cts do-top-test-clock do-top-grt do-top-route do-top-fill do-top-final
 do-top-outline:
 	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/outline.tcl
 
@@ -104,6 +113,9 @@ do-top-export:
 
 do-top-cts:
 	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/cts.tcl
+
+do-top-test-clock:
+	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/test_clock.tcl
 
 do-top-grt:
 	$(OPENROAD_CMD) $(TOP_FLOW_DIR)/global_route.tcl

@@ -18,8 +18,11 @@ file copy -force $::env(SDC_FILE) $::env(RESULTS_DIR)/6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set extract_script [file dirname [info script]]/../extract_corner.tcl
+foreach corner {slow fast} {
+  set ::env(EXTRACT_CORNER) $corner
+  source $extract_script
+}
 
 set summary [open $final/timing.txt w]
 foreach scene [sta::scenes] {

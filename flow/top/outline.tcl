@@ -62,8 +62,8 @@ set row_width [expr {4 * $width + 3 * $channel}]
 set die_width [expr {$halo + $row_width + $east}]
 
 # CELL AREA
-# Scan flops and the later tree and repair buffers are counted in before the
-# band is sized.
+# Scan flops and the growth that the tree, repair and routing brought on the
+# last routed top are counted in before the band is sized.
 set db [ord::get_db]
 set cell_area 0.0
 set scan_growth 0.0
@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + $scan_area - $area}]
   }
 }
-set planned_area [expr {($cell_area + $scan_growth) * 1.10}]
+set planned_area [expr {($cell_area + $scan_growth) * $::env(TOP_CELL_GROWTH)}]
 
 # SRAM BAND
 set srams [lmap inst [$block getInsts] {

@@ -109,7 +109,7 @@ The project needs:
 |---|---|
 | rtl/ | RTL: lib/ (wrappers of kit cells and SRAMs), lane/ (partition), top/ |
 | tb/ | testbench and reference model |
-| tests/faults/ | the bad inputs that show each own check failing |
+| tests/cases/ | the bad inputs that show each own check failing |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and repair scripts by level |
 | scripts/ | the project's own checks |
