@@ -55,7 +55,7 @@ check_flat_session = CHECK_CORNER=$(1) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) 
   $(foreach corner,$(CHECK_CORNERS),CHECK_LANE_SPEF_$(corner)=$(CHECK_LANE_SPEF_$(corner)) CHECK_TOP_SPEF_$(corner)=$(CHECK_TOP_SPEF_$(corner))) \
   CHECK_PARASITICS="$(CHECK_PARASITICS)" CHECK_CLOCKS=$(CHECK_CLOCKS)
 
-.PHONY: check-flat check-lane-table check-clock-tree check-top-floorplan check-scan check-reset-x check-own
+.PHONY: check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x check-own
 
 # FLAT TIMING
 check-flat: check-estimates
@@ -105,6 +105,29 @@ check-clock-tree: check-estimates
 	  status=$$?; \
 	  grep -E '^(PASS|FAIL) |^clock tree' $$log; \
 	  grep -q '^clock tree' $$log || { tail -5 $$log; echo "FAIL clock_tree/$$corner no result"; failed=1; }; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# CLOCK WINDOW AT THE PARTITION PINS
+# The top with the partition's timing views, in the shift mode, against the window of the partition's
+# shift constraints.
+CHECK_LANE_VIEW_slow ?= build/lane/views/trg_lane_slow.lib
+CHECK_LANE_VIEW_fast ?= build/lane/views/trg_lane_fast.lib
+
+check-clock-window:
+	mkdir -p $(CHECK_BUILD)/clock_window
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECK_BUILD)/clock_window/$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF_$$corner=$(CHECK_TOP_SPEF_$$corner) \
+	  CHECK_TOP_SPEF_slow=$(CHECK_TOP_SPEF_slow) CHECK_TOP_SPEF_fast=$(CHECK_TOP_SPEF_fast) \
+	  CHECK_LANE_VIEW_slow=$(CHECK_LANE_VIEW_slow) CHECK_LANE_VIEW_fast=$(CHECK_LANE_VIEW_fast) \
+	  CHECK_SDC=$(CHECK_CONSTRAINTS)/trg_top_shift.sdc CHECK_LANE_SHIFT_SDC=$(CHECK_CONSTRAINTS)/trg_lane_shift.sdc \
+	  $(CHECK_TIMER) scripts/clock_window.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL) |^clock window' $$log; \
+	  grep -q '^clock window' $$log || { tail -5 $$log; echo "FAIL clock_window/$$corner no result"; failed=1; }; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
@@ -176,14 +199,14 @@ check-reset-x: $(CHECK_CELL_MODELS)
 # Every check runs even when one before it fails, and the target fails if any did.
 check-own:
 	@failed=""; \
-	for target in check-flat check-lane-table check-clock-tree check-top-floorplan check-scan check-reset-x; do \
+	for target in check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x; do \
 	  $(CHECK_AGAIN) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
 # FAULTS
-# Each check is run once on a bad input from tests/faults, applied to a copy under build/checks/faults,
+# Each check is run once on a bad input from tests/cases, applied to a copy under build/checks/faults,
 # and must fail. The lines shown are the failures that the fault causes, and the full output is in
 # each fault's log. The target fails if any check passes on its bad input.
 CHECK_FAULTS = $(CHECK_BUILD)/faults
@@ -191,17 +214,20 @@ CHECK_FAULTS = $(CHECK_BUILD)/faults
 .PHONY: check-faults
 check-faults:
 	rm -rf $(CHECK_FAULTS)
-	mkdir -p $(CHECK_FAULTS)/flat $(CHECK_FAULTS)/lane_table $(CHECK_FAULTS)/clock_tree $(CHECK_FAULTS)/floorplan \
-	  $(CHECK_FAULTS)/scan $(CHECK_FAULTS)/reset_x
+	mkdir -p $(CHECK_FAULTS)/flat $(CHECK_FAULTS)/lane_table $(CHECK_FAULTS)/clock_tree $(CHECK_FAULTS)/clock_window $(CHECK_FAULTS)/floorplan \
+	  $(CHECK_FAULTS)/outline $(CHECK_FAULTS)/scan $(CHECK_FAULTS)/reset_x
 	cp -r constraints $(CHECK_FAULTS)/flat/
-	patch -s -p1 -d $(CHECK_FAULTS)/flat < tests/faults/flat_core_period.patch
+	patch -s -p1 -d $(CHECK_FAULTS)/flat < tests/cases/flat_core_period.patch
 	cp -r constraints $(CHECK_FAULTS)/lane_table/
-	patch -s -p1 -d $(CHECK_FAULTS)/lane_table < tests/faults/lane_table_late_eye.patch
-	sed -f tests/faults/clock_tree_lane3_clock.sed $(CHECK_TOP_NETLIST) > $(CHECK_FAULTS)/clock_tree/trg_top.v
-	sed -f tests/faults/floorplan_partition_east.sed $(CHECK_TOP_DEF) > $(CHECK_FAULTS)/floorplan/trg_top.def
-	sed -f tests/faults/scan_skip_flop.sed $(CHECK_LANE_NETLIST) > $(CHECK_FAULTS)/scan/trg_lane.v
+	patch -s -p1 -d $(CHECK_FAULTS)/lane_table < tests/cases/lane_table_late_eye.patch
+	cp -r constraints $(CHECK_FAULTS)/clock_window/
+	patch -s -p1 -d $(CHECK_FAULTS)/clock_window < tests/cases/clock_window_narrow.patch
+	sed -f tests/cases/clock_tree_lane3_clock.sed $(CHECK_TOP_NETLIST) > $(CHECK_FAULTS)/clock_tree/trg_top.v
+	sed -f tests/cases/floorplan_partition_east.sed $(CHECK_TOP_DEF) > $(CHECK_FAULTS)/floorplan/trg_top.def
+	sed -f tests/cases/floorplan_outline_tall.sed $(CHECK_TOP_DEF) > $(CHECK_FAULTS)/outline/trg_top.def
+	sed -f tests/cases/scan_skip_flop.sed $(CHECK_LANE_NETLIST) > $(CHECK_FAULTS)/scan/trg_lane.v
 	cp -r rtl $(CHECK_FAULTS)/reset_x/
-	patch -s -p1 -d $(CHECK_FAULTS)/reset_x < tests/faults/reset_x_rec_valid.patch
+	patch -s -p1 -d $(CHECK_FAULTS)/reset_x < tests/cases/reset_x_rec_valid.patch
 	@passed=""; \
 	run_fault() { \
 	  name=$$1; pattern=$$2; shift 2; \
@@ -218,8 +244,12 @@ check-faults:
 	  CHECK_BUILD=$(CHECK_FAULTS)/lane_table; \
 	run_fault clock_tree core_registers check-clock-tree CHECK_TOP_NETLIST=$(CHECK_FAULTS)/clock_tree/trg_top.v \
 	  CHECK_BUILD=$(CHECK_FAULTS)/clock_tree; \
+	run_fault clock_window "u_lane" check-clock-window CHECK_CONSTRAINTS=$(CHECK_FAULTS)/clock_window/constraints \
+	  CHECK_BUILD=$(CHECK_FAULTS)/clock_window; \
 	run_fault floorplan "" check-top-floorplan CHECK_TOP_DEF=$(CHECK_FAULTS)/floorplan/trg_top.def \
 	  CHECK_BUILD=$(CHECK_FAULTS)/floorplan; \
+	run_fault outline outline check-top-floorplan CHECK_TOP_DEF=$(CHECK_FAULTS)/outline/trg_top.def \
+	  CHECK_BUILD=$(CHECK_FAULTS)/outline; \
 	run_fault scan "" check-scan CHECK_LANE_NETLIST=$(CHECK_FAULTS)/scan/trg_lane.v CHECK_BUILD=$(CHECK_FAULTS)/scan; \
 	run_fault reset_x "" check-reset-x \
 	  CHECK_RESET_RTL="$(addprefix $(CHECK_FAULTS)/reset_x/,$(CHECK_RESET_RTL))" CHECK_BUILD=$(CHECK_FAULTS)/reset_x; \

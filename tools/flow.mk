@@ -80,10 +80,15 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_SUMS)/cts.sum
 	$(call lane_stamp,cts,start)
 	$(ORFS) do-4_1_cts
 	grep -E '^clock branches|^worst slack|^tns|RSZ-00(32|38|40|41|46|51|59|60|62|64)|CTS-09(11|57)' $(LANE_LOGS)/4_1_cts.log
-	LANE_RESULTS=$(LANE_RESULTS) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) HOLD_SLACK_MARGIN=$(LANE_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
-	$(LAYOUT_RUN) flow/lane/shift_hold.tcl > $(LANE_LOGS)/4_2_shift_hold.log 2>&1 \
-	  || (tail -20 $(LANE_LOGS)/4_2_shift_hold.log; exit 1)
-	grep -E '^worst slack|RSZ-00(32|46|60|62|64)' $(LANE_LOGS)/4_2_shift_hold.log
+	set -e; from=4_1_cts; for corner in fast slow; do \
+	  LANE_RESULTS=$(LANE_RESULTS) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) HOLD_SLACK_MARGIN=$(LANE_SHIFT_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
+	  LANE_HOLD_CORNER=$$corner LANE_HOLD_FROM=$$from LANE_HOLD_TO=4_2_shift_hold_$$corner \
+	  $(LAYOUT_RUN) flow/lane/shift_hold.tcl > $(LANE_LOGS)/4_2_shift_hold_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_LOGS)/4_2_shift_hold_$$corner.log; exit 1; }; \
+	  echo "shift hold $$corner:"; grep -E '^worst slack|RSZ-00(32|46|60|62|64)' $(LANE_LOGS)/4_2_shift_hold_$$corner.log; \
+	  from=4_2_shift_hold_$$corner; \
+	done
+	cp $(LANE_RESULTS)/4_2_shift_hold_slow.odb $(LANE_RESULTS)/4_2_shift_hold.odb
 	cp $(LANE_RESULTS)/4_2_shift_hold.odb $@
 	$(call lane_stamp,cts,end)
 
