@@ -30,7 +30,7 @@ R6    serious  Every mark reloaded the tick counter; a spurious mark  Marks carr
                rejoin.                                                code agrees with the previous one.               with equal ticks).
 R7    serious  A stopped lane clock froze its watermark and the tree; 16-cycle word watchdog clears live and sets a    ``stopped_lane``: the other three lanes go
                the S2 finder waited on a partition that was not live. sticky error; the S2 finder never stalls.        on, the error is flagged.
-R8    serious  Lowering ``HIT_WINDOW`` at run time made the watermark ``HIT_WINDOW`` is the constant 4.               None at run time; the interface
+R8    serious  Lowering ``HIT_WINDOW`` at run time made the watermark ``HIT_WINDOW`` is the constant 4.                None at run time; the interface
                jump past pending hits.                                                                                 specification lists it as a constant.
 R9    serious  The three top SRAMs did not fit east of partition 2,   Band laid out from the real macro widths, SRAMs  The top floorplan and the floorplan check
                and their obstructions were misstated.                 out of the middle of the band.                   in CI.
@@ -58,7 +58,7 @@ id    severity failing case                                           fix       
 S1    serious  A pedestal of 400 with a threshold of 100 and a        The baseline tracks without freezing and is      ``pedestal``: a pedestal above the
                baseline of 0 after reset starts a pulse that never    seeded while the partition is not live; a pulse  threshold from the start and a step in
                ends, and the frozen baseline never settles.           longer than ``PULSE_LIMIT`` re-seeds it.         mid-run, both settling.
-S2    serious  Slow sums clipped to 16 bits tie the largest tiles of  Slow sums are 18 bits (``sum_data`` is 72 bits) ``boxcar``: an S2 of 3,000 and 1,100
+S2    serious  Slow sums clipped to 16 bits tie the largest tiles of  Slow sums are 18 bits (``sum_data`` 72 bits)     ``boxcar``: an S2 of 3,000 and 1,100
                a bright S2 and move its position.                     and the S2 arithmetic is sized to match.         counts a tick over 64 ticks.
 S3    serious  An S2 that ends during a long walk has nowhere to go.  A four-entry S2 queue ahead of the engine,       ``pairing``: a second S2 ends during a
                                                                       overflow counted in ``S2_DROPS``.                full-list walk, both are paired.
@@ -79,9 +79,9 @@ was (below).
 ===== ======== ====================================================== ================================================ ==========================================
 id    severity failing case                                           fix                                              covered by
 ===== ======== ====================================================== ================================================ ==========================================
-C1    serious  The first synthesis of the top held 8,391 flops in     The top's scan ports widen from 48 to 56, so the The chain lengths of the scan stitch and
-               45,988 logic cells. Eight top chains would need 1,049  top has 16 chains. The S2 finder, S1 counter    the floorplan check, and the synthesis
-               flops each against the limit of 500, and the cell      and merge tree are rebuilt for area.             counts in runs/.
+C1    serious  The first synthesis of the top held 8,391 flops in     The top's scan ports widen from 48 to 56, so     The chain lengths of the scan stitch and
+               45,988 logic cells. Eight top chains would need 1,049  the top has 16 chains. The S2 finder, S1         the floorplan check, and the synthesis
+               flops each against the limit of 500, and the cell      counter and merge tree are rebuilt for area.     counts in runs/.
                count passed the top's limit.
 C2    minor    The lane partition synthesized to 21,429 logic cells   ``HIT_FIFO_DEPTH`` set to 8 (19,085 cells), the  runs/first-synthesis.rst, and the
                with a 16-record hit FIFO, 26% over the estimate.      nearest the estimate in the accepted range.      ``overflow`` run.
@@ -89,11 +89,12 @@ C3    serious  The block came out 2.13:1 against about 2.5:1, because The partit
                the band was raised to hold the top's cells while the  998.4 um pitch (ten TopMetal1 pitches of 99.84   and 3 points of 53%, and the die-area
                partition kept the estimate's shape.                   um) and the band is 483.84 um: 4,075.20 x        goals of both levels in sign-off.
                                                                       1,641.78 um, 2.48:1.
-C4    serious  In shift the top brought ``scan_clk`` to a partition's Delay cells ahead of each lane mux's test     Flat timing in shift at both corners, and
-               ``lane_clk`` pin about 1 ns before its ``core_clk``    input bring the two pins together at both        the clock window check of the top against
-               pin, so the lane FIFO paths into core flops failed     corners, and the partition's shift constraints   the partition's constraints.
-               hold flat by 1.09 ns in a capture cycle.               carry the rest of the window as least delays
-                                                                      on its crossings, which its hold repair pads.
+C4    serious  In shift the top brought ``scan_clk`` to a partition's The partition's shift constraints carry a        Flat timing in shift at both corners, and
+               ``lane_clk`` pin about 1 ns before its ``core_clk``    window of lane pin lead at each corner as least  the clock window check of the top against
+               pin, so the lane FIFO paths into core flops failed     delays on its crossings, which its hold repair   the partition's constraints.
+               hold flat by 1.09 ns in a capture cycle.               pads. A buffer chain ahead of each lane mux's
+                                                                      test input puts the lane pin inside that window
+                                                                      at both corners.
 ===== ======== ====================================================== ================================================ ==========================================
 
 First reading of the changes
@@ -109,7 +110,7 @@ id    severity   failing case                                          fix      
 G1    serious    A tap of the core tree to each lane root, matched at  The window is budgeted between the levels (C4):  ``check-clock-window`` at both corners,
                  one corner, misses at the other. Wire delay hardly    the top measures it at both corners with         and flat timing in shift.
                  moves between corners while cells run about 1.9       derates, and the partition's constraints carry
-                 times slower at slow, so with derates on the          it. The delay cells are chosen to fit the
+                 times slower at slow, so with derates on the          it. The buffer count is chosen to fit the
                  unshared branches the crossing lands 0.05 to 0.25 ns  partition's window at both corners, not to
                  short at slow when matched at fast.                   match one.
 G2    serious    At ``HIT_FIFO_DEPTH = 8`` a tick whose hits fill the  None in the design. The depth lies in the        ``overflow`` run (drops counted), and the
@@ -125,4 +126,56 @@ G4    moderate   A band of 460 um would run at 55 to 56%, since the    The band 
 G5    moderate   The plan still listed 48 scan ports and 8 top chains, Ports ``scan_in[55:0]`` and ``scan_out[55:0]``,  The scan shift check through every chain.
                  which cannot hold 7,544 flops at 500 a chain.         16 top chains, as built.
 ===== ========== ===================================================== ================================================ ==========================================
+
+
+Review of the changes
+---------------------
+
+One reviewer, who had no part in the plan, read only the requirements, the
+changed plan and the interface specification, and worked cases through the
+rebuilt S2 finder, S1 counter and merge tree, the widened scan ports, the new
+outline and the test clock path.
+
+===== ======== ====================================================== ================================================ ==========================================
+id    severity failing case                                           fix                                              covered by
+===== ======== ====================================================== ================================================ ==========================================
+V1    serious  A lane that stops holds the merge tree until its       None in this release. A stop is a fault of the   ``lane_reset``: lane 2 stops for 12 lane
+               16-cycle watchdog fires: a record from another lane    ADC link. The partition reports it (a stop of    cycles, stays live, shows the sync error
+               waits about 14 cycles, and a flash in that time can    16 cycles or more clears live and sets the       after the next mark without reloading,
+               overflow the healthy partitions' hit FIFOs. A stop of  stopped-lane error, a shorter one sets the sync  and rejoins with equal ticks after a
+               12 cycles leaves the partition live with its tick      error at the next mark), drops are counted, and  lane reset. The integration notes require
+               counter 2 to 3 ticks behind until a reset.             the SoC resets the lane, which rejoins at the    the lane reset after either error.
+                                                                      next mark.
+V2    serious  The plan kept the tick total and largest tile as the   The plan was wrong, not the design: each         ``stopped_lane``: lane 1 stops after
+               words arrive, so a partition that stops after two      partition's assembly keeps its own total, peak   words 0 and 1 of a tick whose total
+               words of a tick would put a sum of 200,000 into a      and word mask, and only partitions that          would cross the threshold with them
+               tick that the specification gives 120,000, and start   delivered all four words are combined. The       (170,686) and stays under it without
+               a false S2.                                            plan now says so.                                (126,647), and no S2 follows.
+V3    serious  16 top chains cannot hold 8,391 flops at 500 a chain.  The plan quoted the first synthesis. The built   The scan shift check through every
+                                                                      top holds 7,544 flops, 472 at most a chain.      chain and the chain lengths of the
+                                                                      The plan now gives the built counts.             floorplan check.
+V4    serious  At 53% over the band alone the band needs about        None. Utilization is counted over the whole free The top floorplan check (52.8%, band
+               517 um, not 483.84 um, and the band runs at about      area of the top, as for the partition, and the   56.9%) and the top's detailed route with
+               57%.                                                   die-area goal of 6,700,000 um2 leaves no room    no violation.
+                                                                      for 517 um. The band routes clean at 57%.
+V5    serious  The S1 rule "the count rises to N_S1" gave two         The specification states the rule exactly: an    ``lane_reset``: both cases, each S1
+               readings for hits on channels 0 at tick 10, 1 and 2 at S1 is emitted when exactly N_S1 - 1 distinct     record checked against the model and
+               11 and 3 at 12 (W = 2, N_S1 = 3), and field 21:18 two  other channels are in the window, and 21:18      against the numbers worked here. The
+               values for repeated hits of one channel.               counts any hit in the window. The RTL already    RTL gave S1s at both ticks and 21:18 of
+                                                                      did so.                                          1 and 10.
+V6    minor    Position rounding with a negative moment: a sign and   None needed. The RTL compares with the signed    ``position``: largest tile at x = 3 with
+               magnitude comparison of 4 dx with M0 gives X = 5 where moment and gives X = 6, as the formula does.     6,000 and x = 2 with 2,000, and the
+               the formula gives 6.                                                                                    mirrored case in y, both as the formula.
+V7    minor    Four S2 queue entries hold S2s only at 480 ns spacing  The plan states the bound. Drops are counted in  ``pairing``: a second S2 ends during a
+               or more, not "a few hundred ns".                       ``S2_DROPS``.                                    full-list walk.
+V8    minor    The sign-off command's own skew figure of the top      The plan states how the project measures skew    The core clock tree check and the
+               counts derates, and read 0.70 ns on the old die.       (flat, late arrivals) and which figure the       top's ``clock_skew_ns`` in the run
+                                                                      command reports.                                 record.
+===== ======== ====================================================== ================================================ ==========================================
+
+Each serious finding's bench case was seen to fail once on a fault planted in
+a copy of the RTL (the patches in tests/cases/, run by the sign-off command's
+fault check): a finder that counts a partial tick, a position that rounds
+down on the edge, an S1 window one tick too long, field 21:18 taken from each
+channel's last hit, and a live partition that reloads its counter at a mark.
 

@@ -310,26 +310,26 @@ that arrives while a readback waits for space is held by ``cmd_ready`` low.
 Top registers (target 4)
 ------------------------
 
-======= ============== ===== ======= =========================================
-address name           bits  reset   description
-======= ============== ===== ======= =========================================
-0x00    CONTROL        3:0   0xF     partition mask, 1 = partition used
-0x01    S1_WINDOW      4:0   4       ``W`` in ticks, 2 to 16 (writes clipped)
-0x02    S1_COUNT       6:0   3       ``N_S1``, 1 to 64 (writes clipped)
-0x03    S2_THRESHOLD   23:0  0xFFFFFF S2 pulse threshold on the tick total
-0x04    RECORD_DROPS   31:0  0       S1 and event records dropped, read-only
-0x05    MERGE_DROPS    31:0  0       hits dropped from partitions not live or
-                                     masked, read-only
-0x06    S2_DROPS       15:0  0       S2s dropped at the pairing queue,
-                                     read-only
-0x07    HIT_LATENCY    3:0   0       largest number of core cycles from a
-                                     partition's hit port to the S1 counter
-                                     since the last read (clipped to 15); a
-                                     read clears it
-0x08    S1_VALID       8:0   0       valid entries of the S1 list, read-only
-0x09    WATERMARK      31:0  0       the merge tree's watermark, read-only
+======= ============== ===== ========== =========================================
+address name           bits  reset      description
+======= ============== ===== ========== =========================================
+0x00    CONTROL        3:0   0xF        partition mask, 1 = partition used
+0x01    S1_WINDOW      4:0   4          ``W`` in ticks, 2 to 16 (writes clipped)
+0x02    S1_COUNT       6:0   3          ``N_S1``, 1 to 64 (writes clipped)
+0x03    S2_THRESHOLD   23:0  0xFFFFFF   S2 pulse threshold on the tick total
+0x04    RECORD_DROPS   31:0  0          S1 and event records dropped, read-only
+0x05    MERGE_DROPS    31:0  0          hits dropped from partitions not live or
+                                        masked, read-only
+0x06    S2_DROPS       15:0  0          S2s dropped at the pairing queue,
+                                        read-only
+0x07    HIT_LATENCY    3:0   0          largest number of core cycles from a
+                                        partition's hit port to the S1 counter
+                                        since the last read (clipped to 15); a
+                                        read clears it
+0x08    S1_VALID       8:0   0          valid entries of the S1 list, read-only
+0x09    WATERMARK      31:0  0          the merge tree's watermark, read-only
 0x0F    ID             31:0  0x54524731 constant
-======= ============== ===== ======= =========================================
+======= ============== ===== ========== =========================================
 
 A write to a read-only register is ignored. Counters stop at their largest
 value.

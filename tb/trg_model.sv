@@ -45,6 +45,15 @@ package trg_model_pkg;
   // Latest tick after the end of an S2 pulse at which its walk can still begin.
   localparam int WALK_START_SPAN = 80;
 
+  // A lane stop of up to three frames leaves a gap of 13 lane cycles (104 ns) at
+  // the core, under the 16-cycle watchdog (120 ns), so the partition stays live
+  // and its tick counter falls behind by the lost frames. Four frames give 136 ns.
+  localparam int SHORT_STOP_TICKS = 3;
+
+  // The S2 finder takes a zero from a partition this many ticks behind whatever
+  // the lane phases. One or two ticks behind, its words may or may not be in time.
+  localparam int LAG_ZERO_TICKS = 3;
+
   typedef enum {LOG_LANE_WRITE, LOG_TOP_WRITE, LOG_MAP_WRITE, LOG_CORE_RESET, LOG_LANE_RESET, LOG_LANE_STOP} log_kind_e;
 
   typedef struct {
@@ -186,6 +195,8 @@ package trg_model_pkg;
     log_entry_t  reset_log[$];
 
     bit          down[];        // [part * nt + tick] no words processed
+    bit          stalled[];     // down, and live all the same
+    int          lag[];         // ticks the partition's counter is behind
     bit          live[];
     bit          seed[];
     int          sync_errors[4];
@@ -208,6 +219,8 @@ package trg_model_pkg;
       sync_bits = new[4 * nt * 4];
       absent = new[4 * nt * 16];
       down = new[4 * nt];
+      stalled = new[4 * nt];
+      lag = new[4 * nt];
       live = new[4 * nt];
       seed = new[4 * nt];
       sums = new[4 * nt * 16];
@@ -283,9 +296,10 @@ package trg_model_pkg;
     endfunction
 
     // FRAMING AND LIVE STATE
-    function void down_state(int part, int tick, output bit is_down, output bit by_reset);
+    function void down_state(int part, int tick, output bit is_down, output bit by_reset, output bit short_stop);
       is_down = 0;
       by_reset = 0;
+      short_stop = 0;
       foreach (reset_log[i]) begin
         log_entry_t entry;
         entry = reset_log[i];
@@ -295,8 +309,10 @@ package trg_model_pkg;
             by_reset = 1;
           end
         end else if (entry.kind == LOG_LANE_STOP && entry.target == part) begin
-          if (tick >= entry.tick && tick < entry.tick_end)
+          if (tick >= entry.tick && tick < entry.tick_end) begin
             is_down = 1;
+            short_stop = entry.tick_end - entry.tick <= SHORT_STOP_TICKS;
+          end
         end
       end
     endfunction
@@ -314,6 +330,9 @@ package trg_model_pkg;
         int unsigned code;
         int          mark_tick;
         int          mark_frames;
+        int          mark_lost;
+        int          lost;
+        bit          was_stalled;
         is_live = 0;
         pending_live = 0;
         have_previous = 0;
@@ -325,13 +344,35 @@ package trg_model_pkg;
         code = 0;
         mark_tick = 0;
         mark_frames = 0;
+        mark_lost = 0;
+        lost = 0;
+        was_stalled = 0;
         sync_errors[part] = 0;
         for (int tick = 0; tick < nt; tick++) begin
           bit is_down;
           bit by_reset;
+          bit short_stop;
           int index;
           index = part * nt + tick;
-          down_state(part, tick, is_down, by_reset);
+          down_state(part, tick, is_down, by_reset, short_stop);
+
+          // short stop: no words and no frames counted, but the live state and the
+          // code receiver are kept
+          if (is_down && short_stop && !by_reset) begin
+            down[index] = 1;
+            stalled[index] = 1;
+            live[index] = 0;
+            seed[index] = 0;
+            lost++;
+            lag[index] = lost;
+            was_stalled = 1;
+            continue;
+          end
+          if (was_stalled && is_live && lost > 0 && lost < LAG_ZERO_TICKS)
+            problems.push_back($sformatf("partition %0d falls %0d ticks behind at tick index %0d, too few for certain zeros in the S2 finder",
+                                         part, lost, tick));
+          was_stalled = 0;
+
           if (is_down) begin
             down[index] = 1;
             live[index] = 0;
@@ -352,9 +393,11 @@ package trg_model_pkg;
           if (pending_live) begin
             is_live = 1;
             pending_live = 0;
+            lost = 0;
             live_ticks[part].push_back(tick);
           end
           live[index] = is_live;
+          lag[index] = is_live ? lost : 0;
 
           for (int word = 0; word < 4; word++) begin
             bit sync;
@@ -369,13 +412,14 @@ package trg_model_pkg;
                   have_previous = 1;
                   previous_code = code;
                   previous_frames = mark_frames;
-                end else if (code != base + mark_tick) begin
+                end else if (code != base + mark_tick - mark_lost) begin
                   sync_errors[part]++;
                 end
               end
             end else if (word == 0 && sync) begin
               mark_tick = tick;
               mark_frames = frames;
+              mark_lost = lost;
               code_left = 32;
               code = 0;
             end
@@ -457,9 +501,11 @@ package trg_model_pkg;
           end
 
           if (down[index]) begin
-            was_live = 0;
+            if (!stalled[index])
+              was_live = 0;
             for (int chan = 0; chan < 16; chan++) begin
-              in_pulse[chan] = 0;
+              if (!stalled[index])
+                in_pulse[chan] = 0;
               sums[index * 16 + chan] = 0;
             end
             continue;
@@ -468,11 +514,13 @@ package trg_model_pkg;
             clear_tick = tick;
           was_live = live[index];
 
-          // channels
+          // channels, with hit ticks and pulse ages on the partition's own counter
           for (int chan = 0; chan < 16; chan++) begin
             int x;
             int b;
             int dsum;
+            int label;
+            label = tick - lag[index];
             x = samples[sample_index(part, tick, chan)];
             if (absent[sample_index(part, tick, chan)])
               continue;
@@ -492,7 +540,7 @@ package trg_model_pkg;
             end else if (!in_pulse[chan]) begin
               if (enable[chan] && dsum > threshold[chan]) begin
                 in_pulse[chan] = 1;
-                start[chan] = tick;
+                start[chan] = label;
                 peak[chan] = dsum;
                 start_base[chan] = b;
               end else begin
@@ -500,7 +548,7 @@ package trg_model_pkg;
               end
             end else begin
               int age;
-              age = tick - start[chan];
+              age = label - start[chan];
               if (age <= 3 && dsum > peak[chan])
                 peak[chan] = dsum;
               if (age == 4) begin
@@ -679,7 +727,7 @@ package trg_model_pkg;
           part = chan / 16;
           index = part * nt + tick;
           tile[chan] = 0;
-          if (live[index] && mask[part])
+          if (live[index] && mask[part] && lag[index] < LAG_ZERO_TICKS)
             tile[chan] = sums[index * 16 + chan % 16];
           total += tile[chan];
           if (tile[chan] > tile[largest])

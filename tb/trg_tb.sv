@@ -5,6 +5,7 @@ module trg_tb;
   localparam real LANE_PERIOD = 8.0;
   localparam real TICK_NS     = 32.0;
   localparam real ORIGIN_NS   = 20.0;
+  localparam int  PARTIAL_THRESHOLD = 150000;   // S2 threshold of the partial-tick case
 
   // DUT PORTS
   logic        core_clk = 0;
@@ -70,6 +71,7 @@ module trg_tb;
   trg_model    model;
   string       test_name;
   int          errors = 0;
+  string       first_mismatch = "";
   bit          plan_ready = 0;
   int          pedestal [4][16];
   int          marks[$];
@@ -80,6 +82,8 @@ module trg_tb;
   // simulator stops at its first $error, and later checks would go unreported.
   function automatic void fail(string message);
     errors++;
+    if (errors == 1)
+      first_mismatch = message;
     if (errors <= 60)
       $display("MISMATCH at %0.1f ns: %s", $realtime, message);
   endfunction
@@ -130,6 +134,7 @@ module trg_tb;
   real lane_phase [4] = '{0.0, 1.3, 2.9, 5.1};
   int  stop_first [4] = '{-1, -1, -1, -1};
   int  stop_last  [4] = '{-1, -1, -1, -1};
+  int  stop_word  [4] = '{0, 0, 0, 0};       // first word without a clock edge
   int  short_tick [4] = '{-1, -1, -1, -1};   // frame without words 2 and 3
   int  step_tick  [4] = '{-1, -1, -1, -1};
   real step_ns    [4] = '{0.0, 0.0, 0.0, 0.0};
@@ -160,7 +165,8 @@ module trg_tb;
         tick = int'(words / 4);
         drive_word(lane, tick, int'(words % 4));
         #(LANE_PERIOD / 2.0);
-        if (!(tick >= stop_first[lane] && tick < stop_last[lane]) && !(tick == short_tick[lane] && words % 4 >= 2))
+        if (!(words >= 4 * stop_first[lane] + stop_word[lane] && words < 4 * stop_last[lane] + stop_word[lane])
+            && !(tick == short_tick[lane] && words % 4 >= 2))
           lane_clk[lane] = 1;
         #(LANE_PERIOD / 2.0);
         lane_clk[lane] = 0;
@@ -314,10 +320,11 @@ module trg_tb;
         end
   endfunction
 
-  // One pulse on a channel of every bank at the same tick.
-  function automatic void equal_tick_pulses(int tick, int chan);
+  // One pulse on a channel of each chosen bank at the same tick.
+  function automatic void equal_tick_pulses(int tick, int chan, bit [3:0] lanes = 4'hF);
     for (int lane = 0; lane < 4; lane++)
-      add_pulse(lane, (chan + 5 * lane) % 16, tick, 800);
+      if (lanes[lane])
+        add_pulse(lane, (chan + 5 * lane) % 16, tick, 800);
   endfunction
 
   function automatic int mark_after(int tick);
@@ -696,9 +703,16 @@ module trg_tb;
       model.absent[model.sample_index(lane, tick, chan)] = 1;
   endfunction
 
-  function automatic void plan_stop(int lane, int first, int last);
+  // The clock stops from the given word of the first tick to the same word of the
+  // last. The capture flop keeps the word of the last edge until the clock returns,
+  // so before the stop the core gets only the words ahead of that one. A stop at
+  // word 3 leaves the core words 0 and 1 of the first tick, and a stop at word 1
+  // loses whole frames with the frame order intact. The model takes the first tick
+  // as missing.
+  function automatic void plan_stop(int lane, int first, int last, int word = 0);
     stop_first[lane] = first;
     stop_last[lane] = last;
+    stop_word[lane] = word;
     model.log_interval(LOG_LANE_STOP, lane, first, last);
   endfunction
 
@@ -759,6 +773,32 @@ module trg_tb;
       if (s1_seen[i][60:29] == model.base + tick)
         return s1_cycle[i];
     return -1;
+  endfunction
+
+  // Banks that see a pulse on the same sample must give hits of that one tick. The
+  // S1 that the pulse completes carries the latest hit tick and the span back to the
+  // earliest, so it shows a partition whose ticks have moved.
+  function automatic void check_equal_ticks(bit [3:0] lanes, int tick);
+    string names;
+    names = "";
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane] && names == "")
+        names = $sformatf("%0d", lane);
+      else if (lanes[lane])
+        names = $sformatf("%s, %0d", names, lane);
+    foreach (s1_seen[i]) begin
+      int last;
+      int first;
+      last = int'(s1_seen[i][60:29] - model.base);
+      if (last < tick - 2 || last > tick + 2)
+        continue;
+      first = last - int'(s1_seen[i][21:18]);
+      if (first != tick || last != tick)
+        fail($sformatf("pulse on lanes %s at tick index %0d: hit ticks %0d to %0d, expected all %0d",
+                       names, tick, first, last, tick));
+      return;
+    end
+    fail($sformatf("pulse on lanes %s at tick index %0d: no S1 within two ticks of it", names, tick));
   endfunction
 
   function automatic bit no_hit_drops();
@@ -827,7 +867,7 @@ module trg_tb;
       $display("BENCH PASS");
     else begin
       $display("BENCH FAIL");
-      $error("%0d mismatches in run %s", errors, test_name);
+      $error("%0d mismatches in run %s, the first: %s", errors, test_name, first_mismatch);
     end
     $finish;
   endtask
@@ -1103,11 +1143,11 @@ module trg_tb;
     int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
     int latency;
 
-    plan_start(820, 32'h00A0_0000, 33);
+    plan_start(860, 32'h00A0_0000, 33);
     lane_phase = '{0.0, 2.3, 4.6, 6.9};
     step_tick[1] = 450;
     step_ns[1] = 3.0;
-    fill_noise(4'hF, 100, 819);
+    fill_noise(4'hF, 100, 859);
     for (int i = 0; i < 28; i++)
       add_pulse(i % 4, (i * 5) % 16, 150 + 4 * i, 600);
     for (int i = 0; i < 4; i++)
@@ -1118,6 +1158,11 @@ module trg_tb;
       add_pulse((i + 1) % 4, (i * 7) % 16, 540 + 4 * i, 600);
     for (int i = 0; i < 3; i++)
       equal_tick_pulses(680 + 20 * i, 8 + i);
+
+    // Lane 0 paired with each other lane, with S1_COUNT 2, names the partition
+    // whose ticks differ.
+    for (int lane = 1; lane < 4; lane++)
+      equal_tick_pulses(740 + 10 * lane, 12, 4'b0001 | 4'(1 << lane));
 
     start_run();
     issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
@@ -1131,18 +1176,23 @@ module trg_tb;
     issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
     wait_tick(665);
     issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 'hFFFF_FFF0, 11);
-    wait_tick(760);
+    wait_tick(740);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 2);
+    wait_tick(800);
     read_end_state(status_ok, 1);
     issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
     issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0);
+
+    // These checks come before the model compare so that the first mismatch names
+    // the lanes. The last pair's S1 has left the record port well before tick 800.
+    for (int i = 0; i < 4; i++)
+      check_equal_ticks(4'hF, 300 + 20 * i);
+    for (int i = 0; i < 3; i++)
+      check_equal_ticks(4'hF, 680 + 20 * i);
+    for (int lane = 1; lane < 4; lane++)
+      check_equal_ticks(4'b0001 | 4'(1 << lane), 740 + 10 * lane);
     finish_run();
 
-    for (int i = 0; i < 4; i++)
-      if (s1_cycle_at(300 + 20 * i) < 0)
-        fail($sformatf("no S1 for the pulse on all banks at tick index %0d", 300 + 20 * i));
-    for (int i = 0; i < 3; i++)
-      if (s1_cycle_at(680 + 20 * i) < 0)
-        fail($sformatf("no S1 for the pulse on all banks at tick index %0d", 680 + 20 * i));
     latency = 0;
     if (!slot_value.exists(10) || !slot_value.exists(11))
       fail("HIT_LATENCY not read");
@@ -1218,6 +1268,18 @@ module trg_tb;
     int check_tick [4];
     int tick;
     int edge_tick;
+    int stop_tick;
+    int stop_mark;
+    int lag_tick;
+    int late_lag_tick;
+    int lag_pulse [2];
+    int rejoin_reset;
+    int rejoin_live;
+    int rejoin_check;
+    int rule_tick;
+    int span_tick;
+    bit [63:0] rule_s1[$];
+    bit [63:0] span_s1[$];
 
     mark_interval = '{64, 72, 64, 80, 64, 72, 64, 80};
     plan_start(1120, 32'h0200_0000, 55);
@@ -1250,6 +1312,48 @@ module trg_tb;
     add_pulse_global(45, edge_tick + 22, 700);
     add_pulse_global(60, edge_tick + 22, 700);
 
+    // Lane 2 loses three frames in mid-traffic, so its core side sees no word for
+    // about 14 cycles, under the 16 of the watchdog. It stays live with its ticks
+    // three behind, which the next mark's code shows as a sync error. A pulse on all
+    // banks before that mark and one after it give no S1, because the hit of lane 2
+    // is three ticks early. The second shows that the mark did not reload its
+    // counter. A lane reset alone brings it back in step.
+    stop_tick = mark_after(edge_tick + 40) - 32;
+    stop_mark = mark_after(stop_tick + SHORT_STOP_TICKS);
+    lag_tick = stop_tick + 20;
+    late_lag_tick = stop_mark + 24;
+    lag_pulse = '{lag_tick, late_lag_tick};
+    rejoin_reset = mark_after(stop_mark + 1) - 10;
+    rejoin_live = live_after(rejoin_reset + 4);
+    rejoin_check = rejoin_live + 12;
+    random_pulses(4'b1011, edge_tick + 36, lag_tick - 10, 12);
+    random_pulses(4'b1111, lag_tick + 10, late_lag_tick - 10, 12);
+    random_pulses(4'b1011, late_lag_tick + 10, rejoin_check - 14, 12);
+    random_pulses(4'b0100, edge_tick + 36, stop_tick - 14, 12);
+    fill_flat(4'b0100, stop_tick - 12, stop_tick + SHORT_STOP_TICKS + 8);
+    fill_flat(4'b0100, rejoin_reset - 2, rejoin_live + 4);
+    equal_tick_pulses(lag_tick, 4);
+    equal_tick_pulses(late_lag_tick, 6);
+    equal_tick_pulses(rejoin_check, 11);
+    plan_stop(2, stop_tick, stop_tick + SHORT_STOP_TICKS, 1);
+
+    // Channels 0 to 3 with S1_COUNT 3 and S1_WINDOW 2 at ticks 0, 1, 1 and 2 from
+    // rule_tick give S1s at 1 and 2, each with 21:18 = 1. Channel 5 at 0 and 5 and
+    // channel 7 at 10 from span_tick, with S1_COUNT 2 and S1_WINDOW 16, give one S1
+    // at 10 whose 21:18 reaches back to channel 5's first hit.
+    rule_tick = rejoin_check + 26;
+    add_pulse_global(0, rule_tick, 700);
+    add_pulse_global(1, rule_tick + 1, 700);
+    add_pulse_global(2, rule_tick + 1, 700);
+    add_pulse_global(3, rule_tick + 2, 700);
+    rule_s1.push_back(s1_record(model.base + rule_tick + 1, 3, 1));
+    rule_s1.push_back(s1_record(model.base + rule_tick + 2, 3, 1));
+    span_tick = rule_tick + 30;
+    add_pulse_global(5, span_tick, 700);
+    add_pulse_global(5, span_tick + 5, 700);
+    add_pulse_global(7, span_tick + 10, 700);
+    span_s1.push_back(s1_record(model.base + span_tick + 10, 2, 10));
+
     start_run();
     issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
     issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
@@ -1260,10 +1364,27 @@ module trg_tb;
       wait_tick(check_tick[lane] + 8);
       issue_read(lane, LANE_STATUS, 'h100, 'h10F);
     end
-    wait_tick(edge_tick + 40);
+
+    wait_tick(stop_tick + 16);
+    issue_read(2, LANE_STATUS, 'h100, 'h10F);
+    wait_tick(stop_mark + 18);
+    issue_read(2, LANE_STATUS, 'h104, 'h10F);
+    issue_write(2, LANE_STATUS, 'h4);
+    issue_read(2, LANE_STATUS, 'h100, 'h10F);
+    wait_tick(rejoin_reset);
+    lane_reset(2, 4);
+    wait_tick(rejoin_check + 8);
+    issue_read(2, LANE_STATUS, 'h100, 'h10F);
+
+    wait_tick(rule_tick - 10);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 3);
+    wait_tick(span_tick - 10);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 2);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 16);
+    wait_tick(span_tick + 25);
     read_end_state(status_ok, 1);
     issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0);
-    if (edge_tick + 80 > model.nt)
+    if (span_tick + 40 > model.nt)
       fail("lane reset plan longer than the run");
     finish_run();
 
@@ -1273,8 +1394,56 @@ module trg_tb;
     for (int lane = 0; lane < 4; lane++)
       if (s1_cycle_at(check_tick[lane]) < 0)
         fail($sformatf("no S1 for the pulse on all banks after lane %0d rejoined", lane));
+
+    if (model.sync_errors[2] != 1)
+      fail($sformatf("model counts %0d sync errors on lane 2 after the short stop, expected one", model.sync_errors[2]));
+    foreach (lag_pulse[k]) begin
+      bit early;
+      early = 0;
+      foreach (model.hits[i])
+        if (model.hits[i].part == 2 && model.hits[i].tick == lag_pulse[k] - SHORT_STOP_TICKS)
+          early = 1;
+      if (!early)
+        fail($sformatf("model: no hit of partition 2 three ticks before the pulse at tick index %0d", lag_pulse[k]));
+      if (s1_cycle_at(lag_pulse[k]) >= 0 || s1_cycle_at(lag_pulse[k] - SHORT_STOP_TICKS) >= 0)
+        fail($sformatf("S1 for the pulse on all banks at tick index %0d while lane 2 lagged", lag_pulse[k]));
+    end
+    check_equal_ticks(4'hF, rejoin_check);
+
+    check_s1_records("S1 rule", rule_tick - 2, rule_tick + 8, rule_s1);
+    check_s1_records("S1 span", span_tick - 2, span_tick + 20, span_s1);
     conclude();
   endtask
+
+  // The S1 records in a tick range, from the record port and from the model, against
+  // the records worked out by hand from the specification.
+  function automatic void check_s1_records(string name, int first, int last, bit [63:0] wanted[$]);
+    bit [63:0] seen[$];
+    bit [63:0] expected[$];
+    foreach (s1_seen[i]) begin
+      int tick;
+      tick = int'(s1_seen[i][60:29] - model.base);
+      if (tick >= first && tick <= last)
+        seen.push_back(s1_seen[i]);
+    end
+    foreach (model.s1_expect[i])
+      if (model.s1_expect[i].tick >= first && model.s1_expect[i].tick <= last)
+        expected.push_back(model.s1_expect[i].rec);
+    for (int i = 0; i < wanted.size() || i < seen.size() || i < expected.size(); i++) begin
+      string want;
+      want = (i < wanted.size()) ? describe(wanted[i]) : "nothing";
+      if (i < wanted.size() ? (i >= seen.size() || seen[i] != wanted[i]) : i < seen.size())
+        fail($sformatf("%s record %0d: seen %s, the specification gives %s", name, i,
+                       (i < seen.size()) ? describe(seen[i]) : "nothing", want));
+      if (i < wanted.size() ? (i >= expected.size() || expected[i] != wanted[i]) : i < expected.size())
+        fail($sformatf("%s record %0d: model gives %s, the specification gives %s", name, i,
+                       (i < expected.size()) ? describe(expected[i]) : "nothing", want));
+    end
+    $display("CHECK %s: %0d records from the specification, %0d seen, %0d from the model", name, wanted.size(),
+             seen.size(), expected.size());
+    foreach (seen[i])
+      $display("NOTE %s: seen %s", name, describe(seen[i]));
+  endfunction
 
   task automatic test_overflow();
     int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
@@ -1439,7 +1608,19 @@ module trg_tb;
     during = stop_tick + 100;
     for (int i = 0; i < 4; i++)
       add_pulse_global((i < 2) ? 3 + 5 * i : 33 + 9 * i, during, 900);
-    plan_stop(1, stop_tick, restart_tick);
+
+    // Partial tick. Lane 1 stops after words 0 and 1 of the stop tick, which carry
+    // a step of 3,500 on channels 0 to 7 on top of a level that starts ten ticks
+    // earlier. Three tiles of partition 2 hold 120,000 in all. With the threshold
+    // at 150,000 only the partial words could make an S2.
+    for (int chan = 0; chan < 8; chan++) begin
+      for (int tick = stop_tick - 10; tick < stop_tick; tick++)
+        add_sample(1, tick, chan, 200);
+      add_sample(1, stop_tick, chan, 3500);
+    end
+    for (int chan = 41; chan <= 43; chan++)
+      add_tile_level(chan, stop_tick - 25, 31, 2500);
+    plan_stop(1, stop_tick, restart_tick, 3);
 
     start_run();
     issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
@@ -1447,6 +1628,10 @@ module trg_tb;
     issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
     write_map_default();
     finish_setup(start + 150);
+    wait_tick(stop_tick - 45);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, PARTIAL_THRESHOLD);
+    wait_tick(stop_tick + 30);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
     wait_tick(stop_tick + 40);
     issue_read(1, LANE_STATUS, 'h008, 'h10F);
     issue_read(0, LANE_STATUS, 'h100, 'h10F);
@@ -1461,8 +1646,76 @@ module trg_tb;
 
     if (s1_cycle_at(during) < 0)
       fail("no S1 from the other three lanes while lane 1 was stopped");
+    check_partial_tick(1, stop_tick);
     conclude();
   endtask
+
+  // S2 total of a tick as the model's S2 finder forms it
+  function automatic int model_total(int tick);
+    int unsigned mask;
+    int total;
+    mask = model.top_value(TOP_CONTROL, tick + SUM_LAG);
+    total = 0;
+    for (int part = 0; part < 4; part++) begin
+      int index;
+      index = part * model.nt + tick;
+      if (model.live[index] && mask[part] && model.lag[index] < LAG_ZERO_TICKS)
+        for (int chan = 0; chan < 16; chan++)
+          total += model.sums[index * 16 + chan];
+    end
+    return total;
+  endfunction
+
+  // Slow sums that a partition would have sent at a tick had its lane not stopped,
+  // from a copy of the model without the stop.
+  function automatic int unstopped_sum(int part, int tick, int first_chan, int last_chan);
+    trg_model probe;
+    int total;
+    probe = new(model.nt, model.base);
+    probe.samples = model.samples;
+    probe.sync_bits = model.sync_bits;
+    probe.absent = model.absent;
+    probe.top_log = model.top_log;
+    probe.lane_log = model.lane_log;
+    foreach (model.reset_log[i])
+      if (model.reset_log[i].kind != LOG_LANE_STOP)
+        probe.reset_log.push_back(model.reset_log[i]);
+    probe.run_framing();
+    probe.run_channels();
+    total = 0;
+    for (int chan = first_chan; chan <= last_chan; chan++)
+      total += probe.sums[(part * probe.nt + tick) * 16 + chan];
+    return total;
+  endfunction
+
+  // The partition that stopped after words 0 and 1 gives zeros for that tick, so
+  // no S2 may start near it. The stimulus must put the total at or under the
+  // threshold without those words and over it with them.
+  function automatic void check_partial_tick(int part, int tick);
+    int highest;
+    int taken;
+    int partial;
+    highest = 0;
+    for (int t = tick - 30; t <= tick + 30; t++)
+      if (model_total(t) > highest)
+        highest = model_total(t);
+    taken = model_total(tick);
+    partial = unstopped_sum(part, tick, 0, 7);
+    $display("NOTE partial tick %0d: T %0d, %0d with partition %0d's words 0 and 1, highest T nearby %0d, threshold %0d",
+             tick, taken, taken + partial, part, highest, PARTIAL_THRESHOLD);
+    if (highest > PARTIAL_THRESHOLD || taken + partial <= PARTIAL_THRESHOLD)
+      fail($sformatf("stimulus: partial tick %0d does not straddle the threshold", tick));
+    foreach (model.s2_found[i])
+      if (model.s2_found[i].tick >= tick - 30 && model.s2_found[i].tick <= tick + 30)
+        fail($sformatf("model finds an S2 at tick index %0d next to the partial tick", model.s2_found[i].tick));
+    foreach (events_seen[i]) begin
+      int seen;
+      seen = int'(events_seen[i][62:31] - model.base);
+      if (seen >= tick - 30 && seen <= tick + 30)
+        fail($sformatf("S2 at tick index %0d from the tick that partition %0d left after word 1: %s",
+                       seen, part, describe(events_seen[i])));
+    end
+  endfunction
 
   // With test_mode high and scan_en low every root takes the scan clock and the
   // design keeps working, so no partition may leave the live state. The reads
@@ -1713,44 +1966,68 @@ module trg_tb;
   endtask
 
   // S2 positions exactly on a rounding edge. Every lane is flat, so a tile sum is
-  // the added level times N, and a peak tile three times its right neighbour puts
-  // the centroid a quarter tile to the right of it, where X rounds up. Lane 3
+  // the added level times N. A peak tile three times its neighbour puts the
+  // centroid a quarter tile towards the neighbour: on the right it rounds up to
+  // 2x + 1, on the left (a negative moment about the peak) it lands exactly on 2x.
+  // The last case puts the neighbour below the peak in another partition. Lane 3
   // leads the others by about 20 ns, so its early words park in the S2 finder.
   task automatic test_position();
     int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
-    int peak_chan [4] = '{48, 52, 56, 60};
-    int expected_x [4];
-    int expected_y [4];
-    int first_tick [4];
+    int peak_chan [6] = '{48, 52, 56, 60, 19, 37};
+    int peak_sum [6] = '{12000, 12000, 12000, 12000, 6000, 6000};
+    int side_chan [6] = '{49, 53, 57, 61, 18, 29};
+    int side_sum [6] = '{4000, 4000, 4000, 4000, 2000, 2000};
+    int expected_x [6];
+    int expected_y [6];
+    int first_tick [6];
 
-    plan_start(560, 32'h0800_0000, 131);
+    plan_start(700, 32'h0800_0000, 131);
     lane_phase = '{20.0, 19.0, 21.0, 0.0};
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
+      int zero;
       first_tick[i] = 200 + 70 * i;
-      add_tile_level(peak_chan[i], first_tick[i], 8, 1500);
-      add_tile_level(peak_chan[i] + 1, first_tick[i], 8, 500);
-      expected_x[i] = 2 * (peak_chan[i] % 8) + 1;
-      expected_y[i] = 2 * (peak_chan[i] / 8);
+      add_tile_level(peak_chan[i], first_tick[i], 8, peak_sum[i] / 8);
+      add_tile_level(side_chan[i], first_tick[i], 8, side_sum[i] / 8);
+      zero = peak_sum[i] + side_sum[i];
+      expected_x[i] = position_formula(peak_sum[i] * (peak_chan[i] % 8) + side_sum[i] * (side_chan[i] % 8), zero);
+      expected_y[i] = position_formula(peak_sum[i] * (peak_chan[i] / 8) + side_sum[i] * (side_chan[i] / 8), zero);
     end
 
     start_run();
     write_all_lanes(LANE_BOXCAR_LENGTH, 8);
-    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 10000);
-    for (int i = 0; i < 4; i++)
-      write_map_range(expected_x[i], expected_x[i], expected_y[i], expected_y[i], 2, 40);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 6000);
+    // the cells around each expected position too, so that a wrong one still gives an event
+    for (int i = 0; i < 6; i++)
+      write_map_range(expected_x[i] - 1, expected_x[i] + 1, expected_y[i] - 1, expected_y[i] + 1, 2, 40);
     finish_setup(150);
-    wait_tick(520);
+    wait_tick(660);
     read_end_state(status_ok, 1);
     finish_run();
 
-    if (events_seen.size() != 4)
-      fail($sformatf("%0d events seen, four S2s were made", events_seen.size()));
+    if (model.s2_found.size() != 6)
+      fail($sformatf("model finds %0d S2s, six were made", model.s2_found.size()));
     else
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 6; i++)
+        if (model.s2_found[i].x != expected_x[i] || model.s2_found[i].y != expected_y[i])
+          fail($sformatf("model S2 %0d: X=%0d Y=%0d, the formula gives X=%0d Y=%0d", i, model.s2_found[i].x,
+                         model.s2_found[i].y, expected_x[i], expected_y[i]));
+    if (events_seen.size() != 6)
+      fail($sformatf("%0d events seen, six S2s were made", events_seen.size()));
+    else
+      for (int i = 0; i < 6; i++)
         if (events_seen[i][30:27] != expected_x[i] || events_seen[i][26:23] != expected_y[i] || events_seen[i][62:31] != model.base + first_tick[i] + 7)
           fail($sformatf("S2 %0d: seen %s, expected X=%0d Y=%0d at tick index %0d", i, describe(events_seen[i]), expected_x[i], expected_y[i], first_tick[i] + 7));
+    for (int i = 0; i < 6 && i < events_seen.size() && i < model.s2_found.size(); i++)
+      $display("NOTE S2 %0d: formula X=%0d Y=%0d, model X=%0d Y=%0d, seen X=%0d Y=%0d", i, expected_x[i], expected_y[i],
+               model.s2_found[i].x, model.s2_found[i].y, events_seen[i][30:27], events_seen[i][26:23]);
     conclude();
   endtask
+
+  // Position in half tiles, floor((4 * moment + M0) / (2 * M0)). Both terms are
+  // positive, so the division floors.
+  function automatic int position_formula(int moment, int zero);
+    return (4 * moment + zero) / (2 * zero);
+  endfunction
 
   function automatic void step_pedestal_plan(int lane, int chan, int tick, int delta);
     for (int t = tick; t < model.nt; t++)
