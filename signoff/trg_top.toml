@@ -140,3 +140,40 @@ reason = "the retimed core reset also flushes the lane side of each partition's 
 name = "phases_lane2_tick"
 patch = "tests/cases/phases_lane2_tick.patch"
 fails = "bench:run/test=phases"
+
+# RELEASED VIEWS
+# The committed LEF and Liberty of this level, which make views writes from the routed layout.
+[[rebuilt]]
+committed = "views/trg_top/trg_top.lef"
+built = "build/views/trg_top/trg_top.lef"
+
+[[rebuilt]]
+committed = "views/trg_top/trg_top_*.lib"
+built = "build/views/trg_top/trg_top_*.lib"
+
+# The bench cases of the review of the changes, each caught on its own fault.
+[[fault]]
+name = "s2_partial_tick"
+patch = "tests/cases/s2_partial_tick.patch"
+fails = "bench:run/test=stopped_lane"
+
+[[fault]]
+name = "position_edge_down"
+patch = "tests/cases/position_edge_down.patch"
+fails = "bench:run/test=position"
+
+[[fault]]
+name = "s1_window_long"
+patch = "tests/cases/s1_window_long.patch"
+fails = "bench:run/test=lane_reset"
+
+[[fault]]
+name = "s1_span_last_hit"
+patch = "tests/cases/s1_span_last_hit.patch"
+fails = "bench:run/test=lane_reset"
+
+[[fault]]
+name = "framer_live_reload"
+patch = "tests/cases/framer_live_reload.patch"
+fails = "bench:run/test=lane_reset"
+
