@@ -92,7 +92,7 @@ $(eval $(call content_sum,macros,$(LANE_RESULTS)/2_1_floorplan.odb flow/lane/mac
 $(eval $(call content_sum,grid,$(LANE_RESULTS)/2_2_floorplan_macro.odb flow/lane/tapcell.tcl flow/lane/pdn.tcl flow/lane/check_supply.tcl flow/lane/config.mk))
 $(eval $(call content_sum,place,$(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_stitch.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
 $(eval $(call content_sum,resize,$(LANE_RESULTS)/3_3_place_gp.odb flow/lane/scan_enable_tree.tcl flow/lane/config.mk))
-$(eval $(call content_sum,repair,$(LANE_RESULTS)/3_5_place_dp.odb $(LANE_FUNC_SDC) flow/lane/place_repair.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
+$(eval $(call content_sum,repair,$(LANE_RESULTS)/3_5_place_dp.odb $(LANE_FUNC_SDC) flow/lane/place_repair.tcl flow/port_buffers.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
 $(eval $(call content_sum,export,$(LANE_RESULTS)/3_6_place_repair.odb flow/lane/export.tcl flow/lane/place_timing.tcl))
 $(eval $(call content_sum,cts,$(LANE_RESULTS)/3_6_place_repair.odb $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) flow/lane/clock_branches.tcl flow/lane/cts_repair.tcl flow/lane/shift_hold.tcl flow/lane/config.mk))
 $(eval $(call content_sum,grt,$(LANE_RESULTS)/4_cts.odb flow/lane/port_diodes.tcl flow/lane/fastroute.tcl flow/lane/config.mk))
@@ -102,6 +102,17 @@ $(eval $(call content_sum,views,$(LANE_ROUTED_DEF) $(LANE_FUNC_SDC) flow/lane/vi
 
 include tools/flow.mk
 include tools/top.mk flow/top/top.mk tools/checks.mk
+include tools/views.mk
+
+# RELEASED VIEWS
+# The LEF and Liberty files that make views built become the committed views of both levels, which
+# sign-off holds to the ones built on every run.
+.PHONY: views-release
+views-release:
+	for level in trg_lane trg_top; do \
+	  mkdir -p views/$$level; \
+	  cp $(VIEWS_OUT)/$$level/$$level.lef $(VIEWS_OUT)/$$level/$${level}_*.lib views/$$level/; \
+	done
 
 # SPECIFICATION CHECKS
 # Lock, design, bench, coverage and mutants of both levels, each into a folder of its own because a run
@@ -119,6 +130,21 @@ check-function:
 ci: check-function lane-ci top-early-synth
 
 all: lane-ci top-export top-timing top-early
+
+# ROUTED PICTURES
+# KLayout draws each level's final GDS from Metal2 up, the top's with its partitions merged in.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ROUTED_PICTURES = build/pictures/trg_top_routed.png build/pictures/trg_lane_routed.png
+.PHONY: pictures
+pictures: $(ROUTED_PICTURES)
+
+build/pictures/trg_top_routed.png: build/top/final/trg_top.gds flow/pictures/gds_picture.py
+	mkdir -p $(dir $@)
+	$(PICTURE_PYTHON) flow/pictures/gds_picture.py $< $@ 1600
+
+build/pictures/trg_lane_routed.png: build/lane/final/trg_lane.gds flow/pictures/gds_picture.py
+	mkdir -p $(dir $@)
+	$(PICTURE_PYTHON) flow/pictures/gds_picture.py $< $@ 600
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the partition and then on the top (whose levels
@@ -139,7 +165,7 @@ ROUTED_CHECKS = CHECK_LANE_NETLIST=build/lane/final/trg_lane.v CHECK_TOP_NETLIST
 .PHONY: signoff check-routed
 
 signoff:
-	$(MAKE) --no-print-directory lane-final lane-views top-gds
+	$(MAKE) --no-print-directory lane-final lane-views top-gds views pictures
 	status=0; \
 	signoff run signoff/trg_lane.toml -j $(SIGNOFF_THREADS) --out $(SIGNED_LANE) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/trg_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNED_TOP) $(SIGNOFF_ARGS) || status=1; \
@@ -147,4 +173,7 @@ signoff:
 	exit $$status
 
 check-routed:
-	$(MAKE) --no-print-directory check-own $(ROUTED_CHECKS)
+	status=0; \
+	$(MAKE) --no-print-directory check-own $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	exit $$status

@@ -7,13 +7,15 @@ set_clock_uncertainty -setup 1.5 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # CLOCK PIN WINDOW
-# In test mode the top delays the scan clock ahead of each lane mux, so that lane_clk trails core_clk by
-# about the lead that this partition's core tree has over its lane FIFO branch (0.46 ns slow, 0.29 ns fast).
-# What the top delivers lies in a window of lane pin lead, measured at each corner with derates, which is
-# carried here with margin as least delays on the lane FIFO's crossings, so that hold repair pads them. The
-# window's late end is zero, so the lane-to-core crossings keep the ordinary hold check. A session without
-# a corner role takes the slow corner's window.
-set clock_windows {slow {-1.1 0.0} typical {-0.8 0.0} fast {-0.55 0.0}}
+# In test mode the top delays the scan clock ahead of each lane mux, so that lane_clk trails core_clk. What
+# the top delivers lies in a window of lane pin lead, measured at each corner with derates, which is carried
+# here as least delays on the lane FIFO's crossings, so that hold repair pads them. The window's late end is
+# zero, so the lane-to-core crossings, which share the read word's D pins with functional core paths, keep
+# the ordinary hold check. Its early end is wide, because the core-to-lane crossings end on synchronizer
+# first stages that take pads freely, while the top's buffer chain is sized on placement estimates, which
+# its routed wires exceed by up to 0.45 ns at the slow corner. A session without a corner role takes the
+# slow corner's window.
+set clock_windows {slow {-2.5 0.0} typical {-1.8 0.0} fast {-1.2 0.0}}
 set clock_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set clock_role $::env(SIGNOFF_ROLE)

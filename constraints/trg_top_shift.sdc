@@ -36,10 +36,15 @@ set_output_delay {*}$scan_arrival -min 0.0 [get_ports scan_out[*]]
 
 # OTHER PORTS
 # The tester holds the functional inputs and strobes the outputs on the scan
-# clock with the same budget as the chains.
-set held_inputs [get_ports {lane*_data[*] lane*_frame lane*_sync cmd_valid cmd_data[*] rec_ready}]
+# clock with the same budget as the chains. The lane clocks trail the core
+# tree in test mode by up to 2 ns, so the tester holds the lane inputs 3 ns
+# past the scan clock edge.
+set held_inputs [get_ports {cmd_valid cmd_data[*] rec_ready}]
 set_input_delay {*}$scan_arrival -max 10.0 $held_inputs
 set_input_delay {*}$scan_arrival -min 0.0 $held_inputs
+set lane_inputs [get_ports {lane*_data[*] lane*_frame lane*_sync}]
+set_input_delay {*}$scan_arrival -max 10.0 $lane_inputs
+set_input_delay {*}$scan_arrival -min 3.0 $lane_inputs
 set strobed_outputs [get_ports {cmd_ready rec_valid rec_data[*]}]
 set_output_delay {*}$scan_arrival -max 10.0 $strobed_outputs
 set_output_delay {*}$scan_arrival -min 0.0 $strobed_outputs

@@ -14,7 +14,7 @@ proc report_item {name passed detail} {
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CHECK_CORNER)
 set lib_suffix [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
               RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_${corner}_[lindex $lib_suffix 1].lib

@@ -24,7 +24,7 @@ lassign [dict get $windows $corner] allowed_least allowed_most
 
 # TOP WITH PARTITION VIEWS
 # The partition's clock pins are leaf pins of its timing view here, so their arrivals can be read.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_${corner}_[lindex $lib_suffix 1].lib
 }

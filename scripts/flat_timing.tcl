@@ -6,6 +6,17 @@ set lane_srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set top_srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set failures 0
 
+# Text that a report prints, in either timer.
+proc report_text {command} {
+  if {[info commands sta::redirect_string_begin] ne ""} {
+    sta::redirect_string_begin
+    uplevel 1 $command
+    return [sta::redirect_string_end]
+  }
+  with_output_to_variable text { uplevel 1 $command }
+  return $text
+}
+
 proc report_item {name passed detail} {
   global failures
   puts [format "%-4s %-26s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
@@ -20,7 +31,7 @@ proc report_item {name passed detail} {
 if {[info exists ::env(CHECK_ESTIMATE_DEF)]} {
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
   foreach sram [concat $lane_srams $top_srams] {
     read_lef $kit/sg13g2_sram/lef/$sram.lef
     read_liberty $kit/sg13g2_sram/lib/${sram}_${corner}_[lindex $lib_suffix 1].lib
@@ -38,7 +49,7 @@ if {[info exists ::env(CHECK_ESTIMATE_DEF)]} {
 # FLAT DESIGN
 # Both levels' netlists are linked into one design, and each partition copy reads the partition's own
 # parasitics under its instance path.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_[lindex $lib_suffix 0].lib
 foreach sram [concat $lane_srams $top_srams] {
   read_liberty $kit/sg13g2_sram/lib/${sram}_${corner}_[lindex $lib_suffix 1].lib
 }
@@ -100,10 +111,54 @@ foreach line [lrange $lines 1 end] {
 report_item annotation [expr {[llength $loaded_bare] == 0}] \
   [string trim "[llength $loaded_bare] loaded drivers of $bare_count without parasitics ($::env(CHECK_PARASITICS)) [lrange $loaded_bare 0 2]"]
 
+# PORT BUDGET REFERENCE
+# The top's constraints count port budgets from the mean clock arrival at the registers, which the top's
+# sign-off takes over the top's own registers, the partitions being timing models there. Flat, the
+# partitions' flops would join that mean and move it by a few hundred picoseconds, so the constraints are
+# read here with the mean taken over the top's own registers, as signed off.
+proc top_mean_arrival {clock} {
+  global partitions top_references
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  if {[info exists top_references($clock)]} {
+    return $top_references($clock)
+  }
+  set_propagated_clock [get_clocks $clock]
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {[lsearch -exact $partitions [lindex [split [get_full_name $pin] /] 0]] >= 0} continue
+    set text [report_text [list report_arrival -digits 6 $pin]]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "top_mean_arrival: no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap row $arrivals { lindex $row 0 }]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap row $arrivals { list [expr {abs([lindex $row 0] - $mean)}] [lindex $row 1] }]] 0 1]
+  set top_references($clock) [list -clock $clock -reference_pin $nearest]
+  return $top_references($clock)
+}
+
 # MODE
 # Once a tree exists, the port budgets in the constraints count from its mean arrival.
 set clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
-read_sdc $::env(CHECK_SDC)
+set source [open $::env(CHECK_SDC)]
+set constraints [read $source]
+close $source
+set uses [regsub -all {\[at_mean_arrival } $constraints {[top_mean_arrival } constraints]
+report_item port_reference [expr {$uses > 0}] "$uses port budgets counted from the mean arrival at the top's own registers"
+set flat_sdc $::env(CHECK_REPORT).sdc
+set sink [open $flat_sdc w]
+puts $sink $constraints
+close $sink
+read_sdc $flat_sdc
 set mode $::env(CHECK_MODE)
 # The top's constraints see each partition as a timing model, which already covers the crossings inside
 # it. Flat, those crossings are the partition's own, so its bounds are applied to every lane clock.

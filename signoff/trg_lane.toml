@@ -158,3 +158,13 @@ scheme = "other"
 modes = ["shift"]
 from = ["lane_rst_n", "core_rst_n"]
 reason = "in shift the reset synchronizers are bypassed so that the pins control every flop"
+
+# RELEASED VIEWS
+# The committed LEF and Liberty of this level, which make views writes from the routed layout.
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane.lef"
+built = "build/views/trg_lane/trg_lane.lef"
+
+[[rebuilt]]
+committed = "views/trg_lane/trg_lane_*.lib"
+built = "build/views/trg_lane/trg_lane_*.lib"

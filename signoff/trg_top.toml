@@ -63,22 +63,25 @@ modes = ["func"]
 output_ns = [0.0, 3.4]
 load_ff = 10
 
+# In test mode the lane clocks trail the core tree by up to 2 ns at the
+# partition pins (the test clock buffers), so the tester holds the lane inputs
+# 3 ns past the scan clock edge. The integration notes give this budget.
 [[timing.port]]
 name = "lane*_data*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [3.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "lane*_frame"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [3.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "lane*_sync"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [3.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

@@ -2,7 +2,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set results $::env(LANE_RESULTS)
 
 # SLOW CORNER
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
@@ -19,6 +19,13 @@ report_tns
 # SETUP REPAIR
 # Hold is left for after the clock tree, where the real insertion delays are known.
 repair_timing -setup -skip_pin_swap
+
+# PORT BUFFERS
+# Lane inputs keep the capture cluster's own placement, and clocks, resets and test controls have their
+# own trees.
+set ::env(PORT_BUFFER_SKIP) {lane_clk lane_rst_n lane_data* lane_frame lane_sync core_clk core_rst_n scan_en test_mode}
+set ::env(PORT_BUFFER_CELL) sg13g2_buf_4
+source [file dirname [info script]]/../port_buffers.tcl
 
 # LEGALIZATION
 detailed_placement

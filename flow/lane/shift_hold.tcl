@@ -6,7 +6,7 @@ set results $::env(LANE_RESULTS)
 # in a session of its own with that corner's window.
 set corner $::env(LANE_HOLD_CORNER)
 set suffix [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[lindex $suffix 0].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_[lindex $suffix 0].lib
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}_[lindex $suffix 1].lib
 }

@@ -80,7 +80,10 @@ export TOP_LANE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/trg_lane_shift.sdc
 # cells slowed 2.4 times from fast to slow and left one lane outside the fast
 # window whatever their count.
 export TOP_TEST_CLOCK_CELL = sg13g2_buf_1
-export HOLD_SLACK_MARGIN = 0.1
+# The SRAM inputs need 0.1 ns of hold at the fast corner. The routed repair's
+# own extraction reads short nets up to 34 ps optimistic for hold against
+# sign-off's (extraction-1), so 0.15 ns is kept in hand.
+export HOLD_SLACK_MARGIN = 0.15
 # The repair on extracted wires reads nominal capacitance, 12% below sign-off's
 # slow corner. On the signoff-3 layout its view was up to 0.515 ns better than
 # sign-off's, on the command decoder's long nets, so setup repair keeps 0.55 ns

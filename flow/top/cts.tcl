@@ -62,8 +62,10 @@ set_dont_touch [get_cells lane*_chain_delay*]
 # The partition's timing view asks for scan_in only 0.2 ns after the mean
 # arrival, but the first flop of each chain sits late in the partition's own
 # tree, so a port buffer alone misses hold there at the fast corner. Two delay
-# cells beside each scan_in pin add about 0.3 ns at that corner. The top's
-# repair cannot see this path through the view, so the cells are dont_touch.
+# cells beside each scan_in pin add about 0.3 ns at that corner. Chain 0 shifts
+# on the lane clock, which trails the core tree by up to 2 ns in test mode, so
+# it gets five. The top's repair cannot see this path through the view, so the
+# cells are dont_touch.
 foreach lane {0 1 2 3} {
   set partition [$block findInst u_lane$lane]
   set lane_box [$partition getBBox]
@@ -81,7 +83,12 @@ foreach lane {0 1 2 3} {
     } else {
       set x [expr {$x + 4.0}]
     }
-    foreach {stage cell} {0 sg13g2_dlygate4sd3_1 1 sg13g2_dlygate4sd1_1} {
+    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+    if {$chain == 0} {
+      set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+    }
+    foreach cell $cells stage {0 1 2 3 4} {
+      if {$cell eq ""} continue
       insert_buffer -net [[$pin getNet] getName] -buffer_cell $cell \
         -buffer_name lane${lane}_scan_in_delay${chain}_$stage -net_name lane${lane}_scan_in_delayed${chain}_$stage \
         -location [list $x $y]

@@ -16,6 +16,13 @@ report_checks -path_delay max -format end -group_path_count 3
 # Hold waits for the clock tree, where the real insertion delays are known.
 repair_timing -setup -skip_pin_swap
 
+# PORT BUFFERS
+# Lane inputs keep the capture cluster's own placement, and clocks, resets and test controls have their
+# own trees.
+set ::env(PORT_BUFFER_SKIP) {lane*_clk lane*_rst_n lane*_data* lane*_frame lane*_sync core_clk core_rst_n scan_clk scan_en test_mode}
+set ::env(PORT_BUFFER_CELL) sg13g2_buf_4
+source [file dirname [info script]]/../port_buffers.tcl
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

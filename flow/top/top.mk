@@ -35,7 +35,7 @@ $(eval $(call top_content_sum,synth,$(TOP_RTL_FILES) $(TOP_FUNC_SDC) $(LANE_VIEW
 $(eval $(call top_content_sum,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane.lef $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS)))
 $(eval $(call top_content_sum,cuts,$(TOP_RESULTS)/2_floorplan.odb scripts/count_cuts.tcl flow/top/route_layers.tcl))
 $(eval $(call top_content_sum,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/cuts.txt $(TOP_CONFIG) $(TOP_SCAN_SCRIPTS) flow/top/fanout_trees.tcl))
-$(eval $(call top_content_sum,repair,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(TOP_CONFIG) flow/top/place_repair.tcl))
+$(eval $(call top_content_sum,repair,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(TOP_CONFIG) flow/top/place_repair.tcl flow/port_buffers.tcl))
 $(eval $(call top_content_sum,export,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_SCAN_SCRIPTS) flow/top/export.tcl))
 $(eval $(call top_content_sum,timing,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib flow/top/placed_timing.tcl))
 $(eval $(call top_content_sum,cts,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib $(TOP_CONFIG) $(addprefix flow/top/,cts.tcl test_clock.tcl corners.tcl corner_rc.tcl clock_report.tcl) constraints/trg_top_shift.sdc constraints/trg_lane_shift.sdc tools/top_cts.tcl))
