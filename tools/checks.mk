@@ -120,7 +120,7 @@ check-clock-window:
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  log=$(CHECK_BUILD)/clock_window/$$corner.log; \
-	  CHECK_CORNER=$$corner CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF_$$corner=$(CHECK_TOP_SPEF_$$corner) \
+	  CHECK_CORNER=$$corner CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  CHECK_TOP_SPEF_slow=$(CHECK_TOP_SPEF_slow) CHECK_TOP_SPEF_fast=$(CHECK_TOP_SPEF_fast) \
 	  CHECK_LANE_VIEW_slow=$(CHECK_LANE_VIEW_slow) CHECK_LANE_VIEW_fast=$(CHECK_LANE_VIEW_fast) \
 	  CHECK_SDC=$(CHECK_CONSTRAINTS)/trg_top_shift.sdc CHECK_LANE_SHIFT_SDC=$(CHECK_CONSTRAINTS)/trg_lane_shift.sdc \
@@ -221,7 +221,7 @@ check-faults:
 	cp -r constraints $(CHECK_FAULTS)/lane_table/
 	patch -s -p1 -d $(CHECK_FAULTS)/lane_table < tests/cases/lane_table_late_eye.patch
 	cp -r constraints $(CHECK_FAULTS)/clock_window/
-	patch -s -p1 -d $(CHECK_FAULTS)/clock_window < tests/cases/clock_window_narrow.patch
+	sed -i -f tests/cases/clock_window_narrow.sed $(CHECK_FAULTS)/clock_window/constraints/trg_lane_shift.sdc
 	sed -f tests/cases/clock_tree_lane3_clock.sed $(CHECK_TOP_NETLIST) > $(CHECK_FAULTS)/clock_tree/trg_top.v
 	sed -f tests/cases/floorplan_partition_east.sed $(CHECK_TOP_DEF) > $(CHECK_FAULTS)/floorplan/trg_top.def
 	sed -f tests/cases/floorplan_outline_tall.sed $(CHECK_TOP_DEF) > $(CHECK_FAULTS)/outline/trg_top.def
