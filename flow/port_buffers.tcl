@@ -1,11 +1,13 @@
 # PORT BUFFERS AT THE PINS
 # A timing view models an input by its pin's own load, so the wire from a pin to a distant first cell is
-# seen by flat timing and not by the view. Every input whose nearest load lies more than the reach below
-# gets a buffer next to its pin, kept there, and the long wire moves behind it.
+# seen by flat timing and not by the view. Every input whose nearest load lies more than the reach
+# (PORT_BUFFER_REACH, in um) from its pin gets a buffer next to the pin, kept there, and the long wire
+# moves behind it. With a reach of zero every input is buffered, because a repair cell that sits at the
+# pin now can be moved by a later repair.
 set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
-set reach 20.0
+set reach $::env(PORT_BUFFER_REACH)
 set inward 3.0
 set buffered 0
 
@@ -31,7 +33,7 @@ foreach bterm [$block getBTerms] {
     if {!$found} continue
     set nearest [expr {min($nearest, abs($load_x / $um - $x) + abs($load_y / $um - $y))}]
   }
-  if {$nearest <= $reach} continue
+  if {$reach > 0.0 && $nearest <= $reach} continue
 
   # Inside the die by a few microns from whichever edge the pin is on.
   if {[$box yMin] <= [$die yMin]} {

@@ -118,3 +118,33 @@ specification's uncertainty, in ns.
      - 0
      - 940,420 (top)
      - signoff-3.rst
+   * - extraction-1
+     - both
+     - the flow's extraction against sign-off's, on the signoff-3 layouts
+     - +0.149 (top, sign-off)
+     - 0
+     - +0.127
+     - --
+     - --
+     - --
+     - extraction-1.rst
+   * - outline-2
+     - both
+     - GDS on the 2.48:1 outline, working tree, eight iterations
+     - +0.164 (top, flow)
+     - 0
+     - +0.121 (partition, flow)
+     - detailed route clean
+     - 0
+     - --
+     - outline-2.rst
+   * - signoff-4
+     - both
+     - SIGNOFF PASS at both levels from a clean checkout; view check failed on one port
+     - +0.218
+     - 0
+     - +0.118
+     - detailed route clean
+     - 0
+     - 951,996 (top)
+     - signoff-4.rst

@@ -87,8 +87,22 @@ shift     fast     +35.851    -0.012    24,168
 ========= ======== ========== ========= ==========
 
 The flow's extraction engine differs from sign-off's on short nets
-(runs/extraction-1.rst). Sign-off read the shift-mode read-word hold at the
-fast corner as +0.054 ns on the same layout (signoff-4).
+(runs/extraction-1.rst). A sign-off run on that layout in the working tree
+read the shift-mode read-word hold at the fast corner as +0.054 ns, and the
+top's setup +0.252 ns and hold +0.156 ns, with DRC and LVS clean and all six
+bench faults caught.
+
+Timing libraries
+----------------
+
+That working-tree run also showed the flat check failing setup at the slow
+corner by 0.113 ns on a path inside the top that sign-off read at +0.27 ns.
+The flat session read the kit's standard-cell Liberty (revision 0.1.4), while
+sign-off and the flow read the platform's (0.1.3), whose cells are about 3%
+faster at the slow corner. The partition's own timing scripts and the own
+checks now read the platform's copy, as sign-off does; synthesis keeps the
+kit's. On the rebuilt layouts the flat check then read +0.216 ns setup at slow
+and +0.118 ns hold at fast in both modes.
 
 Port buffers
 ------------
@@ -102,5 +116,5 @@ the long wire moves behind it (flow/port_buffers.tcl).
 Not checked here
 ----------------
 
-Sign-off, the own checks and the view check on these layouts are in
-signoff-4.
+The whole sign-off, the own checks and the view check of the released layout
+are in signoff-4, from a clean checkout.

@@ -25,6 +25,7 @@ repair_timing -setup -skip_pin_swap
 # own trees.
 set ::env(PORT_BUFFER_SKIP) {lane_clk lane_rst_n lane_data* lane_frame lane_sync core_clk core_rst_n scan_en test_mode}
 set ::env(PORT_BUFFER_CELL) sg13g2_buf_4
+set ::env(PORT_BUFFER_REACH) 20.0
 source [file dirname [info script]]/../port_buffers.tcl
 
 # LEGALIZATION

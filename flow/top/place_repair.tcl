@@ -18,9 +18,11 @@ repair_timing -setup -skip_pin_swap
 
 # PORT BUFFERS
 # Lane inputs keep the capture cluster's own placement, and clocks, resets and test controls have their
-# own trees.
+# own trees. Every other input is buffered at its pin: a repair buffer next to scan_in[51] at this stage
+# had moved away by the end, and its view missed flat timing by 40 ps.
 set ::env(PORT_BUFFER_SKIP) {lane*_clk lane*_rst_n lane*_data* lane*_frame lane*_sync core_clk core_rst_n scan_clk scan_en test_mode}
 set ::env(PORT_BUFFER_CELL) sg13g2_buf_4
+set ::env(PORT_BUFFER_REACH) 0.0
 source [file dirname [info script]]/../port_buffers.tcl
 
 # LEGALIZATION

@@ -6,100 +6,117 @@ SG13G2. It reads four forwarded-clock ADC lanes of 16 channels each at
 on the 8x8 array of top tiles, pairs each S2 with the S1s that fit its drift
 time, and sends 64-bit records to the readout controller on a 133 MHz core
 clock. It is built in two levels: the lane partition `trg_lane`, placed four
-times, and the top `trg_top` with the trigger logic and three SRAMs (11 SRAMs
-in all).
+times along the south edge, and the top `trg_top` with the trigger logic and
+three SRAMs in the band above them (11 SRAMs in all).
 
-![Placed lane partition](runs/trg_lane_placed.png)
+![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The design is **not signed off**. Both levels give SIGNOFF PASS from the
-sign-off command on their routed layouts (runs/signoff-3.rst), but the
-project's own flat timing check still fails hold in shift mode across each
-partition's lane FIFO, where the top delivers the scan clock to the two clock
-pins of a partition about 1 ns apart (signoff/pending).
+Both levels gave SIGNOFF PASS from a clean checkout of commit 1d26afb
+(runs/signoff-4.rst), and every own check passed there but the check of the
+hand-off views, which missed on one input of the top (`scan_in[51]`, by
+40 ps). The top now buffers every such input at its pin. The release run
+follows on this commit.
 
 ## Targets and results
 
-Figures from the runs named in the last column (records in runs/). Timing is
+Figures from the run named in the last column (records in runs/). Timing is
 from the sign-off command at the slow (1.08 V, 125 C) and fast corners with
-extracted parasitics, 5% derates and the specification's uncertainty, unless
-the run says otherwise. The RTL is frozen at commit ed3b228.
+extracted parasitics, 5% derates and the specification's uncertainty, in both
+modes, unless the row says otherwise. The RTL is frozen at commit ed3b228.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition cells | 17,000 (estimate) | 19,083 logic cells, 4,307 flops | signoff-3 |
-| top cells | 15,000 (estimate) | 42,588 logic cells, 7,544 flops | signoff-3 |
+| partition cells | 17,000 (estimate) | 19,083 logic cells, 4,307 flops | signoff-4 |
+| top cells | 15,000 (estimate) | 42,147 logic cells, 7,545 flops (2.8 times the estimate) | signoff-4 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| partition outline | about 830 x 1,140 um | 880 x 1,239.84 um | lane-placement-2 |
-| block outline | about 2.5:1, 53% | 3,750.72 x 1,758.96 um (2.13:1), 55.2% | signoff-3 |
-| channels between partitions | at most 40 um | 36.8 um | signoff-3 |
-| setup slack, partition | 0 or more | +0.675 ns | signoff-3 |
-| hold slack, partition | 0 or more | +0.105 ns | signoff-3 |
-| setup slack, top | 0 or more | +0.150 ns | signoff-3 |
-| hold slack, top | 0 or more | +0.127 ns | signoff-3 |
-| flat timing across both levels | 0 or more | func: setup +0.025 ns, hold +0.046 ns; shift: hold -1.090 ns slow, -0.689 ns fast (open) | signoff-3 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.614 ns, hold 0.339 ns slow; 0.628 / 0.595 ns fast | signoff-3 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.891 ns slow, 0.383 ns fast | signoff-3 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns | 0.006 ns slow, 0.003 ns fast | signoff-3 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns | 0.182 ns slow, 0.065 ns fast | signoff-3 (runs/lane_table.rst) |
-| core clock insertion, flat | at most 5.1 ns | 2.878 ns slow, 1.376 ns fast | signoff-3 |
-| core clock skew, flat | 0.7 ns | 0.543 ns slow, 0.292 ns fast | signoff-3 |
-| hit port to S1 counter | at most 5 cycles | 3 | signoff-3 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-3 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all shifted through | signoff-3 |
-| static IR drop | 1.5% a level | 0.082% partition, 0.206% top | signoff-3 |
-| DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna violations at both levels (extra and density rules not run) | signoff-3 |
-| coverage | 90% of lines and branches | 99.6% / 98.5% partition, 99.1% / 98.0% top | signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 30 of 30 and 16 of 20 top | signoff-3 |
+| block outline | about 2.5:1, 53% | 4,075.20 x 1,641.78 um (2.48:1), 53.0% (band 57.2%) | signoff-4 |
+| block die area | at most 6,700,000 um2 | 6,690,582 um2 | signoff-4 |
+| partition outline | at most 1,100,000 um2, 53% | 960 x 1,137.78 um, 1,092,269 um2 | signoff-4 |
+| channels between partitions | at most 40 um | 38.4 um | signoff-4 |
+| setup slack, partition | 0 or more | +0.653 ns | signoff-4 |
+| hold slack, partition | 0 or more | +0.118 ns (shift, fast) | signoff-4 |
+| setup slack, top | 0 or more | +0.218 ns | signoff-4 |
+| hold slack, top | 0 or more | +0.168 ns | signoff-4 |
+| flat timing across both levels | 0 or more | func: setup +0.216 ns (slow), hold +0.118 ns (fast); shift: hold +0.206 ns (slow), +0.118 ns (fast) | signoff-4 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.612 ns, hold 0.377 ns slow; 0.628 / 0.622 ns fast | signoff-4 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.863 ns slow, 0.363 ns fast | signoff-4 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns | 0.004 ns slow, 0.003 ns fast | signoff-4 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns | 0.215 ns slow, 0.074 ns fast | signoff-4 (runs/lane_table.rst) |
+| core clock insertion, flat | at most 5.1 ns | 2.990 ns slow, 1.386 ns fast | signoff-4 |
+| core clock skew, flat | 0.7 ns | 0.297 ns slow, 0.219 ns fast | signoff-4 |
+| hit port to S1 counter | at most 5 cycles | 3 | signoff-4 (bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-4 (bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | signoff-4 |
+| static IR drop | 1.5% a level | 0.080% partition, 0.097% top | signoff-4 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-4 |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels within 5.2 ps but the top's `scan_in[51]` (39.8 ps), fixed since | signoff-4 |
+| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.1% / 98.0% top | signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 30 of 30 and 16 of 20 top | signoff-4 |
 
 ## Status
 
 Closed:
 
-- Specification (doc/interface.rst), plan with floorplan, clocking and the
-  derived sizes (doc/plan.rst), and the design review table
-  (doc/design_review.rst).
-- Full RTL of both levels with all 11 SRAMs behind wrappers. The RTL is
-  frozen at commit ed3b228.
-- Testbench and reference model: twelve runs, every record checked.
-- Constraints by mode, layout scripts for both levels, GDS of both levels, and
-  SIGNOFF PASS at both levels.
+- Specification (doc/interface.rst), plan with the outline, clocking and the
+  derived sizes (doc/plan.rst), design review with the review of the changes
+  (doc/design_review.rst), and integration notes (doc/integration.rst).
+- Full RTL of both levels with all 11 SRAMs behind wrappers, frozen at commit
+  ed3b228 and unchanged since.
+- Testbench and reference model: twelve runs, every record checked, with the
+  directed cases of the design review, each seen to fail on a planted fault.
+- Outline at 2.48:1 within both die-area goals, and the test clock budgeted
+  between the levels, so that flat timing passes in both modes.
+- Hand-off views of both levels (`make views`), with LEF and Liberty
+  committed under views/ and checked against flat routed timing.
 
 Open:
 
-- Flat hold in shift mode across each partition's lane FIFO (signoff/pending).
-- The top is 2.8 times its cell estimate (42,588 logic cells). The S2 finder
+- The release run on this commit (`make signoff SIGNOFF_ARGS=--release`).
+- The kit's extra DRC rules and the density rules are not part of the sign-off
+  runs, and the block carries no metal fill (runs/drc-extra-1.rst, when
+  written, and the integration notes).
+- The top is 2.8 times its cell estimate (42,147 logic cells). The S2 finder
   alone has about 21,000, most of them the registers and multiplexers that
-  hold the 64 slow sums of a tick. The top's band therefore needs about
-  500 um, and the block is 2.13:1 instead of 2.5:1.
-- The kit's extra DRC rules and the density rules were not run at either
-  level, and no metal fill was added.
-- The hand-off views (LEF, Liberty by corner, GDS, netlist, SPEF, SDC) are
-  built under build/ by the flow, but no make target collects them yet.
-- The core clock skew, flat, is 0.543 ns against 0.7 ns; with 5% derates the
-  top's own spread reads 0.70 ns at the slow corner, which leaves no margin.
+  hold the 64 slow sums of a tick.
+- A lane that stops for less than its 16-cycle watchdog stays live with its
+  ticks behind until the SoC resets it (design review V1).
 
-## Using the repository
+## Building the design and its views
 
     make ci          # the test command: what continuous integration runs
-    make signoff     # both levels to GDS, both sign-off runs and the own checks
+    make signoff     # both levels to GDS, their views, both sign-off runs and the own checks
+    make views       # the hand-off views of both levels under build/views, with a manifest
+    make check-views # each level's LEF and Liberty timed in a wrapper against flat routed timing
+    make check-faults check-views-fault   # each own check run once on its bad input
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and mutant
-checks on both levels, takes the lane partition from RTL to its routed views
-(synthesis, floorplan, scan, placement, clock tree, routing) with its
-floorplan and scan check, proves the placed netlist equal to the RTL, and runs
-the early sign-off check on the placed partition and on the top's synthesized
-netlist. `make signoff` rebuilds both levels from a clean checkout to GDS, runs
-the sign-off command whole on the partition and then on the top, and the
-project's own checks (flat timing across both levels, the lane table, the core
-clock tree, the top floorplan, a scan shift through every chain, and a
-four-state reset check) on the routed data.
+checks on both levels, takes the lane partition from RTL through placement
+with its floorplan and scan check, proves the placed netlist equal to the RTL,
+writes its views, and runs the early sign-off check on the placed partition
+and on the top's synthesized netlist. `make signoff` rebuilds both levels from
+a clean checkout to GDS, writes the hand-off views and the routed pictures,
+runs the sign-off command whole on the partition and then on the top, and the
+project's own checks on the routed data: flat timing across both levels in
+both modes, the lane table (runs/lane_table.rst, written by
+scripts/lane_table.tcl), the core clock tree, the clock window at the
+partition pins, the top floorplan, a scan shift through every chain, a
+four-state reset check, and the check of the views. `SIGNOFF_ARGS=--record`
+writes runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
+
+The hand-off views are GDS (the top's merged with its partitions, SRAMs and
+cells), abstract LEF, Liberty at the slow, typical and fast corners (each
+written with one corner loaded), netlists with and without supply pins, SPEF
+of each corner and the SDC of each mode. The LEF and Liberty of both levels
+are committed under views/ and sign-off holds them to the ones just built.
+The integration notes (doc/integration.rst) say how to place, supply, clock,
+test and time the block.
 
 The project needs:
 
 - the sign-off command `signoff`, which judges every level and is the only
   sign-off,
 - OpenROAD-flow-scripts with its IHP SG13G2 platform, and the IHP SG13G2 PDK,
-- OpenROAD, KLayout, Verilator and Yosys,
+- OpenROAD, OpenSTA, KLayout with its Python module, Verilator and Yosys,
 - the synthesis, layout, simulation and equivalence tools listed in
   tools/README.rst, which also says which tool runs each step.
 
@@ -109,12 +126,13 @@ The project needs:
 |---|---|
 | rtl/ | RTL: lib/ (wrappers of kit cells and SRAMs), lane/ (partition), top/ |
 | tb/ | testbench and reference model |
-| tests/cases/ | the bad inputs that show each own check failing |
+| tests/cases/ | the bad inputs and planted faults that show each check failing |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing and repair scripts by level |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, repair, extraction, views and picture scripts |
 | scripts/ | the project's own checks |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, the specification's limits and open items |
+| views/ | the released LEF and Liberty of both levels (generated by `make views`) |
 | designs/ | design descriptions for the sign-off command |
-| doc/ | interface specification, plan, design review |
-| runs/ | run table, run records and pictures |
+| doc/ | interface specification, plan, design review, integration notes |
+| runs/ | run table, run records, report excerpts and pictures |
