@@ -154,9 +154,9 @@ V2    serious  The plan kept the tick total and largest tile as the   The plan w
 V3    serious  16 top chains cannot hold 8,391 flops at 500 a chain.  The plan quoted the first synthesis. The built   The scan shift check through every
                                                                       top holds 7,544 flops, 472 at most a chain.      chain and the chain lengths of the
                                                                       The plan now gives the built counts.             floorplan check.
-V4    serious  At 53% over the band alone the band needs about        None. Utilization is counted over the whole free The top floorplan check (52.8%, band
-               517 um, not 483.84 um, and the band runs at about      area of the top, as for the partition, and the   56.9%) and the top's detailed route with
-               57%.                                                   die-area goal of 6,700,000 um2 leaves no room    no violation.
+V4    serious  At 53% over the band alone the band needs about        None. Utilization is counted over the whole free The top floorplan check (53.0%, band
+               517 um, not 483.84 um, and the band runs at about      area of the top, as for the partition, and the   57.2%, signoff-4) and the top's detailed
+               57%.                                                   die-area goal of 6,700,000 um2 leaves no room    route with no violation.
                                                                       for 517 um. The band routes clean at 57%.
 V5    serious  The S1 rule "the count rises to N_S1" gave two         The specification states the rule exactly: an    ``lane_reset``: both cases, each S1
                readings for hits on channels 0 at tick 10, 1 and 2 at S1 is emitted when exactly N_S1 - 1 distinct     record checked against the model and

@@ -114,8 +114,10 @@ We treat the crossing as a budget between the levels:
 * Inside the partition the core tree reaches its flops about 0.46 ns (slow)
   and 0.29 ns (fast) after the lane FIFO branch reaches its own. The
   partition's ``shift`` constraints therefore allow the lane pin a window of
-  lead over the core pin from -1.1 to 0 ns at the slow corner and from -0.55
-  to 0 ns at the fast one, so that the lane pin trails. The window is carried
+  lead over the core pin from -2.5 to 0 ns at the slow corner and from -1.2
+  to 0 ns at the fast one, so that the lane pin trails. The early end is wide
+  because the buffer chains below are sized on placement estimates, which the
+  routed chains exceeded by up to 0.45 ns at slow. The window is carried
   as least delays (``set_min_delay``) on the crossings in both directions,
   and the partition's hold repair pads them, one corner a session, since the
   two windows differ.
@@ -135,6 +137,9 @@ We treat the crossing as a budget between the levels:
 * The functional lane path is untouched. The buffers sit on the test input of
   the multiplexer, and the pads lie behind the capture flops, on crossings that
   the functional constraints bound by ``set_max_delay`` without clock latency.
+* With the lane clocks trailing the core tree, the tester holds the lane
+  inputs 3 ns past the scan clock edge in the shift mode, and the scan input
+  of each partition's lane chain passes five delay cells at the top.
 
 The top's clock window check measures the lead at every partition at both
 corners on the routed top and holds it to the window that the partition's
@@ -342,7 +347,7 @@ as follows:
   against 472.3 um at exactly 2.5:1. The strip and the channels hold only port
   buffers and clock multiplexers, so the band itself runs at about 57%. A band
   at 53% alone would need about 517 um and a die of 6.84 mm2, over the goal of
-  6,700,000 um2. The top routed clean at this density (runs/top-route-2.rst).
+  6,700,000 um2. The top routed clean at this density (runs/outline-2.rst).
 * Die height: 20 um lift, the partitions and the band, 1,641.78 um.
 
 =========== ============================ ============== ===========
