@@ -148,3 +148,13 @@ specification's uncertainty, in ns.
      - 0
      - 951,996 (top)
      - signoff-4.rst
+   * - release-1
+     - both
+     - SIGNOFF PASS at both levels with --release, every own check passed, v1.0
+     - +0.153
+     - 0
+     - +0.118
+     - detailed route clean
+     - 0
+     - 948,173 (top)
+     - release-1.rst

@@ -11,11 +11,11 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-Both levels gave SIGNOFF PASS from a clean checkout of commit 1d26afb
-(runs/signoff-4.rst), and every own check passed there but the check of the
-hand-off views, which missed on one input of the top (`scan_in[51]`, by
-40 ps). The top now buffers every such input at its pin. The release run
-follows on this commit.
+The design is **signed off** at commit 119b1ca, tagged v1.0: one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS
+at both levels, with the record compared and nothing open, and every own
+check of the project passed (runs/release-1.rst). The kit's extra DRC rules
+and its density rules are outside that run (see Open).
 
 ## Targets and results
 
@@ -26,32 +26,32 @@ modes, unless the row says otherwise. The RTL is frozen at commit ed3b228.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition cells | 17,000 (estimate) | 19,083 logic cells, 4,307 flops | signoff-4 |
-| top cells | 15,000 (estimate) | 42,147 logic cells, 7,545 flops (2.8 times the estimate) | signoff-4 |
+| partition cells | 17,000 (estimate) | 19,083 logic cells, 4,307 flops | release-1 |
+| top cells | 15,000 (estimate) | 42,147 logic cells, 7,545 flops (2.8 times the estimate) | release-1 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 4,075.20 x 1,641.78 um (2.48:1), 53.0% (band 57.2%) | signoff-4 |
-| block die area | at most 6,700,000 um2 | 6,690,582 um2 | signoff-4 |
-| partition outline | at most 1,100,000 um2, 53% | 960 x 1,137.78 um, 1,092,269 um2 | signoff-4 |
-| channels between partitions | at most 40 um | 38.4 um | signoff-4 |
-| setup slack, partition | 0 or more | +0.653 ns | signoff-4 |
-| hold slack, partition | 0 or more | +0.118 ns (shift, fast) | signoff-4 |
-| setup slack, top | 0 or more | +0.218 ns | signoff-4 |
-| hold slack, top | 0 or more | +0.168 ns | signoff-4 |
-| flat timing across both levels | 0 or more | func: setup +0.216 ns (slow), hold +0.118 ns (fast); shift: hold +0.206 ns (slow), +0.118 ns (fast) | signoff-4 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.612 ns, hold 0.377 ns slow; 0.628 / 0.622 ns fast | signoff-4 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.863 ns slow, 0.363 ns fast | signoff-4 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns | 0.004 ns slow, 0.003 ns fast | signoff-4 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns | 0.215 ns slow, 0.074 ns fast | signoff-4 (runs/lane_table.rst) |
-| core clock insertion, flat | at most 5.1 ns | 2.990 ns slow, 1.386 ns fast | signoff-4 |
-| core clock skew, flat | 0.7 ns | 0.297 ns slow, 0.219 ns fast | signoff-4 |
-| hit port to S1 counter | at most 5 cycles | 3 | signoff-4 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-4 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | signoff-4 |
-| static IR drop | 1.5% a level | 0.080% partition, 0.097% top | signoff-4 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-4 |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels within 5.2 ps but the top's `scan_in[51]` (39.8 ps), fixed since | signoff-4 |
-| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.1% / 98.0% top | signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 30 of 30 and 16 of 20 top | signoff-4 |
+| block outline | about 2.5:1, 53% | 4,075.20 x 1,641.78 um (2.48:1), 52.8% (band 57.0%) | release-1 |
+| block die area | at most 6,700,000 um2 | 6,690,582 um2 | release-1 |
+| partition outline | at most 1,100,000 um2, 53% | 960 x 1,137.78 um, 1,092,269 um2 | release-1 |
+| channels between partitions | at most 40 um | 38.4 um | release-1 |
+| setup slack, partition | 0 or more | +0.653 ns | release-1 |
+| hold slack, partition | 0 or more | +0.118 ns (shift, fast) | release-1 |
+| setup slack, top | 0 or more | +0.153 ns | release-1 |
+| hold slack, top | 0 or more | +0.166 ns | release-1 |
+| flat timing across both levels | 0 or more | func: setup +0.169 ns (slow), hold +0.118 ns (fast); shift: hold +0.206 ns (slow), +0.118 ns (fast) | release-1 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.619 ns, hold 0.403 ns slow; 0.630 / 0.628 ns fast | release-1 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.865 ns slow, 0.363 ns fast | release-1 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns | 0.004 ns slow, 0.003 ns fast | release-1 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns | 0.179 ns slow, 0.063 ns fast | release-1 (runs/lane_table.rst) |
+| core clock insertion, flat | at most 5.1 ns | 2.999 ns slow, 1.382 ns fast | release-1 |
+| core clock skew, flat | 0.7 ns | 0.288 ns slow, 0.203 ns fast | release-1 |
+| hit port to S1 counter | at most 5 cycles | 3 | release-1 (bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-1 (bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | release-1 |
+| static IR drop | 1.5% a level | 0.080% partition, 0.069% top | release-1 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-1 |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 11.6 ps (within 1%) | release-1 |
+| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.1% / 98.0% top | release-1 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 30 of 30 and 16 of 20 top | release-1 |
 
 ## Status
 
@@ -71,10 +71,10 @@ Closed:
 
 Open:
 
-- The release run on this commit (`make signoff SIGNOFF_ARGS=--release`).
-- The kit's extra DRC rules and the density rules are not part of the sign-off
-  runs, and the block carries no metal fill (runs/drc-extra-1.rst, when
-  written, and the integration notes).
+- The kit's extra DRC rules and its density rules are not part of the
+  sign-off runs (a release over 10,000 cells leaves the extra rules out), and
+  the released GDS carries no metal fill. The integration notes say what the
+  SoC's fill must cover, and runs/drc-extra-1.rst what the extra rules found.
 - The top is 2.8 times its cell estimate (42,147 logic cells). The S2 finder
   alone has about 21,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick.
