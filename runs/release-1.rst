@@ -52,6 +52,45 @@ view check            16 groups, every port side within 1% or 5 ps of flat timin
                       difference 11.6 ps on the top's scan_out[39] (shift, slow), within 1%
 ===================== =====================================================================
 
+Each own check was then run once on its bad input from tests/cases/ (``make
+check-faults check-views-fault``) on the release build, and every one failed
+as it should:
+
+.. code-block:: text
+
+   FAIL setup/func/fast            wns -1.292 ns tns -250.139 ns (extracted, propagated clocks)
+   FAIL lane1/slow/setup_slack       -0.181 ns, -0.031 ns against the pin eye (extracted, propagated clocks)
+   FAIL core_registers/slow      19053 flops, 7545 at the top, u_lane0 3836, u_lane1 3836, u_lane2 3836, u_lane3 0
+   FAIL u_lane1/slow           lane pin leads core pin by -1.984 to -1.351 ns, window -0.02 to 0.02 ns
+   FAIL channel_1|2      58.40 um between partitions, limit 40 um
+   FAIL outline          4075.20 x 1780.00 um, 2.29:1 (accepted 2.4 to 2.6)
+   FAIL trg_lane/chain_1 169 flops seen, 427 expected
+   FAIL rec_valid 64 of 64 cycles wrong, first at cycle 0
+   own checks: every check failed on its fault
+   FAIL trg_lane/func/slow/window  100 port sides, largest difference -19.9 ps (lane_data[0] setup), 1 outside
+
+The functional lane path kept its figures through the change of outline and
+test clock (lane table, worst lane):
+
+=================== ============== ==============
+figure, slow        signoff-3      release-1
+=================== ============== ==============
+capture setup       0.614 ns       0.619 ns
+capture hold        0.339 ns       0.403 ns
+insertion           0.891 ns       0.865 ns
+skew                0.006 ns       0.004 ns
+pin-to-flop spread  0.182 ns       0.179 ns
+=================== ============== ==============
+
+The window of the test clock is carried in the partition's shift constraints
+as two least delays (``set_min_delay``) on the lane FIFO crossings, each with
+its written reason, which the sign-off command's exceptions check accepted.
+They are new exceptions. The sign-off command refuses a source latency on a
+clock pin, and a second scan clock on ``lane_clk`` would have renamed the
+specified shift clock of that pin and moved the lane ports' shift budgets onto
+it (tried on the release layout: the lane inputs and ``lane_rst_n`` then
+missed hold and removal by up to 1.49 ns, and the new clock had no limits).
+
 Figures of the release against the plan's targets:
 
 ========================== ==================== ==============================
