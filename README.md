@@ -73,8 +73,14 @@ Open:
 
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
-  the released GDS carries no metal fill. The integration notes say what the
-  SoC's fill must cover, and runs/drc-extra-1.rst what the extra rules found.
+  the released GDS carries no metal fill. Run alone, the extra rules found
+  nothing on the released partition and had not finished on the released top.
+  The integration notes say what the SoC's fill must cover
+  (runs/drc-extra-1.rst).
+- The test clock window is carried in the partition's shift constraints as two
+  least delays (`set_min_delay`) on the lane FIFO crossings. These are timing
+  exceptions with written reasons, which sign-off accepts, but they are new
+  (runs/release-1.rst).
 - The top is 2.8 times its cell estimate (42,147 logic cells). The S2 finder
   alone has about 21,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick.
