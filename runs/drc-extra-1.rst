@@ -5,16 +5,19 @@ The sign-off runs check each level's GDS against the kit's main DRC rules,
 and a release of a design over 10,000 cells leaves the kit's extra rules out.
 We ran the extra rules and the density rules on their own, with the kit's
 script (``run_drc.py``, KLayout 0.30.8, deep mode), on the unfilled final GDS
-of signoff-3 (old outline) and of the run on f74aef5, whose layout the
-release run rebuilt unchanged (the two commits differ only in the committed
-views).
+of signoff-3 (old outline) and of the run on f74aef5. The release run on
+119b1ca rebuilt that layout unchanged: ``scripts/gds_same.py`` finds both
+levels' GDS of the two runs equal record by record, the write dates aside
+(12,040,590 records for the top and 4,425,318 for the partition). Given a
+copy of the partition's GDS with one coordinate byte changed, it reports
+DIFFERENT and exits 1.
 
 Extra rules
 -----------
 
 ``run_drc.py --no_feol --no_beol --no_density --mp=1`` runs the grid, angle,
-forbidden-layer and pin tables and then the kit's 292 extra rules, on one
-core.
+forbidden-layer and pin tables and then the kit's 292 extra rules, as one
+process; KLayout's logs show it using 15 threads in both parts.
 
 ============ ============== ============================================ ==============
 level        GDS            result                                       time
@@ -23,7 +26,8 @@ trg_lane     signoff-3      0 markers                                    92 min
 trg_top      signoff-3      0 from the extra rules, 1,536                3 h 23 min
                             ``metal1_pin_Offgrid`` from the grid table
 trg_lane     release        0 markers                                    76 min
-trg_top      release        not finished when this record was written    --
+trg_top      release        0 from the extra rules, 1,536                3 h 7 min
+                            ``metal1_pin_Offgrid`` from the grid table
 ============ ============== ============================================ ==============
 
 No extra rule is broken by either layout, so nothing in the flow changes for
@@ -32,8 +36,9 @@ them. The grid markers of the old top all lie in the kit's single-port SRAMs
 ``RM_IHPSG13_1P_256x32_c2_bm_bist``, four for each shape), whose own GDS holds
 Metal1 pin shapes off the 5 nm grid, while the partition's dual-port SRAMs
 hold none. They can't be mended in the flow, and the sign-off DRC of both
-layouts reported no marker. The released top holds the same SRAMs, so the
-same markers are expected there.
+layouts reported no marker. The released top gives the same 1,536 markers
+in the same two SRAM cells (1,024 and 512), and no others. The rule stays
+broken, with that count, for that reason.
 
 Density
 -------
@@ -76,5 +81,4 @@ Not run
 -------
 
 * The sign-off command with ``density = true`` on either level.
-* The extra rules on the released top, which had not finished.
 * Timing with any fill.
