@@ -8,25 +8,25 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # CLOCK PIN WINDOW
 # In test mode the top delays the scan clock ahead of each lane mux, so that lane_clk trails core_clk. What
-# the top delivers lies in a window of lane pin lead, measured at each corner with derates, which is carried
-# here as least delays on the lane FIFO's crossings, so that hold repair pads them. The window's late end is
-# zero, so the lane-to-core crossings, which share the read word's D pins with functional core paths, keep
-# the ordinary hold check. Its early end is wide, because the core-to-lane crossings end on synchronizer
-# first stages that take pads freely, while the top's buffer chain is sized on placement estimates, which
-# its routed wires exceed by up to 0.45 ns at the slow corner. A session without a corner role takes the
-# slow corner's window.
+# the top delivers lies in a window of lane pin lead, measured at each corner with derates; lane_clk then
+# arrives between 0 and -least_lead after core_clk. The window is carried as clock uncertainty on the clock
+# pins of the lane FIFO's crossing flops, so that hold repair pads them: a core-to-lane crossing is captured
+# up to -least_lead late, which the hold check of the lane receivers must cover, and a lane-to-core crossing
+# is launched up to -least_lead late, which the setup check of the core receivers must cover. The other two
+# checks keep the window's late end of zero, the ordinary check. The uncertainty holds for every path into
+# those pins, the scan inputs included. The early end is wide, because the top's buffer chain is sized on
+# placement estimates, which its routed wires exceed by up to 0.45 ns at the slow corner. A session without
+# a corner role takes the slow corner's window.
 set clock_windows {slow {-2.5 0.0} typical {-1.8 0.0} fast {-1.2 0.0}}
 set clock_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set clock_role $::env(SIGNOFF_ROLE)
 }
 lassign [dict get $clock_windows $clock_role] least_lead most_lead
-set lane_senders [get_cells {u_lane_fifo.entries* u_lane_fifo.write_gray* u_lane_fifo.overflow_request$*}]
-set core_receivers [get_cells {u_lane_fifo.read_word* u_lane_fifo.g_pointer_sync*.u_write_sync.u_stage1 u_lane_fifo.u_overflow_sync.u_stage1}]
-set_min_delay $most_lead -from $lane_senders -to $core_receivers
-set core_senders [get_cells {u_lane_fifo.read_gray* u_lane_fifo.u_overflow_sync.u_stage2}]
-set lane_receivers [get_cells {u_lane_fifo.g_pointer_sync*.u_read_sync.u_stage1 u_lane_fifo.u_acknowledge_sync.u_stage1}]
-set_min_delay [expr {-$least_lead}] -from $core_senders -to $lane_receivers
+set lane_receivers [get_pins -of_objects [get_cells {u_lane_fifo.g_pointer_sync*.u_read_sync.u_stage1 u_lane_fifo.u_acknowledge_sync.u_stage1}] -filter "is_register_clock"]
+set core_receivers [get_pins -of_objects [get_cells {u_lane_fifo.read_word* u_lane_fifo.g_pointer_sync*.u_write_sync.u_stage1 u_lane_fifo.u_overflow_sync.u_stage1}] -filter "is_register_clock"]
+set_clock_uncertainty -hold [expr {0.05 - $least_lead}] $lane_receivers
+set_clock_uncertainty -setup [expr {1.5 - $least_lead}] $core_receivers
 
 # MODE
 # The raw resets pass the bypass muxes, and every scan flop loads its scan input.

@@ -90,11 +90,11 @@ C3    serious  The block came out 2.13:1 against about 2.5:1, because The partit
                partition kept the estimate's shape.                   um) and the band is 483.84 um: 4,075.20 x        goals of both levels in sign-off.
                                                                       1,641.78 um, 2.48:1.
 C4    serious  In shift the top brought ``scan_clk`` to a partition's The partition's shift constraints carry a        Flat timing in shift at both corners, and
-               ``lane_clk`` pin about 1 ns before its ``core_clk``    window of lane pin lead at each corner as least  the clock window check of the top against
-               pin, so the lane FIFO paths into core flops failed     delays on its crossings, which its hold repair   the partition's constraints.
-               hold flat by 1.09 ns in a capture cycle.               pads. A buffer chain ahead of each lane mux's
-                                                                      test input puts the lane pin inside that window
-                                                                      at both corners.
+               ``lane_clk`` pin about 1 ns before its ``core_clk``    window of lane pin lead at each corner as clock  the clock window check of the top against
+               pin, so the lane FIFO paths into core flops failed     uncertainty on its crossing flops, which its     the partition's constraints.
+               hold flat by 1.09 ns in a capture cycle.               hold repair pads. A buffer chain ahead of each
+                                                                      lane mux's test input puts the lane pin inside
+                                                                      that window at both corners.
 ===== ======== ====================================================== ================================================ ==========================================
 
 First reading of the changes

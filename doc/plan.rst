@@ -118,9 +118,13 @@ We treat the crossing as a budget between the levels:
   to 0 ns at the fast one, so that the lane pin trails. The early end is wide
   because the buffer chains below are sized on placement estimates, which the
   routed chains exceeded by up to 0.45 ns at slow. The window is carried
-  as least delays (``set_min_delay``) on the crossings in both directions,
-  and the partition's hold repair pads them, one corner a session, since the
-  two windows differ.
+  as clock uncertainty on the clock pins of the crossing flops, not as a
+  timing exception: the hold uncertainty of the five lane-side receivers
+  and the setup uncertainty of the core-side receivers grow by the window's
+  width. The partition's hold repair pads them, one corner a session, since
+  the two windows differ. The uncertainty holds for every path into those
+  pins, so the scan inputs of the five synchronizer first stages, which
+  come from lane flops, are padded too, though they need it less.
 * The window's late end is zero, so the lane-to-core paths need only their
   ordinary hold check, which the internal lead of the core tree already
   eases. These paths share the read word's D pin with a core-clock path of
