@@ -153,14 +153,14 @@ build/pictures/trg_lane_routed.png: build/lane/final/trg_lane.gds flow/pictures/
 SIGNED_LANE = build/signoff/trg_lane
 SIGNED_TOP = build/signoff/trg_top
 SIGNOFF_THREADS = 8
-ROUTED_CHECKS = CHECK_LANE_NETLIST=build/lane/final/trg_lane.v CHECK_TOP_NETLIST=build/top/final/trg_top.v \
+ROUTED_INPUTS = CHECK_LANE_NETLIST=build/lane/final/trg_lane.v CHECK_TOP_NETLIST=build/top/final/trg_top.v \
   CHECK_LANE_DEF=build/lane/final/trg_lane.def CHECK_TOP_DEF=build/top/final/trg_top.def \
   CHECK_LANE_SPEF_slow=$(SIGNED_LANE)/parasitics/slow_1p08V_125C.spef \
   CHECK_LANE_SPEF_fast=$(SIGNED_LANE)/parasitics/fast_1p32V_m40C.spef \
   CHECK_TOP_SPEF_slow=$(SIGNED_TOP)/parasitics/slow_1p08V_125C.spef \
   CHECK_TOP_SPEF_fast=$(SIGNED_TOP)/parasitics/fast_1p32V_m40C.spef \
-  CHECK_TOP_CHAINS=build/top/reports/ihp-sg13g2/trg_top/base/scan_chains.txt \
-  CHECK_LANE_TABLE=runs/lane_table.rst
+  CHECK_TOP_CHAINS=build/top/reports/ihp-sg13g2/trg_top/base/scan_chains.txt
+ROUTED_CHECKS = $(ROUTED_INPUTS) CHECK_LANE_TABLE=runs/lane_table.rst
 
 .PHONY: signoff check-routed
 
@@ -176,4 +176,12 @@ check-routed:
 	status=0; \
 	$(MAKE) --no-print-directory check-own $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	exit $$status
+
+# Each own check once on its bad input, on the routed data that make signoff leaves: every one must fail.
+.PHONY: check-routed-faults
+check-routed-faults:
+	status=0; \
+	$(MAKE) --no-print-directory check-faults $(ROUTED_INPUTS) || status=1; \
+	$(MAKE) --no-print-directory check-views-fault || status=1; \
 	exit $$status
