@@ -12,8 +12,8 @@ and in the registers is in the Marudi-TRG interface specification, and the
 structure and the derivation of the sizes are in the Marudi-TRG design plan
 (Floorplan).
 
-The figures below come from release-1, the release run of version 1.0
-(commit 119b1ca), unless a row names another run.
+The figures below come from release-2, the release run of version 1.1
+(commit c1badbc), unless a row names another run.
 
 Outline and pins
 ----------------
@@ -57,7 +57,7 @@ TopMetal2        not used
 ================ ============================================================
 
 The LEF blocks Metal1 to TopMetal1 over the whole outline, so SoC wiring can
-cross the block only on TopMetal2. The top floorplan check of release-1 found
+cross the block only on TopMetal2. The top floorplan check of release-2 found
 nothing of the block on TopMetal2.
 
 Supply
@@ -94,10 +94,10 @@ a static analysis at 1.20 V with the power of the workload (see Power) and ideal
 supplies on all TopMetal1 pin shapes of the level.
 
 =========== ====== ==============================
-level       limit  release-1
+level       limit  release-2
 =========== ====== ==============================
-trg_lane    1.5%   0.080% (0.96 mV)
-trg_top     1.5%   0.069% (0.82 mV)
+trg_lane    1.5%   0.112% (1.34 mV)
+trg_top     1.5%   0.082% (0.99 mV)
 =========== ====== ==============================
 
 Power
@@ -111,10 +111,10 @@ power is left out. The block's figure counts each partition with the figure of
 the partition's run.
 
 ================================ ==============
-figure                           release-1
+figure                           release-2
 ================================ ==============
-block, with its four partitions  301.0 mW
-one partition                    58.8 mW
+block, with its four partitions  300.3 mW
+one partition                    58.9 mW
 ================================ ==============
 
 Clocks and test modes
@@ -175,19 +175,20 @@ A chain of buffers (``sg13g2_buf_1``) now sits ahead of the test input of each
 lane multiplexer, inside the block, so that the lane pin trails the core pin
 by about as much as the partition's own core tree trails its lane FIFO branch.
 The partition's shift constraints allow a lead of the lane pin from -2.5 to
-0 ns at the slow corner and from -1.2 to 0 ns at the fast corner, and its hold
-repair pads the crossings for that window. The functional input of each
+0 ns at the slow corner and from -1.2 to 0 ns at the fast corner, as clock
+uncertainty on the clock pins of the crossing flops, and its hold repair pads
+the crossings for that window. The functional input of each
 multiplexer is left alone, so the lane capture timing does not change. The
 SoC drives ``scan_clk`` on its single pin and needs to do nothing else about
 it.
 
 ======== ============= ============================ ============================
-lane     buffers       lead at slow, release-1      lead at fast, release-1
+lane     buffers       lead at slow, release-2      lead at fast, release-2
 ======== ============= ============================ ============================
-0        33            -1.768 to -1.157 ns          -0.661 to -0.406 ns
-1        36            -1.984 to -1.351 ns          -0.760 to -0.498 ns
-2        28            -1.422 to -0.854 ns          -0.587 to -0.347 ns
-3        25            -1.224 to -0.689 ns          -0.547 to -0.322 ns
+0        38            -1.717 to -1.017 ns          -0.688 to -0.396 ns
+1        40            -1.993 to -1.266 ns          -0.766 to -0.466 ns
+2        34            -1.392 to -0.723 ns          -0.576 to -0.295 ns
+3        32            -1.384 to -0.714 ns          -0.582 to -0.301 ns
 ======== ============= ============================ ============================
 
 The leads are those of the top's clock window check on the routed layout, at
@@ -283,7 +284,7 @@ The stream and scan budgets count from the mean arrival of their clock at the
 block's registers, not from the clock pin. The Liberty models carry the block's
 clock insertion in their arcs, so SoC timing against the models needs no
 correction. The latest core clock arrival, flat across both levels, is
-2.999 ns at the slow corner and 1.382 ns at the fast corner in release-1.
+3.575 ns at the slow corner and 1.587 ns at the fast corner in release-2.
 
 In the func mode the scan ports are also timed, with the stream budgets (chain 0
 of each partition against its lane clock), and in the shift mode the functional
@@ -297,7 +298,7 @@ Lane capture timing
 The lane table is written by scripts/lane_table.tcl, the lane table check of
 ``make signoff``, from flat timing of both levels on the routed netlists with
 the parasitics of the sign-off runs. Each ``make signoff`` rewrites it, and it
-is included here as written. The table below is from release-1.
+is included here as written. The table below is from release-2.
 
 .. include:: ../runs/lane_table.rst
 
@@ -320,7 +321,7 @@ The rule assumes that the tree reads the partition in each cycle. When other
 partitions send in the same cycles, the tree shares its one record a cycle among
 them and more can be lost. The depth sets only the burst capacity. The
 sustained rate is set by the merge tree, which passed 1.0000 hit a cycle from
-one input alone and from all four in the bench runs of release-1.
+one input alone and from all four in the bench runs of release-2.
 
 Lost records are counted in the partition's ``HIT_DROPS`` register (address
 0x15 of targets 0 to 3, 16 bits, stops at its largest value, cleared by a
@@ -352,7 +353,7 @@ The chains are stitched during layout, so in the RTL ``scan_out`` is tied low
 and ``scan_in`` and ``scan_en`` drive nothing.
 
 =================================== =============================
-figure                              release-1
+figure                              release-2
 =================================== =============================
 longest chain, partition            471 flops
 longest chain, top                  472 flops
@@ -417,19 +418,19 @@ outlines are in the GDS) must be kept clear on every layer, as the kit's
 fill rules require.
 
 The kit's density rules, run alone on the released GDS of each level
-(release-1 layout, ``run_drc.py --density_only``), read:
+(release-2 layout, ``run_drc.py --density_only``, runs/drc-extra-2.rst), read:
 
 =========== ============ ============ ==============
 layer       partition    block        kit's limits
 =========== ============ ============ ==============
-Activ       32.65%       32.12%       35% to 55%
-GatPoly     18.61%       19.20%       15% or more
-Metal1      27.89%       27.15%       35% to 60%
-Metal2      16.17%       14.19%       35% to 60%
-Metal3      16.85%       16.47%       35% to 60%
-Metal4      25.14%       20.47%       35% to 60%
-Metal5      11.14%       12.52%       35% to 60%
-TopMetal1   9.90%        10.46%       25% to 70%
+Activ       32.69%       32.17%       35% to 55%
+GatPoly     18.62%       19.19%       15% or more
+Metal1      27.94%       27.20%       35% to 60%
+Metal2      16.32%       14.24%       35% to 60%
+Metal3      16.91%       16.68%       35% to 60%
+Metal4      25.01%       20.42%       35% to 60%
+Metal5      11.17%       12.33%       35% to 60%
+TopMetal1   9.90%        10.49%       25% to 70%
 TopMetal2   0.00%        0.00%        25% to 70%
 =========== ============ ============ ==============
 
@@ -438,8 +439,8 @@ Besides these totals the kit's windowed fill rules fail (``AFil.g``,
 well in the block). Fill on Activ and GatPoly
 must keep out of every cell's outline, and metal fill must keep its spacing
 from the block's wires and straps. Fill adds capacitance that the block's
-timing did not see. The slowest figures of the release leave 0.153 ns of setup
-slack at the top and 0.118 ns of hold slack in the partition, so we expect
+timing did not see. The slowest figures of the release leave 0.383 ns of setup
+and 0.091 ns of hold slack in flat timing across both levels, so we expect
 ordinary floating fill to keep timing met, but this was not analysed.
 
 Not checked
@@ -447,13 +448,14 @@ Not checked
 
 * The kit's extra DRC rules are outside the sign-off runs (a release of a
   design over 10,000 cells leaves them out). Run on their own, they found
-  nothing on the released partition, nothing on the previous outline's top
-  beyond 1,536 off-grid Metal1 pin shapes inside the kit's single-port SRAMs,
-  and had not finished on the released top (runs/drc-extra-1.rst). The block
-  carries no fill, and its density is as given above.
+  nothing on either level of release 1.1 (nor of 1.0) beyond 1,536 off-grid
+  Metal1 pin shapes inside the kit's single-port SRAMs at the top
+  (runs/drc-extra-2.rst, runs/drc-extra-1.rst). The block carries no fill,
+  and its density is as given above.
 * Flat timing across both levels is the project's own check, run on the
-  routed netlists with sign-off's parasitics. In release-1 it passed in both
-  modes at both corners (func setup +0.169 ns at slow and hold +0.118 ns at fast, shift hold +0.206 ns at slow and +0.118 ns at fast), including the lane FIFO crossings in the
+  routed netlists with sign-off's parasitics. In release-2 it passed in both
+  modes at both corners (func setup +0.383 ns at slow and hold +0.091 ns at
+  fast, shift hold +0.202 ns at slow and +0.091 ns at fast), including the lane FIFO crossings in the
   shift mode, which failed in signoff-3 before the test clock buffers.
 * Timing is signed off at the slow corner (setup and hold) and the fast corner
   (hold). The typical corner serves for power, and its timing is not signed

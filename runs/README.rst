@@ -158,3 +158,23 @@ specification's uncertainty, in ns.
      - 0
      - 948,173 (top)
      - release-1.rst
+   * - signoff-5
+     - both
+     - test clock window as clock uncertainty; SIGNOFF PASS at both levels with the record written, every own check passed
+     - +0.384
+     - 0
+     - +0.118
+     - detailed route clean
+     - 0
+     - 952,391 (top)
+     - release-2.rst
+   * - release-2
+     - both
+     - SIGNOFF PASS at both levels with --release from a clean checkout, every own check passed, v1.1
+     - +0.384
+     - 0
+     - +0.118
+     - detailed route clean
+     - 0
+     - 952,391 (top)
+     - release-2.rst

@@ -11,11 +11,14 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The design is **signed off** at commit 119b1ca, tagged v1.0: one
+The design is **signed off** at commit c1badbc, tagged v1.1: one
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS
 at both levels, with the record compared and nothing open, and every own
-check of the project passed (runs/release-1.rst). The kit's extra DRC rules
-and its density rules are outside that run (see Open).
+check of the project passed (runs/release-2.rst). Release 1.1 differs from
+1.0 (commit 119b1ca, tagged v1.0, runs/release-1.rst) only in how the
+partition's shift constraints carry the test clock window, and in the layout
+that follows from it. The kit's extra DRC rules and its density rules are
+outside that run (see Open).
 
 ## Targets and results
 
@@ -26,32 +29,32 @@ modes, unless the row says otherwise. The RTL is frozen at commit ed3b228.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition cells | 17,000 (estimate) | 19,083 logic cells, 4,307 flops | release-1 |
-| top cells | 15,000 (estimate) | 42,147 logic cells, 7,545 flops (2.8 times the estimate) | release-1 |
+| partition cells | 17,000 (estimate) | 19,083 logic cells, 4,307 flops | release-2 |
+| top cells | 15,000 (estimate) | 42,127 logic cells, 7,545 flops (2.8 times the estimate) | release-2 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 4,075.20 x 1,641.78 um (2.48:1), 52.8% (band 57.0%) | release-1 |
-| block die area | at most 6,700,000 um2 | 6,690,582 um2 | release-1 |
-| partition outline | at most 1,100,000 um2, 53% | 960 x 1,137.78 um, 1,092,269 um2 | release-1 |
-| channels between partitions | at most 40 um | 38.4 um | release-1 |
-| setup slack, partition | 0 or more | +0.653 ns | release-1 |
-| hold slack, partition | 0 or more | +0.118 ns (shift, fast) | release-1 |
-| setup slack, top | 0 or more | +0.153 ns | release-1 |
-| hold slack, top | 0 or more | +0.166 ns | release-1 |
-| flat timing across both levels | 0 or more | func: setup +0.169 ns (slow), hold +0.118 ns (fast); shift: hold +0.206 ns (slow), +0.118 ns (fast) | release-1 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.619 ns, hold 0.403 ns slow; 0.630 / 0.628 ns fast | release-1 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.865 ns slow, 0.363 ns fast | release-1 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns | 0.004 ns slow, 0.003 ns fast | release-1 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns | 0.179 ns slow, 0.063 ns fast | release-1 (runs/lane_table.rst) |
-| core clock insertion, flat | at most 5.1 ns | 2.999 ns slow, 1.382 ns fast | release-1 |
-| core clock skew, flat | 0.7 ns | 0.288 ns slow, 0.203 ns fast | release-1 |
-| hit port to S1 counter | at most 5 cycles | 3 | release-1 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-1 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | release-1 |
-| static IR drop | 1.5% a level | 0.080% partition, 0.069% top | release-1 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-1 |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 11.6 ps (within 1%) | release-1 |
-| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.1% / 98.0% top | release-1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 30 of 30 and 16 of 20 top | release-1 |
+| block outline | about 2.5:1, 53% | 4,075.20 x 1,641.78 um (2.48:1), 53.1% (band 56.1%) | release-2 |
+| block die area | at most 6,700,000 um2 | 6,690,582 um2 | release-2 |
+| partition outline | at most 1,100,000 um2, 53% | 960 x 1,137.78 um, 1,092,269 um2 | release-2 |
+| channels between partitions | at most 40 um | 38.4 um | release-2 |
+| setup slack, partition | 0 or more | +0.573 ns | release-2 |
+| hold slack, partition | 0 or more | +0.118 ns (func and shift, fast) | release-2 |
+| setup slack, top | 0 or more | +0.384 ns | release-2 |
+| hold slack, top | 0 or more | +0.162 ns | release-2 |
+| flat timing across both levels | 0 or more | func: setup +0.383 ns (slow), hold +0.091 ns (fast); shift: hold +0.202 ns (slow), +0.091 ns (fast) | release-2 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.634 ns, hold 0.429 ns slow; 0.635 / 0.636 ns fast | release-2 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.861 ns slow, 0.362 ns fast | release-2 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns | 0.005 ns slow, 0.003 ns fast | release-2 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns | 0.127 ns slow, 0.047 ns fast | release-2 (runs/lane_table.rst) |
+| core clock insertion, flat | at most 5.1 ns | 3.575 ns slow, 1.587 ns fast | release-2 |
+| core clock skew, flat | 0.7 ns | 0.258 ns slow, 0.222 ns fast | release-2 |
+| hit port to S1 counter | at most 5 cycles | 3 | release-2 (bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-2 (bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | release-2 |
+| static IR drop | 1.5% a level | 0.112% partition, 0.082% top | release-2 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-2 |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 12.1 ps (within 1%) | release-2 |
+| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.1% / 98.0% top | release-2 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 30 of 30 and 16 of 20 top | release-2 |
 
 ## Status
 
@@ -65,7 +68,10 @@ Closed:
 - Testbench and reference model: twelve runs, every record checked, with the
   directed cases of the design review, each seen to fail on a planted fault.
 - Outline at 2.48:1 within both die-area goals, and the test clock budgeted
-  between the levels, so that flat timing passes in both modes.
+  between the levels, so that flat timing passes in both modes. The window of
+  the test clock stands in the partition's shift constraints as clock
+  uncertainty on the lane FIFO's crossing flops, with no timing exception
+  (runs/release-2.rst).
 - Hand-off views of both levels (`make views`), with LEF and Liberty
   committed under views/ and checked against flat routed timing.
 
@@ -73,15 +79,16 @@ Open:
 
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
-  the released GDS carries no metal fill. Run alone, the extra rules found
-  nothing on the released partition and had not finished on the released top.
-  The integration notes say what the SoC's fill must cover
-  (runs/drc-extra-1.rst).
-- The test clock window is carried in the partition's shift constraints as two
-  least delays (`set_min_delay`) on the lane FIFO crossings. These are timing
-  exceptions with written reasons, which sign-off accepts, but they are new
-  (runs/release-1.rst).
-- The top is 2.8 times its cell estimate (42,147 logic cells). The S2 finder
+  the released GDS carries no metal fill. Run alone on the GDS of both levels
+  of release 1.1, the extra rules found nothing but 1,536 off-grid Metal1 pin
+  shapes inside the kit's single-port SRAMs at the top, which come from the
+  kit's own SRAM layout (runs/drc-extra-2.rst; release 1.0 alike,
+  runs/drc-extra-1.rst). The density rules fail on every metal layer and on
+  Activ. The integration notes say what the SoC's fill must cover.
+- The window's clock uncertainty holds for every path into the crossing
+  flops' clock pins, so the scan inputs of five synchronizer first stages,
+  which come from lane flops, are padded for a window they do not see.
+- The top is 2.8 times its cell estimate (42,127 logic cells). The S2 finder
   alone has about 21,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick.
 - A lane that stops for less than its 16-cycle watchdog stays live with its
@@ -93,7 +100,7 @@ Open:
     make signoff     # both levels to GDS, their views, both sign-off runs and the own checks
     make views       # the hand-off views of both levels under build/views, with a manifest
     make check-views # each level's LEF and Liberty timed in a wrapper against flat routed timing
-    make check-faults check-views-fault   # each own check run once on its bad input
+    make check-routed-faults   # after make signoff: each own check run once on its bad input
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, takes the lane partition from RTL through placement
