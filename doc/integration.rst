@@ -448,8 +448,10 @@ Not checked
 
 * The kit's extra DRC rules are outside the sign-off runs (a release of a
   design over 10,000 cells leaves them out). Run on their own, they found
-  nothing on either level of release 1.1 (nor of 1.0) beyond 1,536 off-grid
-  Metal1 pin shapes inside the kit's single-port SRAMs at the top
+  nothing on the partition of release 1.1 nor on either level of 1.0 beyond
+  1,536 off-grid Metal1 pin shapes inside the kit's single-port SRAMs at the
+  top. On the top of release 1.1 the same grid markers came out, and the
+  extra rules had not finished after 3 h 50 min, so they are unchecked there
   (runs/drc-extra-2.rst, runs/drc-extra-1.rst). The block carries no fill,
   and its density is as given above.
 * Flat timing across both levels is the project's own check, run on the

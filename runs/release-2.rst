@@ -138,7 +138,8 @@ power, typical, workload   --                   300.3 mW block, 58.9 mW partitio
 ========================== ==================== ==============================
 
 The kit's extra DRC rules ran on both levels' GDS of this layout outside the
-sign-off runs (runs/drc-extra-2.rst). Not checked by this run: the kit's
+sign-off runs, and had not finished on the top when this record was written
+(runs/drc-extra-2.rst). Not checked by this run: the kit's
 extra DRC rules and density rules (a release of a design over 10,000 cells
 leaves the extra rules out), and timing at the typical corner in the own
 checks (sign-off times it).

@@ -79,11 +79,13 @@ Open:
 
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
-  the released GDS carries no metal fill. Run alone on the GDS of both levels
-  of release 1.1, the extra rules found nothing but 1,536 off-grid Metal1 pin
-  shapes inside the kit's single-port SRAMs at the top, which come from the
-  kit's own SRAM layout (runs/drc-extra-2.rst; release 1.0 alike,
-  runs/drc-extra-1.rst). The density rules fail on every metal layer and on
+  the released GDS carries no metal fill. Run alone on the GDS of release
+  1.1, the extra rules found nothing on the partition. On the top, the grid
+  table gave 1,536 off-grid Metal1 pin shapes inside the kit's single-port
+  SRAMs, which come from the kit's own SRAM layout, and the extra rules had
+  not finished after 3 h 50 min, so they stay unchecked on the 1.1 top (the
+  1.0 top gave none, runs/drc-extra-1.rst; runs/drc-extra-2.rst). The
+  density rules fail on every metal layer and on
   Activ. The integration notes say what the SoC's fill must cover.
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
