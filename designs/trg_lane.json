@@ -3,6 +3,7 @@
   "files": [
     "rtl/lib/sync_bit.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/clock_gate.sv",
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/lib/sram_2p_256x16.sv",
     "rtl/lane/lane_capture.sv",

@@ -4,6 +4,7 @@
     "rtl/lib/clock_mux.sv",
     "rtl/lib/sync_bit.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/clock_gate.sv",
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/lib/sram_2p_256x16.sv",
     "rtl/lib/sram_1p_256x64.sv",
