@@ -13,7 +13,8 @@ read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # CELLS
 # Scan flops are left for the swap after the floorplan. Latches, delay cells and the platform's barred cells stay out.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# The clock gate with test enable is allowed because the RTL instantiates it, and synthesis infers no gate.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $::env(SYNTH_THREADS)
 
