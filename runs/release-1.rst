@@ -6,8 +6,9 @@ Release 1.0
 and routed pictures, ``signoff run --release`` on the partition and then on
 the top, the own checks and the check of the views. The record was compared
 with runs/signoff.csv (from signoff-4), not written. It took 35 minutes at
-8 threads (00:41 to 01:16), beside another sign-off run. Commit 119b1ca is
-tagged v1.0. Report excerpts are in runs/reports/.
+8 threads (00:41 to 01:16), beside another sign-off run. Release 1.0 is
+commit 119b1ca (the README's release table). Report excerpts are in
+runs/reports/.
 
 ============ ====================================== =========== ==========
 level        verdict                                setup WNS   hold WNS

@@ -35,7 +35,7 @@ Runs
   runs/signoff.csv. That build is no longer on the machine; the views, the
   lane table and the record it wrote stand in commit f95501f.
 * release-2: ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
-  c1badbc (tagged v1.1) with build/ empty, on a machine that held no earlier
+  c1badbc (release 1.1) with build/ empty, on a machine that held no earlier
   build. The record was compared, not written. It took 65 minutes at 8
   threads (09:27 to 10:32 on 2026-12-21), beside two runs of the kit's extra
   DRC rules at lower priority. Report excerpts are in runs/reports/.
