@@ -2,6 +2,7 @@
 module boxcar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             word_valid,
   input  logic [1:0]       word_index,
   input  logic             word_live,
@@ -192,17 +193,35 @@ module boxcar (
     end
   end
 
+  // Running sums, two gates a word
+  logic [3:0][1:0] running_clk;
+
+  for (genvar word = 0; word < 4; word++) begin : g_running
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      clock_gate u_running_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (stage_c_valid && stage_c_index == 2'(word))),
+        .test_enable (scan_en),
+        .gated_clk   (running_clk[word][half])
+      );
+
+      always_ff @(posedge running_clk[word][half] or negedge rst_n) begin
+        if (!rst_n) begin
+          running[word][2*half +: 2] <= '0;
+        end else begin
+          running[word][2*half +: 2] <= updated[2*half +: 2];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running   <= '0;
       sum_valid <= 1'b0;
       sum_word  <= '0;
       sum_tick  <= '0;
       sum_data  <= '0;
     end else begin
-      if (stage_c_valid) begin
-        running[stage_c_index] <= updated;
-      end
       sum_valid <= stage_c_valid && stage_c_live && live;
       sum_word  <= stage_c_index;
       sum_tick  <= stage_c_tick;

@@ -4,15 +4,16 @@ module channel_pipe #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             word_valid,
   input  logic [1:0]       word_index,
   input  logic             word_live,
   input  logic [11:0]      sample,
   input  logic [11:0]      word_tick,       // low bits of the tick
-  input  logic [3:0][12:0] threshold,       // by word index
+  input  logic [3:0][12:0] threshold_next,  // by word index, as stage 1 will see it
   input  logic [3:0]       enable,          // by word index
   input  logic [3:0]       baseline_shift,
-  input  logic [11:0]      pulse_limit,
+  input  logic [11:0]      pulse_limit_next,
   output logic [11:0]      baseline,        // integer baseline used one cycle earlier
   output logic             record_valid,
   output logic             record_late,
@@ -43,11 +44,37 @@ module channel_pipe #(
   // The pulse age never exceeds PULSE_LIMIT, so twelve tick bits are enough.
   assign age = word_tick - start_context[word_index];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_context <= '0;
-    end else if (word_valid) begin
-      previous_context[word_index] <= sample;
+  // The threshold and limit compares are made here against the settings of
+  // the next cycle, so that the baseline write enable in stage 1 is shallow.
+  logic signed [14:0] pair_extended;
+  logic signed [14:0] threshold_extended;
+  logic               above;
+  logic               limit_reached;
+
+  assign pair_extended = {pair_sum[13], pair_sum};
+  assign threshold_extended = {2'b00, threshold_next[word_index]};
+  assign above = pair_extended > threshold_extended;
+  assign limit_reached = age >= pulse_limit_next;
+
+  // Previous samples
+  // Each gate is also open in reset, so that the power-up reset reaches its
+  // flops in simulation, where the reset pins start low with no falling edge.
+  logic [3:0] previous_clk;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_previous
+    clock_gate u_previous_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (word_valid && word_index == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (previous_clk[entry])
+    );
+
+    always_ff @(posedge previous_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        previous_context[entry] <= '0;
+      end else begin
+        previous_context[entry] <= sample;
+      end
     end
   end
 
@@ -64,6 +91,8 @@ module channel_pipe #(
   logic [13:0] stage1_sum;
   logic [20:0] stage1_delta;
   logic [11:0] stage1_age;
+  logic        stage1_above;
+  logic        stage1_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,6 +109,8 @@ module channel_pipe #(
       stage1_sum      <= '0;
       stage1_delta    <= '0;
       stage1_age      <= '0;
+      stage1_above    <= 1'b0;
+      stage1_limit    <= 1'b0;
     end else begin
       stage1_valid    <= word_valid;
       stage1_index    <= word_index;
@@ -94,34 +125,30 @@ module channel_pipe #(
       stage1_sum      <= pair_sum;
       stage1_delta    <= delta;
       stage1_age      <= age;
+      stage1_above    <= above;
+      stage1_limit    <= limit_reached;
     end
   end
 
   assign baseline = stage1_baseline[19:8];
 
-  // STAGE 1: BASELINE STEP AND COMPARES
+  // STAGE 1: BASELINE STEP AND PEAK COMPARE
   // A logical shift of the sign-extended difference is the arithmetic
   // shift, because the shift is at most 8.
   logic [28:0]        delta_extended;
   logic [28:0]        step;
   logic [19:0]        tracked;
   logic signed [14:0] sum_extended;
-  logic signed [14:0] threshold_extended;
   logic signed [14:0] peak_extended;
-  logic               above;
   logic               higher;
-  logic               limit_reached;
   logic               window_done;
 
   assign delta_extended = {{8{stage1_delta[20]}}, stage1_delta};
   assign step = delta_extended >> baseline_shift;
   assign tracked = 20'(stage1_baseline + step);
   assign sum_extended = {stage1_sum[13], stage1_sum};
-  assign threshold_extended = {2'b00, threshold[stage1_index]};
   assign peak_extended = {2'b00, stage1_peak};
-  assign above = sum_extended > threshold_extended;
   assign higher = sum_extended > peak_extended;
-  assign limit_reached = stage1_age >= pulse_limit;
   assign window_done = |stage1_age[11:2];
 
   // STAGE 1: CHANNEL STATE UPDATE
@@ -151,7 +178,7 @@ module channel_pipe #(
       next_pulse      = 1'b0;
       update_baseline = 1'b1;
     end else if (!stage1_pulse) begin
-      if (enable[stage1_index] && above) begin
+      if (enable[stage1_index] && stage1_above) begin
         next_pulse   = 1'b1;
         next_emitted = 1'b0;
         next_peak    = stage1_sum[12:0];
@@ -168,35 +195,75 @@ module channel_pipe #(
         end
       end
       if (window_done) begin
-        if (limit_reached) begin
+        if (stage1_limit) begin
           next_pulse      = 1'b0;
           update_baseline = 1'b1;
           next_baseline   = {stage1_sample, 8'h00};
-        end else if (!above) begin
+        end else if (!stage1_above) begin
           next_pulse = 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      baseline_context <= '0;
-      peak_context     <= '0;
-      start_context    <= '0;
-      seeded_context   <= '0;
-      pulse_context    <= '0;
-      emitted_context  <= '0;
-    end else if (stage1_valid) begin
-      seeded_context[stage1_index]  <= 1'b1;
-      pulse_context[stage1_index]   <= next_pulse;
-      emitted_context[stage1_index] <= next_emitted;
-      peak_context[stage1_index]    <= next_peak;
-      if (!stage1_pulse) begin
-        start_context[stage1_index] <= stage1_tick;
+  // CONTEXT WRITE
+  logic [3:0] state_clk;
+  logic [3:0] start_clk;
+  logic [3:0] baseline_clk;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_context
+    logic entry_write;
+
+    assign entry_write = stage1_valid && stage1_index == 2'(entry);
+
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (!rst_n || entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk[entry])
+    );
+
+    clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (entry_write && !stage1_pulse)),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk[entry])
+    );
+
+    clock_gate u_baseline_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (entry_write && update_baseline)),
+      .test_enable (scan_en),
+      .gated_clk   (baseline_clk[entry])
+    );
+
+    always_ff @(posedge state_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        peak_context[entry]    <= '0;
+        seeded_context[entry]  <= 1'b0;
+        pulse_context[entry]   <= 1'b0;
+        emitted_context[entry] <= 1'b0;
+      end else begin
+        peak_context[entry]    <= next_peak;
+        seeded_context[entry]  <= 1'b1;
+        pulse_context[entry]   <= next_pulse;
+        emitted_context[entry] <= next_emitted;
       end
-      if (update_baseline) begin
-        baseline_context[stage1_index] <= next_baseline;
+    end
+
+    always_ff @(posedge start_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        start_context[entry] <= '0;
+      end else begin
+        start_context[entry] <= stage1_tick;
+      end
+    end
+
+    always_ff @(posedge baseline_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        baseline_context[entry] <= '0;
+      end else begin
+        baseline_context[entry] <= next_baseline;
       end
     end
   end

@@ -4,6 +4,7 @@ module hit_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             live,
   input  logic             word_valid,
   input  logic [1:0]       word_index,
@@ -71,16 +72,32 @@ module hit_fifo #(
   // follow, and after word 3 none earlier than t - 3.
   logic [31:0] watermark;
   logic        watermark_valid;
+  logic        watermark_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      watermark       <= '0;
       watermark_valid <= 1'b0;
     end else if (!live) begin
       watermark_valid <= 1'b0;
     end else if (word2_valid && word2_live) begin
       watermark_valid <= 1'b1;
-      watermark       <= record_tick + {31'd0, word2_index == 2'd3};
+    end
+  end
+
+  // Each gate is also open in reset, so that the power-up reset reaches its
+  // flops in simulation, where the reset pins start low with no falling edge.
+  clock_gate u_watermark_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (live && word2_valid && word2_live)),
+    .test_enable (scan_en),
+    .gated_clk   (watermark_clk)
+  );
+
+  always_ff @(posedge watermark_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watermark <= '0;
+    end else begin
+      watermark <= record_tick + {31'd0, word2_index == 2'd3};
     end
   end
 
@@ -99,6 +116,9 @@ module hit_fifo #(
   logic [2:0]                 accepted;
   logic [2:0]                 incoming;
   logic [5:0]                 free;
+  logic [2:0]                 kept;
+  logic [3:0]                 kept_above;     // more than k records kept
+  logic [3:0]                 free_above;     // more than k entries free
   logic [3:0]                 bank_write;
   logic [3:0][2:0]            bank_row;
   logic [3:0][28:0]           bank_data;
@@ -107,15 +127,16 @@ module hit_fifo #(
     free = DEPTH - count;
     incoming = '0;
     accepted = '0;
+    kept = '0;
     for (int record = 0; record < 4; record++) begin
       keep[record] = record_valid[record] && !record_late[record] && live;
       rank[record] = accepted[1:0];
       accept[record] = keep[record] && {3'b000, accepted} < free;
       accepted = accepted + {2'b00, accept[record]};
       incoming = incoming + {2'b00, record_valid[record]};
+      kept = kept + {2'b00, keep[record]};
     end
 
-    bank_write = '0;
     bank_data = '0;
     for (int bank = 0; bank < 4; bank++) begin
       if (2'(bank) < write_bank) begin
@@ -125,22 +146,46 @@ module hit_fifo #(
       end
       for (int record = 0; record < 4; record++) begin
         if (accept[record] && rank[record] + write_bank == 2'(bank)) begin
-          bank_write[bank] = 1'b1;
           bank_data[bank] = bank_data[bank] | record_data[record];
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entries <= '0;
-    end else begin
-      for (int row = 0; row < ROWS; row++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          if (bank_write[bank] && bank_row[bank] == 3'(row)) begin
-            entries[row][bank] <= {record_tick, bank_data[bank]};
-          end
+  // ENTRY GATES
+  // Accepted records fill the banks from write_bank on, and their number is
+  // the lower of the records kept and the entries free. A bank is written
+  // when both exceed its distance from write_bank, which gives the entry
+  // gates the decode of the rank chain above without its depth.
+  always_comb begin
+    for (int distance = 0; distance < 4; distance++) begin
+      kept_above[distance] = kept > 3'(distance);
+      free_above[distance] = free > 6'(distance);
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] offset;
+      offset = 2'(bank) - write_bank;
+      bank_write[bank] = kept_above[offset] && free_above[offset];
+    end
+  end
+
+  logic [ROWS-1:0][3:0] entries_clk;
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      clock_gate u_entries_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (bank_write[bank] && bank_row[bank] == 3'(row))),
+        .test_enable (scan_en),
+        .gated_clk   (entries_clk[row][bank])
+      );
+
+      always_ff @(posedge entries_clk[row][bank] or negedge rst_n) begin
+        if (!rst_n) begin
+          entries[row][bank] <= '0;
+        end else begin
+          entries[row][bank] <= {record_tick, bank_data[bank]};
         end
       end
     end

@@ -4,6 +4,7 @@ module lane_config #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              cfg_write,
   input  logic              cfg_read,
   input  logic [7:0]        cfg_addr,
@@ -17,11 +18,11 @@ module lane_config #(
   input  logic              live,
   input  logic [31:0]       tick,
   input  logic [5:0]        drop_count,
-  output logic [15:0][12:0] threshold,      // follows the word 0 into the pipes
+  output logic [15:0][12:0] threshold_next, // the threshold of the next cycle
   output logic [15:0]       channel_enable,
   output logic [3:0]        baseline_shift,
   output logic [6:0]        boxcar_length,
-  output logic [11:0]       pulse_limit,
+  output logic [11:0]       pulse_limit_next,
   output logic              boxcar_clear    // high with the first word 0 after a BOXCAR_LENGTH write
 );
 
@@ -89,55 +90,131 @@ module lane_config #(
   logic [11:0]       limit_register;
   logic              length_pending;
 
+  logic [15:0] threshold_register_clk;
+  logic        enable_register_clk;
+  logic        limit_register_clk;
+
+  // Each gate is also open in reset, so that the power-up reset reaches its
+  // flops in simulation, where the reset pins start low with no falling edge.
+  for (genvar channel = 0; channel < 16; channel++) begin : g_threshold_register
+    clock_gate u_threshold_register_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_registered && address == 8'(channel))),
+      .test_enable (scan_en),
+      .gated_clk   (threshold_register_clk[channel])
+    );
+
+    always_ff @(posedge threshold_register_clk[channel] or negedge rst_n) begin
+      if (!rst_n) begin
+        threshold_register[channel] <= 13'd100;
+      end else begin
+        threshold_register[channel] <= write_data[12:0];
+      end
+    end
+  end
+
+  clock_gate u_enable_register_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_registered && address == ADDRESS_ENABLE)),
+    .test_enable (scan_en),
+    .gated_clk   (enable_register_clk)
+  );
+
+  always_ff @(posedge enable_register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_register <= 16'hFFFF;
+    end else begin
+      enable_register <= write_data[15:0];
+    end
+  end
+
+  clock_gate u_limit_register_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_registered && address == ADDRESS_LIMIT)),
+    .test_enable (scan_en),
+    .gated_clk   (limit_register_clk)
+  );
+
+  always_ff @(posedge limit_register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_register <= 12'd1024;
+    end else begin
+      limit_register <= limit_written;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      threshold_register <= {16{13'd100}};
-      enable_register    <= 16'hFFFF;
-      shift_register     <= 4'd4;
-      length_register    <= 7'd16;
-      limit_register     <= 12'd1024;
+      shift_register  <= 4'd4;
+      length_register <= 7'd16;
     end else if (write_registered) begin
-      if (address < 8'h10) begin
-        threshold_register[address[3:0]] <= write_data[12:0];
-      end
-      if (address == ADDRESS_ENABLE) begin
-        enable_register <= write_data[15:0];
-      end
       if (address == ADDRESS_SHIFT) begin
         shift_register <= shift_written;
       end
       if (address == ADDRESS_LENGTH) begin
         length_register <= length_written;
       end
-      if (address == ADDRESS_LIMIT) begin
-        limit_register <= limit_written;
-      end
     end
   end
 
   // APPLIED SETTINGS
   // Settings change only with a word 0, so that every channel of a tick
-  // sees the same values. The pipes read theirs one cycle after the boxcar.
-  logic frame_started;
+  // sees the same values. The pipes read theirs one cycle after the boxcar,
+  // and compare one cycle ahead, so they take the threshold and the limit
+  // that the next cycle will hold.
+  logic              frame_started;
+  logic [15:0][12:0] threshold;
+  logic [11:0]       pulse_limit;
+  logic [3:0]        threshold_clk;          // four channels each
+  logic              settings_clk;
+
+  assign threshold_next = frame_started ? threshold_register : threshold;
+  assign pulse_limit_next = frame_started ? limit_register : pulse_limit;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_threshold
+    clock_gate u_threshold_gate (
+      .clk         (clk),
+      .enable      (!rst_n || frame_started),
+      .test_enable (scan_en),
+      .gated_clk   (threshold_clk[slice])
+    );
+
+    always_ff @(posedge threshold_clk[slice] or negedge rst_n) begin
+      if (!rst_n) begin
+        threshold[4*slice +: 4] <= {4{13'd100}};
+      end else begin
+        threshold[4*slice +: 4] <= threshold_register[4*slice +: 4];
+      end
+    end
+  end
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (!rst_n || frame_started),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_enable <= 16'hFFFF;
+      baseline_shift <= 4'd4;
+      pulse_limit    <= 12'd1024;
+    end else begin
+      channel_enable <= enable_register;
+      baseline_shift <= shift_register;
+      pulse_limit    <= limit_register;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_started  <= 1'b0;
-      threshold      <= {16{13'd100}};
-      channel_enable <= 16'hFFFF;
-      baseline_shift <= 4'd4;
-      pulse_limit    <= 12'd1024;
       boxcar_length  <= 7'd16;
       length_pending <= 1'b0;
       boxcar_clear   <= 1'b0;
     end else begin
       frame_started <= frame_start;
-      if (frame_started) begin
-        threshold      <= threshold_register;
-        channel_enable <= enable_register;
-        baseline_shift <= shift_register;
-        pulse_limit    <= limit_register;
-      end
 
       boxcar_clear <= frame_start && length_pending;
       if (write_registered && address == ADDRESS_LENGTH) begin

@@ -6,6 +6,7 @@ module lane_fifo (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [49:0] write_word,
   output logic        read_valid,
   output logic [49:0] read_word,
@@ -62,13 +63,33 @@ module lane_fifo (
 
   always_ff @(posedge lane_clk or negedge lane_reset_n) begin
     if (!lane_reset_n) begin
-      entries       <= '0;
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (!full) begin
-      entries[write_pointer[2:0]] <= write_word;
-      write_pointer               <= write_pointer_next;
-      write_gray                  <= to_gray(write_pointer_next);
+      write_pointer <= write_pointer_next;
+      write_gray    <= to_gray(write_pointer_next);
+    end
+  end
+
+  // Entries, one gate each
+  // Each gate is also open in reset, so that the power-up reset reaches its
+  // flops in simulation, where the reset pins start low with no falling edge.
+  logic [7:0] entries_clk;
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    clock_gate u_entries_gate (
+      .clk         (lane_clk),
+      .enable      (!lane_reset_n || (!full && write_pointer[2:0] == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entries_clk[entry])
+    );
+
+    always_ff @(posedge entries_clk[entry] or negedge lane_reset_n) begin
+      if (!lane_reset_n) begin
+        entries[entry] <= '0;
+      end else begin
+        entries[entry] <= write_word;
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module lane_framer (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        stream_rst_n,     // core reset or synchronized lane reset
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [49:0] in_word,          // {sync, frame, data}
   output logic        in_ready,
@@ -70,13 +71,11 @@ module lane_framer (
     if (!stream_rst_n) begin
       receiving   <= 1'b0;
       code_bits   <= '0;
-      code        <= '0;
       mark_frames <= '0;
       check_first <= 1'b0;
     end else begin
       check_first <= 1'b0;
       if (take && receiving) begin
-        code      <= {code[30:0], sync_value};
         code_bits <= code_bits + 5'd1;
         if (frame_start && mark_frames != 5'd31) begin
           mark_frames <= mark_frames + 5'd1;
@@ -90,6 +89,25 @@ module lane_framer (
         code_bits   <= '0;
         mark_frames <= '0;
       end
+    end
+  end
+
+  // Each gate is also open in reset, so that the power-up reset reaches its
+  // flops in simulation, where the reset pins start low with no falling edge.
+  logic code_clk;
+
+  clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (!stream_rst_n || (take && receiving)),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      code <= '0;
+    end else begin
+      code <= {code[30:0], sync_value};
     end
   end
 
@@ -110,9 +128,27 @@ module lane_framer (
   assign load_tick = check_second && !live && !armed;
   assign stop = live && !in_valid && idle_cycles == 4'd15;
 
+  // The sum is compared only while check_second is high, so it loads only
+  // with check_first.
+  logic expected_clk;
+
+  clock_gate u_expected_gate (
+    .clk         (clk),
+    .enable      (!stream_rst_n || check_first),
+    .test_enable (scan_en),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      expected <= '0;
+    end else begin
+      expected <= code + {27'd0, mark_frames};
+    end
+  end
+
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
-      expected     <= '0;
       mark_valid   <= 1'b0;
       check_second <= 1'b0;
       armed        <= 1'b0;
@@ -124,7 +160,6 @@ module lane_framer (
       check_second <= check_first;
       sync_error   <= check_second && live && !tick_match;
       lane_stopped <= stop;
-      expected     <= code + {27'd0, mark_frames};
       if (load_tick) begin
         mark_valid <= 1'b1;
         armed      <= mark_valid && tick_match;
@@ -148,12 +183,21 @@ module lane_framer (
 
   // TICK COUNTER
   // Only a core reset clears the tick, because TICK is a register.
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic tick_clk;
+
+  clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (!core_rst_n || load_tick || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tick <= '0;
     end else if (load_tick) begin
       tick <= expected;
-    end else if (frame_start) begin
+    end else begin
       tick <= tick + 32'd1;
     end
   end

@@ -60,6 +60,7 @@ module trg_lane #(
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .write_word   (capture_word),
     .read_valid   (fifo_valid),
     .read_word    (fifo_word),
@@ -85,6 +86,7 @@ module trg_lane #(
     .clk          (core_clk),
     .core_rst_n   (core_rst_n),
     .stream_rst_n (stream_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (fifo_valid),
     .in_word      (fifo_word),
     .in_ready     (fifo_ready),
@@ -102,38 +104,39 @@ module trg_lane #(
   );
 
   // REGISTERS
-  logic [15:0][12:0] threshold;
+  logic [15:0][12:0] threshold_next;
   logic [15:0]       channel_enable;
   logic [3:0]        baseline_shift;
   logic [6:0]        boxcar_length;
-  logic [11:0]       pulse_limit;
+  logic [11:0]       pulse_limit_next;
   logic              boxcar_clear;
   logic [5:0]        drop_count;
 
   lane_config #(
     .HIT_FIFO_DEPTH (HIT_FIFO_DEPTH)
   ) u_config (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n),
-    .cfg_write      (cfg_write),
-    .cfg_read       (cfg_read),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata),
-    .frame_start    (frame_start),
-    .overflow       (overflow),
-    .frame_error    (frame_error),
-    .sync_error     (sync_error),
-    .lane_stopped   (lane_stopped),
-    .live           (live),
-    .tick           (tick),
-    .drop_count     (drop_count),
-    .threshold      (threshold),
-    .channel_enable (channel_enable),
-    .baseline_shift (baseline_shift),
-    .boxcar_length  (boxcar_length),
-    .pulse_limit    (pulse_limit),
-    .boxcar_clear   (boxcar_clear)
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .cfg_write        (cfg_write),
+    .cfg_read         (cfg_read),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_rdata        (cfg_rdata),
+    .frame_start      (frame_start),
+    .overflow         (overflow),
+    .frame_error      (frame_error),
+    .sync_error       (sync_error),
+    .lane_stopped     (lane_stopped),
+    .live             (live),
+    .tick             (tick),
+    .drop_count       (drop_count),
+    .threshold_next   (threshold_next),
+    .channel_enable   (channel_enable),
+    .baseline_shift   (baseline_shift),
+    .boxcar_length    (boxcar_length),
+    .pulse_limit_next (pulse_limit_next),
+    .boxcar_clear     (boxcar_clear)
   );
 
   // CHANNEL PIPES
@@ -145,81 +148,85 @@ module trg_lane #(
   channel_pipe #(
     .SAMPLE (2'd0)
   ) u_pipe0 (
-    .clk            (core_clk),
-    .rst_n          (stream_rst_n),
-    .word_valid     (word_valid),
-    .word_index     (word_index),
-    .word_live      (word_live),
-    .sample         (word_data[11:0]),
-    .word_tick      (word_tick[11:0]),
-    .threshold      ({threshold[12], threshold[8], threshold[4], threshold[0]}),
-    .enable         ({channel_enable[12], channel_enable[8], channel_enable[4], channel_enable[0]}),
-    .baseline_shift (baseline_shift),
-    .pulse_limit    (pulse_limit),
-    .baseline       (baseline[0]),
-    .record_valid   (record_valid[0]),
-    .record_late    (record_late[0]),
-    .record_data    (record_data[0])
+    .clk              (core_clk),
+    .rst_n            (stream_rst_n),
+    .scan_en          (scan_en),
+    .word_valid       (word_valid),
+    .word_index       (word_index),
+    .word_live        (word_live),
+    .sample           (word_data[11:0]),
+    .word_tick        (word_tick[11:0]),
+    .threshold_next   ({threshold_next[12], threshold_next[8], threshold_next[4], threshold_next[0]}),
+    .enable           ({channel_enable[12], channel_enable[8], channel_enable[4], channel_enable[0]}),
+    .baseline_shift   (baseline_shift),
+    .pulse_limit_next (pulse_limit_next),
+    .baseline         (baseline[0]),
+    .record_valid     (record_valid[0]),
+    .record_late      (record_late[0]),
+    .record_data      (record_data[0])
   );
 
   channel_pipe #(
     .SAMPLE (2'd1)
   ) u_pipe1 (
-    .clk            (core_clk),
-    .rst_n          (stream_rst_n),
-    .word_valid     (word_valid),
-    .word_index     (word_index),
-    .word_live      (word_live),
-    .sample         (word_data[23:12]),
-    .word_tick      (word_tick[11:0]),
-    .threshold      ({threshold[13], threshold[9], threshold[5], threshold[1]}),
-    .enable         ({channel_enable[13], channel_enable[9], channel_enable[5], channel_enable[1]}),
-    .baseline_shift (baseline_shift),
-    .pulse_limit    (pulse_limit),
-    .baseline       (baseline[1]),
-    .record_valid   (record_valid[1]),
-    .record_late    (record_late[1]),
-    .record_data    (record_data[1])
+    .clk              (core_clk),
+    .rst_n            (stream_rst_n),
+    .scan_en          (scan_en),
+    .word_valid       (word_valid),
+    .word_index       (word_index),
+    .word_live        (word_live),
+    .sample           (word_data[23:12]),
+    .word_tick        (word_tick[11:0]),
+    .threshold_next   ({threshold_next[13], threshold_next[9], threshold_next[5], threshold_next[1]}),
+    .enable           ({channel_enable[13], channel_enable[9], channel_enable[5], channel_enable[1]}),
+    .baseline_shift   (baseline_shift),
+    .pulse_limit_next (pulse_limit_next),
+    .baseline         (baseline[1]),
+    .record_valid     (record_valid[1]),
+    .record_late      (record_late[1]),
+    .record_data      (record_data[1])
   );
 
   channel_pipe #(
     .SAMPLE (2'd2)
   ) u_pipe2 (
-    .clk            (core_clk),
-    .rst_n          (stream_rst_n),
-    .word_valid     (word_valid),
-    .word_index     (word_index),
-    .word_live      (word_live),
-    .sample         (word_data[35:24]),
-    .word_tick      (word_tick[11:0]),
-    .threshold      ({threshold[14], threshold[10], threshold[6], threshold[2]}),
-    .enable         ({channel_enable[14], channel_enable[10], channel_enable[6], channel_enable[2]}),
-    .baseline_shift (baseline_shift),
-    .pulse_limit    (pulse_limit),
-    .baseline       (baseline[2]),
-    .record_valid   (record_valid[2]),
-    .record_late    (record_late[2]),
-    .record_data    (record_data[2])
+    .clk              (core_clk),
+    .rst_n            (stream_rst_n),
+    .scan_en          (scan_en),
+    .word_valid       (word_valid),
+    .word_index       (word_index),
+    .word_live        (word_live),
+    .sample           (word_data[35:24]),
+    .word_tick        (word_tick[11:0]),
+    .threshold_next   ({threshold_next[14], threshold_next[10], threshold_next[6], threshold_next[2]}),
+    .enable           ({channel_enable[14], channel_enable[10], channel_enable[6], channel_enable[2]}),
+    .baseline_shift   (baseline_shift),
+    .pulse_limit_next (pulse_limit_next),
+    .baseline         (baseline[2]),
+    .record_valid     (record_valid[2]),
+    .record_late      (record_late[2]),
+    .record_data      (record_data[2])
   );
 
   channel_pipe #(
     .SAMPLE (2'd3)
   ) u_pipe3 (
-    .clk            (core_clk),
-    .rst_n          (stream_rst_n),
-    .word_valid     (word_valid),
-    .word_index     (word_index),
-    .word_live      (word_live),
-    .sample         (word_data[47:36]),
-    .word_tick      (word_tick[11:0]),
-    .threshold      ({threshold[15], threshold[11], threshold[7], threshold[3]}),
-    .enable         ({channel_enable[15], channel_enable[11], channel_enable[7], channel_enable[3]}),
-    .baseline_shift (baseline_shift),
-    .pulse_limit    (pulse_limit),
-    .baseline       (baseline[3]),
-    .record_valid   (record_valid[3]),
-    .record_late    (record_late[3]),
-    .record_data    (record_data[3])
+    .clk              (core_clk),
+    .rst_n            (stream_rst_n),
+    .scan_en          (scan_en),
+    .word_valid       (word_valid),
+    .word_index       (word_index),
+    .word_live        (word_live),
+    .sample           (word_data[47:36]),
+    .word_tick        (word_tick[11:0]),
+    .threshold_next   ({threshold_next[15], threshold_next[11], threshold_next[7], threshold_next[3]}),
+    .enable           ({channel_enable[15], channel_enable[11], channel_enable[7], channel_enable[3]}),
+    .baseline_shift   (baseline_shift),
+    .pulse_limit_next (pulse_limit_next),
+    .baseline         (baseline[3]),
+    .record_valid     (record_valid[3]),
+    .record_late      (record_late[3]),
+    .record_data      (record_data[3])
   );
 
   // HIT PORT
@@ -228,6 +235,7 @@ module trg_lane #(
   ) u_hit_fifo (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .live         (live),
     .word_valid   (word_valid),
     .word_index   (word_index),
@@ -248,6 +256,7 @@ module trg_lane #(
   boxcar u_boxcar (
     .clk           (core_clk),
     .rst_n         (stream_rst_n),
+    .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_index    (word_index),
     .word_live     (word_live),
