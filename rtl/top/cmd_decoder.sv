@@ -2,6 +2,7 @@
 module cmd_decoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cmd_valid,
   output logic         cmd_ready,
   input  logic [31:0]  cmd_data,
@@ -62,7 +63,9 @@ module cmd_decoder (
   // still arrive in the cycle after it falls.
   logic        arrive_valid;
   logic [1:0]  skid_held;
-  logic [31:0] skid_word [2];
+  // verilator lint_off MULTIDRIVEN
+  logic [31:0] skid_word [2];   // a gated clock for each word
+  // verilator lint_on MULTIDRIVEN
   logic        word_valid;
   logic [31:0] word;
   logic        word_take;
@@ -87,20 +90,39 @@ module cmd_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_held <= '0;
-      skid_word <= '{default: '0};
     end else begin
       skid_held <= skid_held_next;
-      if (word_take) begin
-        skid_word[0] <= skid_held[1] ? skid_word[1] : pin_data;
-        skid_word[1] <= pin_data;
-      end else begin
-        if (!skid_held[0]) begin
-          skid_word[0] <= pin_data;
-        end
-        if (skid_held[0] && !skid_held[1]) begin
-          skid_word[1] <= pin_data;
-        end
-      end
+    end
+  end
+
+  logic [1:0] skid_word_load;
+  logic [1:0] skid_word_clk;
+
+  assign skid_word_load[0] = word_take | ~skid_held[0];
+  assign skid_word_load[1] = word_take | (skid_held[0] & ~skid_held[1]);
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid_word
+    clock_gate u_skid_word_gate (
+      .clk         (clk),
+      .enable      (skid_word_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_word_clk[i])
+    );
+  end
+
+  always_ff @(posedge skid_word_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_word[0] <= '0;
+    end else begin
+      skid_word[0] <= (word_take && skid_held[1]) ? skid_word[1] : pin_data;
+    end
+  end
+
+  always_ff @(posedge skid_word_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_word[1] <= '0;
+    end else begin
+      skid_word[1] <= pin_data;
     end
   end
 
@@ -250,7 +272,6 @@ module cmd_decoder (
       partition_mask <= 4'hF;
       s1_window      <= 5'd4;
       s1_count_limit <= 7'd3;
-      s2_threshold   <= 24'hFF_FFFF;
     end else if (register_write) begin
       case (address)
         8'h00: partition_mask <= word[3:0];
@@ -272,40 +293,90 @@ module cmd_decoder (
             s1_count_limit <= word[6:0];
           end
         end
-        8'h03: s2_threshold <= word[23:0];
         default: begin
         end
       endcase
     end
   end
 
+  logic s2_threshold_load;
+  logic s2_threshold_clk;
+
+  assign s2_threshold_load = register_write && address == 8'h03;
+
+  clock_gate u_s2_threshold_gate (
+    .clk         (clk),
+    .enable      (s2_threshold_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_threshold_clk)
+  );
+
+  always_ff @(posedge s2_threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_threshold <= 24'hFF_FFFF;
+    end else begin
+      s2_threshold <= word[23:0];
+    end
+  end
+
   // SEQUENCER REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= TAKE_HEADER;
-      target          <= '0;
-      address         <= '0;
-      wait_count      <= '0;
-      readback_valid  <= 1'b0;
-      readback_record <= '0;
+      state          <= TAKE_HEADER;
+      wait_count     <= '0;
+      readback_valid <= 1'b0;
     end else begin
       state <= state_next;
-      if (state == TAKE_HEADER && word_take) begin
-        target  <= word_target;
-        address <= word_address;
-      end
       if (partition_read) begin
         wait_count <= 2'd3;
       end else if (wait_count != 2'd0) begin
         wait_count <= wait_count - 2'd1;
       end
       if (readback_load) begin
-        readback_valid  <= 1'b1;
-        readback_record <= {3'b010, 18'd0, state == TAKE_HEADER ? word_target : target,
-                            state == TAKE_HEADER ? word_address : address, readback_data};
+        readback_valid <= 1'b1;
       end else if (readback_taken) begin
         readback_valid <= 1'b0;
       end
+    end
+  end
+
+  // HEADER AND READBACK
+  logic header_load;
+  logic header_clk;
+  logic readback_record_clk;
+
+  assign header_load = state == TAKE_HEADER && word_take;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  clock_gate u_readback_record_gate (
+    .clk         (clk),
+    .enable      (readback_load),
+    .test_enable (scan_en),
+    .gated_clk   (readback_record_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target  <= '0;
+      address <= '0;
+    end else begin
+      target  <= word_target;
+      address <= word_address;
+    end
+  end
+
+  always_ff @(posedge readback_record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_record <= '0;
+    end else begin
+      readback_record <= {3'b010, 18'd0, state == TAKE_HEADER ? word_target : target,
+                          state == TAKE_HEADER ? word_address : address, readback_data};
     end
   end
 
@@ -350,19 +421,32 @@ module cmd_decoder (
   end
 
   // X-Y MAP PORT
+  logic map_fields_clk;
+
+  clock_gate u_map_fields_gate (
+    .clk         (clk),
+    .enable      (map_start),
+    .test_enable (scan_en),
+    .gated_clk   (map_fields_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_request <= 1'b0;
-      map_write   <= 1'b0;
-      map_addr    <= '0;
-      map_wdata   <= '0;
     end else begin
       map_request <= map_start;
-      if (map_start) begin
-        map_write <= map_start_write;
-        map_addr  <= map_start_write ? address : word_address;
-        map_wdata <= word;
-      end
+    end
+  end
+
+  always_ff @(posedge map_fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_write <= 1'b0;
+      map_addr  <= '0;
+      map_wdata <= '0;
+    end else begin
+      map_write <= map_start_write;
+      map_addr  <= map_start_write ? address : word_address;
+      map_wdata <= word;
     end
   end
 

@@ -7,6 +7,7 @@ module merge_input_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        arrive_valid,
   input  logic [3:0]  stale_stamp,  // stamp of a record that has waited 15 cycles
   input  logic [WIDTH-1:0] arrive_record,
@@ -25,7 +26,10 @@ module merge_input_fifo #(
   logic                   entry_valid;
   logic [WIDTH-1:0]            entry_record;
   logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [WIDTH-1:0]            queue_record [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_late;
+  // verilator lint_off MULTIDRIVEN
+  logic [WIDTH-2:0]            queue_record [QUEUE_DEPTH];  // below the late flag, a gated clock each
+  // verilator lint_on MULTIDRIVEN
   logic [31:0]            key;
   logic [31:0]            bound;
   logic [(READY_LAG > 1 ? READY_LAG - 1 : 0):0] ready_line;
@@ -53,7 +57,7 @@ module merge_input_fifo #(
   always_comb begin
     entry_marked = mark(entry_record);
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_marked[i] = mark(queue_record[i]);
+      queue_marked[i] = mark({queue_late[i], queue_record[i]});
     end
   end
 
@@ -165,11 +169,9 @@ module merge_input_fifo #(
       entry_valid  <= 1'b0;
       entry_record <= '0;
       queue_valid  <= '0;
+      queue_late   <= '0;
       key          <= '0;
       bound        <= '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_record[i] <= '0;
-      end
     end else begin
       entry_valid  <= entry_valid_next;
       if (arrive_valid) begin
@@ -178,10 +180,40 @@ module merge_input_fifo #(
         entry_record <= entry_marked;
       end
       queue_valid  <= queue_valid_next;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_late[i] <= queue_record_next[i][WIDTH-1];
+      end
       key          <= key_next;
       bound        <= bound_next;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_record[i] <= queue_record_next[i];
+    end
+  end
+
+  // QUEUE SLOTS
+  // Slot i is read only while it is valid, and it can take a new record only while the entry or slot
+  // i+1 holds one, so its clock stops otherwise. The late flags stay on the free clock, because a
+  // waiting record can still turn late.
+  logic [QUEUE_DEPTH-1:0] queue_record_load;
+  logic [QUEUE_DEPTH-1:0] queue_record_clk;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    if (i + 1 < QUEUE_DEPTH) begin : g_inner
+      assign queue_record_load[i] = entry_valid | queue_valid[i+1];
+    end else begin : g_last
+      assign queue_record_load[i] = entry_valid;
+    end
+
+    clock_gate u_queue_record_gate (
+      .clk         (clk),
+      .enable      (queue_record_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_record_clk[i])
+    );
+
+    always_ff @(posedge queue_record_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_record[i] <= '0;
+      end else begin
+        queue_record[i] <= queue_record_next[i][WIDTH-2:0];
       end
     end
   end

@@ -2,6 +2,7 @@
 module merge_tree (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   hit_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [255:0] hit_data,       // partition p at 64p+63 to 64p, its bits 31:30 are zero
@@ -52,6 +53,7 @@ module merge_tree (
     ) u_fifo (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .stale_stamp   (stale_stamp),
       .arrive_valid  (hit_valid[p]),
       .arrive_record (arrive_record),
@@ -122,6 +124,7 @@ module merge_tree (
     ) u_fifo (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .stale_stamp   (stale_stamp),
       .arrive_valid  (pair_valid[k]),
       .arrive_record (pair_record[k]),
@@ -176,16 +179,36 @@ module merge_tree (
       out_valid     <= 1'b0;
       out_late      <= 1'b0;
       out_stamp     <= '0;
-      out_fields    <= '0;
-      out_partition <= '0;
       out_watermark <= '0;
     end else begin
       out_valid     <= tree_valid;
       out_late      <= tree_record[67] | (tree_record[66:63] == stale_stamp);
       out_stamp     <= tree_record[66:63];
+      out_watermark <= tree_key;
+    end
+  end
+
+  // The record is read only under out_valid, and the final node can pop only from an input that
+  // holds a record, so the record stops while both final inputs are empty.
+  logic out_record_load;
+  logic out_record_clk;
+
+  assign out_record_load = final_valid[0] | final_valid[1];
+
+  clock_gate u_out_record_gate (
+    .clk         (clk),
+    .enable      (out_record_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_record_clk)
+  );
+
+  always_ff @(posedge out_record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_fields    <= '0;
+      out_partition <= '0;
+    end else begin
       out_fields    <= tree_record[62:1];
       out_partition <= {tree_from_b, tree_record[0]};
-      out_watermark <= tree_key;
     end
   end
 

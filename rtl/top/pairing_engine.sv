@@ -2,6 +2,7 @@
 module pairing_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        s2_valid,
   input  logic [31:0] s2_tick,
   input  logic [3:0]  s2_x,
@@ -35,7 +36,9 @@ module pairing_engine (
   state_t state;
 
   // S2 QUEUE
-  logic [39:0] queue_entry [4];         // tick, x, y
+  // verilator lint_off MULTIDRIVEN
+  logic [39:0] queue_entry [4];         // tick, x, y, a gated clock each
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic [2:0]  queue_count;
@@ -52,13 +55,8 @@ module pairing_engine (
       queue_read <= '0;
       queue_write <= '0;
       queue_count <= '0;
-      s2_drops <= '0;
-      for (int i = 0; i < 4; i++) begin
-        queue_entry[i] <= '0;
-      end
     end else begin
       if (queue_push) begin
-        queue_entry[queue_write] <= {s2_tick, s2_x, s2_y};
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
@@ -69,9 +67,45 @@ module pairing_engine (
       end else if (queue_pop && !queue_push) begin
         queue_count <= queue_count - 3'd1;
       end
-      if (s2_valid && queue_full && s2_drops != 16'hFFFF) begin
-        s2_drops <= s2_drops + 16'd1;
+    end
+  end
+
+  logic [3:0] queue_entry_clk;
+
+  for (genvar i = 0; i < 4; i++) begin : g_queue_entry
+    clock_gate u_queue_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_entry_clk[i])
+    );
+
+    always_ff @(posedge queue_entry_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_entry[i] <= '0;
+      end else begin
+        queue_entry[i] <= {s2_tick, s2_x, s2_y};
       end
+    end
+  end
+
+  logic s2_drops_load;
+  logic s2_drops_clk;
+
+  assign s2_drops_load = s2_valid && queue_full && s2_drops != 16'hFFFF;
+
+  clock_gate u_s2_drops_gate (
+    .clk         (clk),
+    .enable      (s2_drops_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_drops_clk)
+  );
+
+  always_ff @(posedge s2_drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_drops <= '0;
+    end else begin
+      s2_drops <= s2_drops + 16'd1;
     end
   end
 
@@ -81,16 +115,32 @@ module pairing_engine (
   logic        s1_write;
   logic [63:0] s1_write_record;
   logic [31:0] s1_time_late;
+  logic        s1_write_record_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_write <= 1'b0;
-      s1_write_record <= '0;
       s1_time_late <= '0;
     end else begin
       s1_write <= s1_valid;
-      s1_write_record <= s1_record;
       s1_time_late <= s1_time;
+    end
+  end
+
+  // The list takes the record only in a write cycle, so the record loads
+  // only with s1_valid.
+  clock_gate u_s1_write_record_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_write_record_clk)
+  );
+
+  always_ff @(posedge s1_write_record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_write_record <= '0;
+    end else begin
+      s1_write_record <= s1_record;
     end
   end
 
@@ -114,25 +164,62 @@ module pairing_engine (
     .read_data  (list_read_data)
   );
 
+  logic list_pointer_clk;
+  logic s1_count_clk;
+  logic list_tick_clk;
+
+  clock_gate u_list_pointer_gate (
+    .clk         (clk),
+    .enable      (s1_write),
+    .test_enable (scan_en),
+    .gated_clk   (list_pointer_clk)
+  );
+
+  clock_gate u_s1_count_gate (
+    .clk         (clk),
+    .enable      (s1_write && s1_count != 9'd256),
+    .test_enable (scan_en),
+    .gated_clk   (s1_count_clk)
+  );
+
+  clock_gate u_list_tick_gate (
+    .clk         (clk),
+    .enable      (list_read_1),
+    .test_enable (scan_en),
+    .gated_clk   (list_tick_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_pointer <= '0;
-      s1_count <= '0;
       list_read_1 <= 1'b0;
       list_read_2 <= 1'b0;
-      list_tick <= '0;
     end else begin
-      if (s1_write) begin
-        list_pointer <= list_pointer + 8'd1;
-        if (s1_count != 9'd256) begin
-          s1_count <= s1_count + 9'd1;
-        end
-      end
       list_read_1 <= walk_issue;
       list_read_2 <= list_read_1;
-      if (list_read_1) begin
-        list_tick <= list_read_data[60:29];
-      end
+    end
+  end
+
+  always_ff @(posedge list_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_pointer <= '0;
+    end else begin
+      list_pointer <= list_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge s1_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_count <= '0;
+    end else begin
+      s1_count <= s1_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge list_tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_tick <= '0;
+    end else begin
+      list_tick <= list_read_data[60:29];
     end
   end
 
@@ -163,31 +250,56 @@ module pairing_engine (
     .read_data  (map_read_data)
   );
 
+  logic command_clk;
+  logic map_data_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (map_request),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  clock_gate u_map_data_gate (
+    .clk         (clk),
+    .enable      (engine_read_1 || (command_read_1 && !command_write)),
+    .test_enable (scan_en),
+    .gated_clk   (map_data_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
-      command_write <= 1'b0;
-      command_addr <= '0;
-      command_wdata <= '0;
       command_read_1 <= 1'b0;
       engine_read_1 <= 1'b0;
       engine_read_2 <= 1'b0;
       map_done <= 1'b0;
-      map_data <= '0;
     end else begin
       command_pending <= map_request;
-      if (map_request) begin
-        command_write <= map_write;
-        command_addr <= map_addr;
-        command_wdata <= map_wdata;
-      end
       command_read_1 <= command_pending;
       engine_read_1 <= engine_map_read;
       engine_read_2 <= engine_read_1;
       map_done <= command_read_1;
-      if (engine_read_1 || (command_read_1 && !command_write)) begin
-        map_data <= map_read_data;
-      end
+    end
+  end
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_write <= 1'b0;
+      command_addr <= '0;
+      command_wdata <= '0;
+    end else begin
+      command_write <= map_write;
+      command_addr <= map_addr;
+      command_wdata <= map_wdata;
+    end
+  end
+
+  always_ff @(posedge map_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_data <= '0;
+    end else begin
+      map_data <= map_read_data;
     end
   end
 
@@ -230,37 +342,163 @@ module pairing_engine (
   assign age_beyond = !age[31] && (age[30:16] != 15'd0 || age[15:0] > walk_dmax);
   assign age_candidate = !age_newer && !age_beyond && age[15:0] >= walk_dmin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // WALK REGISTERS
+  logic walk_tick_load;
+  logic walk_limits_load;
+  logic walk_start_load;
+  logic walk_issued_load;
+  logic walk_room_load;
+  logic walk_tick_clk;
+  logic walk_limits_clk;
+  logic walk_start_clk;
+  logic walk_issued_clk;
+  logic walk_room_clk;
+  logic age_clk;
+  logic event_record_clk;
+
+  assign walk_tick_load   = queue_pop;
+  assign walk_limits_load = state == MAP_WAIT && engine_read_2;
+  assign walk_start_load  = state == START;
+  assign walk_issued_load = state == START || walk_issue;
+  assign walk_room_load   = state == START || (state == WALK && (walk_issue || s1_write) && walk_room != 9'd0);
+
+  clock_gate u_walk_tick_gate (
+    .clk         (clk),
+    .enable      (walk_tick_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_tick_clk)
+  );
+
+  clock_gate u_walk_limits_gate (
+    .clk         (clk),
+    .enable      (walk_limits_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_limits_clk)
+  );
+
+  clock_gate u_walk_start_gate (
+    .clk         (clk),
+    .enable      (walk_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_start_clk)
+  );
+
+  clock_gate u_walk_issued_gate (
+    .clk         (clk),
+    .enable      (walk_issued_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_issued_clk)
+  );
+
+  clock_gate u_walk_room_gate (
+    .clk         (clk),
+    .enable      (walk_room_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_room_clk)
+  );
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (list_read_2),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  clock_gate u_event_record_gate (
+    .clk         (clk),
+    .enable      (walk_finished),
+    .test_enable (scan_en),
+    .gated_clk   (event_record_clk)
+  );
+
+  always_ff @(posedge walk_tick_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       walk_tick <= '0;
       walk_x <= '0;
       walk_y <= '0;
+    end else begin
+      {walk_tick, walk_x, walk_y} <= queue_entry[queue_read];
+    end
+  end
+
+  always_ff @(posedge walk_limits_clk or negedge rst_n) begin
+    if (!rst_n) begin
       walk_dmin <= '0;
       walk_dmax <= '0;
       walk_low <= '0;
-      s1_ready <= 1'b0;
+    end else begin
+      walk_dmin <= map_data[15:0];
+      walk_dmax <= map_data[31:16];
+      walk_low <= walk_tick - {16'd0, map_data[15:0]};
+    end
+  end
+
+  always_ff @(posedge walk_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       walk_start <= '0;
       walk_length <= '0;
       walk_full <= 1'b0;
+    end else begin
+      walk_start <= list_pointer - 8'd1;
+      walk_length <= s1_count;
+      walk_full <= s1_count == 9'd256;
+    end
+  end
+
+  always_ff @(posedge walk_issued_clk or negedge rst_n) begin
+    if (!rst_n) begin
       walk_issued <= '0;
+    end else if (state == START) begin
+      walk_issued <= '0;
+    end else begin
+      walk_issued <= walk_issued + 9'd1;
+    end
+  end
+
+  always_ff @(posedge walk_room_clk or negedge rst_n) begin
+    if (!rst_n) begin
       walk_room <= '0;
+    end else if (state == START) begin
+      walk_room <= s1_write ? 9'd255 : 9'd256;
+    end else begin
+      walk_room <= walk_room - 9'd1;
+    end
+  end
+
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age <= '0;
+    end else begin
+      age <= walk_tick - list_tick;
+    end
+  end
+
+  always_ff @(posedge event_record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_record <= '0;
+    end else begin
+      event_record <= {1'b1, walk_tick, walk_x, walk_y, walk_drift, walk_limit, walk_candidates};
+    end
+  end
+
+  // WALK STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      s1_ready <= 1'b0;
       walk_stopped <= 1'b0;
       walk_cut <= 1'b0;
       walk_found <= 1'b0;
       walk_candidates <= '0;
       walk_drift <= '0;
       age_valid <= 1'b0;
-      age <= '0;
       event_valid <= 1'b0;
-      event_record <= '0;
     end else begin
       s1_ready <= state == S1_WAIT && s1_lead != 32'd0 && !s1_lead[31];
 
       case (state)
         IDLE: begin
           if (queue_pop) begin
-            {walk_tick, walk_x, walk_y} <= queue_entry[queue_read];
             state <= MAP_READ;
           end
         end
@@ -273,9 +511,6 @@ module pairing_engine (
 
         MAP_WAIT: begin
           if (engine_read_2) begin
-            walk_dmin <= map_data[15:0];
-            walk_dmax <= map_data[31:16];
-            walk_low <= walk_tick - {16'd0, map_data[15:0]};
             state <= S1_WAIT;
           end
         end
@@ -287,11 +522,6 @@ module pairing_engine (
         end
 
         START: begin
-          walk_start <= list_pointer - 8'd1;
-          walk_length <= s1_count;
-          walk_full <= s1_count == 9'd256;
-          walk_issued <= '0;
-          walk_room <= s1_write ? 9'd255 : 9'd256;
           walk_stopped <= 1'b0;
           walk_cut <= 1'b0;
           walk_found <= 1'b0;
@@ -301,12 +531,6 @@ module pairing_engine (
         end
 
         WALK: begin
-          if (walk_issue) begin
-            walk_issued <= walk_issued + 9'd1;
-          end
-          if ((walk_issue || s1_write) && walk_room != 9'd0) begin
-            walk_room <= walk_room - 9'd1;
-          end
           // The writer has reached entries not yet read, so their contents are lost.
           if (walk_open && walk_room == 9'd0) begin
             walk_cut <= 1'b1;
@@ -329,7 +553,6 @@ module pairing_engine (
 
           if (walk_finished) begin
             event_valid <= 1'b1;
-            event_record <= {1'b1, walk_tick, walk_x, walk_y, walk_drift, walk_limit, walk_candidates};
             state <= REPORT;
           end
         end
@@ -347,9 +570,6 @@ module pairing_engine (
       endcase
 
       age_valid <= list_read_2;
-      if (list_read_2) begin
-        age <= walk_tick - list_tick;
-      end
     end
   end
 

@@ -2,6 +2,7 @@
 module record_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        readback_valid,
   input  logic [63:0] readback_record,
   output logic        readback_taken,
@@ -24,7 +25,9 @@ module record_fifo (
   // S1 records can come every cycle and have the lowest priority, so a few wait here. Only bits 60:18
   // can be nonzero, and only those are kept.
   logic [S1_DEPTH-1:0] s1_held;
-  logic [42:0]         s1_queue [S1_DEPTH];
+  // verilator lint_off MULTIDRIVEN
+  logic [42:0]         s1_queue [S1_DEPTH];  // a gated clock for each slot
+  // verilator lint_on MULTIDRIVEN
   logic                s1_leave;
   logic                s1_lost;
 
@@ -95,15 +98,18 @@ module record_fifo (
   // S1 QUEUE UPDATE
   logic [S1_DEPTH-1:0] s1_held_next;
   logic [42:0]         s1_queue_next [S1_DEPTH];
+  logic [S1_DEPTH-1:0] s1_queue_load;
 
   always_comb begin
     logic [S1_DEPTH:0] at_tail;
     for (int i = 0; i < S1_DEPTH - 1; i++) begin
       s1_held_next[i]  = s1_leave ? s1_held[i+1] : s1_held[i];
       s1_queue_next[i] = s1_leave ? s1_queue[i+1] : s1_queue[i];
+      s1_queue_load[i] = s1_leave;
     end
     s1_held_next[S1_DEPTH-1]  = s1_leave ? 1'b0 : s1_held[S1_DEPTH-1];
     s1_queue_next[S1_DEPTH-1] = s1_queue[S1_DEPTH-1];
+    s1_queue_load[S1_DEPTH-1] = 1'b0;
     at_tail[0] = ~s1_held_next[0];
     for (int i = 1; i < S1_DEPTH; i++) begin
       at_tail[i] = s1_held_next[i-1] & ~s1_held_next[i];
@@ -113,9 +119,47 @@ module record_fifo (
       if (s1_valid && at_tail[i]) begin
         s1_held_next[i]  = 1'b1;
         s1_queue_next[i] = s1_record[60:18];
+        s1_queue_load[i] = 1'b1;
       end
     end
     s1_lost = s1_valid & at_tail[S1_DEPTH];
+  end
+
+  logic [S1_DEPTH-1:0] s1_queue_clk;
+
+  for (genvar i = 0; i < S1_DEPTH; i++) begin : g_s1_queue
+    clock_gate u_s1_queue_gate (
+      .clk         (clk),
+      .enable      (s1_queue_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (s1_queue_clk[i])
+    );
+
+    always_ff @(posedge s1_queue_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        s1_queue[i] <= '0;
+      end else begin
+        s1_queue[i] <= s1_queue_next[i];
+      end
+    end
+  end
+
+  // EVENT HOLD
+  logic event_hold_clk;
+
+  clock_gate u_event_hold_gate (
+    .clk         (clk),
+    .enable      (event_valid && !event_held),
+    .test_enable (scan_en),
+    .gated_clk   (event_hold_clk)
+  );
+
+  always_ff @(posedge event_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_hold <= '0;
+    end else begin
+      event_hold <= event_record;
+    end
   end
 
   // DROP COUNTS
@@ -128,19 +172,15 @@ module record_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_held          <= '0;
-      s1_queue         <= '{default: '0};
       event_held       <= 1'b0;
-      event_hold       <= '0;
       overflow_pending <= 1'b0;
       overflow_count   <= '0;
       record_drops     <= '0;
     end else begin
-      s1_held  <= s1_held_next;
-      s1_queue <= s1_queue_next;
+      s1_held <= s1_held_next;
 
       if (event_valid && !event_held) begin
         event_held <= 1'b1;
-        event_hold <= event_record;
       end else if (event_leave) begin
         event_held <= 1'b0;
       end
@@ -169,31 +209,87 @@ module record_fifo (
   logic [63:0] ram_read_data;
   logic [63:0] ram_data;
 
+  logic stored_clk;
+  logic write_pointer_clk;
+  logic read_pointer_clk;
+  logic ram_write_data_clk;
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (write_now | read_now),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  clock_gate u_write_pointer_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  clock_gate u_read_pointer_gate (
+    .clk         (clk),
+    .enable      (read_now),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_clk)
+  );
+
+  // The macro takes the write data only in a write cycle.
+  clock_gate u_ram_write_data_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gated_clk   (ram_write_data_clk)
+  );
+
+  always_ff @(posedge stored_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+    end else if (write_now) begin
+      stored <= stored + 9'd1;
+    end else begin
+      stored <= stored - 9'd1;
+    end
+  end
+
+  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge read_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge ram_write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_write_data <= '0;
+    end else begin
+      ram_write_data <= write_record;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stored         <= '0;
-      write_pointer  <= '0;
-      read_pointer   <= '0;
-      ram_enable     <= 1'b0;
-      ram_write      <= 1'b0;
-      ram_address    <= '0;
-      ram_write_data <= '0;
-      request_read   <= 1'b0;
-      macro_read     <= 1'b0;
+      ram_enable   <= 1'b0;
+      ram_write    <= 1'b0;
+      ram_address  <= '0;
+      request_read <= 1'b0;
+      macro_read   <= 1'b0;
     end else begin
-      if (write_now) begin
-        write_pointer <= write_pointer + 8'd1;
-        stored        <= stored + 9'd1;
-      end else if (read_now) begin
-        read_pointer <= read_pointer + 8'd1;
-        stored       <= stored - 9'd1;
-      end
-      ram_enable     <= write_now | read_now;
-      ram_write      <= write_now;
-      ram_address    <= write_now ? write_pointer : read_pointer;
-      ram_write_data <= write_record;
-      request_read   <= read_now;
-      macro_read     <= request_read;
+      ram_enable   <= write_now | read_now;
+      ram_write    <= write_now;
+      ram_address  <= write_now ? write_pointer : read_pointer;
+      request_read <= read_now;
+      macro_read   <= request_read;
     end
   end
 
@@ -210,7 +306,9 @@ module record_fifo (
   // Two entries behind the macro register, bypassed when empty. The macro register keeps its record
   // while both entries are full and the pins stall.
   logic [1:0]  buffer_held;
-  logic [63:0] buffer [2];
+  // verilator lint_off MULTIDRIVEN
+  logic [63:0] buffer [2];  // a gated clock for each entry
+  // verilator lint_on MULTIDRIVEN
   logic        out_valid;
   logic [63:0] out_record;
   logic        skid_valid;
@@ -220,41 +318,70 @@ module record_fifo (
   assign out_record = buffer_held[0] ? buffer[0] : ram_data;
   assign out_pop    = out_valid & ~skid_valid;
 
+  logic       ram_data_clk;
+  logic [1:0] buffer_load;
+  logic [1:0] buffer_clk;
+
+  assign buffer_load[0] = out_pop | (ram_data_valid & ~buffer_held[0]);
+  assign buffer_load[1] = out_pop | (ram_data_valid & buffer_held[0] & ~buffer_held[1]);
+
+  clock_gate u_ram_data_gate (
+    .clk         (clk),
+    .enable      (macro_read),
+    .test_enable (scan_en),
+    .gated_clk   (ram_data_clk)
+  );
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[i])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ram_data       <= '0;
       ram_data_valid <= 1'b0;
       buffer_held    <= '0;
-      buffer         <= '{default: '0};
       in_flight      <= '0;
     end else begin
       in_flight <= in_flight + 3'(read_now) - 3'(out_pop);
 
-      if (macro_read) begin
-        ram_data <= ram_read_data;
-      end
-
       if (out_pop) begin
-        if (buffer_held[1]) begin
-          buffer[0] <= buffer[1];
-        end else begin
-          buffer[0] <= ram_data;
-        end
-        buffer[1]      <= ram_data;
         buffer_held[0] <= buffer_held[1] | (buffer_held[0] & ram_data_valid);
         buffer_held[1] <= buffer_held[1] & ram_data_valid;
         ram_data_valid <= macro_read;
       end else begin
-        if (ram_data_valid && !buffer_held[0]) begin
-          buffer[0] <= ram_data;
-        end
-        if (ram_data_valid && buffer_held[0] && !buffer_held[1]) begin
-          buffer[1] <= ram_data;
-        end
         buffer_held[0] <= buffer_held[0] | ram_data_valid;
         buffer_held[1] <= buffer_held[1] | (buffer_held[0] & ram_data_valid);
         ram_data_valid <= macro_read | (ram_data_valid & buffer_held[1]);
       end
+    end
+  end
+
+  always_ff @(posedge ram_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_data <= '0;
+    end else begin
+      ram_data <= ram_read_data;
+    end
+  end
+
+  always_ff @(posedge buffer_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer[0] <= '0;
+    end else begin
+      buffer[0] <= (out_pop && buffer_held[1]) ? buffer[1] : ram_data;
+    end
+  end
+
+  always_ff @(posedge buffer_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer[1] <= '0;
+    end else begin
+      buffer[1] <= ram_data;
     end
   end
 

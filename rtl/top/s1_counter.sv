@@ -2,6 +2,7 @@
 module s1_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hit_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0] hit_record,    // tick and channel are used
@@ -61,23 +62,50 @@ module s1_counter (
     end
   end
 
+  logic last_tick_clk;
+  logic stage_a_clk;
+
+  clock_gate u_last_tick_gate (
+    .clk         (clk),
+    .enable      (hit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (last_tick_clk)
+  );
+
+  clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (hit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= hit_valid;
+    end
+  end
+
+  always_ff @(posedge last_tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_tick <= '0;
       last_seen <= 1'b0;
-      a_valid   <= 1'b0;
+    end else begin
+      last_tick <= hit_record[63:32];
+      last_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge stage_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_tick    <= '0;
       a_channel <= '0;
       a_step    <= '0;
     end else begin
-      a_valid <= hit_valid;
-      if (hit_valid) begin
-        last_tick <= hit_record[63:32];
-        last_seen <= 1'b1;
-        a_tick    <= hit_record[63:32];
-        a_channel <= hit_record[31:26];
-        a_step    <= step;
-      end
+      a_tick    <= hit_record[63:32];
+      a_channel <= hit_record[31:26];
+      a_step    <= step;
     end
   end
 
@@ -86,7 +114,9 @@ module s1_counter (
   // when its age at the new tick is under W. recent[a] is set when any hit came a ticks before the
   // last hit, including earlier hits of a channel that hit again.
   logic [63:0] channel_valid;
-  logic [3:0]  channel_age [64];
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0]  channel_age [64];  // a gated clock for every 16 channels
+  // verilator lint_on MULTIDRIVEN
   logic [15:0] recent;
   logic [63:0] in_window;
   logic [63:0] keep;
@@ -108,27 +138,89 @@ module s1_counter (
     recent_next = (a_step[4] ? 16'd0 : recent << a_step[3:0]) | 16'd1;
   end
 
+  // gates on a_valid, at most 64 flops each
+  logic       channel_valid_clk;
+  logic [3:0] channel_age_clk;
+  logic       b_inside_clk;
+  logic       stage_b_clk;
+
+  clock_gate u_channel_valid_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (channel_valid_clk)
+  );
+
+  for (genvar g = 0; g < 4; g++) begin : g_channel_age_gate
+    clock_gate u_channel_age_gate (
+      .clk         (clk),
+      .enable      (a_valid),
+      .test_enable (scan_en),
+      .gated_clk   (channel_age_clk[g])
+    );
+  end
+
+  clock_gate u_b_inside_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (b_inside_clk)
+  );
+
+  clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      channel_valid <= '0;
-      channel_age   <= '{default: '0};
-      recent        <= '0;
-      b_valid       <= 1'b0;
-      b_tick        <= '0;
-      b_was_in      <= 1'b0;
-      b_inside      <= '0;
+      b_valid <= 1'b0;
     end else begin
       b_valid <= a_valid;
-      if (a_valid) begin
-        for (int c = 0; c < 64; c++) begin
-          channel_valid[c] <= keep[c] | (6'(c) == a_channel);
-          channel_age[c]   <= (6'(c) == a_channel) ? 4'd0 : aged[c];
-          b_inside[c]      <= in_window[c] | (6'(c) == a_channel);
-        end
-        recent   <= recent_next;
-        b_tick   <= a_tick;
-        b_was_in <= in_window[a_channel];
+    end
+  end
+
+  always_ff @(posedge channel_valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_valid <= '0;
+    end else begin
+      for (int c = 0; c < 64; c++) begin
+        channel_valid[c] <= keep[c] | (6'(c) == a_channel);
       end
+    end
+  end
+
+  for (genvar c = 0; c < 64; c++) begin : g_channel_age
+    always_ff @(posedge channel_age_clk[c / 16] or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_age[c] <= '0;
+      end else begin
+        channel_age[c] <= (6'(c) == a_channel) ? 4'd0 : aged[c];
+      end
+    end
+  end
+
+  always_ff @(posedge b_inside_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_inside <= '0;
+    end else begin
+      for (int c = 0; c < 64; c++) begin
+        b_inside[c] <= in_window[c] | (6'(c) == a_channel);
+      end
+    end
+  end
+
+  always_ff @(posedge stage_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent   <= '0;
+      b_tick   <= '0;
+      b_was_in <= 1'b0;
+    end else begin
+      recent   <= recent_next;
+      b_tick   <= a_tick;
+      b_was_in <= in_window[a_channel];
     end
   end
 
@@ -150,15 +242,28 @@ module s1_counter (
     end
   end
 
+  logic s1_fields_clk;
+
+  clock_gate u_s1_fields_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_fields_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid  <= 1'b0;
-      s1_fields <= '0;
+      s1_valid <= 1'b0;
     end else begin
       s1_valid <= b_valid && !b_was_in && total == count_limit;
-      if (b_valid) begin
-        s1_fields <= {b_tick, count_limit, spread};
-      end
+    end
+  end
+
+  always_ff @(posedge s1_fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_fields <= '0;
+    end else begin
+      s1_fields <= {b_tick, count_limit, spread};
     end
   end
 

@@ -2,6 +2,7 @@
 module s2_assembly (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         release_hold,
   input  logic [7:0]   open_tick,
@@ -27,7 +28,6 @@ module s2_assembly (
   // to arrive before the release, so the park holds a whole tick.
   // A word two ticks ahead comes only with a release, because the finder
   // finalizes on it, and it starts a new park.
-  logic [287:0] park_data;
   logic [3:0]   park_valid;
   logic [21:0]  park_total;
   logic [17:0]  park_peak;
@@ -124,11 +124,9 @@ module s2_assembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_mask <= '0;
-      hold_data <= '0;
       hold_total <= '0;
       hold_peak <= '0;
       hold_index <= '0;
-      park_data <= '0;
       park_valid <= '0;
       park_total <= '0;
       park_peak <= '0;
@@ -142,11 +140,6 @@ module s2_assembly (
         hold_total <= next_total;
         hold_peak <= next_peak;
         hold_index <= next_index;
-        for (int w = 0; w < 4; w++) begin
-          if (word == 2'(w)) begin
-            hold_data[72*w +: 72] <= data;
-          end
-        end
       end
 
       // parked words and an early word at the release edge open the next tick
@@ -162,13 +155,6 @@ module s2_assembly (
           hold_peak <= park_peak;
           hold_index <= park_index;
         end
-        for (int w = 0; w < 4; w++) begin
-          if (early && word == 2'(w)) begin
-            hold_data[72*w +: 72] <= data;
-          end else if (park_valid[w]) begin
-            hold_data[72*w +: 72] <= park_data[72*w +: 72];
-          end
-        end
       end
 
       if (parking) begin
@@ -177,12 +163,70 @@ module s2_assembly (
         park_index <= next_index;
         for (int w = 0; w < 4; w++) begin
           if (word == 2'(w)) begin
-            park_data[72*w +: 72] <= data;
             park_valid[w] <= 1'b1;
           end
         end
       end
     end
+  end
+
+  // WORD STORAGE
+  // The exact load conditions of the held and parked words pass the lead
+  // subtract and the finder's finalize, which is too deep for a gate's
+  // enable. Each gate therefore opens on a shallow condition that covers its
+  // loads (a word arriving at its position, or a parked word that may move),
+  // and the multiplexers inside still choose exactly what each slice takes.
+  // Each gate is also open in reset, so that a reset that starts asserted
+  // reaches its flops in simulation.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    localparam int W = slice / 2;
+    localparam int LOW = 36 * (slice % 2);
+
+    logic        hold_clk;
+    logic        park_clk;
+    logic [35:0] hold_word;
+    logic [35:0] park_word;
+
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && word == 2'(W)) || park_valid[W]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    clock_gate u_park_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && word == 2'(W))),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_word <= '0;
+      end else if (!clear) begin
+        if (current && word == 2'(W)) begin
+          hold_word <= data[LOW +: 36];
+        end
+        if (release_hold) begin
+          if (early && word == 2'(W)) begin
+            hold_word <= data[LOW +: 36];
+          end else if (park_valid[W]) begin
+            hold_word <= park_word;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge park_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        park_word <= '0;
+      end else if (!clear && parking && word == 2'(W)) begin
+        park_word <= data[LOW +: 36];
+      end
+    end
+
+    assign hold_data[36*slice +: 36] = hold_word;
   end
 
 endmodule

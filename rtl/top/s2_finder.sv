@@ -2,6 +2,7 @@
 module s2_finder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   sum_valid,
   input  logic [7:0]   sum_word,
   input  logic [31:0]  sum_tick,
@@ -119,6 +120,7 @@ module s2_finder (
     s2_assembly u_assembly (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .clear        (!in_used[p] || (!open_valid && !starting)),
       .release_hold (finalize),
       .open_tick    (reference),
@@ -300,17 +302,48 @@ module s2_finder (
     if (!rst_n) begin
       moment_take <= 1'b0;
       moment_end <= 1'b0;
-      moment_x <= '0;
-      moment_y <= '0;
-      moment_zero <= '0;
-      moment_dx <= '0;
-      moment_dy <= '0;
     end else begin
       moment_take <= take_best;
       moment_end <= pulse_end;
+    end
+  end
+
+  // The moments are read only under moment_take, which follows a take_best
+  // that needs near_valid, so they load only with near_valid.
+  logic moment_zero_clk;
+  logic moment_delta_clk;
+
+  clock_gate u_moment_zero_gate (
+    .clk         (clk),
+    .enable      (near_valid),
+    .test_enable (scan_en),
+    .gated_clk   (moment_zero_clk)
+  );
+
+  clock_gate u_moment_delta_gate (
+    .clk         (clk),
+    .enable      (near_valid),
+    .test_enable (scan_en),
+    .gated_clk   (moment_delta_clk)
+  );
+
+  always_ff @(posedge moment_zero_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moment_x <= '0;
+      moment_y <= '0;
+      moment_zero <= '0;
+    end else begin
       moment_x <= near_x;
       moment_y <= near_y;
       moment_zero <= 22'(column_sum[0]) + 22'(column_sum[1]) + 22'(column_sum[2]);
+    end
+  end
+
+  always_ff @(posedge moment_delta_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moment_dx <= '0;
+      moment_dy <= '0;
+    end else begin
       moment_dx <= 21'(column_sum[2]) - 21'(column_sum[0]);
       moment_dy <= 21'(row_bottom) - 21'(row_top);
     end
@@ -335,12 +368,20 @@ module s2_finder (
 
   logic [3:0] best_x;
   logic [3:0] best_y;
+  logic       best_position_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_best_position_gate (
+    .clk         (clk),
+    .enable      (moment_take),
+    .test_enable (scan_en),
+    .gated_clk   (best_position_clk)
+  );
+
+  always_ff @(posedge best_position_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_x <= '0;
       best_y <= '0;
-    end else if (moment_take) begin
+    end else begin
       best_x <= place(moment_x, moment_zero, moment_dx);
       best_y <= place(moment_y, moment_zero, moment_dy);
     end
@@ -349,19 +390,32 @@ module s2_finder (
   // S2 OUTPUT
   // Finalize never comes in two cycles running (finalize_last), so the
   // best tick's position is settled when the end of its pulse gets here.
+  logic s2_output_clk;
+
+  clock_gate u_s2_output_gate (
+    .clk         (clk),
+    .enable      (moment_end),
+    .test_enable (scan_en),
+    .gated_clk   (s2_output_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= moment_end;
+    end
+  end
+
+  always_ff @(posedge s2_output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s2_tick <= '0;
       s2_x <= '0;
       s2_y <= '0;
     end else begin
-      s2_valid <= moment_end;
-      if (moment_end) begin
-        s2_tick <= best_tick - 32'd1;
-        s2_x <= best_x;
-        s2_y <= best_y;
-      end
+      s2_tick <= best_tick - 32'd1;
+      s2_x <= best_x;
+      s2_y <= best_y;
     end
   end
 

@@ -281,6 +281,7 @@ module trg_top (
   cmd_decoder u_cmd_decoder (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_data        (cmd_data),
@@ -318,6 +319,7 @@ module trg_top (
   merge_tree u_merge_tree (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .hit_valid      (hit_valid),
     .hit_data       (hit_data),
     .hit_time       (hit_time),
@@ -340,6 +342,7 @@ module trg_top (
   s1_counter u_s1_counter (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .hit_valid      (merged_valid),
     .hit_record     (merged_record),
     .hit_watermark  (tree_watermark),
@@ -360,6 +363,7 @@ module trg_top (
   s2_finder u_s2_finder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .sum_valid    (sum_valid),
     .sum_word     (sum_word),
     .sum_tick     (sum_tick),
@@ -381,6 +385,7 @@ module trg_top (
   pairing_engine u_pairing_engine (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .s2_valid     (s2_valid),
     .s2_tick      (s2_tick),
     .s2_x         (s2_x),
@@ -405,6 +410,7 @@ module trg_top (
   record_fifo u_record_fifo (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .readback_valid  (readback_valid),
     .readback_record (readback_record),
     .readback_taken  (readback_taken),
