@@ -44,3 +44,17 @@ if {[dict get $moved lane_clk_capture] != 50} {
   error "clock branches: [dict get $moved lane_clk_capture] capture flops found, 50 expected"
 }
 puts "clock branches: [dict get $moved lane_clk_capture] capture flops and [dict get $moved lane_clk_fifo] FIFO sinks split at lane_clk"
+
+source [file dirname [info script]]/../clock_gates.tcl
+
+# CORE TREE AND FIFO BRANCH
+# The tree builder balances a clock through its gates only when it finds the nets itself, and a list of
+# nets would leave the gated nets unbalanced. The core tree and the FIFO branch are therefore built here
+# with no list, while the capture branch is cut off, and the stage itself then builds the capture branch
+# alone from its list.
+set capture_root [$block findInst lane_clk_capture_root]
+$capture_root setDoNotTouch 0
+[$capture_root findITerm A] disconnect
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(LANE_MAX_SKEW)
+[$capture_root findITerm A] connect $root
+$capture_root setDoNotTouch 1

@@ -23,14 +23,14 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/lib/$(ma
 export ADDITIONAL_GDS = $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 # FLOORPLAN
-# The core holds the synthesized cells, their scan flops and 10% for the tree and repair at 53%, beside the
-# SRAMs and their full halos. The width plus one 38.4 um channel is ten TopMetal1 pitches of 99.84 um and a
-# whole number of Metal2 pitches, so that the straps and tracks of all four copies line up with the top's.
+# The core holds the placed cells at 53% beside the SRAMs and their full halos. The width plus one 38.4 um
+# channel is ten TopMetal1 pitches of 96.48 um and a whole number of Metal2 pitches, so that the straps and
+# tracks of all four copies line up with the top's, and it is chosen so that the block comes out at 2.5:1.
 # The height takes up the rounding to whole rows.
-export DIE_AREA = 0 0 960 1137.78
-export CORE_AREA = 4.8 3.78 955.04 1134.0
+export DIE_AREA = 0 0 926.4 1077.3
+export CORE_AREA = 4.8 3.78 921.44 1073.52
 export LANE_UTILIZATION = 53
-export LANE_STRAP_PITCH = 99.84
+export LANE_STRAP_PITCH = 96.48
 export LANE_HALO = 20
 export MAKE_TRACKS = $(LANE_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(LANE_DIR)/fastroute.tcl
@@ -68,11 +68,12 @@ export LANE_SHIFT_HOLD_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # CLOCK TREE
-# Leaves drive at most 8 sinks, the library's fanout limit. The tree is built on the two lane_clk branch
-# nets and on core_clk, and repair runs from the hook once the SDC has been read again with the tree.
+# Leaves drive at most 8 sinks, the library's fanout limit. The branch hook builds the core tree and the
+# lane FIFO branch through their clock gates, the stage then builds the capture branch from its list, and
+# repair runs from the post hook once the SDC has been read again with the tree.
 export PRE_CTS_TCL = $(LANE_DIR)/clock_branches.tcl
 export LANE_MAX_SKEW = 0.15
-export CTS_ARGS = -sink_clustering_size 8 -max_skew $(LANE_MAX_SKEW) -clk_nets {core_clk lane_clk_capture lane_clk_fifo}
+export CTS_ARGS = -sink_clustering_size 8 -max_skew $(LANE_MAX_SKEW) -clk_nets {lane_clk_capture}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/cts_repair.tcl
 

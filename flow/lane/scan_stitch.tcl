@@ -3,7 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(LANE_SCAN_CHAINS)
 set chain_limit $::env(LANE_SCAN_MAX_LENGTH)
 
-# The clock port behind a clock pin, through buffers and inverters.
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
 proc lane_clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -19,6 +19,11 @@ proc lane_clock_root {net} {
     }
     if {$driver eq ""} {
       return ""
+    }
+    set clock_input [[$driver getInst] findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set net [$clock_input getNet]
+      continue
     }
     set inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $inputs] != 1} {

@@ -1,5 +1,5 @@
 # A flop belongs to the root that its clock net reaches through buffers,
-# inverters and gates: a test mux or a port.
+# inverters, gates and clock gates: a test mux or a port.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set hop 0} {$hop < 16} {incr hop} {
@@ -18,6 +18,12 @@ proc clock_root {iterm} {
     set inst [$driver getInst]
     if {[string match *mux2* [[$inst getMaster] getName]]} {
       return [$inst getName]
+    }
+    # A clock gate passes its CLK input on.
+    set input [$inst findITerm CLK]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set net [$input getNet]
+      continue
     }
     set input ""
     foreach other [$inst getITerms] {

@@ -43,9 +43,9 @@ export TOP_ASPECT = 2.5
 # synthesized with scan flops, so the band is sized for that growth.
 export TOP_CELL_GROWTH = 1.16
 export TOP_BAND_HEIGHT ?=
-# Partition plus channel is ten strap pitches (998.4 um), which is also a
+# Partition plus channel is ten strap pitches (964.8 um), which is also a
 # whole number of 0.48 um Metal2 pitches, so every copy stays on the tracks.
-export TOP_STRAP_PITCH = 99.84
+export TOP_STRAP_PITCH = 96.48
 export TOP_COPY_PITCHES = 10
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl

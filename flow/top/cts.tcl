@@ -100,9 +100,19 @@ set_dont_touch [get_cells lane*_scan_in_delay*]
 # CORE TREE
 # The partitions' core_clk pins are balanced with their internal latency from
 # the timing views, so the top's registers end up as late as the partitions'
-# own. Leaves stay within the kit's fanout limit of 8.
-set ::top_tree_root [$core_root getName]
+# own. The tree runs from the core clock's test mux through the clock gates.
+# Leaves stay within the kit's fanout limit of 8. The lane clock nets are held
+# while the tree is built, so that each lane mux still drives its partition's
+# lane_clk pin alone.
+source [file dirname [info script]]/../clock_gates.tcl
+set lane_clock_nets [lmap lane {0 1 2 3} { mux_output u_lane${lane}_clock_mux.u_mux }]
+foreach net $lane_clock_nets {
+  $net setDoNotTouch 1
+}
 source $::env(TOP_CTS_HOOK)
+foreach net $lane_clock_nets {
+  $net setDoNotTouch 0
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
