@@ -179,3 +179,86 @@ fault check): a finder that counts a partial tick, a position that rounds
 down on the edge, an S1 window one tick too long, field 21:18 taken from each
 channel's last hit, and a live partition that reloads its counter at a mark.
 
+
+Review of the clock gating
+--------------------------
+
+Release 1.2 gates the clocks of the register banks. One reviewer, who had no
+part in the change, read only the requirements and the changed plan, and
+worked cases through the gating rules, the trees, the enable budget, the
+crossings and the power figures. The re-derived outline was not part of that
+reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - serious
+     - A 64-flop bank behind a gate leads its gate by about 0.6 ns. If the
+       tree above treated the gate's clock pin as a plain sink, the bank's
+       flops would arrive 0.6 ns late, and the flat core skew of 0.543 ns
+       (signoff-3) would become 1.17 ns against 0.7 ns.
+     - The tree builder balances each clock through its gates, taking each
+       gate's own delay and subtree as that sink's insertion, and the trees
+       are built from the clock sources with no net list, because a list of
+       nets leaves the gated nets unbalanced (0.95 ns of skew in a trial on
+       the partition). The clock reports after the tree and after routing,
+       and the own core clock check, read insertion and skew over every core
+       flop through the gates.
+     - The core clock tree check, flat across both levels at both corners,
+       in the release run.
+   * - K2
+     - moderate
+     - The enable budget of 6.4 ns left out the skew between the launching
+       register and the gated flops (up to 0.67 ns) and the 5% derate on the
+       unshared clock paths, about 5.4 ns in all. A launching register early
+       by more than a small bank's lead of 0.3 ns makes the enable a hold
+       path.
+     - The plan gives the budget of about 5.4 ns and treats the enable's
+       hold as an ordinary hold check, which the hold repair covers.
+     - Setup and hold at every gate in both modes at both corners, in the
+       sign-off command's slack check.
+   * - K3
+     - moderate
+     - A merge node's output register loads on its pop, which is the risk
+       path of the top (a head compare and the ready in one cycle). Gated on
+       the pop, it would lose 0.7 to 1.7 ns on that path, and a pop computed
+       a cycle earlier would halve the throughput or add a cycle of latency.
+     - The pop registers of the nodes stay free. The tree's output record is
+       gated on a registered valid of the final inputs, which covers every
+       pop. The plan gives the top's table and names the registers left
+       free.
+     - ``backlog`` and ``workload``: 1.0000 hits a cycle with one input
+       backlogged and with all four, and ``phases``: 3 cycles from the hit
+       port to the S1 counter.
+   * - K4
+     - minor
+     - The scan figures still counted 4,307 partition flops and 427 on the
+       longest core chain. The channel pipes' eight new compare registers
+       make 4,315 and 428.
+     - The plan gives the new counts.
+     - The floorplan check's chain lengths and the scan shift check through
+       every chain.
+   * - K5
+     - minor
+     - The lane FIFO's read word loads in 94% of the cycles, so a gate on its
+       50 flops saves about 3 flops' worth of clock edges and puts the
+       receiving register of a crossing behind an enable. The same holds for
+       the boxcar's slot counters, which load on every word.
+     - A bank is gated only when it saves 4 flops' worth of edges or more at
+       the workload's enable activity. The read word and the slot counters
+       stay free.
+     - The enable activity table of runs/power-1.rst and the partition's
+       power in the release run.
+   * - K6
+     - minor
+     - The plan showed the 30% cut for the partition only. The top keeps its
+       port and merge registers free and has a trunk of about 4 mm.
+     - The plan gives the top's table, and the run record gives the top's own
+       breakdown and its cut.
+     - The sign-off command's power check at both levels in the release run.

@@ -200,6 +200,195 @@ partition is registered on both sides, so a boundary path is one register to
 another with a wire between. The partition's port budgets leave half the period
 to each side.
 
+Clock gating
+~~~~~~~~~~~~
+
+The kit has no enable flop, so a register that loads under a condition costs a
+flop and a feedback multiplexer, and its flop takes clock power on every edge
+whether it loads or not. In release 1.1 the flops drew 47% of the partition's
+power at the typical corner and its clock tree 24%, almost all of it on the
+flops' clock pins and the tree's leaves (runs/power-1.rst). Release 1.2 gates
+the clock of every register bank that loads under a condition.
+
+* A bank is gated when it has at least 8 flops under one load condition and
+  when, at the enable activity of the sustained workload (runs/power-1.rst),
+  at least 4 flops' worth of clock edges are saved: ``n (1 - p)`` of 4 or more
+  for ``n`` flops that load in a fraction ``p`` of the cycles. The gate is
+  about half the area of one scan flop and draws about as much clock power as
+  a flop, so a smaller saving gains nothing. This keeps the lane FIFO's read
+  word (50 flops, 94% of cycles) and the boxcar's slot counters (17 flops, on
+  every word) free.
+* Every gate is a ``clock_gate`` (rtl/lib/), a wrapper around the kit's
+  integrated clock gate with test enable, ``sg13g2_slgcp_1``: a latch that is
+  open while the clock is low, and an AND gate. Its enable is exactly the
+  condition under which the bank loaded before, and the register behind it
+  loads on every edge of the gated clock. The function is unchanged in every
+  cycle.
+* A gate clocks at most 64 flops. A wider bank gets one gate for each slice
+  (an entry of a FIFO, or a field), all on the same enable.
+* The test enable of every gate is ``scan_en``. In the ``shift`` mode the gates
+  are open, so every gated flop shifts. In a capture cycle ``scan_en`` is low
+  and the gates follow their enables, so capture tests the enable logic like
+  any other logic.
+
+The partition gates 2,740 of its 4,315 flops behind 115 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - enable
+     - gates
+   * - lane_fifo
+     - entries (lane clock)
+     - 400
+     - write to that entry
+     - 8
+   * - lane_framer
+     - code, tick, expected
+     - 96
+     - code bit taken, tick load, first check of a mark
+     - 3
+   * - channel_pipe (x4)
+     - previous, peak, start and baseline contexts
+     - 4 x 240
+     - context entry of the word, or of the sample in stage 1
+     - 4 x 16
+   * - hit_fifo
+     - entries, watermark
+     - 520
+     - write to that row, new watermark
+     - 9
+   * - boxcar
+     - running sums
+     - 288
+     - word of the sums in stage C
+     - 8
+   * - lane_config
+     - threshold, enable and limit registers and their live copies
+     - 476
+     - register write, frame start
+     - 23
+
+The top gates 4,766 of its 7,545 flops behind 127 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - enable
+     - gates
+   * - cmd_decoder
+     - skid words, header fields, readback record, S2 threshold, map write fields
+     - 184
+     - skid load, header taken, readback load, register write, map start
+     - 6
+   * - merge_tree
+     - first-level and final queue slots, output record
+     - 600
+     - a record in the entry or the slot behind, a record in either final input
+     - 15
+   * - s1_counter
+     - last hit, stage A and B fields, channel valid, inside and age, S1 fields
+     - 552
+     - hit valid, stage A valid, stage B valid
+     - 10
+   * - s2_finder
+     - held and parked words of each partition's assembly
+     - 2,304
+     - a word arriving at that position, or a parked word waiting (covering, see below)
+     - 64
+   * - s2_finder
+     - moments, best position, S2 output
+     - 118
+     - neighbourhood valid, moment taken, moment end
+     - 4
+   * - pairing_engine
+     - S2 queue entries, S1 write record, list and walk state, map fields, event record
+     - 577
+     - queue push to that entry, S1 write, list read, map request and read, walk start, issue and end
+     - 18
+   * - record_fifo
+     - S1 queue, event hold, pointers, SRAM write and read data, output buffer
+     - 431
+     - queue and buffer loads, SRAM write, SRAM read
+     - 10
+
+The held and parked words of the S2 finder (2,304 flops, a third of the
+top's) load under the lead subtract of each word's tick and the finder's
+finalize, which depends on all four partitions and is far too deep for an
+enable. Their gates open instead on a shallow condition that covers every
+load (a word arriving at that position, or a parked word that may move at a
+release), and the feedback multiplexers behind the gates stay and still
+choose exactly what each word loads. A word position receives a word in
+about a quarter of the cycles, so the gates open about that often, against
+22% of the cycles for the exact loads of the held words and 1.6% for the
+parked words (runs/power-1.rst). The merge node pop
+registers, the running totals and peaks of the assembly and the best total
+stay free, because their loads depend on a same-cycle compare. A few banks
+that loaded on every cycle but are read only under a valid (the merge queue
+slots, the merge output record, the S2 moments, the S1 write record and the
+record SRAM's write data) now load only under that valid.
+
+The baseline context of a channel pipe loaded under a threshold compare and
+a pulse-limit compare, too deep for a gate's enable. Both compares now run a
+stage earlier into two registers, against the settings as they will stand in
+the next cycle, so the enable is a register and the function is unchanged.
+Every enable also holds its gate open while the bank's reset is asserted, so
+that a reset that starts asserted reaches the flops in simulation, where an
+asynchronous reset without a falling edge acts only at a clock edge. In
+hardware the reset holds the flops either way.
+
+These stay free-running:
+
+* The 50 capture flops of each lane. Their insertion, skew and capture slack
+  are the specification's, and a gate on their branch would add its own delay
+  and spread to a skew budget of 0.2 ns.
+* Every synchronizer stage (the reset synchronizers, the lane FIFO's Gray
+  pointer synchronizers and its overflow request and acknowledge), the lane
+  FIFO's pointers and the reset retiming flops. A crossing must not depend on
+  an enable, and the resolution time of a first stage must not lose a gate's
+  delay.
+* The registers next to each port of both levels. The port budgets count from
+  the mean clock arrival at the port registers, which a gate would move.
+* Registers that load on every cycle, and banks of fewer than 8 flops.
+
+Where the gates stand
+^^^^^^^^^^^^^^^^^^^^^
+
+After global placement each gate is moved to the centre of the flops that it
+clocks. The tree builder then balances each clock through its gates: a gate's
+clock pin is a sink of the core tree (or of the lane FIFO branch), a tree is
+built under its output, and the flops behind it end at the same insertion as
+the free-running ones. A gate therefore sits near the leaves, and the tree
+above it toggles on every edge while the part below it toggles only when its
+bank loads. The capture branch is built apart from the gated trees, as before.
+
+The tree builder takes each gate's own delay and the tree under it as that
+sink's insertion when it balances the tree above, so the gated flops are
+balanced against the free ones and not only the gates' clock pins. The
+balance is coarse, so the clock reports after the tree and after routing, at
+both levels, and the own core clock check read insertion and skew over every
+core flop, gated or not, flat across both levels.
+
+A gate sees the clock earlier than its flops, by its own delay and the depth
+of the tree under it: about 0.3 to 0.6 ns at the slow corner for 64 flops.
+Its enable is launched by a register that may itself be early or late within
+the skew, so an enable path at the slow corner has the period (7.5 ns) less
+the 0.25 ns uncertainty, the setup of the gate's latch (about 0.25 ns), the
+lead (up to 0.6 ns), the skew (up to 0.67 ns before derates) and the 5%
+derate on the unshared clock paths (0.1 to 0.3 ns): about 5.4 ns. Enables are
+therefore registers or a shallow decode of registers, and an enable that
+needs a long compare or a same-cycle handshake (a merge node's pop) is
+computed a cycle earlier or left as a feedback multiplexer. A launching
+register that is early by more than the gate's lead makes the gate's enable
+a hold path like any other, which the hold repair covers. The sign-off
+command times setup and hold at every gate in both modes at both corners.
+
 Crossings
 ~~~~~~~~~
 
@@ -229,8 +418,10 @@ them in the lane domain) and 16 at the top. The plan's first estimate of 8 top
 chains assumed about 3,000 flops at the top. The first synthesis of the top
 held 8,391, so the top's scan ports were widened from 48 to 56. The rebuilt S2
 finder, S1 counter and merge tree brought the top down to 7,544 flops, which
-16 chains hold at 472 at most. The partition holds 4,307 scan flops: 471 on
-the lane chain and at most 427 on each of its nine core chains.
+16 chains hold at 472 at most. The partition holds 4,315 scan flops (the
+channel pipes' eight compare registers of release 1.2 included): 471 on the
+lane chain and at most 428 on each of its nine core chains. Clock gates add
+no flops, and every gated flop stays on its domain's chains.
 
 Sizes and margins
 -----------------
@@ -328,37 +519,42 @@ first routed outline was 880 x 1,239.84 um for the partition and 3,750.72 x
 1,758.96 um for the block (2.13:1), with the partition's shape taken from the
 estimate.
 
-The partition's shape is free, so the block keeps about 2.5:1 by making the
-partitions wider and lower rather than the band taller. The outline is derived
-as follows:
+The partition's shape is free, so the block keeps about 2.5:1 by choosing the
+partitions' width rather than the band's height. Release 1.1 had a partition
+of 960 x 1,137.78 um and a block of 4,075.20 x 1,641.78 um (2.48:1). The
+clock gates of release 1.2 took out about 2,500 feedback multiplexers of the
+partition, whose placed cells fell from 53% to 47.1% of the old free area, so
+the outline was derived again:
 
-* TopMetal1 strap pitch 99.84 um (208 Metal2 pitches of 0.48 um). Ten pitches
-  give the copy pitch of 998.4 um, so every copy's straps and tracks line up
-  with the top's. A partition 960 um wide then leaves channels of 38.4 um
-  (at most 40 um allowed).
-* Partition height: its die keeps the area that 53% gives from its cells, the
-  scan swap and 10% for tree and repair beside the SRAMs with full halos
-  (about 1,091,000 um2). At 960 um that is 1,136.5 um, rounded up to 301 rows
-  of 3.78 um: 960 x 1,137.78 um, 1,092,269 um2.
-* Die width: 20.16 um of halo to the west, four partitions and three channels
-  (3,955.2 um) and the east port channel of about 100 um, 4,075.20 um in all.
-* Band: the routed top of signoff-3 held 940,420 um2 of cells against
-  811,175 um2 synthesized with scan flops, a growth of 1.16. Utilization is
-  counted, as for the partition, over the whole free area of the top: the
-  band, the strip under the partitions, the channels and the east port
-  channel, less the SRAMs and the partition row with their halos. At 53% that
-  needs a band of 482.6 um across the die, rounded up to rows 483.84 um,
-  against 472.3 um at exactly 2.5:1. The strip and the channels hold only port
-  buffers and clock multiplexers, so the band itself runs at about 57%. A band
-  at 53% alone would need about 517 um and a die of 6.84 mm2, over the goal of
-  6,700,000 um2. The top routed clean at this density (runs/outline-2.rst).
-* Die height: 20 um lift, the partitions and the band, 1,641.78 um.
+* Partition: at 53% its placed cells (about 406,000 um2 with scan flops,
+  gates, tree and repair) need a free area of about 766,000 um2 beside the
+  SRAMs with their full halos (about 213,000 um2) and the core margins.
+* Width: the block's area is nearly fixed by both levels' cells, so 2.5:1
+  fixes the die width at about the square root of 2.5 times the die area.
+  That gives a partition about 926 um wide. The TopMetal1 strap pitch is
+  96.48 um (201 Metal2 pitches of 0.48 um), and ten pitches give the copy pitch
+  of 964.8 um, so every copy's straps and tracks line up with the top's. A
+  partition 926.4 um wide then leaves channels of 38.4 um (at most 40 um
+  allowed).
+* Partition height: 1,075.9 um at that width, rounded up to 285 rows of
+  3.78 um: 926.4 x 1,077.3 um, 998,011 um2. The placed partition fills 52.9%
+  of its free area.
+* Die width: 20 um of halo to the west, four partitions and three channels
+  (3,820.8 um) and the east port channel of 100 um, 3,940.80 um on the Metal2
+  grid.
+* Band: sized by the top's outline script from the synthesized cells with
+  scan flops and the growth of 1.16 that the routed top showed, with
+  utilization counted over the whole free area of the top as before. At 53%
+  that needs 488.7 um, rounded up to rows 491.40 um, against 479.0 um at
+  exactly 2.5:1. The cut count stays at 45.5% or less at every partition
+  boundary.
+* Die height: 20 um lift, the partitions and the band, 1,588.86 um.
 
 =========== ============================ ============== ===========
 level       outline um                   die area um2   ratio
 =========== ============================ ============== ===========
-trg_lane    960 x 1,137.78               1,092,269      --
-trg_top     4,075.20 x 1,641.78          6,690,582      2.48:1
+trg_lane    926.4 x 1,077.3              998,011        --
+trg_top     3,940.80 x 1,588.86          6,261,379      2.48:1
 =========== ============================ ============== ===========
 
 The top is 2.8 times its cell estimate, most of it in the S2 finder (below).
@@ -367,7 +563,7 @@ Partition
 ~~~~~~~~~
 
 * ``u_delay_lo`` lies along the south edge, west of the lane pins, flipped so
-  that its pins face north. East of it and its halo about 230 um of the south
+  that its pins face north. East of it and its halo about 195 um of the south
   edge remain for the 74 lane and test pins and the capture cluster. ``u_delay_hi`` lies in the north-west corner with
   its pins facing south.
 * The lane pins and the capture cluster sit in the south-east corner, with
@@ -386,7 +582,7 @@ Top
   pitches, so every copy's straps line up with the top's.
 * The strip under the partitions holds the top's lane port buffers and the lane
   clock multiplexers.
-* The top band, 483.84 um tall, runs the width of the die. The first merge
+* The top band, 491.40 um tall, runs the width of the die. The first merge
   nodes sit above the boundaries between partitions 0 and 1 and between 2 and
   3. The final node, the S1 counter and the S2 finder sit near the middle. The
   pairing engine with ``u_s1_list`` and ``u_xy_map`` sits at the west end and
@@ -441,6 +637,9 @@ levels, and both levels had been routed and taken through a whole sign-off
 run. A later change to rtl/ needs a reason from a report, a review or a failing
 test, named in its commit.
 
-The frozen RTL gives the outline derived under Floorplan at 53%
-utilization: 960 x 1,137.78 um for the partition and 4,075.20 x 1,641.78 um for
-the block, within the die-area goals of 1,100,000 um2 and 6,700,000 um2.
+The frozen RTL gave an outline of 960 x 1,137.78 um for the partition and
+4,075.20 x 1,641.78 um for the block. Release 1.2 changes the RTL for the
+first time since the freeze: the clock gates, for the power that
+runs/power-1.rst measured on release 1.1. With them the outline derived under
+Floorplan is 926.4 x 1,077.3 um and 3,940.80 x 1,588.86 um, within the
+die-area goals of 1,100,000 um2 and 6,700,000 um2.
