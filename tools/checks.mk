@@ -146,6 +146,8 @@ check-top-floorplan:
 # Cell models come from the kit's Liberty functions, so that no timing model of the kit's Verilog
 # stands in the way of a zero-delay shift. The SRAMs are empty shells because no chain passes them.
 CHECK_CELL_MODELS = $(CHECK_BUILD)/models/cells.v
+# The integrated clock gate has no Liberty function, so its model is the project's own.
+CHECK_GATE_MODEL = scripts/models/sg13g2_slgcp_1.v
 CHECK_SRAM_SHELLS = $(CHECK_BUILD)/models/srams.v
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SIMULATOR = poppy sim --seed 1
@@ -169,7 +171,7 @@ check-scan: $(CHECK_CELL_MODELS) $(CHECK_SRAM_SHELLS)
 	    || { echo "FAIL scan/$$level chain reports unreadable"; failed=1; continue; }; \
 	  netlists="$(CHECK_LANE_NETLIST)"; \
 	  [ $$level = trg_top ] && netlists="$$netlists $(CHECK_TOP_NETLIST)"; \
-	  printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_SRAM_SHELLS) $$netlists +incdir+$$folder \
+	  printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_GATE_MODEL) $(CHECK_SRAM_SHELLS) $$netlists +incdir+$$folder \
 	    scripts/scan_shift/scan_shift_tb.sv > $$folder/files.f; \
 	  $(CHECK_SIMULATOR) -f $$folder/files.f --top scan_shift_tb > $$folder/run.log 2>&1; \
 	  status=$$?; \
@@ -188,7 +190,7 @@ CHECK_SRAM_MODELS = $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_
 
 check-reset-x: $(CHECK_CELL_MODELS)
 	mkdir -p $(CHECK_BUILD)/reset_x
-	printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_RESET_RTL) scripts/reset_x/reset_x_tb.sv \
+	printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODELS) $(CHECK_RESET_RTL) scripts/reset_x/reset_x_tb.sv \
 	  > $(CHECK_BUILD)/reset_x/files.f
 	$(CHECK_SIMULATOR) -f $(CHECK_BUILD)/reset_x/files.f --top reset_x_tb > $(CHECK_BUILD)/reset_x/run.log 2>&1; \
 	status=$$?; \
