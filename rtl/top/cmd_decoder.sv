@@ -104,7 +104,7 @@ module cmd_decoder (
   for (genvar i = 0; i < 2; i++) begin : g_skid_word
     clock_gate u_skid_word_gate (
       .clk         (clk),
-      .enable      (skid_word_load[i]),
+      .enable      (!rst_n || (skid_word_load[i])),
       .test_enable (scan_en),
       .gated_clk   (skid_word_clk[i])
     );
@@ -306,7 +306,7 @@ module cmd_decoder (
 
   clock_gate u_s2_threshold_gate (
     .clk         (clk),
-    .enable      (s2_threshold_load),
+    .enable      (!rst_n || (s2_threshold_load)),
     .test_enable (scan_en),
     .gated_clk   (s2_threshold_clk)
   );
@@ -349,14 +349,14 @@ module cmd_decoder (
 
   clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (header_load),
+    .enable      (!rst_n || (header_load)),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
   );
 
   clock_gate u_readback_record_gate (
     .clk         (clk),
-    .enable      (readback_load),
+    .enable      (!rst_n || (readback_load)),
     .test_enable (scan_en),
     .gated_clk   (readback_record_clk)
   );
@@ -425,7 +425,7 @@ module cmd_decoder (
 
   clock_gate u_map_fields_gate (
     .clk         (clk),
-    .enable      (map_start),
+    .enable      (!rst_n || (map_start)),
     .test_enable (scan_en),
     .gated_clk   (map_fields_clk)
   );

@@ -204,7 +204,7 @@ module merge_input_fifo #(
 
     clock_gate u_queue_record_gate (
       .clk         (clk),
-      .enable      (queue_record_load[i]),
+      .enable      (!rst_n || (queue_record_load[i])),
       .test_enable (scan_en),
       .gated_clk   (queue_record_clk[i])
     );

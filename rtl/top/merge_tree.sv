@@ -197,7 +197,7 @@ module merge_tree (
 
   clock_gate u_out_record_gate (
     .clk         (clk),
-    .enable      (out_record_load),
+    .enable      (!rst_n || (out_record_load)),
     .test_enable (scan_en),
     .gated_clk   (out_record_clk)
   );

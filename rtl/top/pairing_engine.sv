@@ -75,7 +75,7 @@ module pairing_engine (
   for (genvar i = 0; i < 4; i++) begin : g_queue_entry
     clock_gate u_queue_entry_gate (
       .clk         (clk),
-      .enable      (queue_push && queue_write == 2'(i)),
+      .enable      (!rst_n || (queue_push && queue_write == 2'(i))),
       .test_enable (scan_en),
       .gated_clk   (queue_entry_clk[i])
     );
@@ -96,7 +96,7 @@ module pairing_engine (
 
   clock_gate u_s2_drops_gate (
     .clk         (clk),
-    .enable      (s2_drops_load),
+    .enable      (!rst_n || (s2_drops_load)),
     .test_enable (scan_en),
     .gated_clk   (s2_drops_clk)
   );
@@ -131,7 +131,7 @@ module pairing_engine (
   // only with s1_valid.
   clock_gate u_s1_write_record_gate (
     .clk         (clk),
-    .enable      (s1_valid),
+    .enable      (!rst_n || (s1_valid)),
     .test_enable (scan_en),
     .gated_clk   (s1_write_record_clk)
   );
@@ -170,21 +170,21 @@ module pairing_engine (
 
   clock_gate u_list_pointer_gate (
     .clk         (clk),
-    .enable      (s1_write),
+    .enable      (!rst_n || (s1_write)),
     .test_enable (scan_en),
     .gated_clk   (list_pointer_clk)
   );
 
   clock_gate u_s1_count_gate (
     .clk         (clk),
-    .enable      (s1_write && s1_count != 9'd256),
+    .enable      (!rst_n || (s1_write && s1_count != 9'd256)),
     .test_enable (scan_en),
     .gated_clk   (s1_count_clk)
   );
 
   clock_gate u_list_tick_gate (
     .clk         (clk),
-    .enable      (list_read_1),
+    .enable      (!rst_n || (list_read_1)),
     .test_enable (scan_en),
     .gated_clk   (list_tick_clk)
   );
@@ -255,14 +255,14 @@ module pairing_engine (
 
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (map_request),
+    .enable      (!rst_n || (map_request)),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
   clock_gate u_map_data_gate (
     .clk         (clk),
-    .enable      (engine_read_1 || (command_read_1 && !command_write)),
+    .enable      (!rst_n || (engine_read_1 || (command_read_1 && !command_write))),
     .test_enable (scan_en),
     .gated_clk   (map_data_clk)
   );
@@ -364,49 +364,49 @@ module pairing_engine (
 
   clock_gate u_walk_tick_gate (
     .clk         (clk),
-    .enable      (walk_tick_load),
+    .enable      (!rst_n || (walk_tick_load)),
     .test_enable (scan_en),
     .gated_clk   (walk_tick_clk)
   );
 
   clock_gate u_walk_limits_gate (
     .clk         (clk),
-    .enable      (walk_limits_load),
+    .enable      (!rst_n || (walk_limits_load)),
     .test_enable (scan_en),
     .gated_clk   (walk_limits_clk)
   );
 
   clock_gate u_walk_start_gate (
     .clk         (clk),
-    .enable      (walk_start_load),
+    .enable      (!rst_n || (walk_start_load)),
     .test_enable (scan_en),
     .gated_clk   (walk_start_clk)
   );
 
   clock_gate u_walk_issued_gate (
     .clk         (clk),
-    .enable      (walk_issued_load),
+    .enable      (!rst_n || (walk_issued_load)),
     .test_enable (scan_en),
     .gated_clk   (walk_issued_clk)
   );
 
   clock_gate u_walk_room_gate (
     .clk         (clk),
-    .enable      (walk_room_load),
+    .enable      (!rst_n || (walk_room_load)),
     .test_enable (scan_en),
     .gated_clk   (walk_room_clk)
   );
 
   clock_gate u_age_gate (
     .clk         (clk),
-    .enable      (list_read_2),
+    .enable      (!rst_n || (list_read_2)),
     .test_enable (scan_en),
     .gated_clk   (age_clk)
   );
 
   clock_gate u_event_record_gate (
     .clk         (clk),
-    .enable      (walk_finished),
+    .enable      (!rst_n || (walk_finished)),
     .test_enable (scan_en),
     .gated_clk   (event_record_clk)
   );

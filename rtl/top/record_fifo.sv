@@ -130,7 +130,7 @@ module record_fifo (
   for (genvar i = 0; i < S1_DEPTH; i++) begin : g_s1_queue
     clock_gate u_s1_queue_gate (
       .clk         (clk),
-      .enable      (s1_queue_load[i]),
+      .enable      (!rst_n || (s1_queue_load[i])),
       .test_enable (scan_en),
       .gated_clk   (s1_queue_clk[i])
     );
@@ -149,7 +149,7 @@ module record_fifo (
 
   clock_gate u_event_hold_gate (
     .clk         (clk),
-    .enable      (event_valid && !event_held),
+    .enable      (!rst_n || (event_valid && !event_held)),
     .test_enable (scan_en),
     .gated_clk   (event_hold_clk)
   );
@@ -216,21 +216,21 @@ module record_fifo (
 
   clock_gate u_stored_gate (
     .clk         (clk),
-    .enable      (write_now | read_now),
+    .enable      (!rst_n || (write_now | read_now)),
     .test_enable (scan_en),
     .gated_clk   (stored_clk)
   );
 
   clock_gate u_write_pointer_gate (
     .clk         (clk),
-    .enable      (write_now),
+    .enable      (!rst_n || (write_now)),
     .test_enable (scan_en),
     .gated_clk   (write_pointer_clk)
   );
 
   clock_gate u_read_pointer_gate (
     .clk         (clk),
-    .enable      (read_now),
+    .enable      (!rst_n || (read_now)),
     .test_enable (scan_en),
     .gated_clk   (read_pointer_clk)
   );
@@ -238,7 +238,7 @@ module record_fifo (
   // The macro takes the write data only in a write cycle.
   clock_gate u_ram_write_data_gate (
     .clk         (clk),
-    .enable      (write_now),
+    .enable      (!rst_n || (write_now)),
     .test_enable (scan_en),
     .gated_clk   (ram_write_data_clk)
   );
@@ -327,7 +327,7 @@ module record_fifo (
 
   clock_gate u_ram_data_gate (
     .clk         (clk),
-    .enable      (macro_read),
+    .enable      (!rst_n || (macro_read)),
     .test_enable (scan_en),
     .gated_clk   (ram_data_clk)
   );
@@ -335,7 +335,7 @@ module record_fifo (
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     clock_gate u_buffer_gate (
       .clk         (clk),
-      .enable      (buffer_load[i]),
+      .enable      (!rst_n || (buffer_load[i])),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk[i])
     );

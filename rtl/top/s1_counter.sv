@@ -67,14 +67,14 @@ module s1_counter (
 
   clock_gate u_last_tick_gate (
     .clk         (clk),
-    .enable      (hit_valid),
+    .enable      (!rst_n || (hit_valid)),
     .test_enable (scan_en),
     .gated_clk   (last_tick_clk)
   );
 
   clock_gate u_stage_a_gate (
     .clk         (clk),
-    .enable      (hit_valid),
+    .enable      (!rst_n || (hit_valid)),
     .test_enable (scan_en),
     .gated_clk   (stage_a_clk)
   );
@@ -146,7 +146,7 @@ module s1_counter (
 
   clock_gate u_channel_valid_gate (
     .clk         (clk),
-    .enable      (a_valid),
+    .enable      (!rst_n || (a_valid)),
     .test_enable (scan_en),
     .gated_clk   (channel_valid_clk)
   );
@@ -154,7 +154,7 @@ module s1_counter (
   for (genvar g = 0; g < 4; g++) begin : g_channel_age_gate
     clock_gate u_channel_age_gate (
       .clk         (clk),
-      .enable      (a_valid),
+      .enable      (!rst_n || (a_valid)),
       .test_enable (scan_en),
       .gated_clk   (channel_age_clk[g])
     );
@@ -162,14 +162,14 @@ module s1_counter (
 
   clock_gate u_b_inside_gate (
     .clk         (clk),
-    .enable      (a_valid),
+    .enable      (!rst_n || (a_valid)),
     .test_enable (scan_en),
     .gated_clk   (b_inside_clk)
   );
 
   clock_gate u_stage_b_gate (
     .clk         (clk),
-    .enable      (a_valid),
+    .enable      (!rst_n || (a_valid)),
     .test_enable (scan_en),
     .gated_clk   (stage_b_clk)
   );
@@ -246,7 +246,7 @@ module s1_counter (
 
   clock_gate u_s1_fields_gate (
     .clk         (clk),
-    .enable      (b_valid),
+    .enable      (!rst_n || (b_valid)),
     .test_enable (scan_en),
     .gated_clk   (s1_fields_clk)
   );

@@ -315,14 +315,14 @@ module s2_finder (
 
   clock_gate u_moment_zero_gate (
     .clk         (clk),
-    .enable      (near_valid),
+    .enable      (!rst_n || (near_valid)),
     .test_enable (scan_en),
     .gated_clk   (moment_zero_clk)
   );
 
   clock_gate u_moment_delta_gate (
     .clk         (clk),
-    .enable      (near_valid),
+    .enable      (!rst_n || (near_valid)),
     .test_enable (scan_en),
     .gated_clk   (moment_delta_clk)
   );
@@ -372,7 +372,7 @@ module s2_finder (
 
   clock_gate u_best_position_gate (
     .clk         (clk),
-    .enable      (moment_take),
+    .enable      (!rst_n || (moment_take)),
     .test_enable (scan_en),
     .gated_clk   (best_position_clk)
   );
@@ -394,7 +394,7 @@ module s2_finder (
 
   clock_gate u_s2_output_gate (
     .clk         (clk),
-    .enable      (moment_end),
+    .enable      (!rst_n || (moment_end)),
     .test_enable (scan_en),
     .gated_clk   (s2_output_clk)
   );
