@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../reset_drivers.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 

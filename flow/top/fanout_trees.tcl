@@ -3,6 +3,9 @@ set db [ord::get_db]
 
 # HIGH FANOUT NETS
 # The scan enable and the retimed core resets each reach thousands of pins.
+# The reset trees' leaves are strong and drive fewer pins, because switching
+# neighbours could flip a longer leaf net of a weaker buffer, and a glitch on
+# a reset clears registers.
 # Left to the repair they become long buffer chains (the first placement lost
 # 2.62 ns of recovery on the reset), so each gets a tree by location here,
 # before the repair of the placed design.
@@ -101,11 +104,11 @@ foreach root [tree_roots] {
   }
   set loads [llength $sinks]
   set level 0
-  set fanout $leaf_fanout
+  set fanout [expr {$tree_index > 0 ? $::env(TOP_RESET_LEAF_FANOUT) : $leaf_fanout}]
   set counts {}
   set tree {}
   while {[llength $sinks] > $branch_fanout} {
-    set master [$db findMaster [expr {$level ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    set master [$db findMaster [expr {$level || $tree_index > 0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
     set next {}
     set index 0
     foreach group [split_groups $sinks $fanout] {

@@ -8,6 +8,9 @@ source [file dirname [info script]]/corner_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(TOP_BUILD)/route
 
+# RESET AND SRAM INPUT DRIVERS
+source [file dirname [info script]]/../reset_drivers.tcl
+
 # PARTITION DIODES
 source [file dirname [info script]]/partition_diodes.tcl
 global_connect
