@@ -197,11 +197,47 @@ check-reset-x: $(CHECK_CELL_MODELS)
 	grep -E -A1 '^(PASS|FAIL) |^reset x|^ERROR' $(CHECK_BUILD)/reset_x/run.log || { tail -10 $(CHECK_BUILD)/reset_x/run.log; echo "FAIL reset_x no result"; exit 1; }; \
 	exit $$status
 
+# CROSSTALK ON RESETS AND SRAM INPUTS
+# The layout tool's own estimate, in a scratch design repair on each level's final database, of the nets
+# ahead of set or reset pins or into blocks that switching neighbours could flip. It prints a count
+# (RSZ-9970) only when it finds one, so a run that reached the end of the repair and printed none counts
+# zero, and a run that did not reach it fails.
+CHECK_LANE_ODB ?= build/lane/orfs/results/ihp-sg13g2/trg_lane/base/6_final.odb
+CHECK_TOP_ODB ?= build/top/results/ihp-sg13g2/trg_top/base/6_final.odb
+CHECK_CROSSTALK_MAX ?= 0
+
+.PHONY: check-crosstalk
+check-crosstalk:
+	@mkdir -p $(CHECK_BUILD)/crosstalk; \
+	failed=0; \
+	for level in trg_lane trg_top; do \
+	  log=$(CHECK_BUILD)/crosstalk/$$level.log; \
+	  if [ $$level = trg_lane ]; then \
+	    odb=$(CHECK_LANE_ODB); macros="RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist"; libs=""; \
+	  else \
+	    odb=$(CHECK_TOP_ODB); macros="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist"; libs=$(CHECK_LANE_LIB); \
+	  fi; \
+	  CROSSTALK_ODB=$$odb CROSSTALK_SDC=$${odb%.odb}.sdc CROSSTALK_MACROS="$$macros" CROSSTALK_LIBS="$$libs" \
+	  $(CHECK_TIMER) tools/crosstalk.tcl > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || ! grep -q 'repair_design: wall' $$log; then \
+	    echo "FAIL crosstalk/$$level the scratch repair did not finish (see $$log)"; failed=1; continue; \
+	  fi; \
+	  count=$$(sed -n 's/.*RSZ-9970\] Found \([0-9]*\) net.*/\1/p' $$log | tail -1); \
+	  count=$${count:-0}; \
+	  grep '^crosstalk ' $$log | head -5; \
+	  if [ $$count -gt $(CHECK_CROSSTALK_MAX) ]; then \
+	    echo "FAIL crosstalk/$$level $$count nets that switching neighbours could flip (at most $(CHECK_CROSSTALK_MAX))"; failed=1; \
+	  else \
+	    echo "PASS crosstalk/$$level $$count nets that switching neighbours could flip"; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # ALL OWN CHECKS
 # Every check runs even when one before it fails, and the target fails if any did.
 check-own:
 	@failed=""; \
-	for target in check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x; do \
+	for target in check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x check-crosstalk; do \
 	  $(CHECK_AGAIN) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
