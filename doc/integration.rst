@@ -12,8 +12,11 @@ and in the registers is in the Marudi-TRG interface specification, and the
 structure and the derivation of the sizes are in the Marudi-TRG design plan
 (Floorplan).
 
-The figures below come from release-2, the release run of version 1.1
-(commit c1badbc), unless a row names another run.
+The figures below come from signoff-6, the recorded sign-off run of version
+1.2 with its clock gating and new outline, unless a row names another run.
+Version 1.2 is not released yet: its release run is still to come. Figures of
+release-2, the release run of version 1.1 (commit c1badbc), are named as
+such.
 
 Outline and pins
 ----------------
@@ -21,14 +24,14 @@ Outline and pins
 =========================== ===================================
 item                        value
 =========================== ===================================
-block outline               4,075.20 x 1,641.78 um (2.48:1)
-partition outline           960 x 1,137.78 um
-partition pitch             998.4 um, channels of 38.4 um
-TopMetal1 strap pitch       99.84 um
+block outline               3,940.80 x 1,585.08 um (2.49:1)
+partition outline           926.4 x 1,077.3 um
+partition pitch             964.8 um, channels of 38.4 um
+TopMetal1 strap pitch       96.48 um
 =========================== ===================================
 
 The partitions stand about 20 um above the south edge and about 20 um from the
-west edge. The top's band, 483.84 um tall, spans the die above them, and a
+west edge. The top's band, 487.62 um tall, spans the die above them, and a
 channel of about 100 um east of partition 3 holds the registers of the command
 and record streams. The block's LEF gives the outline and the pin shapes to the
 grid, so no coordinates are repeated here.
@@ -65,7 +68,7 @@ Supply
 
 The block has one supply pair, VDD and VSS, on TopMetal1 straps that run north
 to south over the full height of the die. Each strap is 5.0 um wide, the straps
-of each net repeat every 99.84 um, and a VSS strap lies 49.92 um east of each
+of each net repeat every 96.48 um, and a VSS strap lies 48.24 um east of each
 VDD strap. Over the partitions the straps are the partitions' supply pins.
 The top takes its strap positions from partition 0, and because the partition
 pitch is ten strap pitches, the other copies land on the same grid. The top
@@ -93,12 +96,12 @@ The block's figures come from the IR check of the sign-off run at each level,
 a static analysis at 1.20 V with the power of the workload (see Power) and ideal
 supplies on all TopMetal1 pin shapes of the level.
 
-=========== ====== ==============================
-level       limit  release-2
-=========== ====== ==============================
-trg_lane    1.5%   0.112% (1.34 mV)
-trg_top     1.5%   0.082% (0.99 mV)
-=========== ====== ==============================
+=========== ====== ============================== ==============================
+level       limit  signoff-6                      release-2 (version 1.1)
+=========== ====== ============================== ==============================
+trg_lane    1.5%   0.064% (0.77 mV)               0.112% (1.34 mV)
+trg_top     1.5%   0.106% (1.27 mV)               0.082% (0.99 mV)
+=========== ====== ============================== ==============================
 
 Power
 -----
@@ -110,12 +113,19 @@ kept busy. The activity comes from a simulation without cell delays, so glitch
 power is left out. The block's figure counts each partition with the figure of
 the partition's run.
 
-================================ ==============
-figure                           release-2
-================================ ==============
-block, with its four partitions  300.3 mW
-one partition                    58.9 mW
-================================ ==============
+================================ ============== ========================
+figure                           signoff-6      release-2 (version 1.1)
+================================ ============== ========================
+block, with its four partitions  200.7 mW       300.3 mW
+one partition                    40.7 mW        58.9 mW
+the top's own cells              37.8 mW        64.9 mW
+================================ ============== ========================
+
+Version 1.2 gates the clocks of the register banks. A gated bank's clock runs
+only in the cycles in which the bank loads, so the power follows the load
+activity of the workload more closely than in version 1.1, and a workload
+that loads the banks more often (for example with hits on every channel in
+every tick) draws more.
 
 Clocks and test modes
 ---------------------
@@ -284,7 +294,10 @@ The stream and scan budgets count from the mean arrival of their clock at the
 block's registers, not from the clock pin. The Liberty models carry the block's
 clock insertion in their arcs, so SoC timing against the models needs no
 correction. The latest core clock arrival, flat across both levels, is
-3.575 ns at the slow corner and 1.587 ns at the fast corner in release-2.
+3.143 ns at the slow corner and 1.425 ns at the fast corner in signoff-6
+(3.575 ns and 1.587 ns in release-2). The clock gates stand inside the
+block's trees, so the SoC sees no gated clock at a pin, and the scan enable
+opens every gate in the shift mode.
 
 In the func mode the scan ports are also timed, with the stream budgets (chain 0
 of each partition against its lane clock), and in the shift mode the functional

@@ -545,16 +545,16 @@ the outline was derived again:
 * Band: sized by the top's outline script from the synthesized cells with
   scan flops and the growth of 1.16 that the routed top showed, with
   utilization counted over the whole free area of the top as before. At 53%
-  that needs 488.7 um, rounded up to rows 491.40 um, against 479.0 um at
-  exactly 2.5:1. The cut count stays at 45.5% or less at every partition
+  that needs 487.5 um, rounded up to rows 487.62 um, against 479.0 um at
+  exactly 2.5:1. The cut count stays at 46.1% or less at every partition
   boundary.
-* Die height: 20 um lift, the partitions and the band, 1,588.86 um.
+* Die height: 20 um lift, the partitions and the band, 1,585.08 um.
 
 =========== ============================ ============== ===========
 level       outline um                   die area um2   ratio
 =========== ============================ ============== ===========
 trg_lane    926.4 x 1,077.3              998,011        --
-trg_top     3,940.80 x 1,588.86          6,261,379      2.48:1
+trg_top     3,940.80 x 1,585.08          6,246,483      2.49:1
 =========== ============================ ============== ===========
 
 The top is 2.8 times its cell estimate, most of it in the S2 finder (below).
@@ -582,7 +582,7 @@ Top
   pitches, so every copy's straps line up with the top's.
 * The strip under the partitions holds the top's lane port buffers and the lane
   clock multiplexers.
-* The top band, 491.40 um tall, runs the width of the die. The first merge
+* The top band, 487.62 um tall, runs the width of the die. The first merge
   nodes sit above the boundaries between partitions 0 and 1 and between 2 and
   3. The final node, the S1 counter and the S2 finder sit near the middle. The
   pairing engine with ``u_s1_list`` and ``u_xy_map`` sits at the west end and
@@ -641,5 +641,5 @@ The frozen RTL gave an outline of 960 x 1,137.78 um for the partition and
 4,075.20 x 1,641.78 um for the block. Release 1.2 changes the RTL for the
 first time since the freeze: the clock gates, for the power that
 runs/power-1.rst measured on release 1.1. With them the outline derived under
-Floorplan is 926.4 x 1,077.3 um and 3,940.80 x 1,588.86 um, within the
+Floorplan is 926.4 x 1,077.3 um and 3,940.80 x 1,585.08 um, within the
 die-area goals of 1,100,000 um2 and 6,700,000 um2.

@@ -11,50 +11,66 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The design is **signed off** at commit c1badbc, tagged v1.1: one
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS
-at both levels, with the record compared and nothing open, and every own
-check of the project passed (runs/release-2.rst). Release 1.1 differs from
-1.0 (commit 119b1ca, tagged v1.0, runs/release-1.rst) only in how the
-partition's shift constraints carry the test clock window, and in the layout
-that follows from it. The kit's extra DRC rules and its density rules are
-outside that run (see Open).
+The latest signed-off release is 1.1: one `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of its commit gave SIGNOFF PASS at both levels, with the
+record compared and nothing open, and every own check of the project passed.
+The kit's extra DRC rules and its density rules are outside that run (see
+Open). Version 1.2 on main gates the clocks of the register banks for power:
+its recorded sign-off run (signoff-6) gave SIGNOFF PASS on the partition and
+power 30.8% under release 1.1 in the partition and 33.2% in the block, but it
+is not released. The top's own floorplan check and its crosstalk count still
+fail (signoff/pending), and the release run has not been made.
+
+## Releases
+
+| release | commit | sign-off run | change |
+|---|---|---|---|
+| 1.0 | 119b1ca | runs/release-1.rst | first release |
+| 1.1 | c1badbc | runs/release-2.rst | test clock window carried as clock uncertainty in the partition's shift constraints, and the layout that follows from it |
+| 1.2 | not released (recorded in signoff-6) | -- | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs |
 
 ## Targets and results
 
-Figures from the run named in the last column (records in runs/). Timing is
-from the sign-off command at the slow (1.08 V, 125 C) and fast corners with
-extracted parasitics, 5% derates and the specification's uncertainty, in both
-modes, unless the row says otherwise. The RTL is frozen at commit ed3b228.
+Figures of version 1.2 from its recorded sign-off run signoff-6 (records in
+runs/), with release 1.1 (run release-2) in brackets where a figure moved.
+Timing is from the sign-off command at the slow (1.08 V, 125 C) and fast
+corners with extracted parasitics, 5% derates and the specification's
+uncertainty, in both modes, unless the row says otherwise. Power is the
+sign-off command's power check at the typical corner on the bench's
+workload run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition cells | 17,000 (estimate) | 19,083 logic cells, 4,307 flops | release-2 |
-| top cells | 15,000 (estimate) | 42,127 logic cells, 7,545 flops (2.8 times the estimate) | release-2 |
+| power, partition | 30% under release 1.1 (58.9 mW) | 40.74 mW, 30.8% under | signoff-6 |
+| power, block | 30% under release 1.1 (300.3 mW) | 200.7 mW, 33.2% under (top's own cells 37.8 mW, against 64.9 mW) | signoff-6 |
+| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,740 of 4,315 flops behind 115 gates (partition), 4,766 of 7,545 behind 127 (top) | signoff-6 |
+| partition cells | 17,000 (estimate) | 14,302 logic cells, 4,315 flops [19,083 and 4,307] | signoff-6 |
+| top cells | 15,000 (estimate) | 39,655 logic cells, 7,545 flops [42,127], 2.6 times the estimate | signoff-6 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 4,075.20 x 1,641.78 um (2.48:1), 53.1% (band 56.1%) | release-2 |
-| block die area | at most 6,700,000 um2 | 6,690,582 um2 | release-2 |
-| partition outline | at most 1,100,000 um2, 53% | 960 x 1,137.78 um, 1,092,269 um2 | release-2 |
-| channels between partitions | at most 40 um | 38.4 um | release-2 |
-| setup slack, partition | 0 or more | +0.573 ns | release-2 |
-| hold slack, partition | 0 or more | +0.118 ns (func and shift, fast) | release-2 |
-| setup slack, top | 0 or more | +0.384 ns | release-2 |
-| hold slack, top | 0 or more | +0.162 ns | release-2 |
-| flat timing across both levels | 0 or more | func: setup +0.383 ns (slow), hold +0.091 ns (fast); shift: hold +0.202 ns (slow), +0.091 ns (fast) | release-2 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.634 ns, hold 0.429 ns slow; 0.635 / 0.636 ns fast | release-2 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.861 ns slow, 0.362 ns fast | release-2 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns | 0.005 ns slow, 0.003 ns fast | release-2 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns | 0.127 ns slow, 0.047 ns fast | release-2 (runs/lane_table.rst) |
-| core clock insertion, flat | at most 5.1 ns | 3.575 ns slow, 1.587 ns fast | release-2 |
-| core clock skew, flat | 0.7 ns | 0.258 ns slow, 0.222 ns fast | release-2 |
-| hit port to S1 counter | at most 5 cycles | 3 | release-2 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-2 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | release-2 |
-| static IR drop | 1.5% a level | 0.112% partition, 0.082% top | release-2 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-2 |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 12.1 ps (within 1%) | release-2 |
-| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.1% / 98.0% top | release-2 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 30 of 30 and 16 of 20 top | release-2 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,585.08 um (2.49:1); routed top at 57.8% (band 62.6%), over the 53% window (see Open) | signoff-6 |
+| block die area | at most 6,700,000 um2 | 6,246,483 um2 [6,690,582] | signoff-6 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2 [1,092,269], 52.9% | signoff-6 |
+| channels between partitions | at most 40 um | 38.4 um | signoff-6 |
+| setup slack, partition | 0 or more | +0.240 ns [+0.573] | signoff-6 |
+| hold slack, partition | 0 or more | +0.091 ns (fast) [+0.118] | signoff-6 |
+| setup slack, top | 0 or more | +0.324 ns [+0.384] | signoff-6 |
+| hold slack, top | 0 or more | +0.160 ns [+0.162] | signoff-6 |
+| flat timing across both levels | 0 or more | func: setup +0.239 ns (slow), hold +0.091 ns (fast); shift: hold +0.297 ns (slow), +0.091 ns (fast) | signoff-6 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.594 ns, hold 0.385 ns slow; 0.628 / 0.617 ns fast | signoff-6 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.953 ns slow, 0.409 ns fast [0.861, 0.362] | signoff-6 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns | 0.104 ns slow, 0.046 ns fast [0.005, 0.003] | signoff-6 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns | 0.284 ns slow, 0.110 ns fast [0.127, 0.047] | signoff-6 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 3.143 ns slow, 1.425 ns fast [3.575, 1.587] | signoff-6 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.452 ns slow, 0.192 ns fast [0.258, 0.222] | signoff-6 |
+| hit port to S1 counter | at most 5 cycles | 3 | signoff-6 (bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-6 (bench) |
+| scan chains | at most 500 flops | 471 (partition), 471 (top), all 66 shifted through | signoff-6 |
+| static IR drop | 1.5% a level | 0.064% partition, 0.106% top [0.112%, 0.082%] | signoff-6 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-6 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 1 at the top | signoff-6 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.4 ps (within 1%) | signoff-6 |
+| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.2% / 98.0% top | signoff-6 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 29 of 30 and 16 of 20 top | signoff-6 |
 
 ## Status
 
@@ -64,10 +80,21 @@ Closed:
   derived sizes (doc/plan.rst), design review with the review of the changes
   (doc/design_review.rst), and integration notes (doc/integration.rst).
 - Full RTL of both levels with all 11 SRAMs behind wrappers, frozen at commit
-  ed3b228 and unchanged since.
+  ed3b228 and changed since only for release 1.2's clock gating.
 - Testbench and reference model: twelve runs, every record checked, with the
   directed cases of the design review, each seen to fail on a planted fault.
-- Outline at 2.48:1 within both die-area goals, and the test clock budgeted
+  The bench passes unchanged on the gated design.
+- Clock gating (release 1.2): every register bank of 8 flops or more that
+  loads under a condition and saves at least 4 flops' worth of clock edges is
+  gated behind the clock gate wrapper, with scan_en as its test enable. The
+  plan change was reviewed (doc/design_review.rst, K1 to K6). Both trees are
+  built through the gates, the outline was derived again at 53%, and the power
+  at the typical corner fell by 30.8% in the partition and 33.2% in the block
+  (runs/signoff-6.rst, runs/gating-1.rst).
+- Reset nets and the inputs of the SRAMs and partitions get strong drivers
+  before routing, and the layout tool's estimate finds no net in the
+  partition that switching neighbours could flip (check-crosstalk).
+- Outline at 2.49:1 within both die-area goals, and the test clock budgeted
   between the levels, so that flat timing passes in both modes. The window of
   the test clock stands in the partition's shift constraints as clock
   uncertainty on the lane FIFO's crossing flops, with no timing exception
@@ -77,24 +104,57 @@ Closed:
 
 Open:
 
+- Release 1.2 is not released. Its recorded sign-off run (signoff-6) passed,
+  and the release run from a clean checkout with build/ empty, the faults run
+  of the own checks on it and the kit's extra DRC rules on its GDS are still
+  to come.
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
-  the released GDS carries no metal fill. Run alone on the GDS of release
-  1.1, the extra rules found nothing on the partition. On the top, the grid
-  table gave 1,536 off-grid Metal1 pin shapes inside the kit's single-port
-  SRAMs, which come from the kit's own SRAM layout, and the extra rules had
-  not finished after 3 h 50 min, so they stay unchecked on the 1.1 top (the
-  1.0 top gave none, runs/drc-extra-1.rst; runs/drc-extra-2.rst). The
-  density rules fail on every metal layer and on
-  Activ. The integration notes say what the SoC's fill must cover.
+  the GDS carries no metal fill. Run alone on the GDS of release 1.1, the
+  extra rules found nothing on the partition, and on the top they had not
+  finished after 3 h 50 min, so they stay unchecked on the 1.1 top (the 1.0
+  top gave none, runs/drc-extra-1.rst; runs/drc-extra-2.rst). On the GDS of
+  signoff-6 a run of the extra rules in 60 parallel windows of the top
+  (scripts/drc_extra.py) had finished 11 windows after 52 minutes and was
+  stopped, so the extra rules are unchecked on version 1.2 at both levels.
+  The density rules fail on every metal layer and on Activ. The integration
+  notes say what the SoC's fill must cover.
+- The routed top fills 57.8% of its free area (band 62.6%), over the top
+  floorplan check's window of 53% +/- 3 (signoff-6). The outline assumes the
+  cell growth of 1.16 from placement to route that release 1.1 showed, and the
+  strong reset drivers and the reset trees' leaves of 4 pins grew the routed
+  cells by 1.27. The outline must be derived again with that growth, which
+  gives a die of about 6.4 mm2.
+- One net at the top that switching neighbours could flip (check-crosstalk on
+  signoff-6): a partition input whose hold pad, a buffer of unit strength that
+  the route-stage hold repair adds about 940 um from the pin, drives the long
+  wire. The partition has none.
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
-- The top is 2.8 times its cell estimate (42,127 logic cells). The S2 finder
-  alone has about 21,000, most of them the registers and multiplexers that
-  hold the 64 slow sums of a tick.
+- The top is 2.6 times its cell estimate (39,655 logic cells). The S2 finder
+  alone has about 22,000, most of them the registers and multiplexers that
+  hold the 64 slow sums of a tick. Their clock gates take covering enables,
+  so their multiplexers stay.
 - A lane that stops for less than its 16-cycle watchdog stays live with its
   ticks behind until the SoC resets it (design review V1).
+- The kit's SRAM layouts hold 1,536 Metal1 pin shapes off the 5 nm grid
+  (metal1_pin_Offgrid of the kit's grid table: 1,024 in
+  RM_IHPSG13_1P_256x64_c2_bm_bist and 512 in RM_IHPSG13_1P_256x32_c2_bm_bist).
+  The flow cannot mend them, and the sign-off DRC passes.
+- Timing at the typical corner is judged by the sign-off command only. The
+  own checks (flat timing, lane table, core clock, clock window) run at the
+  slow and fast corners.
+- Surviving mutants with no better test yet. The bench is held unchanged
+  while the clock gating is built, so they get their tests in the next
+  functional change. Release 1.1 (runs/reports/): 4, 25, 92 and 110 of the
+  partition and 94, 100, 101 and 108 of the top. Version 1.2 (signoff-6): 19,
+  28, 93 and 100 of the partition (100 is in a gate's enable) and 12, 95, 99
+  (in a covering enable of the S2 assembly), 100 (in a gate's enable) and 104
+  of the top.
+- The own crosstalk check was seen to fail on the first gated layout (2 nets
+  in the partition, 3 at the top), but check-routed-faults has no bad input
+  for it yet.
 
 ## Building the design and its views
 
@@ -103,6 +163,7 @@ Open:
     make views       # the hand-off views of both levels under build/views, with a manifest
     make check-views # each level's LEF and Liberty timed in a wrapper against flat routed timing
     make check-routed-faults   # after make signoff: each own check run once on its bad input
+    make check-crosstalk       # after make signoff: nets that switching neighbours could flip, both levels
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, takes the lane partition from RTL through placement
@@ -115,7 +176,8 @@ project's own checks on the routed data: flat timing across both levels in
 both modes, the lane table (runs/lane_table.rst, written by
 scripts/lane_table.tcl), the core clock tree, the clock window at the
 partition pins, the top floorplan, a scan shift through every chain, a
-four-state reset check, and the check of the views. `SIGNOFF_ARGS=--record`
+four-state reset check, the count of nets ahead of resets or into blocks
+that switching neighbours could flip, and the check of the views. `SIGNOFF_ARGS=--record`
 writes runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
 
 The hand-off views are GDS (the top's merged with its partitions, SRAMs and
