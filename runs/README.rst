@@ -178,3 +178,33 @@ specification's uncertainty, in ns.
      - 0
      - 952,391 (top)
      - release-2.rst
+   * - power-1
+     - both
+     - power of release-2 by unit and class, enable activity of the register banks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - power-1.rst
+   * - gating-1
+     - both
+     - trees through the clock gates, first gated layouts, outline, drivers of reset nets and block inputs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - gating-1.rst
+   * - signoff-6
+     - both
+     - version 1.2 with the record written; SIGNOFF PASS on the partition, the top failed only its planted-fault check; partition 40.74 mW, block 200.71 mW
+     - +0.240 (partition), +0.324 (top)
+     - 0
+     - +0.091
+     - detailed route clean
+     - 0
+     - 1,005,190 (top)
+     - signoff-6.rst
