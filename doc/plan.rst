@@ -409,6 +409,13 @@ its partition into the lane domain and into the core domain. Either reset
 flushes the lane FIFO on both sides, and the FIFO restarts only when both sides
 are out of reset.
 
+A glitch on an asynchronous reset clears registers, so the nets ahead of reset
+pins, and the nets into the inputs of the SRAMs and the partitions, are
+driven by cells of eight times the unit strength and held from later
+repairs, and the top's reset trees end in leaves of 4 pins. The layout tool's
+estimate of the nets that switching neighbours could flip is counted on each
+level's final database by the own crosstalk check, whose target is none.
+
 The ``func`` mode has ``test_mode`` low. The ``shift`` mode has ``test_mode`` and
 ``scan_en`` high, with ``scan_clk`` at every root. In test mode the reset
 synchronizers pass the raw reset, so that the reset pins control every flop
