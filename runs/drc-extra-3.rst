@@ -1,0 +1,57 @@
+Extra DRC rules in parallel windows
+===================================
+
+The kit's extra rule deck (sg13g2_maximal.drc) runs as one KLayout process,
+mostly on one core: 108 minutes on the partition of release 1.1, and more
+than 3 h 50 min without finishing on its top (runs/drc-extra-2.rst).
+scripts/drc_extra.py cuts a GDS into a grid of windows, each clipped with a
+margin of 30 um on every side, runs the kit's unmodified deck on every window
+side by side, and keeps only the markers that lie in a window's own part, so
+that the false markers along the cuts, which lie in the margin, are dropped
+and a marker in an overlap counts once. A window that does not finish, a
+missing or unreadable report or an unparsed marker fails the run. The margin
+covers the deck's longest look across a window edge among the rules that can
+fire on these layouts (LU.a, Slt.c, LBE.f and Padc.d look up to 30 um). Rules
+on Passiv, MIM, EdgeSeal and LBE look further or judge whole polygons, and
+the script fails on a GDS that holds any of those layers, since a window
+cannot clear them. Neither level holds them.
+
+Checks of the method
+--------------------
+
+On the partition GDS of release 1.1, on which the single-process run found no
+marker, every window layout gave none:
+
+========= ======= ===== ========= =========
+grid      windows jobs  wall      markers
+========= ======= ===== ========= =========
+2 x 2     4       4     45 min    0
+4 x 3     12      6     40 min    0
+6 x 4     24      12    36 min    0
+========= ======= ===== ========= =========
+
+A copy of that GDS with one NWell box 0.40 um wide (rule NW.a asks for 0.62
+um), made by tests/cases/drc_extra_nwell_narrow.py, gave exactly one NW.a
+marker and a failed run with the box inside a window, inside an overlap of
+two windows, and across a cut. The windows' own parts were checked to cover
+the whole cell.
+
+Version 1.2 (signoff-6)
+-----------------------
+
+========= ======================== ======= ===== ========= ============================
+level     GDS                      windows jobs  wall      result
+========= ======================== ======= ===== ========= ============================
+trg_lane  signoff-6                12      6     41 min    0 markers, all windows done
+trg_top   signoff-6                60      10    stopped   11 windows done in 52 min
+========= ======================== ======= ===== ========= ============================
+
+.. code-block:: text
+
+   drc extra: 0 markers, 12 windows, all complete
+
+Both ran beside the sign-off run of signoff-6 and other work, 10 to 24
+processes on 15 cores. The top's run would have taken about four hours at that
+pace and was stopped, so the extra rules stay unchecked on the top of 1.2.
+These runs are on the GDS of signoff-6, not of a release run, and the density
+rules were not run on it.
