@@ -114,9 +114,10 @@ Open:
   extra rules found nothing on the partition, and on the top they had not
   finished after 3 h 50 min, so they stay unchecked on the 1.1 top (the 1.0
   top gave none, runs/drc-extra-1.rst; runs/drc-extra-2.rst). On the GDS of
-  signoff-6 a run of the extra rules in 60 parallel windows of the top
-  (scripts/drc_extra.py) had finished 11 windows after 52 minutes and was
-  stopped, so the extra rules are unchecked on version 1.2 at both levels.
+  signoff-6 the extra rules, run in parallel windows (scripts/drc_extra.py),
+  found no marker on the partition, and on the top the run had finished 11 of
+  60 windows after 52 minutes and was stopped, so they are unchecked on the
+  top of version 1.2 (runs/drc-extra-3.rst).
   The density rules fail on every metal layer and on Activ. The integration
   notes say what the SoC's fill must cover.
 - The routed top fills 57.8% of its free area (band 62.6%), over the top
