@@ -36,6 +36,29 @@ marker and a failed run with the box inside a window, inside an overlap of
 two windows, and across a cut. The windows' own parts were checked to cover
 the whole cell.
 
+Release 1.1 top
+---------------
+
+The extra rules on the top of release 1.1 had not finished as one process
+(runs/drc-extra-2.rst). The same GDS, the unfilled final GDS that release-2
+built from a clean checkout of c1badbc, was run again in 12 x 4 windows with
+12 jobs, beside other work, after the session that made this record had
+ended, and the result is recorded here from its log
+(runs/reports/drc-extra_1.1_trg_top.txt):
+
+========= ======================== ======= ===== ========= ============================
+level     GDS                      windows jobs  wall      result
+========= ======================== ======= ===== ========= ============================
+trg_top   release-2 (1.1)          48      12    100 min   0 markers, all windows done
+========= ======================== ======= ===== ========= ============================
+
+The longest window took 31 minutes. Each window's "found" column counts the
+markers in its whole clipped area, margin included; none of them lay in a
+window's own part. This closes the extra rules on the top of release 1.1,
+with the windowed method and its checks above. The 1,536 off-grid pin shapes
+of the grid table (runs/drc-extra-2.rst) are not part of this deck's run and
+stand as before.
+
 Version 1.2 (signoff-6)
 -----------------------
 

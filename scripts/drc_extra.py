@@ -211,7 +211,7 @@ def check_window(window, status):
 def main():
     parser = argparse.ArgumentParser(usage=USAGE)
     parser.add_argument("gds", type=Path)
-    parser.add_argument("-g", "--grid", default="4x2")
+    parser.add_argument("-g", "--grid", default="4x3")
     parser.add_argument("-m", "--margin", type=float, default=MARGIN)
     parser.add_argument("-j", "--jobs", type=int, default=12)
     parser.add_argument("-t", "--topcell")
