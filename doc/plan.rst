@@ -412,9 +412,18 @@ are out of reset.
 A glitch on an asynchronous reset clears registers, so the nets ahead of reset
 pins, and the nets into the inputs of the SRAMs and the partitions, are
 driven by cells of eight times the unit strength and held from later
-repairs, and the top's reset trees end in leaves of 4 pins. The layout tool's
-estimate of the nets that switching neighbours could flip is counted on each
-level's final database by the own crosstalk check, whose target is none.
+repairs, and the top's reset trees end in leaves of 4 pins. A strong driver
+alone does not hold a long wire, so at the top every net of the reset cone
+(back from the reset pins through buffers, inverters and multiplexers to the
+registers and ports that start it, the test mode included) also has a driver
+of eight times the unit strength and keeps its pins within 400 um of it:
+further pins are fed through repeaters, in the tree as it is built and on the
+other cone nets before global routing. The partitions leave no rows between
+the south edge and the band, so the synchronized resets and the test mode
+still cross a partition for about 1.1 mm; those nets are routed with three
+times the spacing and twice the width. The layout tool's estimate of the nets
+that switching neighbours could flip is counted on each level's final
+database by the own crosstalk check, whose target is none.
 
 The ``func`` mode has ``test_mode`` low. The ``shift`` mode has ``test_mode`` and
 ``scan_en`` high, with ``scan_clk`` at every root. In test mode the reset
@@ -550,18 +559,23 @@ the outline was derived again:
   (3,820.8 um) and the east port channel of 100 um, 3,940.80 um on the Metal2
   grid.
 * Band: sized by the top's outline script from the synthesized cells with
-  scan flops and the growth of 1.16 that the routed top showed, with
-  utilization counted over the whole free area of the top as before. At 53%
-  that needs 487.5 um, rounded up to rows 487.62 um, against 479.0 um at
-  exactly 2.5:1. The cut count stays at 46.1% or less at every partition
-  boundary.
-* Die height: 20 um lift, the partitions and the band, 1,585.08 um.
+  scan flops and the growth from them to the routed cells, with utilization
+  counted over the whole free area of the top as before. The first gated
+  outline took the growth of 1.16 that the routed top of release 1.1 showed
+  and came to a band of 487.62 um, but its routed top (signoff-6) filled
+  57.8% of the free area: the strong reset drivers and the reset trees'
+  leaves of 4 pins (Reset nets, below) made the growth 1.27 (997,708 um2
+  routed against 788,148 um2). With 1.27 the band needs 529.0 um at 53%,
+  rounded up to rows 529.20 um, against 479.0 um at exactly 2.5:1. The cut
+  count stays at 42.0% or less at every partition boundary.
+* Die height: 20 um lift, the partitions and the band, 1,626.66 um on the
+  0.42 um grid.
 
 =========== ============================ ============== ===========
 level       outline um                   die area um2   ratio
 =========== ============================ ============== ===========
 trg_lane    926.4 x 1,077.3              998,011        --
-trg_top     3,940.80 x 1,585.08          6,246,483      2.49:1
+trg_top     3,940.80 x 1,626.66          6,410,342      2.42:1
 =========== ============================ ============== ===========
 
 The top is 2.8 times its cell estimate, most of it in the S2 finder (below).
@@ -589,7 +603,7 @@ Top
   pitches, so every copy's straps line up with the top's.
 * The strip under the partitions holds the top's lane port buffers and the lane
   clock multiplexers.
-* The top band, 487.62 um tall, runs the width of the die. The first merge
+* The top band, about 529 um tall, runs the width of the die. The first merge
   nodes sit above the boundaries between partitions 0 and 1 and between 2 and
   3. The final node, the S1 counter and the S2 finder sit near the middle. The
   pairing engine with ``u_s1_list`` and ``u_xy_map`` sits at the west end and
@@ -648,5 +662,5 @@ The frozen RTL gave an outline of 960 x 1,137.78 um for the partition and
 4,075.20 x 1,641.78 um for the block. Release 1.2 changes the RTL for the
 first time since the freeze: the clock gates, for the power that
 runs/power-1.rst measured on release 1.1. With them the outline derived under
-Floorplan is 926.4 x 1,077.3 um and 3,940.80 x 1,585.08 um, within the
+Floorplan is 926.4 x 1,077.3 um and 3,940.80 x 1,626.66 um, within the
 die-area goals of 1,100,000 um2 and 6,700,000 um2.

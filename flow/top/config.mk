@@ -39,9 +39,11 @@ export TOP_HALO = 20
 export TOP_PARTITION_LIFT = 20
 export TOP_EAST_CHANNEL = 100
 export TOP_ASPECT = 2.5
-# The routed top of signoff-3 held 940,420 um2 of cells against 811,175 um2
-# synthesized with scan flops, so the band is sized for that growth.
-export TOP_CELL_GROWTH = 1.16
+# The routed top of signoff-6 held 997,708 um2 of cells (57.8% of 1,726,139
+# um2 free) against 788,148 um2 synthesized with scan flops, a growth of 1.27
+# that the strong reset drivers and the reset trees' leaves of 4 pins brought
+# (1.16 in signoff-3, before them), so the band is sized for that growth.
+export TOP_CELL_GROWTH = 1.27
 export TOP_BAND_HEIGHT ?=
 # Partition plus channel is ten strap pitches (964.8 um), which is also a
 # whole number of 0.48 um Metal2 pitches, so every copy stays on the tracks.
@@ -69,6 +71,7 @@ export TOP_SCAN_MAX_LENGTH = 500
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/fanout_trees.tcl
 export TOP_TREE_LEAF_FANOUT = 8
 export TOP_RESET_LEAF_FANOUT = 4
+export TOP_RESET_REACH = 400
 export TOP_TREE_BRANCH_FANOUT = 4
 
 # CLOCK TREE

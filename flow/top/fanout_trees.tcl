@@ -5,7 +5,9 @@ set db [ord::get_db]
 # The scan enable and the retimed core resets each reach thousands of pins.
 # The reset trees' leaves are strong and drive fewer pins, because switching
 # neighbours could flip a longer leaf net of a weaker buffer, and a glitch on
-# a reset clears registers.
+# a reset clears registers. For the same reason no wire of a reset tree runs
+# further than TOP_RESET_REACH from its driver to a pin: repeaters cut the
+# longer ones (the branch nets across the die reached 1.4 mm in signoff-6).
 # Left to the repair they become long buffer chains (the first placement lost
 # 2.62 ns of recovery on the reset), so each gets a tree by location here,
 # before the repair of the placed design.
@@ -88,8 +90,11 @@ proc split_groups {sinks size} {
 # otherwise rebuild the trees.
 set leaf_fanout $::env(TOP_TREE_LEAF_FANOUT)
 set branch_fanout $::env(TOP_TREE_BRANCH_FANOUT)
+set um [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set reach [expr {round($::env(TOP_RESET_REACH) * $um)}]
 set tree_index 0
 foreach root [tree_roots] {
+  set repeaters 0
   set removed [collapse_buffers $root]
   set sinks {}
   foreach iterm [$root getITerms] {
@@ -120,7 +125,27 @@ foreach root [tree_roots] {
       foreach sink $group {
         set pin [lindex $sink 2]
         $pin disconnect
-        $pin connect $net
+        set feed $net
+        if {$tree_index > 0} {
+          # A reset tree's pin further than its reach from the group's buffer
+          # is fed through repeaters spread evenly on the way to it.
+          set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+          set steps [expr {int(ceil($distance / double($reach)))}]
+          for {set step 1} {$step < $steps} {incr step} {
+            set repeater_name ${name}_reach_[incr repeaters]
+            set repeater [odb::dbInst_create $block $master $repeater_name]
+            set repeater_net [odb::dbNet_create $block ${repeater_name}_net]
+            [$repeater findITerm A] connect $feed
+            [$repeater findITerm X] connect $repeater_net
+            $repeater setLocation \
+              [expr {round($x + ([lindex $sink 0] - $x) * $step / double($steps))}] \
+              [expr {round($y + ([lindex $sink 1] - $y) * $step / double($steps))}]
+            $repeater setPlacementStatus PLACED
+            lappend tree $repeater $repeater_net
+            set feed $repeater_net
+          }
+        }
+        $pin connect $feed
       }
       [$buffer findITerm A] connect $root
       [$buffer findITerm X] connect $net
@@ -139,6 +164,6 @@ foreach root [tree_roots] {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
   }
-  puts "fanout tree $tree_index: $root_name, $loads loads, $removed buffers taken out, $level levels, buffers per level from the loads up: $counts"
+  puts "fanout tree $tree_index: $root_name, $loads loads, $removed buffers taken out, $level levels, buffers per level from the loads up: $counts, $repeaters repeaters"
   incr tree_index
 }

@@ -39,7 +39,7 @@ $(eval $(call top_content_sum,repair,$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_FUNC_
 $(eval $(call top_content_sum,export,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_SCAN_SCRIPTS) flow/top/export.tcl))
 $(eval $(call top_content_sum,timing,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib flow/top/placed_timing.tcl))
 $(eval $(call top_content_sum,cts,$(TOP_RESULTS)/3_6_place_repair.odb $(TOP_FUNC_SDC) $(LANE_VIEWS)/trg_lane_slow.lib $(LANE_VIEWS)/trg_lane_fast.lib $(TOP_CONFIG) flow/clock_gates.tcl $(addprefix flow/top/,cts.tcl test_clock.tcl corners.tcl corner_rc.tcl clock_report.tcl) constraints/trg_top_shift.sdc constraints/trg_lane_shift.sdc tools/top_cts.tcl))
-$(eval $(call top_content_sum,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/reset_drivers.tcl $(addprefix flow/top/,global_route.tcl partition_diodes.tcl route_layers.tcl corner_rc.tcl) tools/top_congestion.tcl))
+$(eval $(call top_content_sum,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) flow/reset_drivers.tcl $(addprefix flow/top/,global_route.tcl reset_reach.tcl partition_diodes.tcl route_layers.tcl corner_rc.tcl) tools/top_congestion.tcl))
 $(eval $(call top_content_sum,route,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/top/detail_route.tcl flow/top/corner_rc.tcl flow/extract_corner.tcl tools/top_route_repair.tcl))
 $(eval $(call top_content_sum,fill,$(TOP_RESULTS)/5_2_route.odb $(TOP_CONFIG) flow/top/fill.tcl))
 $(eval $(call top_content_sum,final,$(TOP_RESULTS)/5_route.odb $(TOP_FUNC_SDC) $(TOP_CONFIG) $(addprefix flow/top/,final.tcl corners.tcl clock_report.tcl) flow/extract_corner.tcl))
