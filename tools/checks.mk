@@ -205,12 +205,13 @@ check-reset-x: $(CHECK_CELL_MODELS)
 CHECK_LANE_ODB ?= build/lane/orfs/results/ihp-sg13g2/trg_lane/base/6_final.odb
 CHECK_TOP_ODB ?= build/top/results/ihp-sg13g2/trg_top/base/6_final.odb
 CHECK_CROSSTALK_MAX ?= 0
+CHECK_CROSSTALK_LEVELS ?= trg_lane trg_top
 
 .PHONY: check-crosstalk
 check-crosstalk:
 	@mkdir -p $(CHECK_BUILD)/crosstalk; \
 	failed=0; \
-	for level in trg_lane trg_top; do \
+	for level in $(CHECK_CROSSTALK_LEVELS); do \
 	  log=$(CHECK_BUILD)/crosstalk/$$level.log; \
 	  if [ $$level = trg_lane ]; then \
 	    odb=$(CHECK_LANE_ODB); macros="RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist"; libs=""; \
@@ -253,7 +254,7 @@ CHECK_FAULTS = $(CHECK_BUILD)/faults
 check-faults:
 	rm -rf $(CHECK_FAULTS)
 	mkdir -p $(CHECK_FAULTS)/flat $(CHECK_FAULTS)/lane_table $(CHECK_FAULTS)/clock_tree $(CHECK_FAULTS)/clock_window $(CHECK_FAULTS)/floorplan \
-	  $(CHECK_FAULTS)/outline $(CHECK_FAULTS)/scan $(CHECK_FAULTS)/reset_x
+	  $(CHECK_FAULTS)/outline $(CHECK_FAULTS)/scan $(CHECK_FAULTS)/reset_x $(CHECK_FAULTS)/crosstalk
 	cp -r constraints $(CHECK_FAULTS)/flat/
 	patch -s -p1 -d $(CHECK_FAULTS)/flat < tests/cases/flat_core_period.patch
 	cp -r constraints $(CHECK_FAULTS)/lane_table/
@@ -266,6 +267,12 @@ check-faults:
 	sed -f tests/cases/scan_skip_flop.sed $(CHECK_LANE_NETLIST) > $(CHECK_FAULTS)/scan/trg_lane.v
 	cp -r rtl $(CHECK_FAULTS)/reset_x/
 	patch -s -p1 -d $(CHECK_FAULTS)/reset_x < tests/cases/reset_x_rec_valid.patch
+	CROSSTALK_FAULT_NETS=20 CROSSTALK_FAULT_IN=$(CHECK_LANE_ODB) CROSSTALK_FAULT_SDC=$(CHECK_LANE_ODB:.odb=.sdc) \
+	CROSSTALK_FAULT_OUT=$(CHECK_FAULTS)/crosstalk/6_final.odb \
+	  $(CHECK_TIMER) tests/cases/crosstalk_weak_resets.tcl > $(CHECK_FAULTS)/crosstalk/fault.log 2>&1 \
+	  || { tail -5 $(CHECK_FAULTS)/crosstalk/fault.log; exit 1; }
+	grep '^crosstalk fault:' $(CHECK_FAULTS)/crosstalk/fault.log
+	cp $(CHECK_LANE_ODB:.odb=.sdc) $(CHECK_FAULTS)/crosstalk/6_final.sdc
 	@passed=""; \
 	run_fault() { \
 	  name=$$1; pattern=$$2; shift 2; \
@@ -291,5 +298,7 @@ check-faults:
 	run_fault scan "" check-scan CHECK_LANE_NETLIST=$(CHECK_FAULTS)/scan/trg_lane.v CHECK_BUILD=$(CHECK_FAULTS)/scan; \
 	run_fault reset_x "" check-reset-x \
 	  CHECK_RESET_RTL="$(addprefix $(CHECK_FAULTS)/reset_x/,$(CHECK_RESET_RTL))" CHECK_BUILD=$(CHECK_FAULTS)/reset_x; \
+	run_fault crosstalk "crosstalk/trg_lane" check-crosstalk CHECK_CROSSTALK_LEVELS=trg_lane \
+	  CHECK_LANE_ODB=$(CHECK_FAULTS)/crosstalk/6_final.odb CHECK_BUILD=$(CHECK_FAULTS)/crosstalk; \
 	if [ -n "$$passed" ]; then echo "checks that passed on a fault:$$passed"; exit 1; fi; \
 	echo "own checks: every check failed on its fault"
