@@ -24,14 +24,14 @@ Outline and pins
 =========================== ===================================
 item                        value
 =========================== ===================================
-block outline               3,940.80 x 1,585.08 um (2.49:1)
+block outline               3,940.80 x 1,626.66 um (2.42:1)
 partition outline           926.4 x 1,077.3 um
 partition pitch             964.8 um, channels of 38.4 um
 TopMetal1 strap pitch       96.48 um
 =========================== ===================================
 
 The partitions stand about 20 um above the south edge and about 20 um from the
-west edge. The top's band, 487.62 um tall, spans the die above them, and a
+west edge. The top's band, 529.36 um tall, spans the die above them, and a
 channel of about 100 um east of partition 3 holds the registers of the command
 and record streams. The block's LEF gives the outline and the pin shapes to the
 grid, so no coordinates are repeated here.
