@@ -149,7 +149,8 @@ build/pictures/trg_lane_routed.png: build/lane/final/trg_lane.gds flow/pictures/
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the partition and then on the top (whose levels
 # check reads the partition's run), and the project's own checks on the routed netlists with the parasitics
-# that sign-off extracted. Every step runs, and the target fails at the end if any of them failed.
+# that sign-off extracted, with the proof that the routed top equals its RTL. Every step runs, and the
+# target fails at the end if any of them failed.
 SIGNED_LANE = build/signoff/trg_lane
 SIGNED_TOP = build/signoff/trg_top
 SIGNOFF_THREADS = 8
@@ -176,6 +177,7 @@ check-routed:
 	status=0; \
 	$(MAKE) --no-print-directory check-own $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory top-eq || status=1; \
 	exit $$status
 
 # Each own check once on its bad input, on the routed data that make signoff leaves: every one must fail.
@@ -184,4 +186,5 @@ check-routed-faults:
 	status=0; \
 	$(MAKE) --no-print-directory check-faults $(ROUTED_INPUTS) || status=1; \
 	$(MAKE) --no-print-directory check-views-fault || status=1; \
+	$(MAKE) --no-print-directory top-eq-fault || status=1; \
 	exit $$status
