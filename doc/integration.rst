@@ -12,11 +12,10 @@ and in the registers is in the Marudi-TRG interface specification, and the
 structure and the derivation of the sizes are in the Marudi-TRG design plan
 (Floorplan).
 
-The figures below come from signoff-6, the recorded sign-off run of version
-1.2 with its clock gating and new outline, unless a row names another run.
-Version 1.2 is not released yet: its release run is still to come. Figures of
-release-2, the release run of version 1.1 (commit c1badbc), are named as
-such.
+The figures below come from release-3, the release run of version 1.2
+(commit ea1c3a2) with its clock gating and new outline, unless a row names
+another run. Figures of release-2, the release run of version 1.1 (commit
+c1badbc), are named as such.
 
 Outline and pins
 ----------------
@@ -97,10 +96,10 @@ a static analysis at 1.20 V with the power of the workload (see Power) and ideal
 supplies on all TopMetal1 pin shapes of the level.
 
 =========== ====== ============================== ==============================
-level       limit  signoff-6                      release-2 (version 1.1)
+level       limit  release-3 (version 1.2)        release-2 (version 1.1)
 =========== ====== ============================== ==============================
 trg_lane    1.5%   0.064% (0.77 mV)               0.112% (1.34 mV)
-trg_top     1.5%   0.106% (1.27 mV)               0.082% (0.99 mV)
+trg_top     1.5%   0.108% (1.30 mV)               0.082% (0.99 mV)
 =========== ====== ============================== ==============================
 
 Power
@@ -114,11 +113,11 @@ power is left out. The block's figure counts each partition with the figure of
 the partition's run.
 
 ================================ ============== ========================
-figure                           signoff-6      release-2 (version 1.1)
+figure                           release-3      release-2 (version 1.1)
 ================================ ============== ========================
-block, with its four partitions  200.7 mW       300.3 mW
+block, with its four partitions  201.3 mW       300.3 mW
 one partition                    40.7 mW        58.9 mW
-the top's own cells              37.8 mW        64.9 mW
+the top's own cells              38.4 mW        64.9 mW
 ================================ ============== ========================
 
 Version 1.2 gates the clocks of the register banks. A gated bank's clock runs
@@ -294,7 +293,7 @@ The stream and scan budgets count from the mean arrival of their clock at the
 block's registers, not from the clock pin. The Liberty models carry the block's
 clock insertion in their arcs, so SoC timing against the models needs no
 correction. The latest core clock arrival, flat across both levels, is
-3.143 ns at the slow corner and 1.425 ns at the fast corner in signoff-6
+3.591 ns at the slow corner and 1.581 ns at the fast corner in release-3
 (3.575 ns and 1.587 ns in release-2). The clock gates stand inside the
 block's trees, so the SoC sees no gated clock at a pin, and the scan enable
 opens every gate in the shift mode.
@@ -460,18 +459,19 @@ Not checked
 -----------
 
 * The kit's extra DRC rules are outside the sign-off runs (a release of a
-  design over 10,000 cells leaves them out). Run on their own, they found
-  nothing on the partition of release 1.1 nor on either level of 1.0 beyond
-  1,536 off-grid Metal1 pin shapes inside the kit's single-port SRAMs at the
-  top. On the top of release 1.1 the same grid markers came out, and the
-  extra rules had not finished after 3 h 50 min, so they are unchecked there
-  (runs/drc-extra-2.rst, runs/drc-extra-1.rst). The block carries no fill,
-  and its density is as given above.
+  design over 10,000 cells leaves them out). Run on their own, in parallel
+  windows, they found nothing on either level of release 1.2 nor on the top
+  of release 1.1 (runs/drc-extra-3.rst), and run whole they found nothing on
+  the partition of 1.1 nor on either level of 1.0 (runs/drc-extra-2.rst,
+  runs/drc-extra-1.rst). The kit's grid table finds 1,536 off-grid Metal1 pin
+  shapes inside its single-port SRAMs at the top. The block carries no fill,
+  and its density is as given above (release 1.1; not run on 1.2).
 * Flat timing across both levels is the project's own check, run on the
-  routed netlists with sign-off's parasitics. In release-2 it passed in both
-  modes at both corners (func setup +0.383 ns at slow and hold +0.091 ns at
-  fast, shift hold +0.202 ns at slow and +0.091 ns at fast), including the lane FIFO crossings in the
-  shift mode, which failed in signoff-3 before the test clock buffers.
+  routed netlists with sign-off's parasitics. In release-3 it passed in both
+  modes at both corners (func setup +0.239 ns at slow and hold +0.091 ns at
+  fast, shift hold +0.297 ns at slow and +0.091 ns at fast), including the
+  lane FIFO crossings in the shift mode, which failed in signoff-3 before the
+  test clock buffers.
 * Timing is signed off at the slow corner (setup and hold) and the fast corner
   (hold). The typical corner serves for power, and its timing is not signed
   off, although its Liberty model is delivered.

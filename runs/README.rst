@@ -208,3 +208,23 @@ specification's uncertainty, in ns.
      - 0
      - 1,005,190 (top)
      - signoff-6.rst
+   * - signoff-7
+     - trg_top
+     - version 1.2 on the outline of 1,626.66 um with the reset cone's repeaters and strong drivers, record renewed; SIGNOFF PASS, 32 checks; every own check passed, crosstalk 0 at both levels; block 201.31 mW
+     - +0.332
+     - 0
+     - +0.164
+     - detailed route clean
+     - 0
+     - 1,023,010
+     - signoff-7.rst
+   * - release-3
+     - both
+     - release 1.2: make signoff SIGNOFF_ARGS=--release on a clean checkout of ea1c3a2 with build/ empty; SIGNOFF PASS at both levels (31 and 33 checks, record compared), every own check passed and failed on its bad input; partition 40.74 mW, block 201.31 mW
+     - +0.240 (partition), +0.332 (top)
+     - 0
+     - +0.091
+     - detailed route clean
+     - 0
+     - 1,023,011 (top)
+     - release-3.rst

@@ -75,6 +75,36 @@ trg_top   signoff-6                60      10    stopped   11 windows done in 52
 
 Both ran beside the sign-off run of signoff-6 and other work, 10 to 24
 processes on 15 cores. The top's run would have taken about four hours at that
-pace and was stopped, so the extra rules stay unchecked on the top of 1.2.
+pace and was stopped. That top GDS was not released: the top was laid out
+again, and its release GDS was checked below.
 These runs are on the GDS of signoff-6, not of a release run, and the density
 rules were not run on it.
+
+Release 1.2 (release-3)
+-----------------------
+
+The top was laid out again after signoff-6 (runs/signoff-7.rst), and its GDS
+from the working build was run in 12 x 4 windows with 8 jobs as soon as it
+existed, 00:22 to 02:42 on 2026-12-22, beside the sign-off runs of signoff-7
+and release-3 (runs/reports/drc-extra_1.2_trg_top.txt). The release run then
+built the same GDS from a clean checkout: scripts/gds_same.py found both
+levels' release GDS the same as the working build's, record by record with
+the dates aside (3,978,046 records for the partition, 12,075,892 for the
+top). The partition's release GDS is therefore the GDS of signoff-6, on which
+the run above found no marker.
+
+========= ======================== ======= ===== ========= ============================
+level     GDS                      windows jobs  wall      result
+========= ======================== ======= ===== ========= ============================
+trg_lane  release-3 (= signoff-6)  12      6     41 min    0 markers, all windows done
+trg_top   release-3 (= signoff-7)  48      8     141 min   0 markers, all windows done
+========= ======================== ======= ===== ========= ============================
+
+.. code-block:: text
+
+   drc extra: 0 markers, 48 windows, all complete
+
+The longest window took 28 minutes. The kit's extra rules find nothing on
+either level of release 1.2. The density rules were not run on 1.2, and the
+block carries no fill.
+

@@ -11,15 +11,15 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The latest signed-off release is 1.1: one `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of its commit gave SIGNOFF PASS at both levels, with the
-record compared and nothing open, and every own check of the project passed.
-The kit's extra DRC rules and its density rules are outside that run (see
-Open). Version 1.2 on main gates the clocks of the register banks for power:
-its recorded sign-off run (signoff-6) gave SIGNOFF PASS on the partition and
-power 30.8% under release 1.1 in the partition and 33.2% in the block, but it
-is not released. The top's own floorplan check and its crosstalk count still
-fail (signoff/pending), and the release run has not been made.
+The latest signed-off release is 1.2, which gates the clocks of the register
+banks for power: one `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of its commit, with build/ empty, gave SIGNOFF PASS at both levels,
+with the record compared and nothing open, every own check of the project
+passed, and each own check failed on its bad input (runs/release-3.rst). Its
+power at the typical corner is 30.8% under release 1.1 in the partition and
+33.0% in the block. The kit's extra DRC rules, which the sign-off run leaves
+out at this size, were run apart on the release GDS, and its density rules
+still fail, since the block is handed over unfilled (see Open).
 
 ## Releases
 
@@ -27,12 +27,12 @@ fail (signoff/pending), and the release run has not been made.
 |---|---|---|---|
 | 1.0 | 119b1ca | runs/release-1.rst | first release |
 | 1.1 | c1badbc | runs/release-2.rst | test clock window carried as clock uncertainty in the partition's shift constraints, and the layout that follows from it |
-| 1.2 | not released (recorded in signoff-6) | -- | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs |
+| 1.2 | ea1c3a2 | runs/release-3.rst | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs, repeaters on the top's reset cone |
 
 ## Targets and results
 
-Figures of version 1.2 from its recorded sign-off run signoff-6 (records in
-runs/), with release 1.1 (run release-2) in brackets where a figure moved.
+Figures of release 1.2 from its release run release-3 (records in runs/),
+with release 1.1 (run release-2) in brackets where a figure moved.
 Timing is from the sign-off command at the slow (1.08 V, 125 C) and fast
 corners with extracted parasitics, 5% derates and the specification's
 uncertainty, in both modes, unless the row says otherwise. Power is the
@@ -41,36 +41,36 @@ workload run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, partition | 30% under release 1.1 (58.9 mW) | 40.74 mW, 30.8% under | signoff-6 |
-| power, block | 30% under release 1.1 (300.3 mW) | 200.7 mW, 33.2% under (top's own cells 37.8 mW, against 64.9 mW) | signoff-6 |
-| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,740 of 4,315 flops behind 115 gates (partition), 4,766 of 7,545 behind 127 (top) | signoff-6 |
-| partition cells | 17,000 (estimate) | 14,302 logic cells, 4,315 flops [19,083 and 4,307] | signoff-6 |
-| top cells | 15,000 (estimate) | 39,655 logic cells, 7,545 flops [42,127], 2.6 times the estimate | signoff-6 |
+| power, partition | 30% under release 1.1 (58.9 mW) | 40.74 mW, 30.8% under | release-3 |
+| power, block | 30% under release 1.1 (300.3 mW) | 201.3 mW, 33.0% under (top's own cells 38.4 mW, against 64.9 mW) | release-3 |
+| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,740 of 4,315 flops behind 115 gates (partition), 4,766 of 7,545 behind 127 (top) | release-3 |
+| partition cells | 17,000 (estimate) | 14,300 logic cells (sign-off's count, buffers and ties aside), 4,315 flops [19,083 and 4,307] | release-3 |
+| top cells | 15,000 (estimate) | 39,653 logic cells, 7,545 flops [42,127], 2.6 times the estimate | release-3 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 3,940.80 x 1,585.08 um (2.49:1); routed top at 57.8% (band 62.6%), over the 53% window (see Open) | signoff-6 |
-| block die area | at most 6,700,000 um2 | 6,246,483 um2 [6,690,582] | signoff-6 |
-| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2 [1,092,269], 52.9% | signoff-6 |
-| channels between partitions | at most 40 um | 38.4 um | signoff-6 |
-| setup slack, partition | 0 or more | +0.240 ns [+0.573] | signoff-6 |
-| hold slack, partition | 0 or more | +0.091 ns (fast) [+0.118] | signoff-6 |
-| setup slack, top | 0 or more | +0.324 ns [+0.384] | signoff-6 |
-| hold slack, top | 0 or more | +0.160 ns [+0.162] | signoff-6 |
-| flat timing across both levels | 0 or more | func: setup +0.239 ns (slow), hold +0.091 ns (fast); shift: hold +0.297 ns (slow), +0.091 ns (fast) | signoff-6 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.594 ns, hold 0.385 ns slow; 0.628 / 0.617 ns fast | signoff-6 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.953 ns slow, 0.409 ns fast [0.861, 0.362] | signoff-6 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns | 0.104 ns slow, 0.046 ns fast [0.005, 0.003] | signoff-6 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns | 0.284 ns slow, 0.110 ns fast [0.127, 0.047] | signoff-6 (runs/lane_table.rst) |
-| core clock insertion, flat, through the gates | at most 5.1 ns | 3.143 ns slow, 1.425 ns fast [3.575, 1.587] | signoff-6 |
-| core clock skew, flat, through the gates | 0.7 ns | 0.452 ns slow, 0.192 ns fast [0.258, 0.222] | signoff-6 |
-| hit port to S1 counter | at most 5 cycles | 3 | signoff-6 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-6 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 471 (top), all 66 shifted through | signoff-6 |
-| static IR drop | 1.5% a level | 0.064% partition, 0.106% top [0.112%, 0.082%] | signoff-6 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-6 |
-| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 1 at the top | signoff-6 (check-crosstalk) |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.4 ps (within 1%) | signoff-6 |
-| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.2% / 98.0% top | signoff-6 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 29 of 30 and 16 of 20 top | signoff-6 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,626.66 um (2.42:1), routed top at 53.7% of its free area (band 58.2%) | release-3 |
+| block die area | at most 6,700,000 um2 | 6,410,342 um2 [6,690,582] | release-3 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2 [1,092,269], 52.9% | release-3 |
+| channels between partitions | at most 40 um | 38.4 um | release-3 |
+| setup slack, partition | 0 or more | +0.240 ns [+0.573] | release-3 |
+| hold slack, partition | 0 or more | +0.091 ns (fast) [+0.118] | release-3 |
+| setup slack, top | 0 or more | +0.332 ns [+0.384] | release-3 |
+| hold slack, top | 0 or more | +0.164 ns [+0.162] | release-3 |
+| flat timing across both levels | 0 or more | func: setup +0.239 ns (slow), hold +0.091 ns (fast); shift: hold +0.297 ns (slow), +0.091 ns (fast) | release-3 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.590 ns, hold 0.381 ns slow; 0.627 / 0.613 ns fast | release-3 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.946 ns slow, 0.406 ns fast [0.861, 0.362] | release-3 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns | 0.104 ns slow, 0.046 ns fast [0.005, 0.003] | release-3 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns | 0.289 ns slow, 0.111 ns fast [0.127, 0.047], the figure nearest its limit | release-3 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 3.591 ns slow, 1.581 ns fast [3.575, 1.587] | release-3 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.442 ns slow, 0.167 ns fast [0.258, 0.222] | release-3 |
+| hit port to S1 counter | at most 5 cycles | 3 | release-3 (bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-3 (bench) |
+| scan chains | at most 500 flops | 471 (partition), 471 (top), all 66 shifted through | release-3 |
+| static IR drop | 1.5% a level | 0.064% partition, 0.108% top [0.112%, 0.082%] | release-3 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-3 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top | release-3 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 9.8 ps (within 1%) | release-3 |
+| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.2% / 98.0% top | release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 29 of 30 and 16 of 20 top | release-3 |
 
 ## Status
 
@@ -89,51 +89,45 @@ Closed:
   gated behind the clock gate wrapper, with scan_en as its test enable. The
   plan change was reviewed (doc/design_review.rst, K1 to K6). Both trees are
   built through the gates, the outline was derived again at 53%, and the power
-  at the typical corner fell by 30.8% in the partition and 33.2% in the block
-  (runs/signoff-6.rst, runs/gating-1.rst).
+  at the typical corner fell by 30.8% in the partition and 33.0% in the block
+  (runs/release-3.rst, runs/signoff-6.rst, runs/gating-1.rst).
 - Reset nets and the inputs of the SRAMs and partitions get strong drivers
-  before routing, and the layout tool's estimate finds no net in the
-  partition that switching neighbours could flip (check-crosstalk).
-- Outline at 2.49:1 within both die-area goals, and the test clock budgeted
+  before routing. At the top every net of the reset cone also has a strong
+  driver and keeps its pins within 400 um of it through repeaters, and the
+  cone nets that must cross a partition are routed with wide spacing. The
+  layout tool's estimate finds no net at either level that switching
+  neighbours could flip (check-crosstalk, which fails on its bad input;
+  runs/signoff-7.rst, runs/release-3.rst).
+- Outline at 2.42:1 within both die-area goals, derived from the routed
+  growth of the gated top (53.7% of its free area), and the test clock budgeted
   between the levels, so that flat timing passes in both modes. The window of
   the test clock stands in the partition's shift constraints as clock
   uncertainty on the lane FIFO's crossing flops, with no timing exception
   (runs/release-2.rst).
 - Hand-off views of both levels (`make views`), with LEF and Liberty
   committed under views/ and checked against flat routed timing.
+- The routed top is proved equal to its RTL (`make top-eq`, with the
+  partition compared at its pins), and the proof fails on a planted OR. It
+  ran on a netlist byte for byte the same as release-3's, and is part of
+  `make check-routed` from the commit after the release (runs/release-3.rst).
 
 Open:
 
-- Release 1.2 is not released. Its recorded sign-off run (signoff-6) passed,
-  and the release run from a clean checkout with build/ empty, the faults run
-  of the own checks on it and the kit's extra DRC rules on its GDS are still
-  to come.
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
-  the GDS carries no metal fill. Run alone on the GDS of release 1.1, the
-  extra rules found nothing on the partition, and on the top they had not
-  finished after 3 h 50 min, so they stay unchecked on the 1.1 top (the 1.0
-  top gave none, runs/drc-extra-1.rst; runs/drc-extra-2.rst). On the GDS of
-  signoff-6 the extra rules, run in parallel windows (scripts/drc_extra.py),
-  found no marker on the partition, and on the top the run had finished 11 of
-  60 windows after 52 minutes and was stopped, so they are unchecked on the
-  top of version 1.2 (runs/drc-extra-3.rst).
-  The density rules fail on every metal layer and on Activ. The integration
-  notes say what the SoC's fill must cover.
-- The routed top fills 57.8% of its free area (band 62.6%), over the top
-  floorplan check's window of 53% +/- 3 (signoff-6). The outline assumes the
-  cell growth of 1.16 from placement to route that release 1.1 showed, and the
-  strong reset drivers and the reset trees' leaves of 4 pins grew the routed
-  cells by 1.27. The outline must be derived again with that growth, which
-  gives a die of about 6.4 mm2.
-- One net at the top that switching neighbours could flip (check-crosstalk on
-  signoff-6): a partition input whose hold pad, a buffer of unit strength that
-  the route-stage hold repair adds about 940 um from the pin, drives the long
-  wire. The partition has none.
+  the GDS carries no metal fill. The extra rules were run apart, in parallel
+  windows (scripts/drc_extra.py), on the release GDS of both levels of 1.2 and
+  on the 1.1 top, and found no marker (runs/drc-extra-3.rst). The density
+  rules fail on every metal layer and on Activ (last run on release 1.1,
+  runs/drc-extra-2.rst; not run on 1.2). The integration notes say what the
+  SoC's fill must cover.
+- The lane's pin-to-flop spread is 0.289 ns at the slow corner against the
+  limit of 0.3 ns (release-3): met, with little margin. It was 0.127 ns in
+  release 1.1, before the clock gates came into the partition's trees.
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
-- The top is 2.6 times its cell estimate (39,655 logic cells). The S2 finder
+- The top is 2.6 times its cell estimate (39,653 logic cells). The S2 finder
   alone has about 22,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick. Their clock gates take covering enables,
   so their multiplexers stay.
@@ -143,19 +137,23 @@ Open:
   (metal1_pin_Offgrid of the kit's grid table: 1,024 in
   RM_IHPSG13_1P_256x64_c2_bm_bist and 512 in RM_IHPSG13_1P_256x32_c2_bm_bist).
   The flow cannot mend them, and the sign-off DRC passes.
+- The equivalence proof of the routed top holds scan_en and test_mode low, so
+  the shift and test paths are not proved; sign-off's own RTL check rests 149
+  of the top's 23,846 compare points (42 of 13,646 in the partition) on random
+  cycles rather than a proof (release-3).
+- Nets that switching neighbours could flip are counted by the layout tool's
+  own estimate only (check-crosstalk); none of the sign-off command's listed
+  checks (`signoff help checks`) names crosstalk or glitches.
 - Timing at the typical corner is judged by the sign-off command only. The
   own checks (flat timing, lane table, core clock, clock window) run at the
   slow and fast corners.
 - Surviving mutants with no better test yet. The bench is held unchanged
   while the clock gating is built, so they get their tests in the next
   functional change. Release 1.1 (runs/reports/): 4, 25, 92 and 110 of the
-  partition and 94, 100, 101 and 108 of the top. Version 1.2 (signoff-6): 19,
+  partition and 94, 100, 101 and 108 of the top. Release 1.2 (release-3): 19,
   28, 93 and 100 of the partition (100 is in a gate's enable) and 12, 95, 99
   (in a covering enable of the S2 assembly), 100 (in a gate's enable) and 104
   of the top.
-- The own crosstalk check was seen to fail on the first gated layout (2 nets
-  in the partition, 3 at the top), but check-routed-faults has no bad input
-  for it yet.
 
 ## Building the design and its views
 
@@ -165,6 +163,7 @@ Open:
     make check-views # each level's LEF and Liberty timed in a wrapper against flat routed timing
     make check-routed-faults   # after make signoff: each own check run once on its bad input
     make check-crosstalk       # after make signoff: nets that switching neighbours could flip, both levels
+    make top-eq                # after make signoff: the routed top proved equal to its RTL (functional mode)
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, takes the lane partition from RTL through placement
@@ -178,7 +177,9 @@ both modes, the lane table (runs/lane_table.rst, written by
 scripts/lane_table.tcl), the core clock tree, the clock window at the
 partition pins, the top floorplan, a scan shift through every chain, a
 four-state reset check, the count of nets ahead of resets or into blocks
-that switching neighbours could flip, and the check of the views. `SIGNOFF_ARGS=--record`
+that switching neighbours could flip, the check of the views, and the proof
+that the routed top, with the partition as a box of its timing view, equals
+its RTL in the functional mode. `SIGNOFF_ARGS=--record`
 writes runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
 
 The hand-off views are GDS (the top's merged with its partitions, SRAMs and
