@@ -375,6 +375,13 @@ balance is coarse, so the clock reports after the tree and after routing, at
 both levels, and the own core clock check read insertion and skew over every
 core flop, gated or not, flat across both levels.
 
+No gate is cloned. Each drives only the first buffers of the tree built under
+it, so its fanout stays far below the kit's limit of 8: in the layouts of
+release 1.2 every partition gate drives one buffer, and the top's 127 gates
+drive one (118 gates), two (8) or three (1). The top's tree builder is kept
+from cloning gates, since it would also copy the test multiplexers at the
+clock roots.
+
 A gate sees the clock earlier than its flops, by its own delay and the depth
 of the tree under it: about 0.3 to 0.6 ns at the slow corner for 64 flops.
 Its enable is launched by a register that may itself be early or late within
