@@ -20,14 +20,21 @@ c1badbc), are named as such.
 Outline and pins
 ----------------
 
-=========================== ===================================
-item                        value
-=========================== ===================================
-block outline               3,940.80 x 1,626.66 um (2.42:1)
-partition outline           926.4 x 1,077.3 um
-partition pitch             964.8 um, channels of 38.4 um
-TopMetal1 strap pitch       96.48 um
-=========================== ===================================
+=========================== =================================== ===============================
+item                        release-3 (version 1.2)             release-2 (version 1.1)
+=========================== =================================== ===============================
+block outline               3,940.80 x 1,626.66 um (2.42:1)     4,075.20 x 1,641.78 um (2.48:1)
+block die area              6,410,342 um2                       6,690,582 um2
+partition outline           926.4 x 1,077.3 um                  960 x 1,137.78 um
+partition die area          998,010 um2                         1,092,269 um2
+partition pitch             964.8 um, channels of 38.4 um       998.4 um, channels of 38.4 um
+TopMetal1 strap pitch       96.48 um                            99.84 um
+logic cells, partition      14,300                              19,083
+logic cells, top            39,653                              42,127
+=========================== =================================== ===============================
+
+Logic cells are the sign-off command's count of the synthesized netlist,
+buffers and ties aside, without the cells inside the partitions.
 
 The partitions stand about 20 um above the south edge and about 20 um from the
 west edge. The top's band, 529.36 um tall, spans the die above them, and a
