@@ -87,16 +87,67 @@ or not it is live.
   the frame that follows the last code bit.
 * A live partition never reloads its tick counter. It compares each received
   code with the tick number of the mark's frame and sets the sticky sync
-  error (``STATUS[2]``) on a mismatch.
+  error (``STATUS[2]``) on a mismatch. It stays live, so that one corrupted
+  code does not take a working lane out of the trigger.
 * A frame bit on a word other than word 0, or a word 0 without a frame bit,
   sets the sticky frame error (``STATUS[1]``). The word index is then taken
-  from the frame bit: a word with the frame bit set is word 0.
+  from the frame bit: a word with the frame bit set is word 0. A live
+  partition leaves the live state at that word.
 * Words that arrive before the first frame bit after a reset are discarded
   without an error.
-* A live partition that receives no lane word for 16 core cycles leaves the
-  live state and sets the sticky lane-stopped error (``STATUS[3]``).
 * A partition that is not live sends no hit records and no slow sums, and its
   hit FIFO is emptied (the records are counted in ``HIT_DROPS``).
+
+Lane stops
+----------
+
+The lane writes one word into its lane FIFO on every rising edge of its clock.
+A lane stop is a gap of one or more missing edges, whose words are lost. A
+live partition must notice every stop, because the frames lost in it would
+leave its tick counter behind the other lanes.
+
+* A live partition whose lane FIFO sees no new word for 3 core cycles, counted
+  on the FIFO's write pointer after its synchronizer, leaves the live state
+  and sets the sticky lane-stopped error (``STATUS[3]``). With the clock
+  periods of this specification a stop of 3 lane cycles or more always does
+  so, a stop of 1 lane cycle never does, and a stop of 2 lane cycles does so
+  or not depending on the phase of the two clocks. A synchronizer that
+  resolves a cycle late can move this by one core cycle in silicon, so a stop
+  of 4 lane cycles or more is the stop that is always seen there.
+* A stop of a multiple of 4 lane cycles is therefore always seen as a lane
+  stop. Any other stop loses part of a frame, so it gives a frame error no
+  later than the fourth word after the lane runs again, if the stop detector
+  has not already taken the partition out of the live state.
+* A word is used (for the channel processing, the hit records and the slow
+  sums) only once the two words that follow it on the lane have been taken.
+  It is used as a live word only if the partition is live from its own arrival
+  to the arrival of the second word after it, and neither of those two words
+  shows a frame error. At most two words arrive between a stop and the word
+  whose frame error shows it, so none of them is ever used as a live word,
+  and neither are the two words before a stop that the stop detector sees.
+  A tick is never completed with a word of another tick.
+* A partition that has left the live state rejoins by itself at the second
+  good mark after its lane runs again, as after a lane reset: the first mark
+  whose 32 code bits all arrive after the partition left the live state loads
+  the tick counter, and the next mark that agrees with it makes the partition
+  live on the frame after its last code bit. Its tick counter then equals the
+  other lanes'. No lane reset is needed.
+
+So no hit record and no slow sum with a wrong tick leaves a partition. The
+records still queued when a partition leaves the live state are dropped and
+counted, in ``HIT_DROPS`` in the partition and in ``MERGE_DROPS`` at the top.
+The merge tree waits for a partition's watermark only while the partition is
+live. After the last word of a lane that stops, a record of another partition
+therefore reaches the S1 counter at most 12 core cycles after it left its hit
+port (``HIT_LATENCY`` at most 12). A partition that rejoins takes part in the
+merge from its first live frame, with a watermark at its own tick, so it holds
+the other partitions up no longer than a partition that never stopped. The
+S2 finder gives zeros for a partition that has not delivered all four words
+of a tick, as given in the S2 finder's rules, so the tick of a stop adds no
+partial sums.
+
+A change of ``test_mode`` switches every clock root, so a live partition can
+see it as a lane stop and leave the live state.
 
 Channel processing
 ------------------
