@@ -12,6 +12,7 @@ module lane_fifo (
   output logic [49:0] read_word,
   input  logic        read_ready,
   output logic        read_reset_n,     // core side, low while either reset is low
+  output logic        write_stalled,    // no word written for 3 core cycles
   output logic        overflow          // one core cycle per overflow report
 );
 
@@ -134,6 +135,31 @@ module lane_fifo (
       overflow              <= overflow_request_core && !overflow_request_seen;
     end
   end
+
+  // WRITE STALL
+  // The lane writes on every edge of its clock, so a write pointer that stays
+  // still for three core cycles means that the lane clock has stopped. Its
+  // period is only 0.5 ns longer than the core's, so in normal running the
+  // pointer stays still for one cycle at most, and two when a synchronizer
+  // resolves late.
+  logic [3:0] write_gray_seen;
+  logic [1:0] still_cycles;
+
+  always_ff @(posedge core_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      write_gray_seen <= '0;
+      still_cycles    <= '0;
+    end else begin
+      write_gray_seen <= write_gray_core;
+      if (write_gray_core != write_gray_seen) begin
+        still_cycles <= '0;
+      end else if (still_cycles != 2'd3) begin
+        still_cycles <= still_cycles + 2'd1;
+      end
+    end
+  end
+
+  assign write_stalled = still_cycles == 2'd3;
 
   // READ SIDE
   // The entry under the read pointer was written at least two core cycles

@@ -7,12 +7,13 @@ module lane_framer (
   input  logic        in_valid,
   input  logic [49:0] in_word,          // {sync, frame, data}
   output logic        in_ready,
+  input  logic        write_stalled,    // no lane word written for 3 cycles
   output logic        word_valid,
   output logic [1:0]  word_index,
   output logic [47:0] word_data,
   output logic [31:0] word_tick,
   output logic        word_live,
-  output logic        frame_start,      // a word 0 is taken in this cycle
+  output logic        frame_start,      // a word 0 is used in this cycle
   output logic        live,
   output logic [31:0] tick,
   output logic        frame_error,
@@ -27,33 +28,40 @@ module lane_framer (
   assign frame_value = in_word[48];
 
   // WORD INDEX
-  // A word 0 is held back while another word 0 left less than four cycles
+  // A word 0 is held back while another word 0 was used less than four cycles
   // ago, so that a short frame never brings a channel back to the pipes
   // before its context is written. Input also waits while a code is checked.
   logic       framed;
   logic [1:0] index;
-  logic [2:0] recent_start;
+  logic [2:0] recent_release;
   logic       check_first;
   logic       check_second;
   logic       starts_frame;
   logic       take;
+  logic       take_start;
+  logic       index_error;
   logic [1:0] next_index;
+  logic [1:0] held_valid;
+  logic [1:0] held_index [2];
+  logic       release_start;
 
   assign starts_frame = frame_value || (framed && index == 2'd3);
-  assign in_ready = !(starts_frame && |recent_start) && !check_first && !check_second;
+  assign release_start = held_valid[1] && held_index[1] == 2'd0;
+  assign in_ready = !(release_start && |recent_release) && !check_first && !check_second;
   assign take = in_valid && in_ready && (framed || frame_value);
+  assign take_start = take && starts_frame;
+  assign index_error = take && framed && (frame_value != (index == 2'd3));
   assign next_index = frame_value ? 2'd0 : index + 2'd1;
-  assign frame_start = take && starts_frame;
 
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
-      framed       <= 1'b0;
-      index        <= '0;
-      recent_start <= '0;
-      frame_error  <= 1'b0;
+      framed         <= 1'b0;
+      index          <= '0;
+      recent_release <= '0;
+      frame_error    <= 1'b0;
     end else begin
-      recent_start <= {recent_start[1:0], frame_start};
-      frame_error  <= take && framed && (frame_value != (index == 2'd3));
+      recent_release <= {recent_release[1:0], take && release_start};
+      frame_error    <= index_error;
       if (take) begin
         framed <= 1'b1;
         index  <= next_index;
@@ -77,14 +85,14 @@ module lane_framer (
       check_first <= 1'b0;
       if (take && receiving) begin
         code_bits <= code_bits + 5'd1;
-        if (frame_start && mark_frames != 5'd31) begin
+        if (take_start && mark_frames != 5'd31) begin
           mark_frames <= mark_frames + 5'd1;
         end
         if (code_bits == 5'd31) begin
           receiving   <= 1'b0;
           check_first <= 1'b1;
         end
-      end else if (frame_start && sync_value) begin
+      end else if (take_start && sync_value) begin
         receiving   <= 1'b1;
         code_bits   <= '0;
         mark_frames <= '0;
@@ -115,18 +123,18 @@ module lane_framer (
   // A code plus the frames since its mark is the tick of the current frame.
   // While not live the tick counter is loaded with it at every mark, and it
   // counts frames in between, so a match means that two marks agree. While
-  // live the same compare checks the counter.
+  // live the same compare checks the counter. A frame error or a stopped lane
+  // may have lost frames, so either one ends live and clears the mark record.
   logic [31:0] expected;
   logic        mark_valid;
   logic        armed;
   logic        tick_match;
   logic        load_tick;
-  logic        stop;
-  logic [3:0]  idle_cycles;
+  logic        slip;
 
   assign tick_match = expected == tick;
   assign load_tick = check_second && !live && !armed;
-  assign stop = live && !in_valid && idle_cycles == 4'd15;
+  assign slip = index_error || write_stalled;
 
   // The sum is compared only while check_second is high, so it loads only
   // with check_first.
@@ -155,28 +163,23 @@ module lane_framer (
       live         <= 1'b0;
       sync_error   <= 1'b0;
       lane_stopped <= 1'b0;
-      idle_cycles  <= '0;
     end else begin
       check_second <= check_first;
       sync_error   <= check_second && live && !tick_match;
-      lane_stopped <= stop;
-      if (load_tick) begin
-        mark_valid <= 1'b1;
-        armed      <= mark_valid && tick_match;
-      end
-
-      if (in_valid || !live) begin
-        idle_cycles <= '0;
+      lane_stopped <= live && write_stalled;
+      if (slip) begin
+        mark_valid <= 1'b0;
+        armed      <= 1'b0;
+        live       <= 1'b0;
       end else begin
-        idle_cycles <= idle_cycles + 4'd1;
-      end
-
-      if (stop) begin
-        live  <= 1'b0;
-        armed <= 1'b0;
-      end else if (frame_start && armed) begin
-        live  <= 1'b1;
-        armed <= 1'b0;
+        if (load_tick) begin
+          mark_valid <= 1'b1;
+          armed      <= mark_valid && tick_match;
+        end
+        if (take_start && armed) begin
+          live  <= 1'b1;
+          armed <= 1'b0;
+        end
       end
     end
   end
@@ -187,7 +190,7 @@ module lane_framer (
 
   clock_gate u_tick_gate (
     .clk         (clk),
-    .enable      (!core_rst_n || load_tick || frame_start),
+    .enable      (!core_rst_n || load_tick || take_start),
     .test_enable (scan_en),
     .gated_clk   (tick_clk)
   );
@@ -202,6 +205,53 @@ module lane_framer (
     end
   end
 
+  // WORD HOLD
+  // Each word waits for the two words after it, so that a frame error or a
+  // stop that they show can still keep it from being used live. Their frame
+  // starts tell how far the tick counter has moved on since the held word.
+  logic [47:0] held_data [2];
+  logic [1:0]  held_live;
+  logic        take_live;
+  logic        release_word;
+  logic        hold_clk;
+
+  assign take_live = take_start ? live || armed : live;
+  assign release_word = take && held_valid[1];
+  assign frame_start = release_word && held_index[1] == 2'd0;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (!stream_rst_n || take),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      held_data[0] <= '0;
+      held_data[1] <= '0;
+    end else begin
+      held_data[0] <= in_word[47:0];
+      held_data[1] <= held_data[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      held_valid    <= '0;
+      held_index[0] <= '0;
+      held_index[1] <= '0;
+      held_live     <= '0;
+    end else if (take) begin
+      held_valid    <= {held_valid[0], 1'b1};
+      held_index[0] <= next_index;
+      held_index[1] <= held_index[0];
+      held_live     <= {held_live[0] && !slip, take_live && !slip};
+    end else if (slip) begin
+      held_live <= '0;
+    end
+  end
+
   // WORD OUTPUT
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
@@ -211,11 +261,11 @@ module lane_framer (
       word_tick  <= '0;
       word_live  <= 1'b0;
     end else begin
-      word_valid <= take;
-      word_index <= next_index;
-      word_data  <= in_word[47:0];
-      word_tick  <= frame_start ? tick + 32'd1 : tick;
-      word_live  <= frame_start ? live || armed : live;
+      word_valid <= release_word;
+      word_index <= held_index[1];
+      word_data  <= held_data[1];
+      word_tick  <= tick - {31'd0, held_index[0] == 2'd0};
+      word_live  <= held_live[1] && !slip;
     end
   end
 

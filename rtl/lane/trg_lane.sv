@@ -40,6 +40,7 @@ module trg_lane #(
   logic [49:0] fifo_word;
   logic        fifo_ready;
   logic        overflow;
+  logic        write_stalled;
 
   lane_capture u_capture (
     .lane_clk     (lane_clk),
@@ -54,19 +55,20 @@ module trg_lane #(
   );
 
   lane_fifo u_lane_fifo (
-    .lane_clk     (lane_clk),
-    .lane_reset_n (lane_reset_n),
-    .lane_rst_n   (lane_rst_n),
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .write_word   (capture_word),
-    .read_valid   (fifo_valid),
-    .read_word    (fifo_word),
-    .read_ready   (fifo_ready),
-    .read_reset_n (stream_rst_n),
-    .overflow     (overflow)
+    .lane_clk      (lane_clk),
+    .lane_reset_n  (lane_reset_n),
+    .lane_rst_n    (lane_rst_n),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .write_word    (capture_word),
+    .read_valid    (fifo_valid),
+    .read_word     (fifo_word),
+    .read_ready    (fifo_ready),
+    .read_reset_n  (stream_rst_n),
+    .write_stalled (write_stalled),
+    .overflow      (overflow)
   );
 
   // FRAMER
@@ -83,24 +85,25 @@ module trg_lane #(
   logic        lane_stopped;
 
   lane_framer u_framer (
-    .clk          (core_clk),
-    .core_rst_n   (core_rst_n),
-    .stream_rst_n (stream_rst_n),
-    .scan_en      (scan_en),
-    .in_valid     (fifo_valid),
-    .in_word      (fifo_word),
-    .in_ready     (fifo_ready),
-    .word_valid   (word_valid),
-    .word_index   (word_index),
-    .word_data    (word_data),
-    .word_tick    (word_tick),
-    .word_live    (word_live),
-    .frame_start  (frame_start),
-    .live         (live),
-    .tick         (tick),
-    .frame_error  (frame_error),
-    .sync_error   (sync_error),
-    .lane_stopped (lane_stopped)
+    .clk           (core_clk),
+    .core_rst_n    (core_rst_n),
+    .stream_rst_n  (stream_rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (fifo_valid),
+    .in_word       (fifo_word),
+    .in_ready      (fifo_ready),
+    .write_stalled (write_stalled),
+    .word_valid    (word_valid),
+    .word_index    (word_index),
+    .word_data     (word_data),
+    .word_tick     (word_tick),
+    .word_live     (word_live),
+    .frame_start   (frame_start),
+    .live          (live),
+    .tick          (tick),
+    .frame_error   (frame_error),
+    .sync_error    (sync_error),
+    .lane_stopped  (lane_stopped)
   );
 
   // REGISTERS
