@@ -234,14 +234,39 @@ specification (Resets). In short:
   again at the second good mark after release. The other partitions, the top
   and all registers carry on.
 
-A lane whose clock stops, or whose sync code disagrees with its tick count,
-is reported in the partition's ``STATUS`` (the stopped-lane error after 16
-core cycles without a word, the sync error at the next mark). A partition never
-reloads its tick counter while it is live, so after either error the SoC must
-reset that lane with ``laneN_rst_n``, after which it rejoins at its marks with
-ticks equal to the others. A stop shorter than the watchdog leaves the
-partition live with its ticks behind until that reset, and records from the
-other lanes wait for its watermark while it is stopped (design review V1).
+Lane errors
+-----------
+
+A partition takes itself out of the trigger when its lane stops or loses its
+framing, and rejoins at its marks with ticks equal to the other lanes, so no
+error needs a lane reset any more. The sticky bits of ``STATUS`` tell the SoC
+what happened, and a write of ones clears them.
+
+=================== ===================================== ==========================================
+error               what the partition does               what the SoC still has to do
+=================== ===================================== ==========================================
+lane stopped        leaves the live state when its lane   log it; if the bit sets again soon after
+(``STATUS[3]``)     FIFO sees no word for 3 core cycles,  clearing, look at the ADC link, since each
+                    flushes its hit FIFO and rejoins at   stop costs the lane two mark intervals
+                    the second good mark                  (up to 131,072 ticks)
+frame               leaves the live state at the word     as for a stop
+(``STATUS[1]``)     with the error, and rejoins the same
+                    way
+sync                stays live and keeps its count, since reset the lane with ``laneN_rst_n`` if the
+(``STATUS[2]``)     one corrupted code must not stop a    error sets again at the next mark, since
+                    working lane                          two disagreeing codes in a row mean that
+                                                          the count or the SoC's time is wrong
+FIFO overflow       the lost words act as a stop, seen    nothing beyond logging: the core side never
+(``STATUS[0]``)     by the stop detector or the frame     stops reading, so this points to a lane
+                    check                                 clock faster than specified
+=================== ===================================== ==========================================
+
+``STATUS[8]`` reads whether the partition is live, and ``HIT_DROPS`` and
+``MERGE_DROPS`` count the records lost while it left. While a partition is out,
+the trigger runs on the other lanes: the merge tree no longer waits for it, and
+the S2 finder takes zeros for its 16 channels, so S2 totals and positions near
+its tiles read low. Software that needs a whole array for a run should check
+``STATUS[8]`` of every partition.
 
 The specification sets no order between the core and lane resets. A lane FIFO
 restarts only once both of its sides are out of reset, and a partition sends no

@@ -29,8 +29,9 @@ Units of the partition:
 * ``lane_fifo`` is an asynchronous FIFO of 8 entries of 50 bits with Gray
   pointers. It is written every lane cycle and read whenever it is not empty.
 * ``lane_framer`` checks the frame bit, keeps the word index and the tick
-  counter, receives marks and codes, decides when the partition is live, and
-  runs the 16-cycle word watchdog.
+  counter, receives marks and codes, and decides when the partition is live.
+  It holds each word until two more have arrived, so that a frame error or a
+  lane stop shown by the words after it keeps it from being used live.
 * ``channel_pipe`` (four copies) serves channels ``j``, ``j+4``, ``j+8`` and
   ``j+12`` from a four-entry context.
 * ``hit_fifo`` holds ``HIT_FIFO_DEPTH`` records in flops, takes up to four
@@ -190,6 +191,42 @@ slow corner and keep the data path near 0.4 ns, so ``L - d`` sits near the
 middle of the window. At the fast corner both delays shrink by roughly the same
 factor, which keeps ``L - d`` inside. The spread of ``d`` over a lane's 50 bits
 is held to 0.3 ns and the clock skew over the capture flops to 0.2 ns.
+
+Lane stop detection
+~~~~~~~~~~~~~~~~~~~
+
+The lane writes its FIFO on every lane edge, every 8.0 ns, and the core side
+samples the synchronized write pointer every 7.5 ns. Between two writes ``8 (s
++ 1)`` ns apart, where ``s`` lane edges are missing, the pointer therefore
+stands still for ``floor`` or ``ceil`` of ``8 (s + 1) / 7.5``, less one, core
+cycles:
+
+=================== ============================
+missing lane edges  core cycles without a move
+=================== ============================
+0 (running)         0 or 1
+1                   1 or 2
+2                   2 or 3
+3                   3 or 4
+4                   4 or 5
+=================== ============================
+
+A synchronizer that resolves a cycle late adds or removes one cycle, so a
+running lane can show 2. We take 3 as the stop, which a running lane never
+reaches, and which every stop of 3 edges or more reaches in simulation and of
+4 or more in silicon. Shorter stops lose one to three words, which is never a
+whole frame, so the frame check sees them at the next frame bit or the next
+missing one.
+
+Between a short stop and the word with the frame error there are at most two
+words of the wrong frame. The worst cases are one missing word 1 (words 2 and 3
+then arrive as words 1 and 2) and a stop that takes words 2, 3 and the next
+word 0 (words 1 and 2 of the next frame then arrive as words 2 and 3 and would
+complete the old tick). The framer therefore holds each word until two more
+have arrived, and a frame error or a stop clears the live flag of the held
+words. That costs two words of 48 data bits, their indices and live flags, and
+about two core cycles of latency ahead of the pipes, the same for every lane,
+so the watermarks of the lanes keep their spacing.
 
 Core clock budget
 ~~~~~~~~~~~~~~~~~
@@ -494,9 +531,10 @@ the others, as the specification requires. The position comes from comparing ``4
 ``3 M0`` (``dx`` is the moment about the largest tile), which gives the same
 result as dividing.
 
-A partition whose lane stops stays live until its watchdog fires, 16 cycles
-later. The finder does not wait for it: a word of the tick after next from
-another partition closes the open tick, and the late partition gives zeros.
+A partition whose lane stops leaves the live state a few cycles later, when
+its lane FIFO's write pointer has stood still for three core cycles. The finder
+does not wait for it: a word of the tick after next from another partition
+closes the open tick, and the late partition gives zeros.
 
 Hit latency
 ~~~~~~~~~~~
