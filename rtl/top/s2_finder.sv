@@ -43,8 +43,8 @@ module s2_finder (
   end
 
   // OPEN TICK
-  // A partition that falls more than a tick behind (a stopped lane before its
-  // watchdog ends live) must not hold up the others. The first word two ticks
+  // A partition that falls more than a tick behind (a stopped lane before it
+  // leaves the live state) must not hold up the others. The first word two ticks
   // past the open tick finalizes it, and the lagging partition gives zeros.
   // Finalize is held off for the cycle after a finalize, because the next tick
   // can already be complete when a lagging partition leaves.
