@@ -125,7 +125,11 @@ We treat the crossing as a budget between the levels:
   width. The partition's hold repair pads them, one corner a session, since
   the two windows differ. The uncertainty holds for every path into those
   pins, so the scan inputs of the five synchronizer first stages, which
-  come from lane flops, are padded too, though they need it less.
+  come from lane flops, are padded too, though they need it less. It also
+  holds for the removal checks of the lane-side receivers, whose reset comes
+  through the lane reset bypass. The strong reset drivers (Resets and modes)
+  speed that reset up by about 0.4 ns, so they are put in before the pads
+  are sized, and the pads then go ahead of the held reset nets.
 * The window's late end is zero, so the lane-to-core paths need only their
   ordinary hold check, which the internal lead of the core tree already
   eases. These paths share the read word's D pin with a core-clock path of
@@ -630,10 +634,20 @@ Partition
 
 * ``u_delay_lo`` lies along the south edge, west of the lane pins, flipped so
   that its pins face north. East of it and its halo about 195 um of the south
-  edge remain for the 74 lane and test pins and the capture cluster. ``u_delay_hi`` lies in the north-west corner with
-  its pins facing south.
-* The lane pins and the capture cluster sit in the south-east corner, with
-  ``lane_clk`` in the middle of its 50 pins. Test pins are on the south edge.
+  edge remain for the 74 lane and test pins. ``u_delay_hi`` lies in the
+  north-west corner with its pins facing south.
+* The lane pins sit in the south-east corner, with ``lane_clk`` in the middle
+  of its 50 pins, and the test pins west of them.
+* The 50 capture flops are fixed at the floorplan in an array two rows above
+  the lane pins. A slot is 19.2 um wide (the wider drive of the scan flop and
+  one buffer), so the 131 um that the lane pins span take 7 columns, and the
+  50 flops need 8 rows (30.2 um). Each column takes the next flops in pin
+  order, so every bit has a short wire of about the same length, and the two
+  free rows below the array hold the input buffers, the port diodes and the
+  ``lane_clk`` branch cells. Left to the placer, as in release 1.2, the flops
+  spread over about 130 x 60 um of the crowded corner, the tree builder
+  skewed the capture branch by 0.1 ns, and the hold repair after global
+  routing padded the flops with the latest clock.
 * The boxcar logic lies between the two SRAMs, the channel pipes and the hit
   FIFO in the middle, and the ``hit_``, ``sum_`` and ``cfg_`` pins along the
   north edge east of ``u_delay_hi``.

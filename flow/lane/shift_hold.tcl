@@ -13,6 +13,12 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} 
 read_db $results/$::env(LANE_HOLD_FROM).odb
 set ::env(SIGNOFF_ROLE) $corner
 
+# STRONG RESET DRIVERS
+# The lane receivers' removal checks carry the shift window too, and the strong drivers speed up their
+# reset by up to 0.4 ns. They are therefore put in before the pads are sized, and the pads go ahead of
+# the held nets. The routing stage finds them in place and leaves them.
+source [file dirname [info script]]/../reset_drivers.tcl
+
 # SHIFT MODE
 # In shift both clock ports carry scan_clk, so the lane FIFO crossings become hold paths from the lane pin
 # to the later core pin. The functional constraints drop their hold checks, so the tree step never sees
