@@ -54,7 +54,15 @@ foreach net [$block getNets] {
   if {$guarded == 0 || $driver eq "" || [llength [$net getBTerms]] > 0} continue
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_tie* $master] || [string match sg13g2_mux* $master] || [lane_port_buffer $inst]} continue
+  if {[string match sg13g2_tie* $master] || [string match sg13g2_mux* $master]} continue
+
+  # A lane input's port buffer and its net are held as they are. A repair buffer on some bits of a lane
+  # and not on others widened the pin-to-flop spread by about 0.1 ns.
+  if {[lane_port_buffer $inst]} {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    continue
+  }
 
   # Cells that another step placed by hand and holds (the scan input delays at the top) stay as they are.
   if {$held} {
