@@ -12,7 +12,7 @@ module lane_fifo (
   output logic [49:0] read_word,
   input  logic        read_ready,
   output logic        read_reset_n,     // core side, low while either reset is low
-  output logic        write_stalled,    // no word written for 3 core cycles
+  output logic        write_stalled,    // writes stopped or fell short
   output logic        overflow          // one core cycle per overflow report
 );
 
@@ -136,22 +136,33 @@ module lane_fifo (
     end
   end
 
-  // WRITE STALL
-  // The lane writes on every edge of its clock, so a write pointer that stays
-  // still for three core cycles means that the lane clock has stopped. Its
-  // period is only 0.5 ns longer than the core's, so in normal running the
-  // pointer stays still for one cycle at most, and two when a synchronizer
-  // resolves late.
-  logic [3:0] write_gray_seen;
-  logic [1:0] still_cycles;
+  // WRITE CHECK
+  // The lane writes on every edge of its clock, 15 words in 16 core cycles, so
+  // a write pointer that stays still for three core cycles means that the
+  // lane clock has stopped. Running, it stays still for one cycle at most, and
+  // two when a synchronizer resolves late. Short stops that keep the frame bits
+  // in order (two words lost, then one and one) escape that count, but they
+  // take four words out of 16 cycles, so 12 writes or fewer in the last 16
+  // cycles count as a stop too.
+  logic [3:0]  write_gray_seen;
+  logic [1:0]  still_cycles;
+  logic        write_moved;
+  logic [15:0] write_history;
+  logic [4:0]  window_writes;
+
+  assign write_moved = write_gray_core != write_gray_seen;
 
   always_ff @(posedge core_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
       write_gray_seen <= '0;
       still_cycles    <= '0;
+      write_history   <= '0;
+      window_writes   <= '0;
     end else begin
       write_gray_seen <= write_gray_core;
-      if (write_gray_core != write_gray_seen) begin
+      write_history   <= {write_history[14:0], write_moved};
+      window_writes   <= window_writes + {4'd0, write_moved} - {4'd0, write_history[15]};
+      if (write_moved) begin
         still_cycles <= '0;
       end else if (still_cycles != 2'd3) begin
         still_cycles <= still_cycles + 2'd1;
@@ -159,7 +170,7 @@ module lane_fifo (
     end
   end
 
-  assign write_stalled = still_cycles == 2'd3;
+  assign write_stalled = still_cycles == 2'd3 || window_writes <= 5'd12;
 
   // READ SIDE
   // The entry under the read pointer was written at least two core cycles

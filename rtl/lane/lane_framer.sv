@@ -7,7 +7,7 @@ module lane_framer (
   input  logic        in_valid,
   input  logic [49:0] in_word,          // {sync, frame, data}
   output logic        in_ready,
-  input  logic        write_stalled,    // no lane word written for 3 cycles
+  input  logic        write_stalled,    // lane writes stopped or fell short
   output logic        word_valid,
   output logic [1:0]  word_index,
   output logic [47:0] word_data,
@@ -213,26 +213,26 @@ module lane_framer (
   logic [1:0]  held_live;
   logic        take_live;
   logic        release_word;
-  logic        hold_clk;
+  logic [1:0]  hold_clk;
 
   assign take_live = take_start ? live || armed : live;
   assign release_word = take && held_valid[1];
   assign frame_start = release_word && held_index[1] == 2'd0;
 
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (!stream_rst_n || take),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
+  for (genvar word = 0; word < 2; word++) begin : g_hold
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (!stream_rst_n || take),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk[word])
+    );
 
-  always_ff @(posedge hold_clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
-      held_data[0] <= '0;
-      held_data[1] <= '0;
-    end else begin
-      held_data[0] <= in_word[47:0];
-      held_data[1] <= held_data[0];
+    always_ff @(posedge hold_clk[word] or negedge stream_rst_n) begin
+      if (!stream_rst_n) begin
+        held_data[word] <= '0;
+      end else begin
+        held_data[word] <= word == 0 ? in_word[47:0] : held_data[0];
+      end
     end
   end
 
