@@ -261,6 +261,10 @@ FIFO overflow       the lost words act as a stop, seen    nothing beyond logging
                     check                                 clock faster than specified
 =================== ===================================== ==========================================
 
+A phase step of a forwarded lane clock of up to 7 ns is never taken as a stop.
+A larger step can be, so the SoC should keep the steps of its ADC clocks under
+that.
+
 ``STATUS[8]`` reads whether the partition is live, and ``HIT_DROPS`` and
 ``MERGE_DROPS`` count the records lost while it left. While a partition is out,
 the trigger runs on the other lanes: the merge tree no longer waits for it, and

@@ -114,10 +114,18 @@ leave its tick counter behind the other lanes.
   or not depending on the phase of the two clocks. A synchronizer that
   resolves a cycle late can move this by one core cycle in silicon, so a stop
   of 4 lane cycles or more is the stop that is always seen there.
-* A stop of a multiple of 4 lane cycles is therefore always seen as a lane
-  stop. Any other stop loses part of a frame, so it gives a frame error no
-  later than the fourth word after the lane runs again, if the stop detector
-  has not already taken the partition out of the live state.
+* The lane writes 15 words in 16 core cycles. A live partition whose lane FIFO
+  has seen 12 new words or fewer in the last 16 core cycles also leaves the
+  live state with the lane-stopped error.
+* A single stop of a multiple of 4 lane cycles is therefore always seen as a
+  lane stop, and any other single stop loses part of a frame, so it gives a
+  frame error no later than the fourth word after the lane runs again, if
+  the stop detector has not already taken the partition out of the live
+  state. Several short stops can put the frame bits back in order only by
+  losing a whole frame, at least 4 words within 8 lane cycles, which the
+  count of 16 core cycles sees.
+* A phase step of a lane clock of up to 7 ns is never taken as a stop, even
+  with a synchronizer that resolves a cycle late.
 * A word is used (for the channel processing, the hit records and the slow
   sums) only once the two words that follow it on the lane have been taken.
   It is used as a live word only if the partition is live from its own arrival
@@ -132,6 +140,9 @@ leave its tick counter behind the other lanes.
   the tick counter, and the next mark that agrees with it makes the partition
   live on the frame after its last code bit. Its tick counter then equals the
   other lanes'. No lane reset is needed.
+* A frame error or a lane stop also clears the mark record of a partition that
+  is not live, because frames may have been lost between its marks. It then
+  goes live at the second good mark after the error.
 
 So no hit record and no slow sum with a wrong tick leaves a partition. The
 records still queued when a partition leaves the live state are dropped and
@@ -146,8 +157,9 @@ S2 finder gives zeros for a partition that has not delivered all four words
 of a tick, as given in the S2 finder's rules, so the tick of a stop adds no
 partial sums.
 
-A change of ``test_mode`` switches every clock root, so a live partition can
-see it as a lane stop and leave the live state.
+In test mode the lane words are not valid, so a live partition leaves the live
+state at the first frame error or stop, and rejoins at its marks once
+``test_mode`` is low again.
 
 Channel processing
 ------------------

@@ -222,6 +222,17 @@ reaches, and which every stop of 3 edges or more reaches in simulation and of
 whole frame, so the frame check sees them at the next frame bit or the next
 missing one.
 
+Several short stops can each stay under 3 cycles and together lose exactly a
+frame, for example words 1 and 2 of one tick and words 0 and 3 of the next, so
+that every frame bit still falls on a word 0. To escape the frame check the
+words between two frame bits that arrive must be exactly three, so such a
+burst loses at least 4 of 8 words. In 16 core cycles (120 ns) the lane writes
+exactly 15 words, or 14 to 16 with a late synchronizer or a core clock of
+133 MHz rather than 7.5 ns, so we also count a window of 16 cycles with 12
+writes or fewer as a stop. A phase step of up to 7 ns takes at most one write
+out of the window, and with a late synchronizer gives at most 2 cycles without
+a move, so it is never taken as a stop.
+
 Between a short stop and the word with the frame error there are at most two
 words of the wrong frame. The worst cases are one missing word 1 (words 2 and 3
 then arrive as words 1 and 2) and a stop that takes words 2, 3 and the next
