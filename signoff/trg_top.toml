@@ -178,5 +178,62 @@ fails = "bench:run/test=lane_reset"
 [[fault]]
 name = "framer_live_reload"
 patch = "tests/cases/framer_live_reload.patch"
+fails = "bench:run/test=sync_error"
+
+# The lane stop cases. A stop detector that never fires is caught in every run
+# that holds stops of a multiple of four lane cycles.
+[[fault]]
+name = "stop_never_seen"
+patch = "tests/cases/stop_never_seen.patch"
+fails = "bench:run/test=stopped_lane"
+
+[[fault]]
+name = "stop_never_seen_positions"
+patch = "tests/cases/stop_never_seen.patch"
+fails = "bench:run/test=phases"
+
+[[fault]]
+name = "stop_never_seen_all_lanes"
+patch = "tests/cases/stop_never_seen.patch"
+fails = "bench:run/test=backlog"
+
+[[fault]]
+name = "stop_never_seen_mark"
+patch = "tests/cases/stop_never_seen.patch"
 fails = "bench:run/test=lane_reset"
+
+[[fault]]
+name = "framer_hold_removed"
+patch = "tests/cases/framer_hold_removed.patch"
+fails = "bench:run/test=stopped_lane"
+
+[[fault]]
+name = "framer_hold_one_word"
+patch = "tests/cases/framer_hold_one_word.patch"
+fails = "bench:run/test=stopped_lane"
+
+[[fault]]
+name = "framer_mark_kept"
+patch = "tests/cases/framer_mark_kept.patch"
+fails = "bench:run/test=stopped_lane"
+
+[[fault]]
+name = "framer_error_stays_live"
+patch = "tests/cases/framer_error_stays_live.patch"
+fails = "bench:run/test=stopped_lane"
+
+[[fault]]
+name = "framer_sync_error_leaves"
+patch = "tests/cases/framer_sync_error_leaves.patch"
+fails = "bench:run/test=sync_error"
+
+[[fault]]
+name = "framer_stopped_not_live"
+patch = "tests/cases/framer_stopped_not_live.patch"
+fails = "bench:run/test=lane_reset"
+
+[[fault]]
+name = "framer_stopped_not_live_core"
+patch = "tests/cases/framer_stopped_not_live.patch"
+fails = "bench:run/test=core_reset"
 

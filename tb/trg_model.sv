@@ -45,16 +45,11 @@ package trg_model_pkg;
   // Latest tick after the end of an S2 pulse at which its walk can still begin.
   localparam int WALK_START_SPAN = 80;
 
-  // A lane stop of up to three frames leaves a gap of 13 lane cycles (104 ns) at
-  // the core, under the 16-cycle watchdog (120 ns), so the partition stays live
-  // and its tick counter falls behind by the lost frames. Four frames give 136 ns.
-  localparam int SHORT_STOP_TICKS = 3;
+  // A record that leaves the hit pipe this few words before its partition leaves the
+  // live state may still be queued then, so it may be dropped and counted.
+  localparam int QUEUED_WORDS = 14;
 
-  // The S2 finder takes a zero from a partition this many ticks behind whatever
-  // the lane phases. One or two ticks behind, its words may or may not be in time.
-  localparam int LAG_ZERO_TICKS = 3;
-
-  typedef enum {LOG_LANE_WRITE, LOG_TOP_WRITE, LOG_MAP_WRITE, LOG_CORE_RESET, LOG_LANE_RESET, LOG_LANE_STOP} log_kind_e;
+  typedef enum {LOG_LANE_WRITE, LOG_TOP_WRITE, LOG_MAP_WRITE, LOG_CORE_RESET, LOG_LANE_RESET} log_kind_e;
 
   typedef struct {
     log_kind_e   kind;
@@ -71,7 +66,38 @@ package trg_model_pkg;
     int chan;
     int peak;
     int base;
+    int emitted;    // stream position of the word that completed the record
+    bit queued;     // may be dropped when its partition leaves the live state
   } hit_t;
+
+  // No clock edge for lane words first to first + edges - 1. The word before them
+  // waits in the capture flop and is written on the first edge after the stop.
+  typedef struct {
+    int part;
+    int first;
+    int edges;
+  } stop_t;
+
+  // A sticky error as the partition sets it
+  typedef struct {
+    int part;
+    int tick;
+    int bits;
+  } error_t;
+
+  // A word as the framer takes it
+  typedef struct {
+    int tick;        // tick index and word of the stimulus
+    int word;
+    int index;       // word index from the frame bits
+    int label;       // tick index on the partition's own counter
+    int epoch;       // resets of the partition before it
+    bit live_at;     // partition live at its arrival
+    bit alternate_at;
+    bit used;
+    bit live;        // used as a live word
+    bit alternate;   // the same where a two-cycle stop is not seen
+  } word_t;
 
   typedef struct {
     bit [63:0] rec;
@@ -187,28 +213,36 @@ package trg_model_pkg;
     int unsigned base;
     bit [11:0]   samples[];     // [(lane * nt + tick) * 16 + channel]
     bit          sync_bits[];   // [(lane * nt + tick) * 4 + word]
-    bit          absent[];      // sample never sent, same index as samples
+    stop_t       stops[$];
 
     log_entry_t  top_log[$];
     log_entry_t  lane_log[$];
     log_entry_t  map_log[$];
     log_entry_t  reset_log[$];
 
-    bit          down[];        // [part * nt + tick] no words processed
-    bit          stalled[];     // down, and live all the same
+    word_t       stream[4][$];
+    int          leaves[4][$];  // stream positions at which the partition left the live state
+    bit          live[];        // [part * nt + tick] all four words used live
+    bit          live_alternate[];
     int          lag[];         // ticks the partition's counter is behind
-    bit          live[];
-    bit          seed[];
+    bit          unsure_stops;
     int          sync_errors[4];
+    int          frame_errors[4];
+    int          stops_seen[4];
+    int          stops_unsure[4];
+    error_t      errors[$];
     int          live_ticks[4][$];
 
     hit_t        hits[$];
+    hit_t        hits_alternate[$];
     int          sums[];        // [(part * nt + tick) * 16 + channel]
+    int          sums_alternate[];
     int          merge_drops[4];
     int          hit_count[4];
     s1_entry_t   s1_list[$];
     expect_t     s1_expect[$];
     s2_t         s2_found[$];
+    s2_t         s2_alternate[$];
     expect_t     event_expect[$];
     string       problems[$];
 
@@ -217,13 +251,11 @@ package trg_model_pkg;
       base = first_tick;
       samples = new[4 * nt * 16];
       sync_bits = new[4 * nt * 4];
-      absent = new[4 * nt * 16];
-      down = new[4 * nt];
-      stalled = new[4 * nt];
-      lag = new[4 * nt];
       live = new[4 * nt];
-      seed = new[4 * nt];
+      live_alternate = new[4 * nt];
+      lag = new[4 * nt];
       sums = new[4 * nt * 16];
+      sums_alternate = new[4 * nt * 16];
     endfunction
 
     function int sample_index(int lane, int tick, int chan);
@@ -252,6 +284,14 @@ package trg_model_pkg;
         entry.kind = LOG_MAP_WRITE;
         map_log.push_back(entry);
       end
+    endfunction
+
+    function void log_stop(int part, int first, int edges);
+      stop_t stop;
+      stop.part = part;
+      stop.first = first;
+      stop.edges = edges;
+      stops.push_back(stop);
     endfunction
 
     function void log_interval(log_kind_e kind, int target, int first, int last);
@@ -296,141 +336,274 @@ package trg_model_pkg;
     endfunction
 
     // FRAMING AND LIVE STATE
-    function void down_state(int part, int tick, output bit is_down, output bit by_reset, output bit short_stop);
-      is_down = 0;
-      by_reset = 0;
-      short_stop = 0;
-      foreach (reset_log[i]) begin
-        log_entry_t entry;
-        entry = reset_log[i];
-        if (entry.kind == LOG_CORE_RESET || (entry.kind == LOG_LANE_RESET && entry.target == part)) begin
-          if (tick >= entry.tick && tick <= entry.tick_end) begin
-            is_down = 1;
-            by_reset = 1;
-          end
-        end else if (entry.kind == LOG_LANE_STOP && entry.target == part) begin
-          if (tick >= entry.tick && tick < entry.tick_end) begin
-            is_down = 1;
-            short_stop = entry.tick_end - entry.tick <= SHORT_STOP_TICKS;
-          end
-        end
-      end
+    function bit in_reset(int part, int tick);
+      foreach (reset_log[i])
+        if ((reset_log[i].kind == LOG_CORE_RESET || (reset_log[i].kind == LOG_LANE_RESET && reset_log[i].target == part))
+            && tick >= reset_log[i].tick && tick <= reset_log[i].tick_end)
+          return 1;
+      return 0;
     endfunction
 
+    function void log_error(int part, int tick, int bits);
+      error_t entry;
+      entry.part = part;
+      entry.tick = tick;
+      entry.bits = bits;
+      errors.push_back(entry);
+    endfunction
+
+    // The partition's framer over its own word stream. A live partition leaves the
+    // live state at a frame error and before the first word after a gap of three
+    // lane cycles or more. A gap of two is seen or not depending on the phase, so
+    // the alternate reading leaves only at the frame error that follows it.
     function void run_framing();
+      int words;
+      bit lost[];
+      int gap[];
+      words = 4 * nt;
+      lost = new[4 * words];
+      gap = new[4 * words];
+      foreach (stops[i]) begin
+        for (int n = stops[i].first; n < stops[i].first + stops[i].edges && n < words; n++)
+          lost[stops[i].part * words + n] = 1;
+        if (stops[i].first >= 1 && stops[i].first <= words)
+          gap[stops[i].part * words + stops[i].first - 1] += stops[i].edges;
+      end
+      unsure_stops = 0;
+      errors.delete();
+
       for (int part = 0; part < 4; part++) begin
+        bit          framed;
+        int          index;
         bit          is_live;
+        bit          alternate_live;
         bit          pending_live;
         bit          have_previous;
-        bit          seed_pending;
+        bit          slipped;
         int unsigned previous_code;
         int          previous_frames;
         int          frames;
         int          code_left;
         int unsigned code;
+        bit          tainted;
         int          mark_tick;
         int          mark_frames;
-        int          mark_lost;
-        int          lost;
-        bit          was_stalled;
+        int unsigned join_code;
+        int          join_frames;
+        int          epoch;
+        bit          was_down;
+        int          offset;
+        int          mark_offset;
+        framed = 0;
+        index = 0;
         is_live = 0;
+        alternate_live = 0;
         pending_live = 0;
         have_previous = 0;
-        seed_pending = 0;
+        slipped = 0;
         previous_code = 0;
         previous_frames = 0;
         frames = 0;
         code_left = 0;
         code = 0;
+        tainted = 0;
         mark_tick = 0;
         mark_frames = 0;
-        mark_lost = 0;
-        lost = 0;
-        was_stalled = 0;
+        join_code = 0;
+        join_frames = 0;
+        epoch = 0;
+        was_down = 0;
+        offset = 0;
+        mark_offset = 0;
         sync_errors[part] = 0;
-        for (int tick = 0; tick < nt; tick++) begin
-          bit is_down;
-          bit by_reset;
-          bit short_stop;
-          int index;
-          index = part * nt + tick;
-          down_state(part, tick, is_down, by_reset, short_stop);
+        frame_errors[part] = 0;
+        stops_seen[part] = 0;
+        stops_unsure[part] = 0;
+        stream[part].delete();
+        leaves[part].delete();
+        live_ticks[part].delete();
 
-          // short stop: no words and no frames counted, but the live state and the
-          // code receiver are kept
-          if (is_down && short_stop && !by_reset) begin
-            down[index] = 1;
-            stalled[index] = 1;
-            live[index] = 0;
-            seed[index] = 0;
-            lost++;
-            lag[index] = lost;
-            was_stalled = 1;
+        for (int n = 0; n < words; n++) begin
+          int  tick;
+          int  word;
+          bit  frame;
+          bit  error;
+          bit  sync;
+          bit  leave;
+          word_t taken;
+          tick = n / 4;
+          word = n % 4;
+
+          // resets
+          if (in_reset(part, tick)) begin
+            if (!was_down)
+              epoch++;
+            was_down = 1;
+            framed = 0;
+            is_live = 0;
+            alternate_live = 0;
+            pending_live = 0;
+            have_previous = 0;
+            slipped = 0;
+            code_left = 0;
+            frames = 0;
             continue;
           end
-          if (was_stalled && is_live && lost > 0 && lost < LAG_ZERO_TICKS)
-            problems.push_back($sformatf("partition %0d falls %0d ticks behind at tick index %0d, too few for certain zeros in the S2 finder",
-                                         part, lost, tick));
-          was_stalled = 0;
+          was_down = 0;
+          if (lost[part * words + n])
+            continue;
 
-          if (is_down) begin
-            down[index] = 1;
-            live[index] = 0;
-            seed[index] = 0;
+          // stop detector
+          leave = 0;
+          if (gap[part * words + n] >= 2) begin
+            if (is_live) begin
+              leave = 1;
+              if (gap[part * words + n] >= 3) begin
+                stops_seen[part]++;
+                alternate_live = 0;
+                log_error(part, tick, 'h8);
+              end else begin
+                stops_unsure[part]++;
+                unsure_stops = 1;
+              end
+            end else begin
+              slipped = 1;
+            end
+          end
+
+          // frame bit
+          frame = (word == 0);
+          if (!framed && !frame)
+            continue;
+          error = framed && (frame != (index == 3));
+          index = (!framed || frame) ? 0 : index + 1;
+          framed = 1;
+          if (error) begin
+            frame_errors[part]++;
+            log_error(part, tick, 'h2);
+            if (is_live)
+              leave = 1;
+            else
+              slipped = 1;
+            alternate_live = 0;
+          end
+          if (leave) begin
             is_live = 0;
             pending_live = 0;
-            code_left = 0;
-            if (by_reset) begin
-              have_previous = 0;
-              frames = 0;
-              seed_pending = 1;
-            end
-            continue;
+            have_previous = 0;
+            if (code_left > 0)
+              tainted = 1;
+            leaves[part].push_back(stream[part].size());
           end
-          down[index] = 0;
-          seed[index] = seed_pending;
-          seed_pending = 0;
-          if (pending_live) begin
-            is_live = 1;
-            pending_live = 0;
-            lost = 0;
-            live_ticks[part].push_back(tick);
-          end
-          live[index] = is_live;
-          lag[index] = is_live ? lost : 0;
 
-          for (int word = 0; word < 4; word++) begin
-            bit sync;
-            sync = sync_bits[sync_index(part, tick, word)];
-            if (code_left > 0) begin
-              code = {code[30:0], sync};
-              code_left--;
-              if (code_left == 0) begin
-                if (!is_live) begin
-                  if (have_previous && code == previous_code + int'(mark_frames - previous_frames))
-                    pending_live = 1;
-                  have_previous = 1;
-                  previous_code = code;
-                  previous_frames = mark_frames;
-                end else if (code != base + mark_tick - mark_lost) begin
-                  sync_errors[part]++;
-                end
-              end
-            end else if (word == 0 && sync) begin
-              mark_tick = tick;
-              mark_frames = frames;
-              mark_lost = lost;
-              code_left = 32;
-              code = 0;
+          // frame count and joining
+          if (index == 0) begin
+            frames++;
+            if (pending_live) begin
+              is_live = 1;
+              alternate_live = 1;
+              pending_live = 0;
+              offset = tick - int'(join_code + int'(frames - join_frames) - base);
+              live_ticks[part].push_back(tick);
             end
           end
-          frames++;
+
+          // marks and codes
+          sync = sync_bits[sync_index(part, tick, word)];
+          if (code_left > 0) begin
+            code = {code[30:0], sync};
+            code_left--;
+            if (code_left == 0 && alternate_live != is_live)
+              problems.push_back($sformatf("partition %0d: a code ends while a two-cycle stop may or may not be seen", part));
+            if (code_left == 0 && tainted) begin
+              tainted = 0;
+            end else if (code_left == 0 && is_live) begin
+              if (code != base + int'(mark_tick - mark_offset))
+                sync_errors[part]++;
+            end else if (code_left == 0) begin
+              if (have_previous && code == previous_code + int'(mark_frames - previous_frames)) begin
+                if (slipped)
+                  problems.push_back($sformatf("partition %0d joins at the mark of tick index %0d across a slip while it was not live",
+                                               part, mark_tick));
+                pending_live = 1;
+                join_code = code;
+                join_frames = mark_frames;
+              end
+              have_previous = 1;
+              slipped = 0;
+              previous_code = code;
+              previous_frames = mark_frames;
+            end
+          end else if (index == 0 && sync) begin
+            code_left = 32;
+            code = 0;
+            tainted = 0;
+            mark_tick = tick;
+            mark_frames = frames;
+            mark_offset = offset;
+          end
+
+          taken.tick = tick;
+          taken.word = word;
+          taken.index = index;
+          taken.label = tick - offset;
+          taken.epoch = epoch;
+          taken.live_at = is_live;
+          taken.alternate_at = alternate_live;
+          taken.used = 0;
+          taken.live = 0;
+          taken.alternate = 0;
+          stream[part].push_back(taken);
+        end
+
+        // A word is used once the two words behind it are taken, and used live only
+        // if the partition was live all that time.
+        for (int i = 0; i + 2 < stream[part].size(); i++) begin
+          if (stream[part][i + 2].epoch != stream[part][i].epoch)
+            continue;
+          stream[part][i].used = 1;
+          stream[part][i].live = stream[part][i].live_at && stream[part][i + 1].live_at && stream[part][i + 2].live_at;
+          stream[part][i].alternate = stream[part][i].alternate_at && stream[part][i + 1].alternate_at
+                                      && stream[part][i + 2].alternate_at;
+        end
+        for (int tick = 0; tick < nt; tick++) begin
+          live[part * nt + tick] = 0;
+          live_alternate[part * nt + tick] = 0;
+          lag[part * nt + tick] = 0;
+        end
+        for (int i = 0; i + 3 < stream[part].size(); i++) begin
+          bit whole;
+          bit whole_alternate;
+          whole = 1;
+          whole_alternate = 1;
+          for (int k = 0; k < 4; k++) begin
+            word_t taken;
+            taken = stream[part][i + k];
+            if (taken.tick != stream[part][i].tick || taken.word != k || taken.index != k) begin
+              whole = 0;
+              whole_alternate = 0;
+            end
+            whole &= taken.live;
+            whole_alternate &= taken.alternate;
+          end
+          if (whole || whole_alternate) begin
+            live[part * nt + stream[part][i].tick] = whole;
+            live_alternate[part * nt + stream[part][i].tick] = whole_alternate;
+            lag[part * nt + stream[part][i].tick] = stream[part][i].tick - stream[part][i].label;
+          end
         end
       end
     endfunction
 
     // CHANNEL PROCESSING AND SLOW SUMS
-    function void run_channels();
+    // Words are processed in the order the framer uses them, with the word index it
+    // gave them, so that a word taken for another after a stop lands where it does
+    // in the partition.
+    function void run_channels(bit alternate);
+      if (alternate)
+        hits_alternate.delete();
+      else
+        hits.delete();
       for (int part = 0; part < 4; part++) begin
         int threshold[16];
         int unsigned enable;
@@ -439,12 +612,13 @@ package trg_model_pkg;
         int pulse_limit;
         int baseline[16];
         int previous[16];
+        int epoch[16];
         bit in_pulse[16];
         int start[16];
         int peak[16];
         int start_base[16];
-        int used_base[16];
         int clear_tick;
+        int config_tick;
         bit was_live;
         int log_next;
 
@@ -452,6 +626,7 @@ package trg_model_pkg;
           threshold[chan] = lane_default(LANE_THRESHOLD);
           baseline[chan] = 0;
           previous[chan] = 0;
+          epoch[chan] = -1;
           in_pulse[chan] = 0;
           start[chan] = 0;
           peak[chan] = 0;
@@ -462,135 +637,146 @@ package trg_model_pkg;
         length = lane_default(LANE_BOXCAR_LENGTH);
         pulse_limit = lane_default(LANE_PULSE_LIMIT);
         clear_tick = 0;
+        config_tick = -1;
         was_live = 0;
         log_next = 0;
-        hit_count[part] = 0;
+        if (!alternate)
+          hit_count[part] = 0;
+        for (int i = 0; i < nt * 16; i++)
+          if (alternate)
+            sums_alternate[part * nt * 16 + i] = 0;
+          else
+            sums[part * nt * 16 + i] = 0;
 
-        for (int tick = 0; tick < nt; tick++) begin
-          int index;
-          index = part * nt + tick;
-
-          // configuration
-          foreach (reset_log[i])
-            if (reset_log[i].kind == LOG_CORE_RESET && reset_log[i].tick == tick) begin
-              for (int chan = 0; chan < 16; chan++)
-                threshold[chan] = lane_default(LANE_THRESHOLD);
-              enable = lane_default(LANE_CHANNEL_ENABLE);
-              shift = lane_default(LANE_BASELINE_SHIFT);
-              length = lane_default(LANE_BOXCAR_LENGTH);
-              pulse_limit = lane_default(LANE_PULSE_LIMIT);
-            end
-          while (log_next < lane_log.size() && lane_log[log_next].tick <= tick) begin
-            log_entry_t entry;
-            entry = lane_log[log_next];
-            log_next++;
-            if (entry.target != part || !lane_writable(entry.addr))
-              continue;
-            if (entry.addr < 16)
-              threshold[entry.addr] = lane_field(entry.addr, entry.data);
-            else if (entry.addr == LANE_CHANNEL_ENABLE)
-              enable = lane_field(entry.addr, entry.data);
-            else if (entry.addr == LANE_BASELINE_SHIFT)
-              shift = lane_field(entry.addr, entry.data);
-            else if (entry.addr == LANE_PULSE_LIMIT)
-              pulse_limit = lane_field(entry.addr, entry.data);
-            else if (entry.addr == LANE_BOXCAR_LENGTH) begin
-              length = lane_field(entry.addr, entry.data);
-              clear_tick = tick;
-            end
-          end
-
-          if (down[index]) begin
-            if (!stalled[index])
-              was_live = 0;
-            for (int chan = 0; chan < 16; chan++) begin
-              if (!stalled[index])
-                in_pulse[chan] = 0;
-              sums[index * 16 + chan] = 0;
-            end
+        foreach (stream[part][position]) begin
+          word_t taken;
+          bit    is_live;
+          taken = stream[part][position];
+          if (!taken.used)
             continue;
-          end
-          if (live[index] && !was_live)
-            clear_tick = tick;
-          was_live = live[index];
+          is_live = alternate ? taken.alternate : taken.live;
 
-          // channels, with hit ticks and pulse ages on the partition's own counter
-          for (int chan = 0; chan < 16; chan++) begin
+          // configuration, from the first word of each tick
+          if (taken.tick != config_tick) begin
+            foreach (reset_log[i])
+              if (reset_log[i].kind == LOG_CORE_RESET && reset_log[i].tick > config_tick && reset_log[i].tick <= taken.tick) begin
+                for (int chan = 0; chan < 16; chan++)
+                  threshold[chan] = lane_default(LANE_THRESHOLD);
+                enable = lane_default(LANE_CHANNEL_ENABLE);
+                shift = lane_default(LANE_BASELINE_SHIFT);
+                length = lane_default(LANE_BOXCAR_LENGTH);
+                pulse_limit = lane_default(LANE_PULSE_LIMIT);
+              end
+            while (log_next < lane_log.size() && lane_log[log_next].tick <= taken.tick) begin
+              log_entry_t entry;
+              entry = lane_log[log_next];
+              log_next++;
+              if (entry.target != part || !lane_writable(entry.addr))
+                continue;
+              if (entry.addr < 16)
+                threshold[entry.addr] = lane_field(entry.addr, entry.data);
+              else if (entry.addr == LANE_CHANNEL_ENABLE)
+                enable = lane_field(entry.addr, entry.data);
+              else if (entry.addr == LANE_BASELINE_SHIFT)
+                shift = lane_field(entry.addr, entry.data);
+              else if (entry.addr == LANE_PULSE_LIMIT)
+                pulse_limit = lane_field(entry.addr, entry.data);
+              else if (entry.addr == LANE_BOXCAR_LENGTH) begin
+                length = lane_field(entry.addr, entry.data);
+                clear_tick = taken.tick;
+              end
+            end
+            config_tick = taken.tick;
+          end
+          if (is_live && !was_live)
+            clear_tick = taken.tick;
+          was_live = is_live;
+
+          for (int j = 0; j < 4; j++) begin
+            int chan;
             int x;
             int b;
             int dsum;
             int label;
-            label = tick - lag[index];
-            x = samples[sample_index(part, tick, chan)];
-            if (absent[sample_index(part, tick, chan)])
-              continue;
-            if (seed[index]) begin
+            chan = 4 * taken.index + j;
+            label = taken.label;
+            x = samples[sample_index(part, taken.tick, 4 * taken.word + j)];
+            if (epoch[chan] != taken.epoch) begin
+              epoch[chan] = taken.epoch;
               baseline[chan] = x << 8;
               previous[chan] = x;
               in_pulse[chan] = 0;
-              used_base[chan] = x;
-              continue;
-            end
-            b = baseline[chan] >>> 8;
-            used_base[chan] = b;
-            dsum = (x - b) + (previous[chan] - b);
-            if (!live[index]) begin
-              in_pulse[chan] = 0;
-              baseline[chan] = baseline[chan] + (((x << 8) - baseline[chan]) >>> shift);
-            end else if (!in_pulse[chan]) begin
-              if (enable[chan] && dsum > threshold[chan]) begin
-                in_pulse[chan] = 1;
-                start[chan] = label;
-                peak[chan] = dsum;
-                start_base[chan] = b;
-              end else begin
-                baseline[chan] = baseline[chan] + (((x << 8) - baseline[chan]) >>> shift);
-              end
+              b = x;
             end else begin
-              int age;
-              age = label - start[chan];
-              if (age <= 3 && dsum > peak[chan])
-                peak[chan] = dsum;
-              if (age == 4) begin
-                hit_t hit;
-                hit.tick = start[chan];
-                hit.part = part;
-                hit.chan = chan;
-                hit.peak = (peak[chan] < 0) ? 0 : ((peak[chan] > 16383) ? 16383 : peak[chan]);
-                hit.base = start_base[chan];
-                hits.push_back(hit);
-                hit_count[part]++;
-              end
-              if (age >= pulse_limit) begin
+              b = baseline[chan] >>> 8;
+              dsum = (x - b) + (previous[chan] - b);
+              if (!is_live) begin
                 in_pulse[chan] = 0;
-                baseline[chan] = x << 8;
-              end else if (age >= 4 && dsum <= threshold[chan]) begin
-                in_pulse[chan] = 0;
+                baseline[chan] = baseline[chan] + (((x << 8) - baseline[chan]) >>> shift);
+              end else if (!in_pulse[chan]) begin
+                if (enable[chan] && dsum > threshold[chan]) begin
+                  in_pulse[chan] = 1;
+                  start[chan] = label;
+                  peak[chan] = dsum;
+                  start_base[chan] = b;
+                end else begin
+                  baseline[chan] = baseline[chan] + (((x << 8) - baseline[chan]) >>> shift);
+                end
+              end else begin
+                int age;
+                age = label - start[chan];
+                if (age <= 3 && dsum > peak[chan])
+                  peak[chan] = dsum;
+                if (age == 4) begin
+                  hit_t hit;
+                  hit.tick = start[chan];
+                  hit.part = part;
+                  hit.chan = chan;
+                  hit.peak = (peak[chan] < 0) ? 0 : ((peak[chan] > 16383) ? 16383 : peak[chan]);
+                  hit.base = start_base[chan];
+                  hit.emitted = position;
+                  hit.queued = 0;
+                  foreach (leaves[part][k])
+                    if (leaves[part][k] > position && leaves[part][k] <= position + QUEUED_WORDS)
+                      hit.queued = 1;
+                  if (alternate)
+                    hits_alternate.push_back(hit);
+                  else begin
+                    hits.push_back(hit);
+                    hit_count[part]++;
+                  end
+                end
+                if (age >= pulse_limit) begin
+                  in_pulse[chan] = 0;
+                  baseline[chan] = x << 8;
+                end else if (age >= 4 && dsum <= threshold[chan]) begin
+                  in_pulse[chan] = 0;
+                end
               end
+              previous[chan] = x;
             end
-            previous[chan] = x;
-          end
 
-          // slow sums
-          for (int chan = 0; chan < 16; chan++) begin
-            int running;
-            int first;
-            int value;
-            value = 0;
-            if (live[index]) begin
+            // slow sum of a live word
+            if (is_live) begin
+              int running;
+              int first;
+              int value;
               running = 0;
-              first = tick - length + 1;
+              first = taken.tick - length + 1;
               if (first < clear_tick)
                 first = clear_tick;
-              for (int older = first; older <= tick; older++)
+              for (int older = first; older <= taken.tick; older++)
                 running += samples[sample_index(part, older, chan)];
-              value = running - length * used_base[chan];
+              value = running - length * b;
               if (value < 0)
                 value = 0;
               if (value > 262143)
                 value = 262143;
+              if (alternate)
+                sums_alternate[(part * nt + taken.tick) * 16 + chan] = value;
+              else
+                sums[(part * nt + taken.tick) * 16 + chan] = value;
             end
-            sums[index * 16 + chan] = value;
           end
         end
       end
@@ -604,7 +790,9 @@ package trg_model_pkg;
       return 0;
     endfunction
 
-    function void run_s1();
+    // One pass of the S1 counter over the hits, with or without the records that
+    // may have been dropped at a leave of the live state.
+    function void s1_pass(bit with_queued, ref expect_t found[$], ref s1_entry_t listed_out[$]);
       int count_at[];
       int order[];
       int offset[];
@@ -672,6 +860,8 @@ package trg_model_pkg;
         for (int position = first; position < last; position++) begin
           hit_t hit;
           hit = hits[order[position]];
+          if (hit.queued && !with_queued)
+            continue;
           if (!mask[hit.part]) begin
             merge_drops[hit.part]++;
             continue;
@@ -689,19 +879,69 @@ package trg_model_pkg;
           entry.rec = s1_record(base + tick, needed, tick - earliest);
           entry.tick = tick;
           entry.optional = near_core_reset(tick, RESET_S1_GUARD);
-          s1_expect.push_back(entry);
+          found.push_back(entry);
           listed.tick = tick;
           listed.optional = entry.optional;
-          s1_list.push_back(listed);
+          listed_out.push_back(listed);
         end
       end
     endfunction
 
+    // An S1 that one pass gives and the other does not, or gives otherwise, is
+    // optional. Queued records lie far enough apart that each changes S1s near it only.
+    function void run_s1();
+      expect_t   all_found[$];
+      expect_t   certain_found[$];
+      s1_entry_t all_listed[$];
+      s1_entry_t certain_listed[$];
+      int        next;
+      s1_pass(0, certain_found, certain_listed);
+      s1_pass(1, all_found, all_listed);
+      s1_expect.delete();
+      s1_list = all_listed;
+      next = 0;
+      foreach (all_found[i]) begin
+        expect_t entry;
+        while (next < certain_found.size() && certain_found[next].tick < all_found[i].tick) begin
+          entry = certain_found[next];
+          entry.optional = 1;
+          s1_expect.push_back(entry);
+          next++;
+        end
+        entry = all_found[i];
+        if (next < certain_found.size() && certain_found[next].tick == entry.tick) begin
+          if (certain_found[next].rec != entry.rec) begin
+            expect_t other;
+            other = certain_found[next];
+            other.optional = 1;
+            entry.optional = 1;
+            s1_expect.push_back(other);
+          end
+          next++;
+        end else begin
+          entry.optional = 1;
+        end
+        s1_list[i].optional = entry.optional;
+        s1_expect.push_back(entry);
+      end
+      while (next < certain_found.size()) begin
+        expect_t entry;
+        entry = certain_found[next];
+        entry.optional = 1;
+        s1_expect.push_back(entry);
+        next++;
+      end
+    endfunction
+
     // S2 FINDER
-    function void run_s2();
+    function void run_s2(bit alternate);
       bit in_pulse;
       s2_t best;
       in_pulse = 0;
+      if (alternate)
+        s2_alternate.delete();
+      else
+        s2_found.delete();
       for (int tick = 0; tick < nt; tick++) begin
         int tile[64];
         int unsigned threshold;
@@ -727,8 +967,8 @@ package trg_model_pkg;
           part = chan / 16;
           index = part * nt + tick;
           tile[chan] = 0;
-          if (live[index] && mask[part] && lag[index] < LAG_ZERO_TICKS)
-            tile[chan] = sums[index * 16 + chan % 16];
+          if (mask[part] && (alternate ? live_alternate[index] : live[index]))
+            tile[chan] = alternate ? sums_alternate[index * 16 + chan % 16] : sums[index * 16 + chan % 16];
           total += tile[chan];
           if (tile[chan] > tile[largest])
             largest = chan;
@@ -736,7 +976,10 @@ package trg_model_pkg;
 
         if (in_pulse && total <= threshold) begin
           best.tick_end = tick;
-          s2_found.push_back(best);
+          if (alternate)
+            s2_alternate.push_back(best);
+          else
+            s2_found.push_back(best);
           in_pulse = 0;
         end else if ((!in_pulse && total > threshold) || (in_pulse && total > best.total)) begin
           longint m0;
@@ -763,6 +1006,24 @@ package trg_model_pkg;
           best.y = int'((4 * my + m0) / (2 * m0));
         end
       end
+    endfunction
+
+    // A two-cycle stop may or may not be seen. The stimulus must give the same hits
+    // and S2s either way.
+    function void check_alternate();
+      bit same;
+      same = hits.size() == hits_alternate.size();
+      for (int i = 0; same && i < hits.size(); i++)
+        same = hits[i].tick == hits_alternate[i].tick && hits[i].part == hits_alternate[i].part
+               && hits[i].chan == hits_alternate[i].chan;
+      if (!same)
+        problems.push_back("the hits depend on whether a two-cycle stop is seen");
+      same = s2_found.size() == s2_alternate.size();
+      for (int i = 0; same && i < s2_found.size(); i++)
+        same = s2_found[i].tick == s2_alternate[i].tick && s2_found[i].x == s2_alternate[i].x
+               && s2_found[i].y == s2_alternate[i].y && s2_found[i].tick_end == s2_alternate[i].tick_end;
+      if (!same)
+        problems.push_back("the S2s depend on whether a two-cycle stop is seen");
     endfunction
 
     // PAIRING
@@ -845,9 +1106,14 @@ package trg_model_pkg;
 
     function void run();
       run_framing();
-      run_channels();
+      run_channels(0);
       run_s1();
-      run_s2();
+      run_s2(0);
+      if (unsure_stops) begin
+        run_channels(1);
+        run_s2(1);
+        check_alternate();
+      end
       run_pairing();
       check_guards();
     endfunction
