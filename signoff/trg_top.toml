@@ -208,6 +208,11 @@ patch = "tests/cases/framer_hold_removed.patch"
 fails = "bench:run/test=stopped_lane"
 
 [[fault]]
+name = "stop_window_removed"
+patch = "tests/cases/stop_window_removed.patch"
+fails = "bench:run/test=phases"
+
+[[fault]]
 name = "framer_hold_one_word"
 patch = "tests/cases/framer_hold_one_word.patch"
 fails = "bench:run/test=stopped_lane"

@@ -430,6 +430,7 @@ package trg_model_pkg;
           bit  error;
           bit  sync;
           bit  leave;
+          int  missing;
           word_t taken;
           tick = n / 4;
           word = n % 4;
@@ -454,11 +455,18 @@ package trg_model_pkg;
             continue;
 
           // stop detector
+          // Three edges missing within 15 lane cycles leave 12 writes in a
+          // window of 16 core cycles, which counts as a stop too.
           leave = 0;
-          if (gap[part * words + n] >= 2) begin
+          missing = 0;
+          if (gap[part * words + n] >= 1)
+            for (int k = n + gap[part * words + n] - 14; k <= n + gap[part * words + n]; k++)
+              if (k >= 0 && k < words)
+                missing += lost[part * words + k];
+          if (gap[part * words + n] >= 2 || missing >= 3) begin
             if (is_live) begin
               leave = 1;
-              if (gap[part * words + n] >= 3) begin
+              if (gap[part * words + n] >= 3 || missing >= 3) begin
                 stops_seen[part]++;
                 alternate_live = 0;
                 log_error(part, tick, 'h8);
@@ -468,6 +476,11 @@ package trg_model_pkg;
               end
             end else begin
               slipped = 1;
+              if (alternate_live && (gap[part * words + n] >= 3 || missing >= 3)) begin
+                stops_seen[part]++;
+                alternate_live = 0;
+                log_error(part, tick, 'h8);
+              end
             end
           end
 

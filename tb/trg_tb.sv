@@ -6,6 +6,7 @@ module trg_tb;
   localparam real TICK_NS     = 32.0;
   localparam real ORIGIN_NS   = 20.0;
   localparam int  PARTIAL_THRESHOLD = 150000;   // S2 threshold of the partial-tick case
+  localparam int  SHORT_STOP_TICKS = 3;         // lane stop of the lane reset run
 
   // DUT PORTS
   logic        core_clk = 0;
@@ -138,6 +139,7 @@ module trg_tb;
   int  short_tick [4] = '{-1, -1, -1, -1};   // frame without words 2 and 3
   int  step_tick  [4] = '{-1, -1, -1, -1};
   real step_ns    [4] = '{0.0, 0.0, 0.0, 0.0};
+  int  step_count [4] = '{1, 1, 1, 1};       // steps 20 ticks apart
 
   task automatic drive_word(int lane, int tick, int word);
     logic [47:0] data;
@@ -166,12 +168,14 @@ module trg_tb;
         drive_word(lane, tick, int'(words % 4));
         #(LANE_PERIOD / 2.0);
         if (!(words >= 4 * stop_first[lane] + stop_word[lane] && words < 4 * stop_last[lane] + stop_word[lane])
-            && !(tick == short_tick[lane] && words % 4 >= 2))
+            && !(tick == short_tick[lane] && words % 4 >= 2) && !edge_missing(lane, words))
           lane_clk[lane] = 1;
         #(LANE_PERIOD / 2.0);
         lane_clk[lane] = 0;
         words++;
-        if (step_tick[lane] >= 0 && words == longint'(step_tick[lane]) * 4)
+        if (step_tick[lane] >= 0 && words >= longint'(step_tick[lane]) * 4
+            && (words - longint'(step_tick[lane]) * 4) % 80 == 0
+            && (words - longint'(step_tick[lane]) * 4) / 80 < step_count[lane])
           #(step_ns[lane]);
       end
     end
@@ -355,8 +359,8 @@ module trg_tb;
     probe.log_interval(LOG_CORE_RESET, 0, 0, 3);
     probe.log_write(TARGET_TOP, TOP_S2_THRESHOLD, threshold, 4);
     probe.run_framing();
-    probe.run_channels();
-    probe.run_s2();
+    probe.run_channels(0);
+    probe.run_s2(0);
     if (probe.s2_found.size() <= which) begin
       fail("probe: the plan has too few S2s");
       return 0;
@@ -699,21 +703,19 @@ module trg_tb;
   // early and channels 8 to 15 miss that tick.
   function automatic void plan_short_frame(int lane, int tick);
     short_tick[lane] = tick;
-    for (int chan = 8; chan < 16; chan++)
-      model.absent[model.sample_index(lane, tick, chan)] = 1;
+    model.log_stop(lane, 4 * tick + 2, 2);
   endfunction
 
   // The clock stops from the given word of the first tick to the same word of the
   // last. The capture flop keeps the word of the last edge until the clock returns,
   // so before the stop the core gets only the words ahead of that one. A stop at
   // word 3 leaves the core words 0 and 1 of the first tick, and a stop at word 1
-  // loses whole frames with the frame order intact. The model takes the first tick
-  // as missing.
+  // loses whole frames with the frame order intact.
   function automatic void plan_stop(int lane, int first, int last, int word = 0);
     stop_first[lane] = first;
     stop_last[lane] = last;
     stop_word[lane] = word;
-    model.log_interval(LOG_LANE_STOP, lane, first, last);
+    model.log_stop(lane, 4 * first + word, 4 * (last - first));
   endfunction
 
   // CHECKS
@@ -934,6 +936,7 @@ module trg_tb;
     add_light(1, 1, 1600, start + 850, 10);
     add_light(7, 7, 2000, start + 1000, 10);
     add_light(3, 4, 1500, start + 1080, 14);
+    plan_lane0_lead(start + 1100);
 
     start_run();
     setup_lanes_common();
@@ -1065,7 +1068,7 @@ module trg_tb;
     int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
     real rate_lane [2];
 
-    plan_start(520, 32'h0001_0000, 22);
+    plan_start(800, 32'h0001_0000, 22);
     lane_phase = '{0.0, 2.0, 4.0, 6.0};
     fill_noise(4'hF, 100, 519);
 
@@ -1099,6 +1102,7 @@ module trg_tb;
       for (int chan = 0; chan < 8; chan++)
         add_pulse(loser[i], 4 + chan, pair_tick[i], 700);
     end
+    plan_stop_all_lanes(520);
 
     start_run();
     issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
@@ -1108,10 +1112,13 @@ module trg_tb;
     issue_write(TARGET_TOP, TOP_S1_COUNT, 24);
     issue_write(TARGET_TOP, TOP_S1_WINDOW, 5);
     wait_tick(430);
+    stop_case_counting(520);
+    drive_stop_cases();
     read_end_state(status_ok, 1);
     issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0);
     issue_read(TARGET_TOP, TOP_RECORD_DROPS, 0);
     finish_run();
+    check_stop_cases();
 
     for (int i = 0; i < 8; i++)
       if (s1_cycle_at(pair_tick[i]) < 0)
@@ -1143,7 +1150,7 @@ module trg_tb;
     int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
     int latency;
 
-    plan_start(860, 32'h00A0_0000, 33);
+    plan_start(2200, 32'h00A0_0000, 33);
     lane_phase = '{0.0, 2.3, 4.6, 6.9};
     step_tick[1] = 450;
     step_ns[1] = 3.0;
@@ -1163,6 +1170,7 @@ module trg_tb;
     // whose ticks differ.
     for (int lane = 1; lane < 4; lane++)
       equal_tick_pulses(740 + 10 * lane, 12, 4'b0001 | 4'(1 << lane));
+    plan_stop_positions(860);
 
     start_run();
     issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
@@ -1178,7 +1186,8 @@ module trg_tb;
     issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 'hFFFF_FFF0, 11);
     wait_tick(740);
     issue_write(TARGET_TOP, TOP_S1_COUNT, 2);
-    wait_tick(800);
+    stop_case_counting(860);
+    drive_stop_cases();
     read_end_state(status_ok, 1);
     issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
     issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0);
@@ -1192,6 +1201,7 @@ module trg_tb;
     for (int lane = 1; lane < 4; lane++)
       check_equal_ticks(4'b0001 | 4'(1 << lane), 740 + 10 * lane);
     finish_run();
+    check_stop_cases();
 
     latency = 0;
     if (!slot_value.exists(10) || !slot_value.exists(11))
@@ -1211,7 +1221,7 @@ module trg_tb;
 
     start = 400;
     reset_tick = start + 400;
-    plan_start(start + 760, 32'h0123_4000, 44);
+    plan_start(start + 1500, 32'h0123_4000, 44);
     lane_phase = '{0.5, 3.1, 1.7, 6.2};
     fill_noise(4'hF, 100, start + 759);
     random_pulses(4'hF, start + 150, reset_tick - 8, 15);
@@ -1222,6 +1232,7 @@ module trg_tb;
     add_pulse(1, 6, single_hit, 700);
     add_light(3, 3, 1600, live_tick + 60, 10);
     random_pulses(4'hF, live_tick + 100, live_tick + 160, 15);
+    plan_stop_core_resets(start + 760);
 
     start_run();
     issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
@@ -1243,8 +1254,11 @@ module trg_tb;
     wait_tick(live_tick + 40);
     issue_read(TARGET_TOP, TOP_S1_VALID, 1);
     wait_tick(live_tick + 200);
+    stop_case_counting(start + 760);
+    drive_stop_cases();
     read_end_state(status_ok, 1);
     finish_run();
+    check_stop_cases();
 
     begin
       int found;
@@ -1282,7 +1296,7 @@ module trg_tb;
     bit [63:0] span_s1[$];
 
     mark_interval = '{64, 72, 64, 80, 64, 72, 64, 80};
-    plan_start(1120, 32'h0200_0000, 55);
+    plan_start(2000, 32'h0200_0000, 55);
     lane_phase = '{1.0, 5.5, 3.3, 7.4};
     fill_noise(4'hF, 100, 1119);
     tick = 140;
@@ -1312,12 +1326,11 @@ module trg_tb;
     add_pulse_global(45, edge_tick + 22, 700);
     add_pulse_global(60, edge_tick + 22, 700);
 
-    // Lane 2 loses three frames in mid-traffic, so its core side sees no word for
-    // about 14 cycles, under the 16 of the watchdog. It stays live with its ticks
-    // three behind, which the next mark's code shows as a sync error. A pulse on all
-    // banks before that mark and one after it give no S1, because the hit of lane 2
-    // is three ticks early. The second shows that the mark did not reload its
-    // counter. A lane reset alone brings it back in step.
+    // Lane 2 loses three frames in mid-traffic. The partition leaves the live state
+    // with the lane-stopped error and takes no code of the next mark as a check, so
+    // no sync error follows. A pulse on all banks before that mark and one after it
+    // give no S1, because partition 2 sends no hits until its second good mark. A
+    // lane reset shortly before that mark brings it back in step as before.
     stop_tick = mark_after(edge_tick + 40) - 32;
     stop_mark = mark_after(stop_tick + SHORT_STOP_TICKS);
     lag_tick = stop_tick + 20;
@@ -1353,6 +1366,7 @@ module trg_tb;
     add_pulse_global(5, span_tick + 5, 700);
     add_pulse_global(7, span_tick + 10, 700);
     span_s1.push_back(s1_record(model.base + span_tick + 10, 2, 10));
+    plan_stop_lane_resets(span_tick + 40);
 
     start_run();
     issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
@@ -1366,11 +1380,11 @@ module trg_tb;
     end
 
     wait_tick(stop_tick + 16);
-    issue_read(2, LANE_STATUS, 'h100, 'h10F);
+    issue_read(2, LANE_STATUS, 'h008, 'h10F);
     wait_tick(stop_mark + 18);
-    issue_read(2, LANE_STATUS, 'h104, 'h10F);
-    issue_write(2, LANE_STATUS, 'h4);
-    issue_read(2, LANE_STATUS, 'h100, 'h10F);
+    issue_read(2, LANE_STATUS, 'h008, 'h10F);
+    issue_write(2, LANE_STATUS, 'h8);
+    issue_read(2, LANE_STATUS, 'h000, 'h10F);
     wait_tick(rejoin_reset);
     lane_reset(2, 4);
     wait_tick(rejoin_check + 8);
@@ -1381,7 +1395,8 @@ module trg_tb;
     wait_tick(span_tick - 10);
     issue_write(TARGET_TOP, TOP_S1_COUNT, 2);
     issue_write(TARGET_TOP, TOP_S1_WINDOW, 16);
-    wait_tick(span_tick + 25);
+    stop_case_counting(span_tick + 40);
+    drive_stop_cases();
     read_end_state(status_ok, 1);
     issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0);
     if (span_tick + 40 > model.nt)
@@ -1395,16 +1410,16 @@ module trg_tb;
       if (s1_cycle_at(check_tick[lane]) < 0)
         fail($sformatf("no S1 for the pulse on all banks after lane %0d rejoined", lane));
 
-    if (model.sync_errors[2] != 1)
-      fail($sformatf("model counts %0d sync errors on lane 2 after the short stop, expected one", model.sync_errors[2]));
+    if (model.sync_errors[2] != 0)
+      fail($sformatf("model counts %0d sync errors on lane 2 after the short stop, expected none", model.sync_errors[2]));
     foreach (lag_pulse[k]) begin
       bit early;
       early = 0;
       foreach (model.hits[i])
-        if (model.hits[i].part == 2 && model.hits[i].tick == lag_pulse[k] - SHORT_STOP_TICKS)
+        if (model.hits[i].part == 2 && model.hits[i].tick >= lag_pulse[k] - SHORT_STOP_TICKS && model.hits[i].tick <= lag_pulse[k])
           early = 1;
-      if (!early)
-        fail($sformatf("model: no hit of partition 2 three ticks before the pulse at tick index %0d", lag_pulse[k]));
+      if (early)
+        fail($sformatf("model: hit of partition 2 near the pulse at tick index %0d while it was out of the live state", lag_pulse[k]));
       if (s1_cycle_at(lag_pulse[k]) >= 0 || s1_cycle_at(lag_pulse[k] - SHORT_STOP_TICKS) >= 0)
         fail($sformatf("S1 for the pulse on all banks at tick index %0d while lane 2 lagged", lag_pulse[k]));
     end
@@ -1412,6 +1427,7 @@ module trg_tb;
 
     check_s1_records("S1 rule", rule_tick - 2, rule_tick + 8, rule_s1);
     check_s1_records("S1 span", span_tick - 2, span_tick + 20, span_s1);
+    check_stop_cases();
     conclude();
   endtask
 
@@ -1543,6 +1559,7 @@ module trg_tb;
     add_tile_level(35, start + 480, 64, 1100);
     add_light(0, 0, 1600, start + 700, 8);
     add_light(7, 3, 1000, start + 800, 15);
+    plan_word1_light(start + 850);
 
     start_run();
     issue_write(0, LANE_BOXCAR_LENGTH, 4);
@@ -1594,7 +1611,7 @@ module trg_tb;
     int start;
 
     start = 400;
-    plan_start(start + 900, 32'h0500_0000, 88);
+    plan_start(start + 2400, 32'h0500_0000, 88);
     lane_phase = '{3.0, 0.4, 6.1, 2.2};
     stop_tick = mark_after(start + 240) + 30;
     restart_tick = stop_tick + 150;
@@ -1612,7 +1629,8 @@ module trg_tb;
     // Partial tick. Lane 1 stops after words 0 and 1 of the stop tick, which carry
     // a step of 3,500 on channels 0 to 7 on top of a level that starts ten ticks
     // earlier. Three tiles of partition 2 hold 120,000 in all. With the threshold
-    // at 150,000 only the partial words could make an S2.
+    // at 150,000 only the partial words could make an S2. The two words before a
+    // stop are never used live, so the clock stops at word 1 of the next tick.
     for (int chan = 0; chan < 8; chan++) begin
       for (int tick = stop_tick - 10; tick < stop_tick; tick++)
         add_sample(1, tick, chan, 200);
@@ -1620,7 +1638,8 @@ module trg_tb;
     end
     for (int chan = 41; chan <= 43; chan++)
       add_tile_level(chan, stop_tick - 25, 31, 2500);
-    plan_stop(1, stop_tick, restart_tick, 3);
+    plan_stop(1, stop_tick + 1, restart_tick, 1);
+    plan_stop_lengths(start + 900);
 
     start_run();
     issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
@@ -1641,12 +1660,14 @@ module trg_tb;
     issue_write(1, LANE_STATUS, 'hF);
     issue_read(1, LANE_STATUS, 'h100, 'h10F);
     wait_tick(live_tick + 110);
+    drive_stop_cases();
     read_end_state(status_ok, 1);
     finish_run();
 
     if (s1_cycle_at(during) < 0)
       fail("no S1 from the other three lanes while lane 1 was stopped");
     check_partial_tick(1, stop_tick);
+    check_stop_cases();
     conclude();
   endtask
 
@@ -1659,7 +1680,7 @@ module trg_tb;
     for (int part = 0; part < 4; part++) begin
       int index;
       index = part * model.nt + tick;
-      if (model.live[index] && mask[part] && model.lag[index] < LAG_ZERO_TICKS)
+      if (model.live[index] && mask[part])
         for (int chan = 0; chan < 16; chan++)
           total += model.sums[index * 16 + chan];
     end
@@ -1674,14 +1695,11 @@ module trg_tb;
     probe = new(model.nt, model.base);
     probe.samples = model.samples;
     probe.sync_bits = model.sync_bits;
-    probe.absent = model.absent;
     probe.top_log = model.top_log;
     probe.lane_log = model.lane_log;
-    foreach (model.reset_log[i])
-      if (model.reset_log[i].kind != LOG_LANE_STOP)
-        probe.reset_log.push_back(model.reset_log[i]);
+    probe.reset_log = model.reset_log;
     probe.run_framing();
-    probe.run_channels();
+    probe.run_channels(0);
     total = 0;
     for (int chan = first_chan; chan <= last_chan; chan++)
       total += probe.sums[(part * probe.nt + tick) * 16 + chan];
@@ -1718,8 +1736,11 @@ module trg_tb;
   endfunction
 
   // With test_mode high and scan_en low every root takes the scan clock and the
-  // design keeps working, so no partition may leave the live state. The reads
-  // are driven on the scan clock here, outside the command and record queues.
+  // design keeps working. A partition may see the switch of its clocks as a lane
+  // stop, and the lane words sampled on the scan clock break the framing, so a
+  // partition that leaves the live state must show the error that took it out.
+  // The reads are driven on the scan clock here, outside the command and record
+  // queues.
   task automatic scan_clock_reads();
     repeat (20) @(posedge core_clk);
     test_mode = 1;
@@ -1750,8 +1771,10 @@ module trg_tb;
       end
       if (waited >= 100 || rec[63:61] != 3'b010 || rec[42:40] != 3'(part) || rec[39:32] != 8'(LANE_STATUS))
         fail($sformatf("read of partition %0d in test mode: no readback, seen %s", part, describe(rec)));
-      else if (!rec[8])
-        fail($sformatf("partition %0d left the live state in test mode", part));
+      else if (!rec[8] && rec[3:0] == 0)
+        fail($sformatf("partition %0d left the live state in test mode without an error", part));
+      else
+        $display("NOTE partition %0d in test mode: STATUS %03h", part, rec[8:0]);
       @(posedge scan_clk);
     end
 
@@ -1934,6 +1957,10 @@ module trg_tb;
         read_config(part, addr);
     finish_setup(150);
     wait_tick(720);
+    // A stop of two lane cycles may or may not set the lane-stopped error, so that
+    // bit is cleared before the end state is read.
+    issue_read(3, LANE_STATUS, 'h002, 'h107);
+    issue_write(3, LANE_STATUS, 'h8);
     // The records that miss their window are lost at the hit FIFO, which may count them.
     read_end_state(status_ok, 0);
     for (int part = 0; part < 3; part++)
@@ -1992,6 +2019,7 @@ module trg_tb;
       expected_x[i] = position_formula(peak_sum[i] * (peak_chan[i] % 8) + side_sum[i] * (side_chan[i] % 8), zero);
       expected_y[i] = position_formula(peak_sum[i] * (peak_chan[i] / 8) + side_sum[i] * (side_chan[i] / 8), zero);
     end
+    plan_high_samples(575);
 
     start_run();
     write_all_lanes(LANE_BOXCAR_LENGTH, 8);
@@ -2000,7 +2028,11 @@ module trg_tb;
     for (int i = 0; i < 6; i++)
       write_map_range(expected_x[i] - 1, expected_x[i] + 1, expected_y[i] - 1, expected_y[i] + 1, 2, 40);
     finish_setup(150);
+    fork
+      read_flood(190, 640);
+    join_none
     wait_tick(660);
+    read_settings_twice();
     read_end_state(status_ok, 1);
     finish_run();
 
@@ -2032,6 +2064,496 @@ module trg_tb;
   function automatic void step_pedestal_plan(int lane, int chan, int tick, int delta);
     for (int t = tick; t < model.nt; t++)
       add_sample(lane, t, chan, delta);
+  endfunction
+
+  // LANE STOP CASES
+  // Each case stops one lane, or all four, in a quiet stretch between two marks.
+  // The stopped lane is flat from 12 ticks before the stop until it is live again,
+  // so that no record of it is queued when it leaves, unless a case asks for one.
+  typedef struct {
+    string    name;
+    bit [3:0] lanes;
+    int       tick;          // tick of the first word without a clock edge
+    int       word;
+    int       edges;
+    int       restart;       // first tick whose words all arrive
+    int       status;        // sticky errors that the stop sets
+    int       status_mask;
+    int       live_tick;     // first live tick, at the second good mark
+    int       check_tick;    // pulse on all banks
+    int       during_tick;   // S1 from the other banks while the partition is out
+    int       queued_tick;   // a record that may be queued when the partition leaves
+    int       light_tick;    // the S2 that the partition's last whole tick ends
+    int       config_chan;   // threshold written while the lane is stopped
+    int       reset_tick;    // lane or core reset around the stop
+    int       reset_kind;
+    int       pulse_tick;    // pulse on the stopped lane that the stop cuts off
+    int       slot;
+  } stop_case_t;
+
+  localparam int RESET_NONE = 0;
+  localparam int RESET_LANE = 1;
+  localparam int RESET_CORE = 2;
+  localparam int CONFIG_THRESHOLD = 40;   // below the pulse of the config case, above noise
+
+  stop_case_t stop_cases[$];
+  int         stop_lanes[$];
+  int         stop_words[$];
+  int         stop_edges[$];
+
+  function automatic bit edge_missing(int lane, longint word);
+    foreach (stop_lanes[i])
+      if (stop_lanes[i] == lane && word >= stop_words[i] && word < stop_words[i] + stop_edges[i])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void plan_lane_stop(int lane, int tick, int word, int edges);
+    stop_lanes.push_back(lane);
+    stop_words.push_back(4 * tick + word);
+    stop_edges.push_back(edges);
+    model.log_stop(lane, 4 * tick + word, edges);
+  endfunction
+
+  // First tick at or after the earliest that lies 14 ticks past a mark, with the
+  // stop over 3 ticks before the next mark.
+  function automatic int quiet_stop_tick(int earliest, int edges);
+    for (int i = 0; i + 1 < marks.size(); i++) begin
+      int tick;
+      tick = (earliest > marks[i] + 14) ? earliest : marks[i] + 14;
+      if (tick + (edges + 7) / 4 + 3 < marks[i + 1])
+        return tick;
+    end
+    fail("no room left in the plan for a lane stop");
+    return model.nt;
+  endfunction
+
+  // The first mark whose word and code all arrive after the restart loads the
+  // counter, and the next makes the partition live on the frame after its code.
+  function automatic int rejoin_after(int restart_tick);
+    return mark_after(mark_after(restart_tick) + 1) + 9;
+  endfunction
+
+  function automatic stop_case_t new_stop_case(string name, bit [3:0] lanes, int tick, int word, int edges);
+    stop_case_t c;
+    c.name = name;
+    c.lanes = lanes;
+    c.tick = tick;
+    c.word = word;
+    c.edges = edges;
+    c.restart = (4 * tick + word + edges + 3) / 4;
+    c.status = ((edges >= 3) ? 'h8 : 0) | ((edges % 4 != 0) ? 'h2 : 0);
+    c.status_mask = (edges == 2) ? 'h107 : 'h10F;
+    c.live_tick = rejoin_after(c.restart);
+    c.during_tick = -1;
+    c.queued_tick = -1;
+    c.light_tick = -1;
+    c.config_chan = -1;
+    c.reset_tick = -1;
+    c.reset_kind = RESET_NONE;
+    c.pulse_tick = -1;
+    c.slot = 100 + 10 * stop_cases.size();
+    return c;
+  endfunction
+
+  // Stops the case's lanes and adds the pulses that check it. Returns the first
+  // tick that the next case may use.
+  function automatic int plan_stop_case(stop_case_t c);
+    int others [$];
+    for (int lane = 0; lane < 4; lane++)
+      if (!c.lanes[lane])
+        others.push_back(lane);
+    c.check_tick = c.live_tick + 12;
+    if (c.reset_kind == RESET_CORE && live_after(c.reset_tick + 12) > c.live_tick)
+      c.check_tick = live_after(c.reset_tick + 12) + 12;
+    fill_flat(c.lanes, c.tick - 12, c.live_tick + 6);
+    for (int lane = 0; lane < 4; lane++)
+      if (c.lanes[lane])
+        plan_lane_stop(lane, c.tick, c.word, c.edges);
+    equal_tick_pulses(c.check_tick, stop_cases.size() % 16);
+
+    // records of the other banks that the stopped lane's watermark holds up, and
+    // an S1 of theirs while the partition is out
+    if (others.size() > 0 && c.reset_kind != RESET_CORE) begin
+      foreach (others[k])
+        add_pulse(others[k], 12 + k, c.tick - 3, 700);
+      c.during_tick = c.tick + 3;
+      for (int k = 0; k < 4; k++)
+        add_pulse(others[k % others.size()], (2 + 5 * k) % 16, c.during_tick, 800);
+    end
+
+    // One record of the stopped partition leaves the hit pipe as the last word
+    // before the stop is taken, with three of the other banks at its tick.
+    if (c.queued_tick >= 0) begin
+      add_pulse($clog2(c.lanes), 1, c.queued_tick, 800);
+      foreach (others[k])
+        add_pulse(others[k], 6 + k, c.queued_tick, 800);
+    end
+
+    // Light on two tiles of the stopped partition that rises through the stop.
+    // The tick before the stop is not whole, so its zeros end the S2 there. Pulses
+    // that end on the two words before the stop must give no record.
+    if (c.light_tick >= 0) begin
+      for (int chan = 0; chan < 2; chan++)
+        add_tile_level(16 * $clog2(c.lanes) + chan, c.tick - 10, 20, 2500);
+      for (int back = 2; back <= 3; back++) begin
+        int word_number;
+        word_number = 4 * c.tick + c.word - back;
+        add_pulse($clog2(c.lanes), 4 * (word_number % 4) + 3, word_number / 4 - 4, 800);
+      end
+      foreach (others[k])
+        add_pulse(others[k], 6 + k, c.tick - 5, 800);
+    end
+
+    if (c.pulse_tick >= 0)
+      add_pulse($clog2(c.lanes), 5, c.pulse_tick, 800);
+
+    if (c.config_chan >= 0) begin
+      add_pulse($clog2(c.lanes), c.config_chan, c.check_tick + 6, 70);
+      foreach (others[k])
+        add_pulse(others[k], 13 - k, c.check_tick + 6, 800);
+    end
+    stop_cases.push_back(c);
+    return c.check_tick + 16;
+  endfunction
+
+  function automatic int plan_quiet_stop(string name, int lane, int earliest, int word, int edges);
+    stop_case_t c;
+    c = new_stop_case(name, 4'(1 << lane), quiet_stop_tick(earliest, edges), word, edges);
+    return plan_stop_case(c);
+  endfunction
+
+  // The reads of each case, in the order of its ticks
+  task automatic drive_stop_cases();
+    foreach (stop_cases[i]) begin
+      stop_case_t c;
+      c = stop_cases[i];
+      if (c.reset_kind == RESET_CORE || (c.reset_kind == RESET_LANE && c.reset_tick < c.tick))
+        wait_tick(c.reset_tick - 8);
+      else
+        wait_tick(c.tick - 8);
+      issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
+      issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0, 0, c.slot);
+      for (int lane = 0; lane < 4; lane++)
+        if (c.lanes[lane])
+          issue_read(lane, LANE_HIT_DROPS, 0, 0, c.slot + 1 + lane);
+      if (c.reset_kind == RESET_LANE && c.reset_tick < c.tick) begin
+        wait_tick(c.reset_tick);
+        lane_reset($clog2(c.lanes), 4);
+      end else if (c.reset_kind == RESET_CORE && c.reset_tick < c.tick) begin
+        wait_tick(c.reset_tick);
+        core_reset(12, 0);
+      end
+      wait_tick(c.tick);
+      if (c.pulse_tick >= 0)
+      add_pulse($clog2(c.lanes), 5, c.pulse_tick, 800);
+
+    if (c.config_chan >= 0) begin
+        issue_write($clog2(c.lanes), LANE_THRESHOLD + c.config_chan, CONFIG_THRESHOLD);
+        read_config($clog2(c.lanes), LANE_THRESHOLD + c.config_chan);
+      end
+      wait_tick(c.restart + 6);
+      issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0, c.slot + 5);
+      // Reads take about a tick and a half each, so the four of a case on all lanes
+      // start well before the partitions may go live.
+      wait_tick(c.live_tick - 10);
+      for (int lane = 0; lane < 4; lane++)
+        if (c.lanes[lane])
+          issue_read(lane, LANE_STATUS, c.status, c.status_mask);
+      wait_tick(c.live_tick + 3);
+      for (int lane = 0; lane < 4; lane++)
+        if (c.lanes[lane])
+          issue_read(lane, LANE_STATUS, 'h100 | c.status, c.status_mask);
+      wait_tick(c.check_tick + 10);
+      for (int lane = 0; lane < 4; lane++)
+        if (c.lanes[lane]) begin
+          issue_write(lane, LANE_STATUS, 'hF);
+          issue_read(lane, LANE_STATUS, 'h100, 'h10F);
+          issue_read(lane, LANE_HIT_DROPS, 0, 0, c.slot + 6 + lane);
+          issue_write(lane, LANE_HIT_DROPS, 0);
+        end
+      issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0, 0, c.slot + 6 + 4);
+    end
+  endtask
+
+  function automatic int slot_or_zero(int slot);
+    return slot_value.exists(slot) ? int'(slot_value[slot]) : -1;
+  endfunction
+
+  function automatic void check_stop_cases();
+    foreach (stop_cases[i]) begin
+      stop_case_t c;
+      int dropped;
+      int queued;
+      c = stop_cases[i];
+      $display("NOTE stop case %s: lanes %b, %0d edges from word %0d of tick index %0d, live again at %0d",
+               c.name, c.lanes, c.edges, c.word, c.tick, c.live_tick);
+
+      // the model joins where the specification does
+      for (int lane = 0; lane < 4; lane++)
+        if (c.lanes[lane]) begin
+          bit found;
+          found = 0;
+          foreach (model.live_ticks[lane][k]) begin
+            if (model.live_ticks[lane][k] == c.live_tick)
+              found = 1;
+            else if (model.live_ticks[lane][k] > c.tick && model.live_ticks[lane][k] < c.live_tick)
+              fail($sformatf("stop case %s: model has partition %0d live at tick index %0d, before the second good mark",
+                             c.name, lane, model.live_ticks[lane][k]));
+          end
+          if (!found)
+            fail($sformatf("stop case %s: model does not have partition %0d live at tick index %0d", c.name, lane, c.live_tick));
+        end
+
+      for (int lane = 0; lane < 4; lane++)
+        if (c.lanes[lane]) begin
+          int bits;
+          bits = 0;
+          foreach (model.errors[k])
+            if (model.errors[k].part == lane && model.errors[k].tick >= c.tick - 1 && model.errors[k].tick <= c.live_tick)
+              bits |= model.errors[k].bits;
+          if (bits != (c.status & c.status_mask))
+            fail($sformatf("stop case %s: model sets STATUS %03h on partition %0d, the specification gives %03h",
+                           c.name, bits, lane, c.status & c.status_mask));
+        end
+      check_equal_ticks(4'hF, c.check_tick);
+      if (c.during_tick >= 0 && s1_cycle_at(c.during_tick) < 0)
+        fail($sformatf("stop case %s: no S1 from the other banks at tick index %0d", c.name, c.during_tick));
+      check_slot(c.slot + 5, 0, 12, $sformatf("stop case %s: HIT_LATENCY after the stop", c.name));
+      $display("NOTE stop case %s: HIT_LATENCY %0d after the stop", c.name, slot_or_zero(c.slot + 5));
+
+      // Every record that may have been queued is either delivered or counted.
+      // A core reset clears both counters.
+      queued = 0;
+      dropped = slot_or_zero(c.slot + 10) - ((c.reset_kind == RESET_CORE) ? 0 : slot_or_zero(c.slot));
+      for (int lane = 0; lane < 4; lane++)
+        if (c.lanes[lane])
+          dropped += slot_or_zero(c.slot + 6 + lane) - ((c.reset_kind == RESET_CORE) ? 0 : slot_or_zero(c.slot + 1 + lane));
+      foreach (model.hits[k])
+        if (c.lanes[model.hits[k].part] && model.hits[k].queued && model.hits[k].tick >= c.tick - 12 && model.hits[k].tick <= c.tick)
+          queued++;
+      if (c.queued_tick >= 0) begin
+        int delivered;
+        delivered = (s1_cycle_at(c.queued_tick) >= 0) ? 1 : 0;
+        if (queued != 1)
+          fail($sformatf("stop case %s: the model has %0d records that may be queued, the stimulus makes one", c.name, queued));
+        if (delivered + dropped != 1)
+          fail($sformatf("stop case %s: the record at tick index %0d was %s and %0d drops were counted",
+                         c.name, c.queued_tick, delivered ? "delivered" : "not delivered", dropped));
+        if (delivered)
+          $display("NOTE stop case %s: the record that may be queued was delivered, %0d drops counted", c.name, dropped);
+        else
+          $display("NOTE stop case %s: the record that may be queued was dropped, %0d drops counted", c.name, dropped);
+      end else if (dropped != 0) begin
+        fail($sformatf("stop case %s: %0d drops counted, no record was queued", c.name, dropped));
+      end
+
+      if (c.light_tick >= 0) begin
+        bit found;
+        found = 0;
+        foreach (events_seen[k]) begin
+          int seen;
+          seen = int'(events_seen[k][62:31] - model.base);
+          if (seen == c.light_tick)
+            found = 1;
+          else if (seen >= c.tick - 12 && seen <= c.tick + 12)
+            fail($sformatf("stop case %s: S2 at tick index %0d, the partition's last whole tick is %0d", c.name, seen, c.light_tick));
+        end
+        if (!found)
+          fail($sformatf("stop case %s: no S2 at tick index %0d, the last whole tick before the stop", c.name, c.light_tick));
+        foreach (model.hits[k])
+          if (c.lanes[model.hits[k].part] && model.hits[k].tick >= c.tick - 5 && model.hits[k].tick <= c.tick)
+            fail($sformatf("stop case %s: the model emits a record of a word held before the stop", c.name));
+        if (s1_cycle_at(c.tick - 5) >= 0 || s1_cycle_at(c.tick - 4) >= 0 || s1_cycle_at(c.tick - 3) >= 0)
+          fail($sformatf("stop case %s: S1 from a record of a word held before the stop", c.name));
+      end
+
+      if (c.pulse_tick >= 0)
+        foreach (model.hits[k])
+          if (c.lanes[model.hits[k].part] && model.hits[k].tick == c.pulse_tick)
+            fail($sformatf("stop case %s: the model emits the hit that the stop cut off", c.name));
+      if (c.config_chan >= 0 && s1_cycle_at(c.check_tick + 6) < 0)
+        fail($sformatf("stop case %s: the threshold written while the lane was stopped did not apply", c.name));
+    end
+  endfunction
+
+  // S1 settings of the stop cases, written in a quiet stretch before them
+  task automatic stop_case_counting(int tick);
+    wait_tick(tick);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+  endtask
+
+  function automatic void plan_stop_lengths(int first);
+    stop_case_t c;
+    int next;
+    fill_noise(4'hF, first, model.nt - 1);
+    next = plan_quiet_stop("1 cycle", 0, first + 20, 1, 1);
+    c = new_stop_case("4 cycles", 4'b0010, quiet_stop_tick(next, 4), 1, 4);
+    c.light_tick = c.tick - 2;
+    next = plan_stop_case(c);
+    c = new_stop_case("12 cycles", 4'b0100, quiet_stop_tick(next, 12), 2, 12);
+    c.light_tick = c.tick - 2;
+    next = plan_stop_case(c);
+    next = plan_quiet_stop("15 cycles", 3, next, 3, 15);
+    next = plan_quiet_stop("16 cycles", 0, next, 0, 16);
+    next = plan_quiet_stop("17 cycles", 1, next, 2, 17);
+    next = plan_quiet_stop("100 cycles", 2, next, 1, 100);
+    c = new_stop_case("queued record", 4'b1000, quiet_stop_tick(next, 8), 0, 8);
+    c.queued_tick = c.tick - 5;
+    next = plan_stop_case(c);
+    if (next + 10 > model.nt)
+      fail("stop cases longer than the run");
+  endfunction
+
+  function automatic void plan_stop_positions(int first);
+    stop_case_t c;
+    int next;
+    fill_noise(4'hF, first, model.nt - 1);
+    next = first + 20;
+    for (int word = 0; word < 4; word++)
+      next = plan_quiet_stop($sformatf("word %0d", word), word, next, word, 8);
+    c = new_stop_case("during a pulse", 4'b0010, quiet_stop_tick(next, 12), 1, 12);
+    c.pulse_tick = c.tick - 2;
+    next = plan_stop_case(c);
+
+    // Words 1 and 2 of one tick and words 0 and 3 of the next go missing, so
+    // the frame bits stay in order and no single gap reaches 3 edges. Only the
+    // count of writes over 16 core cycles sees that a frame was lost.
+    c = new_stop_case("burst of short stops", 4'b0010, quiet_stop_tick(next, 8), 1, 2);
+    c.restart = c.tick + 2;
+    c.status = 'h8;
+    c.status_mask = 'h10F;
+    c.live_tick = rejoin_after(c.restart);
+    plan_lane_stop(1, c.tick + 1, 0, 1);
+    plan_lane_stop(1, c.tick + 1, 3, 1);
+    next = plan_stop_case(c);
+    if (next + 10 > model.nt)
+      fail("stop cases longer than the run");
+  endfunction
+
+  // The lane reset cases stop the lane while its reset is low, and while the
+  // partition waits for its marks after one. Neither partition is live, so
+  // neither sets the lane-stopped error.
+  function automatic void plan_stop_lane_resets(int first);
+    stop_case_t c;
+    int next;
+    int tick;
+    fill_noise(4'hF, first, model.nt - 1);
+    tick = quiet_stop_tick(first + 20, 40);
+    c = new_stop_case("during a lane reset", 4'b0001, tick + 1, 2, 16);
+    c.reset_kind = RESET_LANE;
+    c.reset_tick = tick;
+    c.status = 0;
+    fill_flat(c.lanes, tick - 12, tick);
+    next = plan_stop_case(c);
+    tick = quiet_stop_tick(next, 48);
+    c = new_stop_case("after a lane reset", 4'b0010, tick + 8, 1, 12);
+    c.reset_kind = RESET_LANE;
+    c.reset_tick = tick;
+    c.status = 0;
+    fill_flat(c.lanes, tick - 12, tick);
+    next = plan_stop_case(c);
+
+    // The stop takes code bits of a mark, which therefore is not a good mark.
+    tick = mark_after(next + 16);
+    c = new_stop_case("across a mark", 4'b0100, tick + 3, 1, 12);
+    next = plan_stop_case(c);
+    c = new_stop_case("configuration write", 4'b1000, quiet_stop_tick(next, 16), 3, 16);
+    c.config_chan = 9;
+    next = plan_stop_case(c);
+    if (next + 10 > model.nt)
+      fail("stop cases longer than the run");
+  endfunction
+
+  // A core reset takes every partition out of the live state, so the check waits
+  // for all of them.
+  function automatic void plan_stop_core_resets(int first);
+    stop_case_t c;
+    int next;
+    int tick;
+    fill_noise(4'hF, first, model.nt - 1);
+    tick = quiet_stop_tick(first + 20, 80);
+    c = new_stop_case("during a core reset", 4'b0010, tick + 4, 3, 48);
+    c.reset_kind = RESET_CORE;
+    c.reset_tick = tick;
+    c.status = 0;
+    fill_flat(4'hF, tick - 12, live_after(tick + 12) + 6);
+    next = plan_stop_case(c);
+    tick = quiet_stop_tick(next, 100);
+    c = new_stop_case("after a core reset", 4'b0100, tick + 18, 0, 12);
+    c.reset_kind = RESET_CORE;
+    c.reset_tick = tick;
+    c.status = 0;
+    fill_flat(4'hF, tick - 12, live_after(tick + 12) + 6);
+    next = plan_stop_case(c);
+    if (next + 10 > model.nt)
+      fail("stop cases longer than the run");
+  endfunction
+
+  function automatic void plan_stop_all_lanes(int first);
+    stop_case_t c;
+    fill_noise(4'hF, first, model.nt - 1);
+    c = new_stop_case("all four lanes", 4'hF, quiet_stop_tick(first + 20, 16), 1, 16);
+    if (plan_stop_case(c) + 10 > model.nt)
+      fail("stop cases longer than the run");
+  endfunction
+
+  // CONFIGURATION AND RECORD PORT CASES
+  // A read only moves the address of a partition's port, so two reads of each
+  // setting must agree. The write ahead of them leaves data on the port that
+  // no setting holds.
+  task automatic read_settings_twice();
+    for (int part = 0; part < 4; part++) begin
+      issue_write(part, LANE_STATUS, 0);
+      for (int addr = LANE_THRESHOLD; addr <= LANE_PULSE_LIMIT; addr++) begin
+        read_config(part, addr);
+        read_config(part, addr);
+      end
+    end
+  endtask
+
+  // Reads of the ID keep a readback waiting at the record FIFO in most cycles
+  // of the window, so that events meet it there.
+  task automatic read_flood(int first, int last);
+    wait_tick(first);
+    while (tick_now() < last) begin
+      if (command_queue.size() < 2)
+        issue_read(TARGET_TOP, TOP_ID, ID_VALUE);
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A light with its largest tile on channel 5, whose sum the S2 finder holds
+  // as word 1 of partition 0.
+  function automatic void plan_word1_light(int tick);
+    add_light(5, 0, 1600, tick, 10);
+  endfunction
+
+  // Pulses whose first sample is 2048 or more, on sample 1 of every word of
+  // lane 1, each at two ticks of opposite parity so that it passes every lane
+  // FIFO entry. Two pulses on other lanes make each one the hit that completes
+  // S1_COUNT 3, so the S1 names its tick.
+  function automatic void plan_high_samples(int tick);
+    for (int i = 0; i < 8; i++) begin
+      int chan;
+      chan = 4 * (i / 2) + 1;
+      add_pulse(1, chan, tick + 9 * i, 2100 - pedestal[1][chan]);
+      add_pulse(0, (3 * i) % 16, tick + 9 * i, 400);
+      add_pulse(2, (3 * i + 1) % 16, tick + 9 * i, 400);
+    end
+  endfunction
+
+  // Lanes 1 to 3 fall 18 ns behind lane 0, so that partition 0 parks its
+  // first words of each tick, and a light on partition 0 follows.
+  // Three steps of 6 ns, since a phase step over 7 ns may be taken as a stop.
+  function automatic void plan_lane0_lead(int tick);
+    for (int lane = 1; lane < 4; lane++) begin
+      step_tick[lane] = tick - 40;
+      step_ns[lane] = 6.0;
+      step_count[lane] = 3;
+    end
+    add_light(3, 1, 2000, tick + 15, 10);
   endfunction
 
   // MAIN

@@ -295,4 +295,26 @@ module lane_config #(
     end
   end
 
+  // CHECKS
+  // A gated bank takes a clock edge only in a cycle where it loads, or while
+  // the scan enable holds its gate open.
+  for (genvar channel = 0; channel < 16; channel++) begin : g_threshold_register_checks
+    a_threshold_register_loads : assert property (@(posedge threshold_register_clk[channel]) disable iff (!rst_n)
+      scan_en || (write_registered && address == 8'(channel)));
+  end
+
+  a_enable_register_loads : assert property (@(posedge enable_register_clk) disable iff (!rst_n)
+    scan_en || (write_registered && address == ADDRESS_ENABLE));
+
+  a_limit_register_loads : assert property (@(posedge limit_register_clk) disable iff (!rst_n)
+    scan_en || (write_registered && address == ADDRESS_LIMIT));
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_threshold_checks
+    a_threshold_loads : assert property (@(posedge threshold_clk[slice]) disable iff (!rst_n)
+      scan_en || frame_started);
+  end
+
+  a_settings_load : assert property (@(posedge settings_clk) disable iff (!rst_n)
+    scan_en || frame_started);
+
 endmodule
