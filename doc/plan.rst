@@ -283,7 +283,7 @@ the clock of every register bank that loads under a condition.
   and the gates follow their enables, so capture tests the enable logic like
   any other logic.
 
-The partition gates 2,740 of its 4,315 flops behind 115 gates:
+The partition gates 2,836 of its 4,442 flops behind 117 gates:
 
 .. list-table::
    :header-rows: 1
@@ -299,10 +299,10 @@ The partition gates 2,740 of its 4,315 flops behind 115 gates:
      - write to that entry
      - 8
    * - lane_framer
-     - code, tick, expected
-     - 96
-     - code bit taken, tick load, first check of a mark
-     - 3
+     - code, tick, expected, the two held words
+     - 192
+     - code bit taken, tick load, first check of a mark, word taken
+     - 5
    * - channel_pipe (x4)
      - previous, peak, start and baseline contexts
      - 4 x 240
