@@ -139,13 +139,16 @@ outline and the test clock path.
 ===== ======== ====================================================== ================================================ ==========================================
 id    severity failing case                                           fix                                              covered by
 ===== ======== ====================================================== ================================================ ==========================================
-V1    serious  A lane that stops holds the merge tree until its       None in this release. A stop is a fault of the   ``lane_reset``: lane 2 stops for 12 lane
-               16-cycle watchdog fires: a record from another lane    ADC link. The partition reports it (a stop of    cycles, stays live, shows the sync error
-               waits about 14 cycles, and a flash in that time can    16 cycles or more clears live and sets the       after the next mark without reloading,
-               overflow the healthy partitions' hit FIFOs. A stop of  stopped-lane error, a shorter one sets the sync  and rejoins with equal ticks after a
-               12 cycles leaves the partition live with its tick      error at the next mark), drops are counted, and  lane reset. The integration notes require
-               counter 2 to 3 ticks behind until a reset.             the SoC resets the lane, which rejoins at the    the lane reset after either error.
-                                                                      next mark.
+V1    serious  A lane that stops holds the merge tree until its       Release 1.3. A live partition leaves the live    ``stopped_lane``: stops of 1, 4, 12, 15,
+               16-cycle watchdog fires: a record from another lane    state on a frame error, when its lane FIFO sees  16, 17 and 100 cycles. ``phases``: a stop
+               waits about 14 cycles, and a flash in that time can    no word for 3 core cycles, or when it sees 12    at each word position, during a pulse, and
+               overflow the healthy partitions' hit FIFOs. A stop of  writes or fewer in 16. Each word is held until   a burst. ``lane_reset``: the 12-cycle stop
+               12 cycles leaves the partition live with its tick      two more have arrived, so no word of a slipped   now leaves live and rejoins without a lane
+               counter 2 to 3 ticks behind until a reset.             frame is used live, and the partition rejoins by reset, and stops around a lane reset,
+                                                                      itself at the second good mark. The merge tree   across a mark and with a write in flight.
+                                                                      waits at most 12 cycles on a stopped lane        ``core_reset`` and ``backlog``: stops
+                                                                      (review L1 to L6).                               around a core reset and on all four lanes.
+                                                                                                                       Each run fails on a planted fault.
 V2    serious  The plan kept the tick total and largest tile as the   The plan was wrong, not the design: each         ``stopped_lane``: lane 1 stops after
                words arrive, so a partition that stops after two      partition's assembly keeps its own total, peak   words 0 and 1 of a tick whose total
                words of a tick would put a sum of 200,000 into a      and word mask, and only partitions that          would cross the threshold with them
@@ -262,3 +265,117 @@ reading.
      - The plan gives the top's table, and the run record gives the top's own
        breakdown and its cut.
      - The sign-off command's power check at both levels in the release run.
+
+
+Review of the lane-stop change
+------------------------------
+
+The change replaces the 16-cycle word watchdog with a stop detector on the
+lane FIFO's write pointer, ends live on a frame error, holds each word until
+the two words behind it have been taken, and lets a partition rejoin at its
+marks without a lane reset. One reviewer, who had no part in the change, read
+the interface specification, the plan and the integration notes against the
+framer, the lane FIFO and the top's consumers of the partition ports. Stops of
+1 to 100 lane cycles were run at every word position and 16 lane phases on a
+partition bench that checks the tick and index of every word used live, and
+the top bench was run with single missing edges. The isolated stops of those
+runs gave no live word with a wrong tick, and every partition rejoined at the
+second good mark after its lane ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test
+   * - L1
+     - serious
+     - Lane 1 misses the edges of words 1 and 2 of tick t and of words 0 and 3
+       of tick t+1 (stops of 2, 1 and 1 lane cycles). The framer takes the
+       words that remain as indices 0, 1, 2, 3 and then a word 0 with its frame
+       bit, so no frame error is seen, and the longest gap (24 ns) never
+       reached 3 still core cycles in the runs. The partition stays live a tick
+       behind for good: 6,765 words were used live with a wrong tick or index
+       at each of 16 phases, pulses on all banks after the burst gave hit ticks
+       339 to 340, and ``STATUS`` read 0x104. The next mark only sets the sync
+       error, because a mismatch no longer ends live. An isolated stop gives a
+       frame error within four words, but a second stop inside those words can
+       put the frame bits back in order.
+     - The lane FIFO counts the write pointer's moves over the last 16 core
+       cycles (15 lane words) and reports a stop at 12 or fewer, since a burst
+       that keeps the frame bits in order loses at least 4 words in 8. The
+       specification gives the rule and limits its frame-error argument to a
+       single stop. A sync mismatch still leaves the partition live, since
+       every loss of words is now seen by the lane checks. On the review's
+       partition bench the burst at every word position and 7 phases now
+       sets the lane-stopped error and rejoins, with no word used live with a
+       wrong tick in 304 runs.
+     - ``phases``, burst case: lane 1 misses words 1 and 2 of one tick and
+       words 0 and 3 of the next. The partition shows the lane-stopped error
+       without a frame error, and a pulse on all banks after it rejoins gives
+       one S1 tick. The case fails on the planted fault that leaves the window
+       count out (``stop_window_removed``).
+   * - L2
+     - minor
+     - ``u_hold_gate`` in the framer clocks both held words, 96 flops. The
+       plan allows 64 flops a gate.
+     - One gate for each held word, on the same enable. The plan's gating
+       table gives the framer 192 flops behind 5 gates (117 in the partition,
+       from the synthesized netlist).
+     - The plan's table against the synthesized netlist of the change (117
+       gates, 4,442 flops).
+   * - L3
+     - minor
+     - A lane misses one edge between the first two marks after reset. The
+       framer's realignment keeps the frame count, so by the specification's
+       rule for a partition that is not live the second mark agrees. The RTL
+       clears the mark record on the frame error and goes live one mark later
+       (tick 103 instead of 63 with marks 40 ticks apart). The RTL is the safe
+       choice, but the specification does not state it.
+     - The specification now states that a frame error or a lane stop also
+       clears the mark record of a partition that is not live, which then
+       goes live at the second good mark after the error.
+     - Not a bench case. The model clears its mark record on every slip as
+       the RTL does, and the stop cases are placed so that none falls between
+       two agreeing marks of a partition that is not live. The review's
+       partition bench showed the later join.
+   * - L4
+     - minor
+     - A forwarded clock steps its phase late by more than about 7 ns without
+       losing a word. With a synchronizer that resolves a cycle late the pointer
+       is still for 3 core cycles, and a healthy lane leaves live for two mark
+       intervals. Simulation never trips (steps of 3 to 15 ns at 16 phases),
+       and the specification gives no bound on a phase step.
+     - The specification gives 7 ns as the largest phase step that is never
+       taken as a stop (the window count then loses one write at most), and
+       the integration notes ask the SoC to keep steps under it. Steps of 3 to
+       14 ns at 4 phases set no stop on the review's partition bench.
+     - ``phases`` keeps its step of 3 ns, and ``workload`` moves lanes 1 to 3
+       by three steps of 6 ns, with ``STATUS`` checked clear of the
+       lane-stopped error. A step of 7 ns with a late synchronizer cannot be
+       simulated.
+   * - L5
+     - minor
+     - In test mode with ``scan_en`` low, the lane words sampled on
+       ``scan_clk`` carry their frame bits out of order, so all four
+       partitions leave live on a frame error (``sync_error`` run). The
+       specification puts this down to a lane stop that a partition only "can"
+       see.
+     - The specification now states that lane words are not valid in test
+       mode, so a live partition leaves the live state and rejoins at its marks
+       after test mode ends.
+     - ``sync_error``: a read in test mode must show either the partition
+       live or the error that took it out (0x002 and 0x003 were seen).
+   * - L6
+     - minor
+     - The plan (units, gating table, scan counts, S2 finder storage), the
+       integration notes (Resets) and a comment in the S2 finder still describe
+       the 16-cycle watchdog, and the integration notes still ask the SoC to
+       reset a lane after either error.
+     - Done with the change: the plan derives the stop detector, the window
+       count and the word hold, with the counts of the new synthesis, the
+       integration notes give the SoC's duties for each error, and the S2
+       finder's comment names the stop detector.
+     - Document change only.
