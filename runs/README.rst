@@ -228,3 +228,23 @@ specification's uncertainty, in ns.
      - 0
      - 1,023,011 (top)
      - release-3.rst
+   * - lane-stop-1
+     - trg_lane
+     - bench and the review's partition bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - lane-stop-1.rst
+   * - signoff-8
+     - both
+     - record of release 1.3: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS in the partition (30 checks), the top failed only its faults check on two stale fault patches, remade; every own check passed but the partition's views in the shift mode (scan_in[1], 2.5 ns pessimistic); partition 42.29 mW, block 208.17 mW
+     - +0.331 (partition), +0.364 (top)
+     - 0
+     - +0.115
+     - detailed route clean
+     - 0
+     - 1,008,273 (top)
+     - signoff-8.rst
