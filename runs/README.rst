@@ -248,3 +248,13 @@ specification's uncertainty, in ns.
      - 0
      - 1,008,273 (top)
      - signoff-8.rst
+   * - release-4
+     - both
+     - release 1.3: make signoff SIGNOFF_ARGS=--release on a clean checkout of 572ddb0 with build/ empty; SIGNOFF PASS at both levels (31 and 33 checks, record compared); own checks passed but the partition's shift views (scan_in[1], +2503 ps), and the crosstalk check passed on its bad input; partition 42.29 mW, block 208.17 mW
+     - +0.331 (partition), +0.364 (top)
+     - 0
+     - +0.115
+     - detailed route clean
+     - 0
+     - 1,008,300 (top)
+     - release-4.rst

@@ -21,6 +21,16 @@ power at the typical corner is 30.8% under release 1.1 in the partition and
 out at this size, were run apart on the release GDS, and its density rules
 still fail, since the block is handed over unfilled (see Open).
 
+Release 1.3 (572ddb0) adds the lane-stop rules: a lane that stops for any
+length leaves the live state and rejoins at its marks without a lane reset.
+Its release run (runs/release-4.rst) gave SIGNOFF PASS at both levels with
+the record compared and the routed top proved equal to its RTL, but it is
+not signed off by the project's own standard: the partition's shift-mode
+views miss the views check on one port side (scan_in[1], 2.5 ns), and the
+crosstalk check passed on its bad input (see Open). The targets table below
+still gives release 1.2's figures; 1.3's are in runs/signoff-8.rst and
+runs/release-4.rst.
+
 ## Releases
 
 | release | commit | sign-off run | change |
@@ -28,6 +38,7 @@ still fail, since the block is handed over unfilled (see Open).
 | 1.0 | 119b1ca | runs/release-1.rst | first release |
 | 1.1 | c1badbc | runs/release-2.rst | test clock window carried as clock uncertainty in the partition's shift constraints, and the layout that follows from it |
 | 1.2 | ea1c3a2 | runs/release-3.rst | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs, repeaters on the top's reset cone |
+| 1.3 | 572ddb0 | runs/release-4.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins; not signed off: two own-check misses (see Open) |
 
 ## Targets and results
 
@@ -121,9 +132,21 @@ Open:
   rules fail on every metal layer and on Activ (last run on release 1.1,
   runs/drc-extra-2.rst; not run on 1.2). The integration notes say what the
   SoC's fill must cover.
-- The lane's pin-to-flop spread is 0.289 ns at the slow corner against the
-  limit of 0.3 ns (release-3): met, with little margin. It was 0.127 ns in
-  release 1.1, before the clock gates came into the partition's trees.
+- Release 1.3, views: the partition's shift-mode views differ from flat
+  timing by +2503 ps on scan_in[1] setup (release-4), since scan chain 1
+  starts on a lane FIFO window receiver, whose clock pin carries the test
+  clock window as uncertainty. The scan stitch must start no chain on a window
+  receiver; a trial of that change (run signoff-9, uncommitted) failed other
+  checks and is not in main (runs/release-4.rst).
+- Release 1.3, crosstalk bad input: the crosstalk check passed on its bad
+  input (release-4), so its count of 0 at both levels was not seen to fail on
+  this layout. The bad input needs more or longer weakened nets.
+- Release 1.3, power: 42.29 mW in the partition and 208.17 mW in the block
+  (signoff-8), 3.8% and 3.4% above release 1.2 against the 2% asked; the
+  framer's held words and the lane FIFO's window count cost it
+  (runs/signoff-8.rst).
+- The extra DRC rules ran on the 1.3 GDS (0 markers at both levels), but
+  their logs are not committed (runs/release-4.rst).
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
@@ -131,8 +154,6 @@ Open:
   alone has about 22,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick. Their clock gates take covering enables,
   so their multiplexers stay.
-- A lane that stops for less than its 16-cycle watchdog stays live with its
-  ticks behind until the SoC resets it (design review V1).
 - The kit's SRAM layouts hold 1,536 Metal1 pin shapes off the 5 nm grid
   (metal1_pin_Offgrid of the kit's grid table: 1,024 in
   RM_IHPSG13_1P_256x64_c2_bm_bist and 512 in RM_IHPSG13_1P_256x32_c2_bm_bist).
@@ -147,13 +168,12 @@ Open:
 - Timing at the typical corner is judged by the sign-off command only. The
   own checks (flat timing, lane table, core clock, clock window) run at the
   slow and fast corners.
-- Surviving mutants with no better test yet. The bench is held unchanged
-  while the clock gating is built, so they get their tests in the next
-  functional change. Release 1.1 (runs/reports/): 4, 25, 92 and 110 of the
-  partition and 94, 100, 101 and 108 of the top. Release 1.2 (release-3): 19,
-  28, 93 and 100 of the partition (100 is in a gate's enable) and 12, 95, 99
-  (in a covering enable of the S2 assembly), 100 (in a gate's enable) and 104
-  of the top.
+- Surviving mutants of release 1.3 (signoff-8, release-4): partition 16
+  (shown equivalent: no input sequence tells it apart, runs/signoff-8.rst),
+  19 and 28 (not visible at the top's pins, whose bench is the partition's);
+  top 100, a threshold copy gate's enable stuck open, caught by the RTL
+  assertion on the gate's load condition in the bench but not by the
+  mutation check, which reads the RTL without assertions.
 
 ## Building the design and its views
 
