@@ -297,24 +297,26 @@ module lane_config #(
 
   // CHECKS
   // A gated bank takes a clock edge only in a cycle where it loads, or while
-  // the scan enable holds its gate open.
+  // the scan enable or the reset holds its gate open. The reset term is the
+  // sampled one: at the edge that releases the reset, the gate is still open
+  // from the reset, while disable iff already reads the reset as released.
   for (genvar channel = 0; channel < 16; channel++) begin : g_threshold_register_checks
     a_threshold_register_loads : assert property (@(posedge threshold_register_clk[channel]) disable iff (!rst_n)
-      scan_en || (write_registered && address == 8'(channel)));
+      scan_en || !rst_n || (write_registered && address == 8'(channel)));
   end
 
   a_enable_register_loads : assert property (@(posedge enable_register_clk) disable iff (!rst_n)
-    scan_en || (write_registered && address == ADDRESS_ENABLE));
+    scan_en || !rst_n || (write_registered && address == ADDRESS_ENABLE));
 
   a_limit_register_loads : assert property (@(posedge limit_register_clk) disable iff (!rst_n)
-    scan_en || (write_registered && address == ADDRESS_LIMIT));
+    scan_en || !rst_n || (write_registered && address == ADDRESS_LIMIT));
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_threshold_checks
     a_threshold_loads : assert property (@(posedge threshold_clk[slice]) disable iff (!rst_n)
-      scan_en || frame_started);
+      scan_en || !rst_n || frame_started);
   end
 
   a_settings_load : assert property (@(posedge settings_clk) disable iff (!rst_n)
-    scan_en || frame_started);
+    scan_en || !rst_n || frame_started);
 
 endmodule

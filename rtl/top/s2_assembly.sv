@@ -229,13 +229,15 @@ module s2_assembly (
     assign hold_data[36*slice +: 36] = hold_word;
 
     // Both banks take a clock edge only with a word at their position, or for
-    // the hold a parked word that may move, unless the scan enable holds the
-    // gate open.
+    // the hold a parked word that may move, unless the scan enable or the
+    // reset holds the gate open. The reset term is the sampled one: at the
+    // edge that releases the reset, the gate is still open from the reset,
+    // while disable iff already reads the reset as released.
     a_hold_clock : assert property (@(posedge hold_clk) disable iff (!rst_n)
-      scan_en || (write && word == 2'(W)) || park_valid[W]);
+      scan_en || !rst_n || (write && word == 2'(W)) || park_valid[W]);
 
     a_park_clock : assert property (@(posedge park_clk) disable iff (!rst_n)
-      scan_en || (write && word == 2'(W)));
+      scan_en || !rst_n || (write && word == 2'(W)));
   end
 
 endmodule
