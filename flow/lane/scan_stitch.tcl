@@ -85,11 +85,34 @@ set core_order [lane_snake [dict get $units core_clk] $band]
 set lane_chains [expr {max(1, int(ceil([llength $lane_order] / double($chain_limit))))}]
 set core_chains [expr {$chain_count - $lane_chains}]
 
+# A window receiver is a lane FIFO crossing flop whose clock pin carries the test clock window as clock
+# uncertainty in the shift constraints. No chain starts on one: the scan input's path into its first flop
+# would take the window, which the partition's timing views do not carry at the port.
+proc lane_window_receiver {name} {
+  return [regexp {^u_lane_fifo\.(read_word|g_pointer_sync[^.]*\.u_(write|read)_sync\.u_stage1|u_(overflow|acknowledge)_sync\.u_stage1)} $name]
+}
+
 proc lane_cut {order parts} {
   set chains {}
   set size [expr {int(ceil([llength $order] / double($parts)))}]
   for {set part 0} {$part < $parts} {incr part} {
     set chain [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {[lane_window_receiver [[lindex $chain 0] getName]]} {
+      set moved -1
+      for {set position 1} {$position < [llength $chain] - 1} {incr position} {
+        set name [[lindex $chain $position] getName]
+        if {![lane_window_receiver $name] && ![string match *u_stage1 $name] && ![string match *u_stage2 $name]} {
+          set moved $position
+          break
+        }
+      }
+      if {$moved < 0} {
+        error "scan stitch: a chain starts on the window receiver [[lindex $chain 0] getName] and has no flop to put ahead of it"
+      }
+      set first [lindex $chain $moved]
+      puts "scan stitch: a chain starts on [$first getName] in place of the window receiver [[lindex $chain 0] getName]"
+      set chain [linsert [lreplace $chain $moved $moved] 0 $first]
+    }
     set last [lindex $chain end]
     if {[string match *u_stage1 [$last getName]]} {
       error "scan stitch: chain cut after a synchronizer's first stage"
