@@ -1,5 +1,5 @@
 # Bad input of the crosstalk check: a copy of the partition's final database in which the drivers of its
-# longest reset nets are cut down to the unit strength and those nets are routed again. Switching
+# longest reset tree nets are cut down to the unit strength and those nets are routed again. Switching
 # neighbours can then throw them, and the check must fail. Reads CROSSTALK_FAULT_IN and
 # CROSSTALK_FAULT_SDC and writes CROSSTALK_FAULT_OUT.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -11,24 +11,47 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set count $::env(CROSSTALK_FAULT_NETS)
 
-# The longest nets into reset or set pins that a buffer or inverter drives.
-set candidates {}
+# The longest nets of the reset trees (nets that reach a reset or set pin through buffers and inverters
+# alone) that a buffer or inverter drives.
+set tree {}
 foreach net [$block getNets] {
-  set resets 0
-  set driver ""
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-      incr resets
-    } elseif {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      dict set tree [$net getName] 1
+      break
+    }
+  }
+}
+set frontier [dict keys $tree]
+while {[llength $frontier]} {
+  set next {}
+  foreach name $frontier {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} continue
+      set above [[[$iterm getInst] findITerm A] getNet]
+      if {$above eq "NULL" || [$above getSigType] in {POWER GROUND CLOCK} || [dict exists $tree [$above getName]]} continue
+      dict set tree [$above getName] 1
+      lappend next [$above getName]
+    }
+  }
+  set frontier $next
+}
+set candidates {}
+foreach name [dict keys $tree] {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
       set driver [$iterm getInst]
     }
   }
-  if {$resets == 0 || $driver eq "" || [$net getWire] eq "NULL"} continue
+  if {$driver eq "" || [$net getWire] eq "NULL"} continue
   lappend candidates [list [[$net getWire] getLength] $net $driver]
 }
 set chosen [lrange [lsort -integer -decreasing -index 0 $candidates] 0 $count-1]
 if {[llength $chosen] < $count} {
-  error "crosstalk fault: [llength $chosen] reset nets found, $count asked"
+  error "crosstalk fault: [llength $chosen] reset tree nets found, $count asked"
 }
 
 # Each driver becomes the unit-strength cell of its kind, and every net on it is routed again.
@@ -48,5 +71,5 @@ foreach item $chosen {
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_end_iter 20
-puts "crosstalk fault: [llength $chosen] reset drivers cut down to the unit strength, from [format %.0f [expr {[lindex $chosen 0 0] / 1000.0}]] um down to [format %.0f [expr {[lindex $chosen end 0] / 1000.0}]] um of wire"
+puts "crosstalk fault: [llength $chosen] reset tree drivers cut down to the unit strength, from [format %.0f [expr {[lindex $chosen 0 0] / 1000.0}]] um down to [format %.0f [expr {[lindex $chosen end 0] / 1000.0}]] um of wire"
 write_db $::env(CROSSTALK_FAULT_OUT)
