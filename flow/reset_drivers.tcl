@@ -3,6 +3,9 @@
 # corrupt an access, so these nets must not be thrown by switching neighbours. Each net that reaches a
 # reset or set pin, or an input of an SRAM or a partition, gets a driver of eight times the unit strength:
 # a weaker buffer or inverter is sized up in place, and any other driver gets a strong buffer beside it.
+# So does each net further up a reset tree, which reaches the reset pins through buffers and inverters:
+# the layout tool's crosstalk estimate counts those nets as well (with the leaves alone, a partition kept
+# tree nets of up to 517 um behind buffers of one to four times the unit strength, and one was found).
 # Tie cells, clock multiplexers and clock pins are left, and so are the lane inputs' port buffers, whose
 # delays are budgeted. Cells and nets are kept dont_touch, so that later repairs neither size the drivers
 # down nor hang weak buffers on the nets (drivers of four times the unit strength still left two nets
@@ -36,14 +39,50 @@ proc lane_port_buffer {inst} {
   return 0
 }
 
+# RESET TREES
+# The nets that reach a reset or set pin through buffers and inverters alone, found from the leaves up.
+proc reset_pin {iterm} {
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B}}]
+}
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[reset_pin $iterm]} {
+      dict set tree_nets [$net getName] 1
+      break
+    }
+  }
+}
+set frontier [dict keys $tree_nets]
+while {[llength $frontier]} {
+  set next {}
+  foreach name $frontier {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+      # A strong buffer that an earlier pass put beside its driver ends the climb: the net above it is a
+      # stub between two cells.
+      if {[string match guard_buffer_* [$inst getName]]} continue
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      set above [$input getNet]
+      if {[$above getSigType] in {POWER GROUND CLOCK} || [dict exists $tree_nets [$above getName]]} continue
+      dict set tree_nets [$above getName] 1
+      lappend next [$above getName]
+    }
+  }
+  set frontier $next
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
   set driver ""
   set loads {}
-  set guarded 0
-  set held 0
+  set guarded [dict exists $tree_nets [$net getName]]
   foreach iterm [$net getITerms] {
-    incr held [[$iterm getInst] isDoNotTouch]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
@@ -64,8 +103,12 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Cells that another step placed by hand and holds (the scan input delays at the top) stay as they are.
-  if {$held} {
+  # A driver that another step placed by hand and holds (the scan input delays at the top) stays as it is.
+  # Only the driver counts: a held load, such as a buffer that this script has already sized on the net
+  # below, leaves the net's own driver to be sized (with loads counted, 186 of the partition's reset nets
+  # kept drivers of one or two times the unit strength, up to 261 um long, and the crosstalk estimate
+  # found one of them).
+  if {[$inst isDoNotTouch]} {
     continue
   }
   if {[dict exists $strong $master]} {

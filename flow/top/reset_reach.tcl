@@ -190,3 +190,41 @@ foreach net [concat [dict values $cone] [lmap {inst net} $added {set net}]] {
   }
 }
 puts "reset reach: [llength $spaced] nets beyond the reach after legalization routed with wide spacing: $spaced"
+
+# SIXTEEN TIMES THE UNIT STRENGTH ON THE WIDEST NETS
+# Eight times the unit strength is not enough for a cone net whose pins span more than
+# TOP_RESET_WIDE_SPAN (half the perimeter of their box): in the layout of release 1.3 the crosstalk
+# estimate, with held nets counted, found the two upper levels of the core reset tree (pins over about
+# 600 um) and the synchronized reset that runs 1.1 mm over a partition, and none of them with drivers of
+# sixteen times the unit strength in a scratch session.
+set wide_span [expr {round($::env(TOP_RESET_WIDE_SPAN) * [[$db getTech] getDbUnitsPerMicron])}]
+set widened {}
+foreach net [concat [dict values $cone] [lmap {inst net} $added {set net}]] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  set xs {}
+  set ys {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    lassign [reach_position $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [reach_centre [$bterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$driver eq "" || [llength $xs] < 2} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $wide_span || ![regexp {^sg13g2_(buf|inv)_(8)$} [[$driver getMaster] getName] - kind]} continue
+  $driver setDoNotTouch 0
+  $driver swapMaster [$db findMaster sg13g2_${kind}_16]
+  $driver setDoNotTouch 1
+  lappend widened [$driver getName]
+}
+global_connect
+detailed_placement
+puts "reset reach: [llength $widened] drivers of cone nets wider than $::env(TOP_RESET_WIDE_SPAN) um sized up to sixteen times the unit strength: $widened"
