@@ -258,3 +258,13 @@ specification's uncertainty, in ns.
      - 0
      - 1,008,300 (top)
      - release-4.rst
+   * - signoff-11
+     - both
+     - record of release 1.3 renewed: make signoff SIGNOFF_ARGS=--record at b68ceee, then the views released and lock and rebuilt passed alone; every other check passed at both levels, every own check passed (views of the partition's shift mode within 4.8 ps, reset x, crosstalk 0 at both levels with held nets counted); partition 42.59 mW, block 208.21 mW
+     - +0.330 (partition), +0.356 (top)
+     - 0
+     - +0.090
+     - detailed route clean
+     - 0
+     - 1,001,099 (top)
+     - signoff-11.rst
