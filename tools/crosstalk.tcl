@@ -1,6 +1,8 @@
 # CROSSTALK ON RESET NETS AND SRAM INPUTS
-# laypnr's design repair estimates, from the extracted coupling of a routed layout, which nets ahead of set
-# or reset pins or into blocks switching neighbours could flip (RSZ-9970). The repair runs in a scratch
+# laypnr's design repair estimates which nets ahead of set or reset pins or into blocks switching neighbours
+# could flip (RSZ-9970). The script extracts the routed layout first, but the repair logs that it estimates
+# its parasitics from the placement (EST-0328), so whether the extracted coupling enters the estimate was
+# not established. The repair runs in a scratch
 # session on the final database, which is never written, and only its count is kept. The estimate passes
 # over cells and nets that are held (dont_touch), which the flow sets on every reset driver and net, so the
 # scratch session frees them all first: with them held, a bad input of 20 reset tree drivers cut down to
