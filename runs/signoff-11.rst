@@ -121,7 +121,7 @@ Own checks, flat across both levels (runs/reports/signoff-11_own_checks.txt):
 * core clock through the gates: insertion 3.659 / 1.593 ns, skew 0.515 /
   0.238 ns, within 5.1 and 0.7 ns;
 * clock window, top floorplan (2.42:1, 52.6%, band 56.9%, channels 38.4 um),
-  scan shift of all 66 chains (471 flops at most), reset x, crosstalk 0 at
+  scan shift of all 66 chains (472 flops at most), reset x, crosstalk 0 at
   both levels, views of both levels (largest difference 10.4 ps, within 1%):
   pass.
 

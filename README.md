@@ -11,25 +11,25 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The latest signed-off release is 1.2, which gates the clocks of the register
-banks for power: one `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of its commit, with build/ empty, gave SIGNOFF PASS at both levels,
-with the record compared and nothing open, every own check of the project
-passed, and each own check failed on its bad input (runs/release-3.rst). Its
-power at the typical corner is 30.8% under release 1.1 in the partition and
-33.0% in the block. The kit's extra DRC rules, which the sign-off run leaves
-out at this size, were run apart on the release GDS, and its density rules
-still fail, since the block is handed over unfilled (see Open).
+The latest signed-off release is 1.3, which adds the lane-stop rules: a lane
+that stops for any length leaves the live state and rejoins at its marks
+without a lane reset. One `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of its commit (00450f3), with build/ empty, gave SIGNOFF PASS at both
+levels with the record compared, every own check of the project passed, the
+routed top was proved equal to its RTL, and each own check failed on its bad
+input (runs/release-5.rst). Its power at the typical corner is 4.5% above
+release 1.2 in the partition and 3.4% in the block, against the 2% asked;
+the run record says what costs it (see Open). The kit's extra DRC rules, which
+the sign-off run leaves out at this size, are run apart on the release GDS
+of both levels (runs/release-5.rst), and its density rules are not run, since
+the block is handed over unfilled (see Open).
 
-Release 1.3 (572ddb0) adds the lane-stop rules: a lane that stops for any
-length leaves the live state and rejoins at its marks without a lane reset.
-Its release run (runs/release-4.rst) gave SIGNOFF PASS at both levels with
-the record compared and the routed top proved equal to its RTL, but it is
-not signed off by the project's own standard: the partition's shift-mode
-views miss the views check on one port side (scan_in[1], 2.5 ns), and the
-crosstalk check passed on its bad input (see Open). The targets table below
-still gives release 1.2's figures; 1.3's are in runs/signoff-8.rst and
-runs/release-4.rst.
+The first release run of 1.3, on 572ddb0 (runs/release-4.rst), missed two of
+the project's own checks (the partition's shift views on scan_in[1], and the
+crosstalk check passing on its bad input); a third, the four-state reset
+check, was recorded there as passed but fails on that commit's RTL
+(runs/signoff-11.rst). Release 1.2 (ea1c3a2, runs/release-3.rst) gated the
+clocks of the register banks for power.
 
 ## Releases
 
@@ -38,12 +38,12 @@ runs/release-4.rst.
 | 1.0 | 119b1ca | runs/release-1.rst | first release |
 | 1.1 | c1badbc | runs/release-2.rst | test clock window carried as clock uncertainty in the partition's shift constraints, and the layout that follows from it |
 | 1.2 | ea1c3a2 | runs/release-3.rst | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs, repeaters on the top's reset cone |
-| 1.3 | 572ddb0 | runs/release-4.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins; not signed off: two own-check misses (see Open) |
+| 1.3 | 00450f3 | runs/release-5.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins, no scan chain starting on a lane FIFO window receiver, strong drivers on every net of the reset trees; its first release run, on 572ddb0 (runs/release-4.rst), missed own checks |
 
 ## Targets and results
 
-Figures of release 1.2 from its release run release-3 (records in runs/),
-with release 1.1 (run release-2) in brackets where a figure moved.
+Figures of release 1.3 from its release run release-5 (records in runs/),
+with release 1.2 (run release-3) in brackets where a figure moved.
 Timing is from the sign-off command at the slow (1.08 V, 125 C) and fast
 corners with extracted parasitics, 5% derates and the specification's
 uncertainty, in both modes, unless the row says otherwise. Power is the
@@ -52,36 +52,36 @@ workload run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, partition | 30% under release 1.1 (58.9 mW) | 40.74 mW, 30.8% under | release-3 |
-| power, block | 30% under release 1.1 (300.3 mW) | 201.3 mW, 33.0% under (top's own cells 38.4 mW, against 64.9 mW) | release-3 |
-| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,740 of 4,315 flops behind 115 gates (partition), 4,766 of 7,545 behind 127 (top) | release-3 |
-| partition cells | 17,000 (estimate) | 14,300 logic cells (sign-off's count, buffers and ties aside), 4,315 flops [19,083 and 4,307] | release-3 |
-| top cells | 15,000 (estimate) | 39,653 logic cells, 7,545 flops [42,127], 2.6 times the estimate | release-3 |
+| power, partition | at most 2% above release 1.2 (40.74 mW) | 42.59 mW, 4.5% above: missed, cost named in runs/signoff-8.rst and runs/signoff-11.rst; 27.7% under release 1.1's 58.9 mW [30.8%] | release-5 |
+| power, block | at most 2% above release 1.2 (201.31 mW) | 208.21 mW, 3.4% above: missed (top's own cells 37.85 mW [38.36]); 30.7% under release 1.1's 300.3 mW [33.0%] | release-5 |
+| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,836 of 4,442 flops behind 117 gates (partition), 4,807 of 7,545 behind 127 (top), counted on the routed netlists by tracing each gate's output through the clock buffers [2,740 of 4,315 behind 115; 4,766 behind 127, counted in release 1.2] | release-5 |
+| partition cells | 17,000 (estimate) | 14,487 logic cells (sign-off's count, buffers and ties aside), 4,442 flops [14,300 and 4,315] | release-5 |
+| top cells | 15,000 (estimate) | 39,834 logic cells, 7,545 flops [39,653], 2.7 times the estimate | release-5 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 3,940.80 x 1,626.66 um (2.42:1), routed top at 53.7% of its free area (band 58.2%) | release-3 |
-| block die area | at most 6,700,000 um2 | 6,410,342 um2 [6,690,582] | release-3 |
-| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2 [1,092,269], 52.9% | release-3 |
-| channels between partitions | at most 40 um | 38.4 um | release-3 |
-| setup slack, partition | 0 or more | +0.240 ns [+0.573] | release-3 |
-| hold slack, partition | 0 or more | +0.091 ns (fast) [+0.118] | release-3 |
-| setup slack, top | 0 or more | +0.332 ns [+0.384] | release-3 |
-| hold slack, top | 0 or more | +0.164 ns [+0.162] | release-3 |
-| flat timing across both levels | 0 or more | func: setup +0.239 ns (slow), hold +0.091 ns (fast); shift: hold +0.297 ns (slow), +0.091 ns (fast) | release-3 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.590 ns, hold 0.381 ns slow; 0.627 / 0.613 ns fast | release-3 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.946 ns slow, 0.406 ns fast [0.861, 0.362] | release-3 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns | 0.104 ns slow, 0.046 ns fast [0.005, 0.003] | release-3 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns | 0.289 ns slow, 0.111 ns fast [0.127, 0.047], the figure nearest its limit | release-3 (runs/lane_table.rst) |
-| core clock insertion, flat, through the gates | at most 5.1 ns | 3.591 ns slow, 1.581 ns fast [3.575, 1.587] | release-3 |
-| core clock skew, flat, through the gates | 0.7 ns | 0.442 ns slow, 0.167 ns fast [0.258, 0.222] | release-3 |
-| hit port to S1 counter | at most 5 cycles | 3 | release-3 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-3 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 471 (top), all 66 shifted through | release-3 |
-| static IR drop | 1.5% a level | 0.064% partition, 0.108% top [0.112%, 0.082%] | release-3 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-3 |
-| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top | release-3 (check-crosstalk) |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 9.8 ps (within 1%) | release-3 |
-| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.2% / 98.0% top | release-3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 partition, 29 of 30 and 16 of 20 top | release-3 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,626.66 um (2.42:1), routed top at 52.6% of its free area (band 56.9%) [53.7%, 58.2%] | release-5 |
+| block die area | at most 6,700,000 um2 | 6,410,342 um2 | release-5 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2, 52.9% | release-5 |
+| channels between partitions | at most 40 um | 38.4 um | release-5 |
+| setup slack, partition | 0 or more | +0.330 ns [+0.240] | release-5 |
+| hold slack, partition | 0 or more | +0.090 ns (fast) [+0.091] | release-5 |
+| setup slack, top | 0 or more | +0.356 ns [+0.332] | release-5 |
+| hold slack, top | 0 or more | +0.165 ns [+0.164] | release-5 |
+| flat timing across both levels | 0 or more | func: setup +0.330 ns (slow), hold +0.130 ns (fast); shift: hold +0.309 ns (slow), +0.130 ns (fast) [+0.239, +0.091; +0.297, +0.091] | release-5 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.626 ns, hold 0.403 ns slow; 0.635 / 0.617 ns fast [0.590 / 0.381; 0.627 / 0.613] | release-5 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.854 ns slow, 0.369 ns fast [0.946, 0.406] | release-5 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.006 ns fast [0.104, 0.046] | release-5 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns (release 1.3: 0.2 ns at slow) | 0.149 ns slow, 0.062 ns fast [0.289, 0.111] | release-5 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 3.659 ns slow, 1.593 ns fast [3.591, 1.581] | release-5 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.515 ns slow, 0.238 ns fast [0.442, 0.167] | release-5 |
+| hit port to S1 counter | at most 5 cycles | 3 | release-5 (bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-5 (bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | release-5 |
+| static IR drop | 1.5% a level | 0.074% partition, 0.078% top [0.064%, 0.108%] | release-5 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-5 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top, held nets counted (release 1.2's 0 and 0 left held nets out) | release-5 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.4 ps (within 1%) [9.8 ps] | release-5 |
+| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.3% / 98.5% top [99.2% / 98.0% top] | release-5 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top [28 and 18; 29 and 16] | release-5 |
 
 ## Status
 
@@ -91,7 +91,18 @@ Closed:
   derived sizes (doc/plan.rst), design review with the review of the changes
   (doc/design_review.rst), and integration notes (doc/integration.rst).
 - Full RTL of both levels with all 11 SRAMs behind wrappers, frozen at commit
-  ed3b228 and changed since only for release 1.2's clock gating.
+  ed3b228 and changed since only for release 1.2's clock gating, release
+  1.3's lane-stop rules (framer and lane FIFO), and the reset term of the
+  clock-gate load assertions that the four-state reset check asked for.
+- Lane-stop rules (release 1.3): a lane that stops for any length leaves the
+  live state and rejoins at the second good mark without a lane reset; the
+  specification, the integration notes' duties of the SoC, the review of the
+  change (doc/design_review.rst, L1 to L6, V1 closed), bench cases for every
+  stop case each seen to fail on a planted framer fault, and tests for the
+  survivors of releases 1.1 and 1.2 (runs/lane-stop-1.rst, runs/signoff-8.rst).
+- Lane capture (release 1.3): the capture flops stand in a fixed array by the
+  lane pins; pin-to-flop spread 0.149 ns and capture skew 0.006 ns at the slow
+  corner at most, against 0.2 and 0.05 ns (runs/lane_table.rst).
 - Testbench and reference model: twelve runs, every record checked, with the
   directed cases of the design review, each seen to fail on a planted fault.
   The bench passes unchanged on the gated design.
@@ -103,12 +114,17 @@ Closed:
   at the typical corner fell by 30.8% in the partition and 33.0% in the block
   (runs/release-3.rst, runs/signoff-6.rst, runs/gating-1.rst).
 - Reset nets and the inputs of the SRAMs and partitions get strong drivers
-  before routing. At the top every net of the reset cone also has a strong
-  driver and keeps its pins within 400 um of it through repeaters, and the
-  cone nets that must cross a partition are routed with wide spacing. The
-  layout tool's estimate finds no net at either level that switching
-  neighbours could flip (check-crosstalk, which fails on its bad input;
-  runs/signoff-7.rst, runs/release-3.rst).
+  before routing, every net of a reset tree included, the nets further up
+  too (release 1.3). At the top every net of the reset cone also has a strong
+  driver and keeps its pins within 400 um of it through repeaters, the cone
+  nets whose pins span more than 500 um get drivers of sixteen times the unit
+  strength, and the cone nets that must cross a partition are routed with
+  wide spacing. The layout tool's estimate, with held nets counted, finds no
+  net at either level that switching neighbours could flip (check-crosstalk,
+  which fails on its bad input; runs/signoff-11.rst, runs/release-5.rst).
+  Before release 1.3's second release run the check left held nets out, and
+  the flow holds every reset net, so its counts of 0 in release-3 and
+  release-4 did not cover them.
 - Outline at 2.42:1 within both die-area goals, derived from the routed
   growth of the gated top (53.7% of its free area), and the test clock budgeted
   between the levels, so that flat timing passes in both modes. The window of
@@ -127,31 +143,26 @@ Open:
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
   the GDS carries no metal fill. The extra rules were run apart, in parallel
-  windows (scripts/drc_extra.py), on the release GDS of both levels of 1.2 and
-  on the 1.1 top, and found no marker (runs/drc-extra-3.rst). The density
-  rules fail on every metal layer and on Activ (last run on release 1.1,
-  runs/drc-extra-2.rst; not run on 1.2). The integration notes say what the
-  SoC's fill must cover.
-- Release 1.3, views: the partition's shift-mode views differ from flat
-  timing by +2503 ps on scan_in[1] setup (release-4), since scan chain 1
-  starts on a lane FIFO window receiver, whose clock pin carries the test
-  clock window as uncertainty. The scan stitch must start no chain on a window
-  receiver; a trial of that change (run signoff-9, uncommitted) failed other
-  checks and is not in main (runs/release-4.rst).
-- Release 1.3, crosstalk bad input: the crosstalk check passed on its bad
-  input (release-4), so its count of 0 at both levels was not seen to fail on
-  this layout. The bad input needs more or longer weakened nets.
-- Release 1.3, power: 42.29 mW in the partition and 208.17 mW in the block
-  (signoff-8), 3.8% and 3.4% above release 1.2 against the 2% asked; the
-  framer's held words and the lane FIFO's window count cost it
-  (runs/signoff-8.rst).
-- The extra DRC rules ran on the 1.3 GDS (0 markers at both levels), but
-  their logs are not committed (runs/release-4.rst).
+  windows (scripts/drc_extra.py), on the release GDS of both levels of 1.2
+  and 1.3 and on the 1.1 top, and found no marker (runs/drc-extra-3.rst,
+  runs/release-5.rst). The density rules fail on every metal layer and on
+  Activ (last run on release 1.1, runs/drc-extra-2.rst; not run on 1.2 or
+  1.3). The integration notes say what the SoC's fill must cover.
+- Release 1.3, power: 42.59 mW in the partition and 208.21 mW in the block
+  (release-5), 4.5% and 3.4% above release 1.2 against the 2% asked; the
+  framer's held words and the lane FIFO's window count cost most of it, and
+  the strong drivers of the reset trees 0.3 mW a partition (runs/signoff-8.rst,
+  runs/signoff-11.rst). The partition is now 27.7% under release 1.1's 58.9
+  mW, short of release 1.2's goal of 30%; the block is 30.7% under.
+- The four-state reset check failed on release 1.3's first commit (572ddb0)
+  while its release record (release-4) gave it as passed: the excerpts held
+  the bench's own summary line, and not the simulator's exit status on the
+  assertions. Fixed in the assertions (runs/signoff-11.rst).
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
-- The top is 2.6 times its cell estimate (39,653 logic cells). The S2 finder
-  alone has about 22,000, most of them the registers and multiplexers that
+- The top is 2.7 times its cell estimate (39,834 logic cells, release-5). The
+  S2 finder alone has about 22,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick. Their clock gates take covering enables,
   so their multiplexers stay.
 - The kit's SRAM layouts hold 1,536 Metal1 pin shapes off the 5 nm grid
@@ -159,16 +170,19 @@ Open:
   RM_IHPSG13_1P_256x64_c2_bm_bist and 512 in RM_IHPSG13_1P_256x32_c2_bm_bist).
   The flow cannot mend them, and the sign-off DRC passes.
 - The equivalence proof of the routed top holds scan_en and test_mode low, so
-  the shift and test paths are not proved; sign-off's own RTL check rests 149
-  of the top's 23,846 compare points (42 of 13,646 in the partition) on random
-  cycles rather than a proof (release-3).
+  the shift and test paths are not proved; sign-off's own RTL check rests 145
+  of the top's 23,846 compare points (43 of 14,021 in the partition) on random
+  cycles rather than a proof (release-5).
 - Nets that switching neighbours could flip are counted by the layout tool's
-  own estimate only (check-crosstalk); none of the sign-off command's listed
-  checks (`signoff help checks`) names crosstalk or glitches.
+  own estimate only (check-crosstalk). The scratch repair that makes it logs
+  that its parasitics are estimated from the placement, so whether the
+  extracted coupling enters the estimate was not established; none of the
+  sign-off command's listed checks (`signoff help checks`) names crosstalk
+  or glitches.
 - Timing at the typical corner is judged by the sign-off command only. The
   own checks (flat timing, lane table, core clock, clock window) run at the
   slow and fast corners.
-- Surviving mutants of release 1.3 (signoff-8, release-4): partition 16
+- Surviving mutants of release 1.3 (signoff-8, signoff-11, release-5): partition 16
   (shown equivalent: no input sequence tells it apart, runs/signoff-8.rst),
   19 and 28 (not visible at the top's pins, whose bench is the partition's);
   top 100, a threshold copy gate's enable stuck open, caught by the RTL
