@@ -100,9 +100,11 @@ signoff-11, which equals the release GDS of both levels:
 level     GDS                      windows jobs  wall      result
 ========= ======================== ======= ===== ========= ============================
 trg_lane  release-5 (= signoff-11) 12      4     28 min    0 markers, all windows done
-trg_top   release-5 (= signoff-11) 48      6     running   started 17:55, not finished at this record
+trg_top   release-5 (= signoff-11) 48      6     94 min    0 markers, all windows done
 ========= ======================== ======= ===== ========= ============================
 
 Excerpts: runs/reports/drc-extra_1.3_trg_lane.txt and
-runs/reports/drc-extra_1.3_trg_top.txt once the top's run ends. The density rules were not run on
-1.3; the block is handed over unfilled.
+runs/reports/drc-extra_1.3_trg_top.txt. The top's run went from 17:55 to
+19:29 beside the record and release runs; its longest window took 14
+minutes. The kit's extra rules find nothing on either level of release 1.3.
+The density rules were not run on 1.3; the block is handed over unfilled.

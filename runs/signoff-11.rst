@@ -152,4 +152,5 @@ Extra DRC
 The kit's extra rules ran in windows (scripts/drc_extra.py) on this run's
 partition GDS: 0 markers, 12 windows (4 x 3), 4 jobs, 28 minutes, all
 complete. The top's GDS of this run was started in 12 x 4 windows with 6 jobs
-at 17:55; its result is recorded with the release run (runs/release-5.rst).
+at 17:55 and ended at 19:29 with 0 markers in all 48 windows; it is
+recorded with the release run (runs/release-5.rst).

@@ -20,9 +20,9 @@ routed top was proved equal to its RTL, and each own check failed on its bad
 input (runs/release-5.rst). Its power at the typical corner is 4.5% above
 release 1.2 in the partition and 3.4% in the block, against the 2% asked;
 the run record says what costs it (see Open). The kit's extra DRC rules, which
-the sign-off run leaves out at this size, are run apart on the release GDS
-of both levels (runs/release-5.rst), and its density rules are not run, since
-the block is handed over unfilled (see Open).
+the sign-off run leaves out at this size, were run apart on the release GDS
+of both levels and found no marker (runs/release-5.rst), and its density
+rules are not run, since the block is handed over unfilled (see Open).
 
 The first release run of 1.3, on 572ddb0 (runs/release-4.rst), missed two of
 the project's own checks (the partition's shift views on scan_in[1], and the
