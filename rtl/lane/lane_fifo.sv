@@ -10,7 +10,6 @@ module lane_fifo (
   input  logic [49:0] write_word,
   output logic        read_valid,
   output logic [49:0] read_word,
-  input  logic        read_ready,
   output logic        read_reset_n,     // core side, low while either reset is low
   output logic        write_stalled,    // writes stopped or fell short
   output logic        overflow          // one core cycle per overflow report
@@ -174,13 +173,12 @@ module lane_fifo (
 
   // READ SIDE
   // The entry under the read pointer was written at least two core cycles
-  // before its pointer arrived, so it is stable when read here.
+  // before its pointer arrived, so it is stable when read here. The framer
+  // takes every word, so the FIFO is read whenever it is not empty.
   logic       empty;
-  logic       load;
   logic [3:0] read_pointer_next;
 
   assign empty = read_gray == write_gray_core;
-  assign load = !empty && (!read_valid || read_ready);
   assign read_pointer_next = read_pointer + 4'd1;
 
   always_ff @(posedge core_clk or negedge read_reset_n) begin
@@ -189,12 +187,12 @@ module lane_fifo (
       read_gray    <= '0;
       read_valid   <= 1'b0;
       read_word    <= '0;
-    end else if (load) begin
+    end else if (!empty) begin
       read_pointer <= read_pointer_next;
       read_gray    <= to_gray(read_pointer_next);
       read_valid   <= 1'b1;
       read_word    <= entries[read_pointer[2:0]];
-    end else if (read_ready) begin
+    end else begin
       read_valid <= 1'b0;
     end
   end

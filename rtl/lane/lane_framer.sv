@@ -6,7 +6,6 @@ module lane_framer (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [49:0] in_word,          // {sync, frame, data}
-  output logic        in_ready,
   input  logic        write_stalled,    // lane writes stopped or fell short
   output logic        word_valid,
   output logic [1:0]  word_index,
@@ -28,12 +27,11 @@ module lane_framer (
   assign frame_value = in_word[48];
 
   // WORD INDEX
-  // A word 0 is held back while another word 0 was used less than four cycles
-  // ago, so that a short frame never brings a channel back to the pipes
-  // before its context is written. Input also waits while a code is checked.
+  // A word is taken in every cycle that the lane FIFO offers one. Two word 0s
+  // in a row, which only a frame error gives, then reach the pipes in
+  // consecutive cycles, and the pipes forward the channel context for them.
   logic       framed;
   logic [1:0] index;
-  logic [2:0] recent_release;
   logic       check_first;
   logic       check_second;
   logic       starts_frame;
@@ -43,25 +41,20 @@ module lane_framer (
   logic [1:0] next_index;
   logic [1:0] held_valid;
   logic [1:0] held_index [2];
-  logic       release_start;
 
   assign starts_frame = frame_value || (framed && index == 2'd3);
-  assign release_start = held_valid[1] && held_index[1] == 2'd0;
-  assign in_ready = !(release_start && |recent_release) && !check_first && !check_second;
-  assign take = in_valid && in_ready && (framed || frame_value);
+  assign take = in_valid && (framed || frame_value);
   assign take_start = take && starts_frame;
   assign index_error = take && framed && (frame_value != (index == 2'd3));
   assign next_index = frame_value ? 2'd0 : index + 2'd1;
 
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
-      framed         <= 1'b0;
-      index          <= '0;
-      recent_release <= '0;
-      frame_error    <= 1'b0;
+      framed      <= 1'b0;
+      index       <= '0;
+      frame_error <= 1'b0;
     end else begin
-      recent_release <= {recent_release[1:0], take && release_start};
-      frame_error    <= index_error;
+      frame_error <= index_error;
       if (take) begin
         framed <= 1'b1;
         index  <= next_index;
@@ -125,6 +118,10 @@ module lane_framer (
   // counts frames in between, so a match means that two marks agree. While
   // live the same compare checks the counter. A frame error or a stopped lane
   // may have lost frames, so either one ends live and clears the mark record.
+  // Words are still taken in the two check cycles. A word 0 there comes one
+  // or two words after the last code bit, so it is a frame error. Its frame
+  // start moves the tick only after the compare, and a tick loaded after its
+  // slip needs the next mark to agree before the partition goes live.
   logic [31:0] expected;
   logic        mark_valid;
   logic        armed;

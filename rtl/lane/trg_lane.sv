@@ -38,7 +38,6 @@ module trg_lane #(
   logic        stream_rst_n;
   logic        fifo_valid;
   logic [49:0] fifo_word;
-  logic        fifo_ready;
   logic        overflow;
   logic        write_stalled;
 
@@ -65,7 +64,6 @@ module trg_lane #(
     .write_word    (capture_word),
     .read_valid    (fifo_valid),
     .read_word     (fifo_word),
-    .read_ready    (fifo_ready),
     .read_reset_n  (stream_rst_n),
     .write_stalled (write_stalled),
     .overflow      (overflow)
@@ -91,7 +89,6 @@ module trg_lane #(
     .scan_en       (scan_en),
     .in_valid      (fifo_valid),
     .in_word       (fifo_word),
-    .in_ready      (fifo_ready),
     .write_stalled (write_stalled),
     .word_valid    (word_valid),
     .word_index    (word_index),
