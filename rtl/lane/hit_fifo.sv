@@ -103,7 +103,8 @@ module hit_fifo #(
 
   // WRITE
   // Kept records are ranked in channel order, and the first ones that fit
-  // go to consecutive entries from the write pointer.
+  // go to consecutive entries from the write pointer. The entry sent in the
+  // same cycle counts as free, since the pop comes from registers.
   logic [ROWS-1:0][3:0][60:0] entries;
   logic [2:0]                 write_row;
   logic [1:0]                 write_bank;
@@ -122,9 +123,10 @@ module hit_fifo #(
   logic [3:0]                 bank_write;
   logic [3:0][2:0]            bank_row;
   logic [3:0][28:0]           bank_data;
+  logic                       pop;
 
   always_comb begin
-    free = DEPTH - count;
+    free = DEPTH - count + {5'd0, pop};
     incoming = '0;
     accepted = '0;
     kept = '0;
@@ -195,7 +197,6 @@ module hit_fifo #(
   // A partition that is not live empties the FIFO, and every record it
   // holds or receives counts as dropped.
   logic       ready_registered;
-  logic       pop;
   logic [2:0] write_bank_sum;
   logic [2:0] read_row_next;
 
