@@ -3,6 +3,7 @@ module boxcar (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             checks_on,     // low from test mode until a core reset
   input  logic             word_valid,
   input  logic [1:0]       word_index,
   input  logic             word_live,
@@ -230,10 +231,10 @@ module boxcar (
   end
 
   // CHECKS
-  a_no_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_collision : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     word_valid && write_enable |-> read_address != write_address);
 
-  a_read_before_rewrite : assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_before_rewrite : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     write_enable && $past(word_valid) |-> $past(read_address) != write_address);
 
 endmodule

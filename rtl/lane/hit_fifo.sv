@@ -5,6 +5,7 @@ module hit_fifo #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             checks_on,     // low from test mode until a core reset
   input  logic             live,
   input  logic             word_valid,
   input  logic [1:0]       word_index,
@@ -270,17 +271,17 @@ module hit_fifo #(
 
   // CHECKS
   for (genvar record = 0; record < 4; record++) begin : g_record_checks
-    a_record_not_before_watermark : assert property (@(posedge clk) disable iff (!rst_n)
+    a_record_not_before_watermark : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       accept[record] |-> !earlier(record_tick, watermark));
   end
 
-  a_count_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  a_count_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     count <= DEPTH);
 
-  a_watermark_rises : assert property (@(posedge clk) disable iff (!rst_n)
+  a_watermark_rises : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     hit_live && $past(hit_live) |-> !earlier(hit_time, $past(hit_time)));
 
-  a_record_not_overtaken : assert property (@(posedge clk) disable iff (!rst_n)
+  a_record_not_overtaken : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     hit_valid && $past(hit_live) |-> !earlier(hit_data[63:32], $past(hit_time)));
 
 endmodule

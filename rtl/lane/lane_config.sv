@@ -5,6 +5,7 @@ module lane_config #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              checks_on,     // low from test mode until a core reset
   input  logic              cfg_write,
   input  logic              cfg_read,
   input  logic [7:0]        cfg_addr,
@@ -301,22 +302,22 @@ module lane_config #(
   // sampled one: at the edge that releases the reset, the gate is still open
   // from the reset, while disable iff already reads the reset as released.
   for (genvar channel = 0; channel < 16; channel++) begin : g_threshold_register_checks
-    a_threshold_register_loads : assert property (@(posedge threshold_register_clk[channel]) disable iff (!rst_n)
+    a_threshold_register_loads : assert property (@(posedge threshold_register_clk[channel]) disable iff (!rst_n || !checks_on)
       scan_en || !rst_n || (write_registered && address == 8'(channel)));
   end
 
-  a_enable_register_loads : assert property (@(posedge enable_register_clk) disable iff (!rst_n)
+  a_enable_register_loads : assert property (@(posedge enable_register_clk) disable iff (!rst_n || !checks_on)
     scan_en || !rst_n || (write_registered && address == ADDRESS_ENABLE));
 
-  a_limit_register_loads : assert property (@(posedge limit_register_clk) disable iff (!rst_n)
+  a_limit_register_loads : assert property (@(posedge limit_register_clk) disable iff (!rst_n || !checks_on)
     scan_en || !rst_n || (write_registered && address == ADDRESS_LIMIT));
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_threshold_checks
-    a_threshold_loads : assert property (@(posedge threshold_clk[slice]) disable iff (!rst_n)
+    a_threshold_loads : assert property (@(posedge threshold_clk[slice]) disable iff (!rst_n || !checks_on)
       scan_en || !rst_n || frame_started);
   end
 
-  a_settings_load : assert property (@(posedge settings_clk) disable iff (!rst_n)
+  a_settings_load : assert property (@(posedge settings_clk) disable iff (!rst_n || !checks_on)
     scan_en || !rst_n || frame_started);
 
 endmodule

@@ -32,6 +32,23 @@ module trg_lane #(
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // ASSERTION ENABLE
+  // A shift leaves scan data in every flop, so the checks stay off from test
+  // mode until a core reset has been applied. Only assertions read this flop,
+  // and synthesis removes it.
+  logic shifted;
+  logic checks_on;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shifted <= 1'b0;
+    end else if (test_mode) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_on = !test_mode && !shifted;
+
   // LANE CAPTURE AND CROSSING
   logic        lane_reset_n;
   logic [49:0] capture_word;
@@ -118,6 +135,7 @@ module trg_lane #(
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .checks_on        (checks_on),
     .cfg_write        (cfg_write),
     .cfg_read         (cfg_read),
     .cfg_addr         (cfg_addr),
@@ -236,6 +254,7 @@ module trg_lane #(
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .checks_on    (checks_on),
     .live         (live),
     .word_valid   (word_valid),
     .word_index   (word_index),
@@ -257,6 +276,7 @@ module trg_lane #(
     .clk           (core_clk),
     .rst_n         (stream_rst_n),
     .scan_en       (scan_en),
+    .checks_on     (checks_on),
     .word_valid    (word_valid),
     .word_index    (word_index),
     .word_live     (word_live),
