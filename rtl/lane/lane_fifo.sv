@@ -1,7 +1,7 @@
 // Eight-word FIFO from the lane clock to the core clock.
 module lane_fifo (
   input  logic        lane_clk,
-  input  logic        lane_reset_n,     // either reset, released on lane_clk
+  input  logic        lane_reset_n,     // core reset, released on lane_clk
   input  logic        lane_rst_n,       // raw lane reset pin
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -10,7 +10,7 @@ module lane_fifo (
   input  logic [49:0] write_word,
   output logic        read_valid,
   output logic [49:0] read_word,
-  output logic        read_reset_n,     // core side, low while either reset is low
+  output logic        stream_rst_n,     // core reset or synchronized lane reset
   output logic        write_stalled,    // writes stopped or fell short
   output logic        overflow          // one core cycle per overflow report
 );
@@ -19,15 +19,40 @@ module lane_fifo (
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [3:0] from_gray(input logic [3:0] value);
+    logic [3:0] binary;
+    binary[3] = value[3];
+    for (int position = 2; position >= 0; position--) begin
+      binary[position] = binary[position + 1] ^ value[position];
+    end
+    return binary;
+  endfunction
+
   // RESETS
-  // Both sides are held by either reset, so the FIFO restarts only when
-  // both are released. The lane side gets its reset from the capture.
-  reset_sync u_lane_reset_core (
-    .clk       (core_clk),
-    .rst_in_n  (lane_rst_n & core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (read_reset_n)
+  // The lane side takes the core reset alone, from the capture. The lane
+  // reset reaches the core side only, through a plain two-flop synchronizer,
+  // so that it asserts and releases in step with core_clk and nothing that
+  // the core side reads changes with it asynchronously. The stream logic
+  // takes it with the core reset. Scan takes the raw pin directly, so that
+  // the pins control every flop in shift.
+  logic lane_reset_synced;
+  logic lane_reset_core_n;
+
+  sync_bit u_lane_reset_core (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lane_rst_n),
+    .q     (lane_reset_synced)
   );
+
+  sg13g2_mux2_2 u_lane_reset_bypass (
+    .A0 (lane_reset_synced),
+    .A1 (lane_rst_n),
+    .S  (test_mode),
+    .X  (lane_reset_core_n)
+  );
+
+  assign stream_rst_n = core_rst_n & lane_reset_core_n;
 
   // POINTER SYNCHRONIZERS
   logic [3:0] write_pointer;
@@ -40,7 +65,7 @@ module lane_fifo (
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_pointer_sync
     sync_bit u_write_sync (
       .clk   (core_clk),
-      .rst_n (read_reset_n),
+      .rst_n (core_rst_n),
       .d     (write_gray[bit_index]),
       .q     (write_gray_core[bit_index])
     );
@@ -72,24 +97,19 @@ module lane_fifo (
   end
 
   // Entries, one gate each
-  // Each gate is also open in reset, so that the power-up reset reaches its
-  // flops in simulation, where the reset pins start low with no falling edge.
+  // The entries have no reset, because the read side reads only written ones.
   logic [7:0] entries_clk;
 
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     clock_gate u_entries_gate (
       .clk         (lane_clk),
-      .enable      (!lane_reset_n || (!full && write_pointer[2:0] == 3'(entry))),
+      .enable      (!full && write_pointer[2:0] == 3'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entries_clk[entry])
     );
 
-    always_ff @(posedge entries_clk[entry] or negedge lane_reset_n) begin
-      if (!lane_reset_n) begin
-        entries[entry] <= '0;
-      end else begin
-        entries[entry] <= write_word;
-      end
+    always_ff @(posedge entries_clk[entry]) begin
+      entries[entry] <= write_word;
     end
   end
 
@@ -113,7 +133,7 @@ module lane_fifo (
 
   sync_bit u_overflow_sync (
     .clk   (core_clk),
-    .rst_n (read_reset_n),
+    .rst_n (core_rst_n),
     .d     (overflow_request),
     .q     (overflow_request_core)
   );
@@ -125,8 +145,8 @@ module lane_fifo (
     .q     (overflow_acknowledge)
   );
 
-  always_ff @(posedge core_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       overflow_request_seen <= 1'b0;
       overflow              <= 1'b0;
     end else begin
@@ -151,8 +171,8 @@ module lane_fifo (
 
   assign write_moved = write_gray_core != write_gray_seen;
 
-  always_ff @(posedge core_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge core_clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
       write_gray_seen <= '0;
       still_cycles    <= '0;
       write_history   <= '0;
@@ -174,19 +194,25 @@ module lane_fifo (
   // READ SIDE
   // The entry under the read pointer was written at least two core cycles
   // before its pointer arrived, so it is stable when read here. The framer
-  // takes every word, so the FIFO is read whenever it is not empty.
+  // takes every word, so the FIFO is read whenever it is not empty. During a
+  // lane reset the read pointer follows the write pointer and nothing is
+  // read, so the writer never sees the FIFO full.
   logic       empty;
   logic [3:0] read_pointer_next;
 
   assign empty = read_gray == write_gray_core;
   assign read_pointer_next = read_pointer + 4'd1;
 
-  always_ff @(posedge core_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
       read_valid   <= 1'b0;
       read_word    <= '0;
+    end else if (!lane_reset_core_n) begin
+      read_pointer <= from_gray(write_gray_core);
+      read_gray    <= write_gray_core;
+      read_valid   <= 1'b0;
     end else if (!empty) begin
       read_pointer <= read_pointer_next;
       read_gray    <= to_gray(read_pointer_next);

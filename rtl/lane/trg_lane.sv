@@ -60,7 +60,6 @@ module trg_lane #(
 
   lane_capture u_capture (
     .lane_clk     (lane_clk),
-    .lane_rst_n   (lane_rst_n),
     .core_rst_n   (core_rst_n),
     .test_mode    (test_mode),
     .lane_data    (lane_data),
@@ -81,7 +80,7 @@ module trg_lane #(
     .write_word    (capture_word),
     .read_valid    (fifo_valid),
     .read_word     (fifo_word),
-    .read_reset_n  (stream_rst_n),
+    .stream_rst_n  (stream_rst_n),
     .write_stalled (write_stalled),
     .overflow      (overflow)
   );
