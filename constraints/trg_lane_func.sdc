@@ -32,12 +32,14 @@ set lane_inputs [get_ports {lane_data[*] lane_frame lane_sync}]
 set_input_delay -clock lane_clk -max 7.15 $lane_inputs
 set_input_delay -clock lane_clk -min 0.85 $lane_inputs
 
-# Lane reset is asynchronous and enters through the lane and core reset synchronizers.
+# Lane reset is asynchronous and enters the core side through a two-flop synchronizer.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # CORE INTERFACE
-# Both sides of every core port are registered, so the top and the partition take half the period each.
+# Both sides of every core port but core_rst_n are registered, so the top and the partition take half the period
+# each. The partition has no flop on core_rst_n, which drives the asynchronous clears of the register bank, the hit
+# FIFO and the tick counter directly, and its half of the period runs from the pin to those clears.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n hit_ready cfg_write cfg_read cfg_addr[*] cfg_wdata[*]}]
 set core_outputs [get_ports {hit_valid hit_data[*] hit_time[*] hit_live sum_valid sum_word[*] sum_tick[*] sum_data[*] cfg_rdata[*]}]
