@@ -33,13 +33,11 @@ module channel_pipe #(
   logic [19:0] read_baseline;
   logic [11:0] integer_baseline;
   logic [13:0] pair_sum;
-  logic [20:0] delta;
   logic [11:0] age;
 
   assign read_baseline    = baseline_context[word_index];
   assign integer_baseline = read_baseline[19:8];
   assign pair_sum = {2'b00, sample} + {2'b00, previous_context[word_index]} - {1'b0, integer_baseline, 1'b0};
-  assign delta = {1'b0, sample, 8'h00} - {1'b0, read_baseline};
 
   // The pulse age never exceeds PULSE_LIMIT, so twelve tick bits are enough.
   assign age = word_tick - start_context[word_index];
@@ -89,7 +87,6 @@ module channel_pipe #(
   logic        stage1_pulse;
   logic        stage1_emitted;
   logic [13:0] stage1_sum;
-  logic [20:0] stage1_delta;
   logic [11:0] stage1_age;
   logic        stage1_above;
   logic        stage1_limit;
@@ -108,7 +105,6 @@ module channel_pipe #(
       stage1_pulse    <= 1'b0;
       stage1_emitted  <= 1'b0;
       stage1_sum      <= '0;
-      stage1_delta    <= '0;
       stage1_age      <= '0;
       stage1_above    <= 1'b0;
       stage1_limit    <= 1'b0;
@@ -125,7 +121,6 @@ module channel_pipe #(
       stage1_pulse    <= pulse_context[word_index];
       stage1_emitted  <= emitted_context[word_index];
       stage1_sum      <= pair_sum;
-      stage1_delta    <= delta;
       stage1_age      <= age;
       stage1_above    <= above;
       stage1_limit    <= limit_reached;
@@ -136,40 +131,30 @@ module channel_pipe #(
   assign baseline = stage1_baseline[19:8];
 
   // STAGE 1: BASELINE STEP AND PEAK COMPARE
-  // A logical shift of the sign-extended difference is the arithmetic
-  // shift, because the shift is at most 8.
-  logic [28:0]        shift_input;
+  // Two word 0s in a row (a frame error, neither word live) reach stage 1 in
+  // consecutive cycles, and the second read its context before the first
+  // wrote it, so it steps from the baseline just written. A logical shift of
+  // the sign-extended difference is the arithmetic shift, because the shift
+  // is at most 8.
+  logic [19:0]        step_baseline;
+  logic [20:0]        delta;
+  logic [28:0]        delta_extended;
   logic [28:0]        step;
   logic [19:0]        tracked;
   logic signed [14:0] sum_extended;
   logic signed [14:0] peak_extended;
   logic               higher;
   logic               window_done;
-  logic [19:0]        forward_baseline;
-  logic [19:0]        forward_target;
-  logic               forward_rounded;
-  logic [19:0]        forward_tracked;
 
-  assign shift_input = stage1_forward ? {9'd0, forward_baseline} : {{8{stage1_delta[20]}}, stage1_delta};
-  assign step = shift_input >> baseline_shift;
-  assign tracked = 20'(stage1_baseline + step);
+  assign step_baseline = stage1_forward ? baseline_context[stage1_index] : stage1_baseline;
+  assign delta = {1'b0, stage1_sample, 8'h00} - {1'b0, step_baseline};
+  assign delta_extended = {{8{delta[20]}}, delta};
+  assign step = delta_extended >> baseline_shift;
+  assign tracked = 20'(step_baseline + step);
   assign sum_extended = {stage1_sum[13], stage1_sum};
   assign peak_extended = {2'b00, stage1_peak};
   assign higher = sum_extended > peak_extended;
   assign window_done = |stage1_age[11:2];
-
-  // Forwarded baseline
-  // Two word 0s in a row (a frame error, neither word live) reach stage 1 in
-  // consecutive cycles, and the second read its context before the first
-  // wrote it. The second tracks from the baseline just written. Its step is
-  // (x << 8) >> shift less the baseline >> shift rounded up, which equals the
-  // arithmetic shift of the difference because the low eight bits of x << 8
-  // are zero, and needs no subtraction ahead of the shift. The baseline uses
-  // the shifter of the difference, whose data input is early.
-  assign forward_baseline = baseline_context[stage1_index];
-  assign forward_target = {stage1_sample, 8'h00} >> baseline_shift;
-  assign forward_rounded = |(forward_baseline[7:0] & ~(8'hFF << baseline_shift));
-  assign forward_tracked = forward_baseline - step[19:0] - {19'd0, forward_rounded} + forward_target;
 
   // STAGE 1: CHANNEL STATE UPDATE
   // The hit sample already belongs to the pulse, so its baseline is frozen.
@@ -197,9 +182,6 @@ module channel_pipe #(
     end else if (!stage1_live) begin
       next_pulse      = 1'b0;
       update_baseline = 1'b1;
-      if (stage1_forward) begin
-        next_baseline = forward_tracked;
-      end
     end else if (!stage1_pulse) begin
       if (enable[stage1_index] && stage1_above) begin
         next_pulse   = 1'b1;
