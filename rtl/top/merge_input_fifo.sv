@@ -8,6 +8,7 @@ module merge_input_fifo #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        checks_on,
   input  logic        arrive_valid,
   input  logic [3:0]  stale_stamp,  // stamp of a record that has waited 15 cycles
   input  logic [WIDTH-1:0] arrive_record,
@@ -237,31 +238,21 @@ module merge_input_fifo #(
   end
 
   // CHECKS
-  logic checks_enabled;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b0;
-    end else begin
-      checks_enabled <= 1'b1;
-    end
-  end
-
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(arrive_valid && entry_stuck));
 
-  pop_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  pop_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     pop |-> head_valid);
 
-  head_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  head_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     head_valid && !flush |-> head_key == head_record[TICK +: 32]);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order
-    queued_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+    queued_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       queue_valid[i] |-> !earlier(queue_record[i][TICK +: 32], key));
   end
 
-  entry_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  entry_key_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     entry_valid && !flush |-> !earlier(entry_record[TICK +: 32], key));
 
 endmodule

@@ -3,6 +3,7 @@ module merge_tree (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         checks_on,
   input  logic [3:0]   hit_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [255:0] hit_data,       // partition p at 64p+63 to 64p, its bits 31:30 are zero
@@ -54,6 +55,7 @@ module merge_tree (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
+      .checks_on     (checks_on),
       .stale_stamp   (stale_stamp),
       .arrive_valid  (hit_valid[p]),
       .arrive_record (arrive_record),
@@ -125,6 +127,7 @@ module merge_tree (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
+      .checks_on     (checks_on),
       .stale_stamp   (stale_stamp),
       .arrive_valid  (pair_valid[k]),
       .arrive_record (pair_record[k]),
@@ -318,16 +321,6 @@ module merge_tree (
   end
 
   // CHECKS
-  logic checks_enabled;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b0;
-    end else begin
-      checks_enabled <= 1'b1;
-    end
-  end
-
   logic [31:0] last_out_tick;
   logic        last_out_seen;
 
@@ -341,22 +334,22 @@ module merge_tree (
     end
   end
 
-  output_order_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  output_order_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     out_valid && last_out_seen |-> !earlier(out_record[63:32], last_out_tick));
 
-  output_watermark_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  output_watermark_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     out_valid |-> !earlier(out_record[63:32], out_watermark));
 
   for (genvar k = 0; k < 2; k++) begin : g_pair_checks
-    pair_watermark_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+    pair_watermark_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       pair_valid[k] |-> !earlier(pair_record[k][62:31], pair_key[k]));
 
-    final_held_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+    final_held_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       final_valid[k] |-> !earlier(final_key[k], out_watermark));
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_input_checks
-    input_held_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+    input_held_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       input_valid[p] |-> !earlier(input_key[p], out_watermark));
   end
 

@@ -3,6 +3,7 @@ module pairing_engine (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        checks_on,
   input  logic        s2_valid,
   input  logic [31:0] s2_tick,
   input  logic [3:0]  s2_x,
@@ -574,13 +575,13 @@ module pairing_engine (
   end
 
   // ASSERTIONS
-  walk_within_count : assert property (@(posedge clk) disable iff (!rst_n)
+  walk_within_count : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !walk_issue || walk_issued < walk_length);
 
-  queue_within_size : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_within_size : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     queue_count <= 3'd4);
 
-  walk_reads_unwritten : assert property (@(posedge clk) disable iff (!rst_n)
+  walk_reads_unwritten : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !walk_issue || walk_room != 9'd0);
 
 endmodule

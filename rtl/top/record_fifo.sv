@@ -3,6 +3,7 @@ module record_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        checks_on,
   input  logic        readback_valid,
   input  logic [63:0] readback_record,
   output logic        readback_taken,
@@ -410,23 +411,13 @@ module record_fifo (
   end
 
   // CHECKS
-  logic checks_enabled;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b0;
-    end else begin
-      checks_enabled <= 1'b1;
-    end
-  end
-
-  buffer_overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  buffer_overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     macro_read && ram_data_valid && !out_pop |-> !buffer_held[1]);
 
-  in_flight_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  in_flight_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     in_flight <= 3'd3);
 
-  readback_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  readback_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     readback_valid && !take_readback |-> !write_now);
 
 endmodule

@@ -3,6 +3,7 @@ module s1_counter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        checks_on,
   input  logic        hit_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0] hit_record,    // tick and channel are used
@@ -285,17 +286,7 @@ module s1_counter (
   end
 
   // CHECKS
-  logic checks_enabled;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b0;
-    end else begin
-      checks_enabled <= 1'b1;
-    end
-  end
-
-  hit_order_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_enabled)
+  hit_order_check : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     hit_valid && last_seen |-> !earlier(hit_record[63:32], last_tick));
 
 endmodule

@@ -3,6 +3,7 @@ module s2_assembly (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         checks_on,
   input  logic         clear,
   input  logic         release_hold,
   input  logic [7:0]   open_tick,
@@ -233,10 +234,10 @@ module s2_assembly (
     // reset holds the gate open. The reset term is the sampled one: at the
     // edge that releases the reset, the gate is still open from the reset,
     // while disable iff already reads the reset as released.
-    a_hold_clock : assert property (@(posedge hold_clk) disable iff (!rst_n)
+    a_hold_clock : assert property (@(posedge hold_clk) disable iff (!rst_n || !checks_on)
       scan_en || !rst_n || (write && word == 2'(W)) || park_valid[W]);
 
-    a_park_clock : assert property (@(posedge park_clk) disable iff (!rst_n)
+    a_park_clock : assert property (@(posedge park_clk) disable iff (!rst_n || !checks_on)
       scan_en || !rst_n || (write && word == 2'(W)));
   end
 

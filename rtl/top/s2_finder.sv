@@ -3,6 +3,7 @@ module s2_finder (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         checks_on,
   input  logic [3:0]   sum_valid,
   input  logic [7:0]   sum_word,
   input  logic [31:0]  sum_tick,
@@ -121,6 +122,7 @@ module s2_finder (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
+      .checks_on    (checks_on),
       .clear        (!in_used[p] || (!open_valid && !starting)),
       .release_hold (finalize),
       .open_tick    (reference),
@@ -420,10 +422,10 @@ module s2_finder (
   end
 
   // ASSERTIONS
-  word_never_far_ahead : assert property (@(posedge clk) disable iff (!rst_n)
+  word_never_far_ahead : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     far_ahead == 4'd0);
 
-  weight_never_zero : assert property (@(posedge clk) disable iff (!rst_n)
+  weight_never_zero : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(moment_take && moment_zero == 22'd0));
 
 endmodule

@@ -117,6 +117,26 @@ module trg_top (
     .rst_out_n  (rst_n)
   );
 
+  // ASSERTION ENABLE
+  // A shift leaves scan data in every flop, so the assertions stay off in test mode and from then
+  // until the next core reset, and come on in the cycle after its release. Only assertions read
+  // these flops, so synthesis removes them.
+  logic test_seen;        // test mode since the last core reset
+  logic reset_released;
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_seen      <= 1'b0;
+      reset_released <= 1'b0;
+    end else begin
+      test_seen      <= test_seen || test_mode;
+      reset_released <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_released && !test_seen && !test_mode;
+
   // PARTITIONS
   logic [3:0]   lane_rst_n;
   logic [191:0] lane_data;
@@ -320,6 +340,7 @@ module trg_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .checks_on      (checks_on),
     .hit_valid      (hit_valid),
     .hit_data       (hit_data),
     .hit_time       (hit_time),
@@ -343,6 +364,7 @@ module trg_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .checks_on      (checks_on),
     .hit_valid      (merged_valid),
     .hit_record     (merged_record),
     .hit_watermark  (tree_watermark),
@@ -364,6 +386,7 @@ module trg_top (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .checks_on    (checks_on),
     .sum_valid    (sum_valid),
     .sum_word     (sum_word),
     .sum_tick     (sum_tick),
@@ -386,6 +409,7 @@ module trg_top (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .checks_on    (checks_on),
     .s2_valid     (s2_valid),
     .s2_tick      (s2_tick),
     .s2_x         (s2_x),
@@ -411,6 +435,7 @@ module trg_top (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .checks_on       (checks_on),
     .readback_valid  (readback_valid),
     .readback_record (readback_record),
     .readback_taken  (readback_taken),
