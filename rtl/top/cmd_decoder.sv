@@ -430,6 +430,8 @@ module cmd_decoder (
     .gated_clk   (map_fields_clk)
   );
 
+  // The reset clears map_request alone on this path. A word that the reset catches half loaded in
+  // the fields is then never requested, and the engine's registers hold a request already made.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_request <= 1'b0;
@@ -438,16 +440,10 @@ module cmd_decoder (
     end
   end
 
-  always_ff @(posedge map_fields_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      map_write <= 1'b0;
-      map_addr  <= '0;
-      map_wdata <= '0;
-    end else begin
-      map_write <= map_start_write;
-      map_addr  <= map_start_write ? address : word_address;
-      map_wdata <= word;
-    end
+  always_ff @(posedge map_fields_clk) begin
+    map_write <= map_start_write;
+    map_addr  <= map_start_write ? address : word_address;
+    map_wdata <= word;
   end
 
 endmodule

@@ -242,6 +242,7 @@ module pairing_engine (
 
   assign engine_map_read = state == MAP_READ && !command_pending;
 
+  // The engine's read may still fall with the reset, since a read never changes the map.
   sram_1p_256x32 u_xy_map (
     .clk        (clk),
     .enable     (command_pending || engine_map_read),
@@ -251,15 +252,7 @@ module pairing_engine (
     .read_data  (map_read_data)
   );
 
-  logic command_clk;
   logic map_data_clk;
-
-  clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (!rst_n || (map_request)),
-    .test_enable (scan_en),
-    .gated_clk   (command_clk)
-  );
 
   clock_gate u_map_data_gate (
     .clk         (clk),
@@ -268,31 +261,27 @@ module pairing_engine (
     .gated_clk   (map_data_clk)
   );
 
+  // The map keeps its contents through a core reset, which may come at any time. The registers
+  // on its write pins therefore have no reset and load on every edge, so that they change only at
+  // an edge, and a write already pending completes with its own address and data.
+  always_ff @(posedge clk) begin
+    command_pending <= map_request;
+    command_write <= map_write;
+    command_addr <= map_addr;
+    command_wdata <= map_wdata;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_pending <= 1'b0;
       command_read_1 <= 1'b0;
       engine_read_1 <= 1'b0;
       engine_read_2 <= 1'b0;
       map_done <= 1'b0;
     end else begin
-      command_pending <= map_request;
       command_read_1 <= command_pending;
       engine_read_1 <= engine_map_read;
       engine_read_2 <= engine_read_1;
       map_done <= command_read_1;
-    end
-  end
-
-  always_ff @(posedge command_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      command_write <= 1'b0;
-      command_addr <= '0;
-      command_wdata <= '0;
-    end else begin
-      command_write <= map_write;
-      command_addr <= map_addr;
-      command_wdata <= map_wdata;
     end
   end
 
