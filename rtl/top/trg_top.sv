@@ -77,9 +77,11 @@ module trg_top (
   );
 
   // CORE RESET
-  // The partitions take the first retiming flop and add their own input flop, and the top logic takes
-  // the second, so both leave reset on the same edge. In test mode the raw pin drives both, so that
-  // scan shift never resets through a chain flop.
+  // The partitions take the first retiming flop and the top logic the second. The partitions'
+  // register banks, hit FIFOs and tick counters therefore leave reset one core cycle before the top
+  // logic, and their stream logic two core cycles after those, through the reset synchronizer of
+  // each lane FIFO. In test mode the raw pin drives both, so that scan shift never resets through a
+  // chain flop.
   logic reset_synced_n;
   logic reset_partition_q;
   logic reset_top_q;
