@@ -179,6 +179,9 @@ shift   high        high      50 ns       held low               straight to the
                                                                  bypassed
 ======= =========== ========= =========== ====================== =====================================
 
+After the shift mode the block needs a core reset before use, as the Marudi-TRG
+interface specification (Resets) gives.
+
 In the shift mode ``scan_clk`` reaches a partition's ``core_clk`` pin at the
 end of the core tree, but its ``lane_clk`` pin through one multiplexer. The
 kit's scan flops check hold on D even while ``scan_en`` is high, so the lane
@@ -222,17 +225,18 @@ them at any time. Their full effect is given in the Marudi-TRG interface
 specification (Resets). In short:
 
 * ``core_rst_n`` resets the core domain of the top and of all four partitions
-  in the same core cycle. It is synchronized once at the top, so ``core_clk``
+  at once. It is synchronized once at the top, so ``core_clk``
   must run for its release to take effect. While it is low, ``cmd_ready`` and
   ``rec_valid`` are low, and both streams can be used from the first cycle
   after release. The reset check of signoff-1 saw ``cmd_ready`` rise 4 cycles
   after release.
-* ``laneN_rst_n`` resets lane N alone. Partition N synchronizes it into its
-  lane and core domains, so both clocks must run for its release to take
-  effect. The partition stops being live without the lane-stopped error,
-  empties its hit FIFO (the records are counted in ``HIT_DROPS``) and goes live
-  again at the second good mark after release. The other partitions, the top
-  and all registers carry on.
+* ``laneN_rst_n`` resets lane N alone. Partition N brings it into its core
+  domain through a two-flop synchronizer, so ``core_clk`` must run for it to
+  take effect, at the second core clock edge after each of its edges. The
+  partition stops being live without the lane-stopped error, empties its hit
+  FIFO (the records are counted in ``HIT_DROPS``) and its lane FIFO, and goes
+  live again at its marks after release. The other partitions, the top and all
+  registers carry on.
 
 Lane errors
 -----------
@@ -248,7 +252,7 @@ error               what the partition does               what the SoC still has
 lane stopped        leaves the live state when its lane   log it; if the bit sets again soon after
 (``STATUS[3]``)     FIFO sees no word for 3 core cycles,  clearing, look at the ADC link, since each
                     flushes its hit FIFO and rejoins at   stop costs the lane two mark intervals
-                    the second good mark                  (up to 131,072 ticks)
+                    its marks                             (up to 131,072 ticks)
 frame               leaves the live state at the word     as for a stop
 (``STATUS[1]``)     with the error, and rejoins the same
                     way
@@ -256,9 +260,12 @@ sync                stays live and keeps its count, since reset the lane with ``
 (``STATUS[2]``)     one corrupted code must not stop a    error sets again at the next mark, since
                     working lane                          two disagreeing codes in a row mean that
                                                           the count or the SoC's time is wrong
-FIFO overflow       the lost words act as a stop, seen    nothing beyond logging: the core side never
-(``STATUS[0]``)     by the stop detector or the frame     stops reading, so this points to a lane
-                    check                                 clock faster than specified
+FIFO overflow       the lost words act as a stop, seen    nothing beyond logging: the framer takes
+(``STATUS[0]``)     by the stop detector or the frame     every word, frame errors and code checks
+                    check                                 included, so with lane and core clocks of
+                                                          the specified rates the FIFO never
+                                                          overflows, and this points to a lane
+                                                          clock faster than specified
 =================== ===================================== ==========================================
 
 A phase step of a forwarded lane clock of up to 7 ns is never taken as a stop.
@@ -356,7 +363,8 @@ Hit FIFO burst capacity
 Each partition's hit FIFO holds ``HIT_FIFO_DEPTH = 8`` records. The records of
 one tick arrive with the four lane words, up to four a word (one from each
 channel pipe), while the merge tree reads one a core cycle. After ``k`` words of
-a tick the FIFO therefore holds at most ``3k + 1`` records.
+a tick the FIFO therefore holds at most ``3k + 1`` records, since a record
+sent in a cycle frees its place for the records that arrive in that cycle.
 
 When one bank fires on all 16 channels in one tick, the FIFO holds 4 records
 after the first word and 7 after the second. The third word brings four more

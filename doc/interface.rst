@@ -22,7 +22,11 @@ Conventions
   Channel ``c`` sits on tile ``x = c mod 8``, ``y = c div 8``.
 * All values are unsigned unless stated. "Clipped" means saturated to the
   range of the field.
-* Register fields not listed read as zero. Writes to them are ignored.
+* Register fields not listed read as zero. Writes to them are ignored, except
+  by S1_WINDOW and S1_COUNT, which clip the whole written word (0x20 written to
+  S1_WINDOW gives 16). A clipped partition register takes the bits of its
+  field from the written word first and then clips them (0x10 written to
+  BASELINE_SHIFT gives 1).
 
 Top-level ports
 ---------------
@@ -119,11 +123,11 @@ leave its tick counter behind the other lanes.
   live state with the lane-stopped error.
 * A single stop of a multiple of 4 lane cycles is therefore always seen as a
   lane stop, and any other single stop loses part of a frame, so it gives a
-  frame error no later than the fourth word after the lane runs again, if
-  the stop detector has not already taken the partition out of the live
-  state. Several short stops can put the frame bits back in order only by
-  losing a whole frame, at least 4 words within 8 lane cycles, which the
-  count of 16 core cycles sees.
+  frame error no later than the fourth word after the lane runs again
+  (``STATUS[1]`` is set whether or not the stop detector has already taken the
+  partition out of the live state). Several short stops can put the frame bits
+  back in order only by losing a whole frame, at least 4 words within 8 lane
+  cycles, which the count of 16 core cycles sees.
 * A phase step of a lane clock of up to 7 ns is never taken as a stop, even
   with a synchronizer that resolves a cycle late.
 * A word is used (for the channel processing, the hit records and the slow
@@ -132,17 +136,24 @@ leave its tick counter behind the other lanes.
   to the arrival of the second word after it, and neither of those two words
   shows a frame error. At most two words arrive between a stop and the word
   whose frame error shows it, so none of them is ever used as a live word,
-  and neither are the two words before a stop that the stop detector sees.
+  and neither are the two words before a stop that the stop detector sees
+  (the last two written into the lane FIFO before the gap).
   A tick is never completed with a word of another tick.
-* A partition that has left the live state rejoins by itself at the second
-  good mark after its lane runs again, as after a lane reset: the first mark
-  whose 32 code bits all arrive after the partition left the live state loads
-  the tick counter, and the next mark that agrees with it makes the partition
-  live on the frame after its last code bit. Its tick counter then equals the
-  other lanes'. No lane reset is needed.
+* A partition that has left the live state sends no slow sum, so the
+  sums of the live words still on their way to the sum port (one or two) are
+  not sent.
+* A partition that has left the live state rejoins by itself, as after a lane
+  reset: the first mark whose code is checked after the partition left the
+  live state (two core cycles after its last code bit, so a code that began
+  before the leave counts) loads the tick counter, and the next mark that
+  agrees with it makes the partition live on the frame after its last code
+  bit. Its tick counter then equals the other lanes'. A code that lost words,
+  or whose frames the error miscounted, never agrees with the next mark, so it
+  can delay the rejoin by one mark interval but never gives a wrong tick. No
+  lane reset is needed.
 * A frame error or a lane stop also clears the mark record of a partition that
   is not live, because frames may have been lost between its marks. It then
-  goes live at the second good mark after the error.
+  goes live by the same rule, counted from the error.
 
 So no hit record and no slow sum with a wrong tick leaves a partition. The
 records still queued when a partition leaves the live state are dropped and
@@ -156,10 +167,6 @@ the other partitions up no longer than a partition that never stopped. The
 S2 finder gives zeros for a partition that has not delivered all four words
 of a tick, as given in the S2 finder's rules, so the tick of a stop adds no
 partial sums.
-
-In test mode the lane words are not valid, so a live partition leaves the live
-state at the first frame error or stop, and rejoins at its marks once
-``test_mode`` is low again.
 
 Channel processing
 ------------------
@@ -182,10 +189,10 @@ previous sample ``p``, a pulse state and a pulse age. The integer baseline is
    (``HIT_WINDOW`` is the constant 4). From that sample on, the first sample
    with ``d <= THRESHOLD[c]`` ends the pulse. The baseline updates again from
    the sample after the one that ended the pulse.
-6. A pulse whose age reaches ``PULSE_LIMIT`` ticks ends at that sample, and the
-   baseline is seeded from it (``B = x << 8``), even when ``d`` is also below
-   the threshold on that sample. This keeps a pedestal step from freezing the
-   baseline for good.
+6. A pulse whose age is ``PULSE_LIMIT`` ticks or more ends at that sample, and
+   the baseline is seeded from it (``B = x << 8``), even when ``d`` is also
+   below the threshold on that sample. This keeps a pedestal step from
+   freezing the baseline for good.
 7. In an idle tick the baseline updates as
    ``B = B + ((x << 8) - B) >>> BASELINE_SHIFT`` (arithmetic shift), then
    ``p = x``. ``p = x`` happens in every tick.
@@ -223,8 +230,9 @@ is written, ``R`` is cleared and samples older than the clear count as zero.
 Full 18-bit sums are sent so that a bright S2 keeps its shape.
 
 The S2 finder at the top takes the 64 sums of each tick, with zeros for a
-partition that is not live or is masked off by ``CONTROL``. For each tick it
-forms
+partition that is not live or is masked off by ``CONTROL``. A partition's sums
+count only while its ``hit_live`` is high, so the first live tick of a
+partition that goes live gives zeros. For each tick it forms
 
 * the total ``T`` of all 64 sums,
 * the largest tile ``m`` (the lowest channel number on a tie),
@@ -295,6 +303,7 @@ Records
 -------
 
 The record stream carries four kinds of record. Bit 63 set marks an event.
+Bits not listed in a record's table are zero.
 
 Event record:
 
@@ -376,7 +385,11 @@ Top registers (target 4)
 ======= ============== ===== ========== =========================================
 address name           bits  reset      description
 ======= ============== ===== ========== =========================================
-0x00    CONTROL        3:0   0xF        partition mask, 1 = partition used
+0x00    CONTROL        3:0   0xF        partition mask, 1 = partition used.
+                                        The first tick that a write affects in
+                                        the S2 finder is free, and each
+                                        partition gives a whole tick of sums
+                                        or zeros
 0x01    S1_WINDOW      4:0   4          ``W`` in ticks, 2 to 16 (writes clipped)
 0x02    S1_COUNT       6:0   3          ``N_S1``, 1 to 64 (writes clipped)
 0x03    S2_THRESHOLD   23:0  0xFFFFFF   S2 pulse threshold on the tick total
@@ -390,7 +403,10 @@ address name           bits  reset      description
                                         since the last read (clipped to 15); a
                                         read clears it
 0x08    S1_VALID       8:0   0          valid entries of the S1 list, read-only
-0x09    WATERMARK      31:0  0          the merge tree's watermark, read-only
+0x09    WATERMARK      31:0  0          the merge tree's watermark, read-only:
+                                        no record that leaves the merge tree
+                                        after the read has an earlier tick, and
+                                        how far it trails the lanes is free
 0x0F    ID             31:0  0x54524731 constant
 ======= ============== ===== ========== =========================================
 
@@ -417,35 +433,47 @@ address name           bits  reset   description
 0x14    STATUS         8     0       live, read-only
 0x15    HIT_DROPS      15:0  0       records dropped at the hit FIFO or
                                      flushed, write clears
-0x16    TICK           31:0  0       tick counter, read-only
+0x16    TICK           31:0  0       tick counter, read-only, valid only
+                                     while the partition is live
 0x17    HIT_WINDOW     3:0   4       constant
 0x18    HIT_FIFO_DEPTH 5:0   8       constant, the partition's FIFO depth
 ======= ============== ===== ======= =========================================
 
 A configuration write takes effect from the next tick that the partition
-processes. A clipped register takes the bits of its field from the
-written word first and then clips them, so writing 0x10 to BASELINE_SHIFT gives
-1. Any write to BOXCAR_LENGTH clears the running sums, even with an unchanged
-value. A register write and a status update in the same cycle: the write wins
-for the bits it clears, and a new error sets its bit again in the next cycle.
+processes. Any write to BOXCAR_LENGTH clears the running sums, even with an
+unchanged value. A register write and a status update in the same cycle: the
+write wins for the bits it clears, and a new error sets its bit again in the
+next cycle.
 
 Resets
 ------
 
-``core_rst_n`` resets the whole core domain, at the top and in every partition,
-in the same core cycle: registers to their reset values, all FIFOs empty, the
-S1 list empty, the S2 queue empty, and every partition not live. The lane
-FIFOs are flushed. The x-y map and the SRAM contents are kept but unread.
-While it is low, ``cmd_ready`` and ``rec_valid`` are low. Both streams may be
-used in the first cycle after the reset is released, and the first command is
-then accepted within a few cycles.
+``core_rst_n`` resets the whole core domain, at the top and in every
+partition, at once: registers to their reset values, all FIFOs empty, the S1
+list empty, the S2 queue empty, and every partition not live. The lane FIFOs
+are flushed on both sides, and a lane FIFO restarts only when both of its
+sides are out of reset. Which lane word is the first one written is free
+within four lane edges after that. The x-y map and the SRAM contents are kept
+but unread. A map write that a reset meets either completes or leaves its
+entry unchanged, and no other entry changes. While it is low, ``cmd_ready``
+and ``rec_valid`` are low. Both streams may be used in the first cycle after
+the reset is released, and the first command is then accepted within a few
+cycles.
 
-``laneN_rst_n`` resets lane N's capture flops and the write side of its lane
-FIFO, and, through a synchronizer, the read side of that FIFO and the framer's
-mark record. Partition N stops being live at once, without the lane-stopped
-error, empties its hit FIFO, and goes live again at the second good mark after
-the lane reset ends. The other partitions, the top and all registers are not
-affected. The lane FIFO restarts only when both of its sides are out of reset.
+The shift mode leaves scan data in every flop, so a core reset must follow it
+before the block is used. The partitions then go live at their marks.
+
+``laneN_rst_n`` reaches partition N's core side through a two-flop
+synchronizer on ``core_clk``, so it takes effect at the second core clock edge
+after it falls (the third when the first stage resolves late), and it is
+released the same way. While it is in effect, partition N is not live (without
+the lane-stopped error), its hit FIFO is emptied (the records are counted in
+``HIT_DROPS``), its lane FIFO is emptied as it is written, and the framer's
+mark record is cleared. After release the partition goes live again at its
+marks, by the rule of Lane stops. The lane reset does not reach the capture
+flops or the write side of the lane FIFO, which only the core reset clears.
+The other partitions, the top and all registers are not affected. Which lane
+word is the first one read after release is free within four lane edges.
 
 Partition ports
 ---------------
@@ -468,7 +496,10 @@ hit_valid       1     out  hit record valid
 hit_ready       1     in   hit credit from the top
 hit_data        64    out  hit record
 hit_time        32    out  watermark: no later record has an earlier tick
-hit_live        1     out  the partition is live
+hit_live        1     out  the partition is live: rises with the watermark of
+                           its first live word, after that word's slow sum,
+                           and falls in the core cycle after the partition
+                           leaves the live state
 sum_valid       1     out  slow sums valid
 sum_word        2     out  word index, channels ``4w`` to ``4w+3``
 sum_tick        8     out  low bits of the sums' tick
@@ -481,7 +512,9 @@ cfg_wdata       32    in   write data
 cfg_rdata       32    out  read data
 =============== ===== ==== ===================================================
 
-Every core-domain port is registered on both sides of the boundary.
+Every core-domain port is registered on both sides of the boundary, but for
+``core_rst_n``, which the top drives from a retiming flop and which clears the
+partition's registers directly.
 
 * A hit record is transferred in every cycle in which ``hit_valid`` is high. A
   partition may raise ``hit_valid`` only while its registered copy of
