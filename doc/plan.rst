@@ -25,13 +25,18 @@ Data flow
 Units of the partition:
 
 * ``lane_capture`` (lane domain) holds the 50 capture flops in one cluster above
-  the lane pins and the lane reset synchronizer.
+  the lane pins and the lane clock's synchronizer of the core reset.
 * ``lane_fifo`` is an asynchronous FIFO of 8 entries of 50 bits with Gray
   pointers. It is written every lane cycle and read whenever it is not empty.
+  It also brings the lane reset into the core domain.
 * ``lane_framer`` checks the frame bit, keeps the word index and the tick
   counter, receives marks and codes, and decides when the partition is live.
-  It holds each word until two more have arrived, so that a frame error or a
-  lane stop shown by the words after it keeps it from being used live.
+  It takes every word that the lane FIFO offers, and holds each word until two
+  more have arrived, so that a frame error or a lane stop shown by the words
+  after it keeps it from being used live. Two word 0s in a row, which only a
+  frame error gives, reach the channel pipes in consecutive cycles, and each
+  pipe then steps the second one from the baseline that the first has just
+  written.
 * ``channel_pipe`` (four copies) serves channels ``j``, ``j+4``, ``j+8`` and
   ``j+12`` from a four-entry context.
 * ``hit_fifo`` holds ``HIT_FIFO_DEPTH`` records in flops, takes up to four
@@ -452,8 +457,9 @@ Crossings
 ~~~~~~~~~
 
 The crossings are the lane FIFO pointers (through two-flop synchronizers), its
-data (qualified by the synchronized write pointer), the reset synchronizers and
-the static configuration. They are bounded by ``set_max_delay
+data (qualified by the synchronized write pointer), the reset synchronizers,
+the lane reset (a two-flop synchronizer on the core clock) and the static
+configuration. They are bounded by ``set_max_delay
 -ignore_clock_latency`` of one core period (7.5 ns) with ``set_false_path
 -hold``, never by clock groups.
 
@@ -461,12 +467,36 @@ Resets and modes
 ----------------
 
 ``core_rst_n`` is synchronized once at the top. The synchronized reset passes
-one retiming flop and then reaches the partitions, which register it on entry,
-while the top's own logic takes it through a second retiming flop. Both levels
-therefore leave reset in the same cycle. ``laneN_rst_n`` is synchronized inside
-its partition into the lane domain and into the core domain. Either reset
-flushes the lane FIFO on both sides, and the FIFO restarts only when both sides
-are out of reset.
+one retiming flop and then reaches the partitions, where it clears the register
+bank, the hit FIFO and the tick counter directly, while the top's own logic
+takes it through a second retiming flop. The partitions' registers therefore
+leave reset one core cycle before the top's logic, and their stream logic
+(the lane FIFO's read side, framer, channel pipes and boxcar) two core cycles
+after their registers, when the core-clock synchronizer of the lane reset,
+which the core reset clears, lets go. The assertion reaches every core register
+at once. The core reset also reaches each lane FIFO's write side through the
+lane clock's reset synchronizer, so it flushes both sides, and the FIFO
+restarts only when both are out of reset.
+
+``laneN_rst_n`` enters its partition's core domain through a plain two-flop
+synchronizer on ``core_clk``, whose output, combined with the core reset,
+clears the stream logic. Its assertion, like its release, therefore comes at a
+core clock edge, and the registers that the core reset alone clears (the
+register bank, the hit FIFO and, at the top, the S2 finder's inputs) never
+sample a value that it changes between edges. It does not reach the lane side.
+While it is in effect the lane FIFO's read side follows the synchronized write
+pointer and reads nothing, so the FIFO is emptied as it is written and the
+writer never finds it full.
+
+The x-y map keeps its contents through a core reset, which can come at any
+time. The registers on its write, address and data pins therefore have no
+reset and change only at a clock edge, and so do the command decoder's
+registers that feed them, but for the one request flag, which the reset
+clears. Once the reset has cleared the flag no write can start, and a write
+already under way completes with its own address and data. The engine's own
+reads may still fall with the reset, since a read does not change the map. The
+S1 list and the record FIFO are emptied by reset and the boxcar's delay
+memories are refilled, so their pins need no such care.
 
 A glitch on an asynchronous reset clears registers, so the nets ahead of reset
 pins, and the nets into the inputs of the SRAMs and the partitions, are
@@ -487,7 +517,9 @@ database by the own crosstalk check, whose target is none.
 The ``func`` mode has ``test_mode`` low. The ``shift`` mode has ``test_mode`` and
 ``scan_en`` high, with ``scan_clk`` at every root. In test mode the reset
 synchronizers pass the raw reset, so that the reset pins control every flop
-during shift. Chains never cross a clock domain, so no lockup latches are
+during shift. A shift leaves scan data in every flop, so a core reset follows
+it before use, and the assertions of both levels are off from the rise of
+``test_mode`` until that reset. Chains never cross a clock domain, so no lockup latches are
 needed. A chain holds at most 500 flops: 10 chains in each partition (one of
 them in the lane domain) and 16 at the top. The plan's first estimate of 8 top
 chains assumed about 3,000 flops at the top. The first synthesis of the top
@@ -505,9 +537,12 @@ FIFO depths
 ~~~~~~~~~~~
 
 * Lane FIFO, 8 entries. The writer fills one entry every 8 ns and the reader
-  takes one every 7.5 ns while entries are there. The write pointer needs about
-  three core cycles to reach the reader, and the read pointer about three lane
-  cycles to come back, so the writer sees at most about six entries in use.
+  takes one every 7.5 ns while entries are there, because the framer never
+  holds it, frame errors and code checks included. The write pointer needs
+  about three core cycles to reach the reader, and the read pointer about three
+  lane cycles to come back, so the writer sees at most about six entries in
+  use. That leaves about two entries, which cover a reader that never stops
+  and nothing more, so nothing downstream may hold the reader.
 * Merge input FIFOs, 4 entries at the first nodes. ``hit_ready`` and
   ``hit_valid`` are registered on both sides of the boundary, a round trip of
   four cycles, so four entries keep one input at one record a cycle. The final
@@ -516,9 +551,10 @@ FIFO depths
   first synthesis gave 21,429 logic cells at 16, 20,480 at 12 and 19,085 at
   8, so we set 8, which comes nearest the 17,000-cell estimate. The records of
   one tick arrive as up to four writes a word against one read a cycle. After
-  ``k`` words of a tick the FIFO holds at most ``3k + 1`` records, so a tick in
-  which the hits fill the third word's group as well overflows 8 entries. The
-  lost records are counted in ``HIT_DROPS``. Sustained throughput does not
+  ``k`` words of a tick the FIFO holds at most ``3k + 1`` records (a record
+  sent in a cycle frees its place for the records arriving in it), so a tick
+  in which the hits fill the third word's group as well overflows 8 entries.
+  The lost records are counted in ``HIT_DROPS``. Sustained throughput does not
   depend on the depth, because the tree takes one record a cycle.
 * S2 queue, 4 entries. A walk over a full S1 list reads 256 entries, about
   1.9 us. A pulse ends at the first tick whose total is at or below the
