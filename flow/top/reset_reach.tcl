@@ -26,9 +26,17 @@ proc reach_distance {a b} {
 }
 
 # THE CONE
+# A register without a reset has its reset pin on a tie cell, whose net is no part of the cone.
 set cone [dict create]
 set todo {}
 foreach net [$block getNets] {
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
       lappend todo $net
