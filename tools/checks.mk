@@ -55,7 +55,8 @@ check_flat_session = CHECK_CORNER=$(1) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) 
   $(foreach corner,$(CHECK_CORNERS),CHECK_LANE_SPEF_$(corner)=$(CHECK_LANE_SPEF_$(corner)) CHECK_TOP_SPEF_$(corner)=$(CHECK_TOP_SPEF_$(corner))) \
   CHECK_PARASITICS="$(CHECK_PARASITICS)" CHECK_CLOCKS=$(CHECK_CLOCKS)
 
-.PHONY: check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x check-own
+.PHONY: check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x \
+  check-kept-memory check-own
 
 # FLAT TIMING
 check-flat: check-estimates
@@ -197,6 +198,18 @@ check-reset-x: $(CHECK_CELL_MODELS)
 	grep -E -A1 '^(PASS|FAIL) |^reset x|^ERROR' $(CHECK_BUILD)/reset_x/run.log || { tail -10 $(CHECK_BUILD)/reset_x/run.log; echo "FAIL reset_x no result"; exit 1; }; \
 	exit $$status
 
+# WRITE PATH OF THE KEPT MEMORIES
+# The sign-off crossing check does not judge reset-domain crossings, so the write path of each memory that a
+# reset keeps is checked here on the top's netlist, with the partitions as boxes of their timing view.
+check-kept-memory:
+	mkdir -p $(CHECK_BUILD)/kept_memory
+	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_LIB=$(CHECK_LANE_LIB) \
+	$(CHECK_TIMER) scripts/kept_memory.tcl > $(CHECK_BUILD)/kept_memory/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) |^kept memories' $(CHECK_BUILD)/kept_memory/run.log; \
+	grep -q '^kept memories' $(CHECK_BUILD)/kept_memory/run.log || { tail -5 $(CHECK_BUILD)/kept_memory/run.log; echo "FAIL kept_memory no result"; exit 1; }; \
+	exit $$status
+
 # CROSSTALK ON RESETS AND SRAM INPUTS
 # The layout tool's own estimate, in a scratch design repair on each level's final database, of the nets
 # ahead of set or reset pins or into blocks that switching neighbours could flip. It prints a count
@@ -238,7 +251,8 @@ check-crosstalk:
 # Every check runs even when one before it fails, and the target fails if any did.
 check-own:
 	@failed=""; \
-	for target in check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x check-crosstalk; do \
+	for target in check-flat check-lane-table check-clock-tree check-clock-window check-top-floorplan check-scan check-reset-x \
+	  check-kept-memory check-crosstalk; do \
 	  $(CHECK_AGAIN) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
