@@ -33,7 +33,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # CORE PORT BUDGETS
-# Both sides of every core port are registered, so the partition and the top take half the core period each.
+# Both sides of every core port are registered, but for core_rst_n, which the top drives from a retiming
+# flop and which reaches the partition's reset pins directly. The partition and the top take half the core
+# period each.
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
@@ -141,10 +143,10 @@ from = ["u_lane_fifo.entries*"]
 reason = "lane FIFO words, read only under the synchronized write pointer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["lane_rst_n"]
-reason = "the lane reset pin is asynchronous and enters each side of the lane FIFO through its own reset synchronizer"
+reason = "the lane reset pin is asynchronous and reaches only the D pin of a two-flop synchronizer on core_clk, so that it asserts and releases at a core clock edge; the lane side takes the core reset alone"
 
 [[crossing]]
 scheme = "reset"

@@ -128,7 +128,7 @@ reason = "the core reset is synchronized once at the top before it is retimed to
 [[crossing]]
 scheme = "other"
 from = ["lane*_rst_n"]
-reason = "each lane reset goes straight to its partition, which synchronizes it into its lane and core domains"
+reason = "each lane reset goes straight to its partition, where it reaches only the D pin of a two-flop synchronizer on the core clock (the raw pin in test mode), so its assertion and release are in step with core_clk; the partition's own crossing check verifies that structure, which the top cannot see inside the partition"
 
 [[crossing]]
 scheme = "other"
