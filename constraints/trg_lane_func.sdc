@@ -32,7 +32,9 @@ set lane_inputs [get_ports {lane_data[*] lane_frame lane_sync}]
 set_input_delay -clock lane_clk -max 7.15 $lane_inputs
 set_input_delay -clock lane_clk -min 0.85 $lane_inputs
 
-# Lane reset is asynchronous and enters the core side through a two-flop synchronizer.
+# Lane reset is asynchronous and enters the core side through a two-flop synchronizer. Its arrival is taken
+# at the lane clock's edge, as at the top, so that the bound below has a start.
+set_input_delay -clock lane_clk 0.0 [get_ports lane_rst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
