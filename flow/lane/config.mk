@@ -67,6 +67,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export LANE_SHIFT_HOLD_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
+# The design repairs keep capacitance and slew 20% inside the Liberty limits. The extracted load of a scan
+# net of 556 um from the framer's expected register came to 328 fF against the 300 fF limit.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 # Leaves drive at most 8 sinks, the library's fanout limit. The branch hook builds the core tree and the
 # lane FIFO branch through their clock gates, the stage then builds the capture branch from its list, and
