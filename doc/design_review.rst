@@ -379,3 +379,118 @@ second good mark after its lane ran again.
        integration notes give the SoC's duties for each error, and the S2
        finder's comment names the stop detector.
      - Document change only.
+
+
+Review of the release 1.4 changes
+---------------------------------
+
+The changes let the framer take every lane word (the lane FIFO is read
+whenever it is not empty, and the channel pipes forward the baseline to a
+second word 0 in a row), count the record that the hit FIFO sends in a cycle
+as free, bring the lane reset into the core domain through a plain two-flop
+synchronizer, keep the reset off the x-y map's write registers, and keep the
+assertions off in the shift mode until the core reset that follows it. One
+reviewer, who had no part in them, read the requirements, the plan, the
+interface specification and the integration notes, and worked cases through
+them. The reviewer found the lane FIFO depth, the stop table, the phase-step
+rule, the 10-hit and 16-hit figures, a lane reset with the lane clock stopped
+or together with a core reset, and the release order of the core reset to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test
+   * - M1
+     - moderate
+     - A mark agrees, and one missing lane edge then takes word 0 of the
+       frame on which the partition was to go live. Nothing in the
+       specification cancelled going live, so a partition could go live a
+       tick short.
+     - The specification states that a frame error or a stop also clears the
+       record of a partition that an agreeing mark has armed but that is not
+       yet live, which the framer already did (the error's slip clears the
+       arming).
+     - Document change. The framer's slip has priority over going live.
+   * - M2
+     - minor
+     - The stop detector fires in the cycle in which a code is checked, and
+       the specification left open whether that mark loads the tick counter.
+     - The specification states that a leave in the cycle of a check
+       discards that mark, as the framer does.
+     - Document change.
+   * - M3
+     - minor
+     - Eight hits on channels 8 to 15 in tick t and eight on channels 0 to 7
+       in tick t+1 lose 5 records, although each tick holds at most 10.
+     - The integration notes give the rule over words in a row: ``n`` words
+       bring at most ``n + 7`` records without a loss.
+     - Document change.
+   * - M4
+     - minor
+     - Which records of a word are kept when only some fit was not stated, so
+       the bench could not predict them.
+     - The integration notes state that the lowest channels of the word are
+       kept.
+     - The bench's 16-hit case in ``overflow``.
+   * - M5
+     - moderate
+     - A lane reset pulse of 5 ns with no core edge inside it is ignored, and
+       one that spans an edge acts for one cycle, while the specification gave
+       no minimum width.
+     - The specification and the integration notes ask for at least two core
+       cycles (15 ns) low, and say what a shorter pulse may do.
+     - Document change. Every bench lane reset is held for ticks.
+   * - M6
+     - moderate
+     - The plan put the lane FIFO's read side among the logic that the lane
+       reset clears. Clearing the read pointer would give a false overflow and
+       stale words after release.
+     - The plan now lists the stream logic without the FIFO's pointers, which
+       run on the core reset alone, as the RTL has them.
+     - ``lane_reset`` checks ``STATUS`` after each lane reset.
+   * - M7
+     - moderate
+     - After the synchronizer switches, the lane reset clears the stream flops
+       through their reset pins, and registers on the core reset alone sample
+       what those flops drive at the next edge. The timer times no path through
+       a clear pin by default, so that path of one cycle was not timed.
+     - The own flat timing check times the paths from each partition's lane
+       reset synchronizer with the clear arcs on, at both corners.
+     - ``check-flat``, item ``lane_reset``.
+   * - M8
+     - minor
+     - A write that clears ``HIT_DROPS`` in the cycle of a flush: whether the
+       flushed records count was not stated.
+     - The specification states that the drops of the cycle of the write are
+       counted after it, as the register bank holds them for a cycle.
+     - Document change.
+   * - M9
+     - moderate
+     - With the x-y map's request flag cleared asynchronously, the reviewer
+       took the address select ahead of the pin registers, so that a write
+       could take the engine's read address.
+     - None needed in the RTL: the select sits behind the pin registers, whose
+       pending flag holds it for the whole cycle. The plan states the one
+       remaining hazard, the pending flag going metastable when the clear
+       lands at its edge, with a whole cycle to settle.
+     - ``check-kept-memory`` on the routed top.
+   * - M10
+     - moderate
+     - A scan shift clocks the map SRAM with scan data on its pins, so the
+       first shift edges can write any entry, while the specification said
+       that the map is kept.
+     - The specification and the integration notes state that the shift can
+       change the map and that software writes it again afterwards.
+     - Document change.
+   * - M11
+     - minor
+     - Nothing asked for the core reset to be held before ``test_mode`` falls,
+       so the streams could show scan data in between.
+     - The integration notes ask the SoC to ignore the streams until the core
+       reset after the shift is released, and give holding the reset low from
+       before ``test_mode`` falls as the way to keep them quiet.
+     - Document change.

@@ -180,7 +180,11 @@ shift   high        high      50 ns       held low               straight to the
 ======= =========== ========= =========== ====================== =====================================
 
 After the shift mode the block needs a core reset before use, as the Marudi-TRG
-interface specification (Resets) gives.
+interface specification (Resets) gives. Until that reset is released the
+streams can show scan data, so the SoC ignores them. Holding ``core_rst_n`` low
+from before ``test_mode`` falls until ``core_clk`` has run for a few cycles
+keeps them quiet. The shift can change the x-y map, so software writes the map
+again after it.
 
 In the shift mode ``scan_clk`` reaches a partition's ``core_clk`` pin at the
 end of the core tree, but its ``lane_clk`` pin through one multiplexer. The
@@ -232,7 +236,8 @@ specification (Resets). In short:
   after release.
 * ``laneN_rst_n`` resets lane N alone. Partition N brings it into its core
   domain through a two-flop synchronizer, so ``core_clk`` must run for it to
-  take effect, at the second core clock edge after each of its edges. The
+  take effect, at the second core clock edge after each of its edges, and it
+  must stay low for at least two core cycles (15 ns). The
   partition stops being live without the lane-stopped error, empties its hit
   FIFO (the records are counted in ``HIT_DROPS``) and its lane FIFO, and goes
   live again at its marks after release. The other partitions, the top and all
@@ -365,6 +370,12 @@ one tick arrive with the four lane words, up to four a word (one from each
 channel pipe), while the merge tree reads one a core cycle. After ``k`` words of
 a tick the FIFO therefore holds at most ``3k + 1`` records, since a record
 sent in a cycle frees its place for the records that arrive in that cycle.
+
+More generally, while the FIFO is not emptied between them, ``n`` words in
+``n`` cycles bring at most ``n + 7`` records without a loss, so hits of two
+ticks in a row can overflow it where neither tick alone would. When a word
+brings more records than there are places, the lowest channels of the word are
+kept.
 
 When one bank fires on all 16 channels in one tick, the FIFO holds 4 records
 after the first word and 7 after the second. The third word brings four more

@@ -152,8 +152,11 @@ leave its tick counter behind the other lanes.
   can delay the rejoin by one mark interval but never gives a wrong tick. No
   lane reset is needed.
 * A frame error or a lane stop also clears the mark record of a partition that
-  is not live, because frames may have been lost between its marks. It then
-  goes live by the same rule, counted from the error.
+  is not live, because frames may have been lost between its marks. That
+  includes a partition that an agreeing mark has armed and that has not yet
+  gone live, which then does not go live. It goes live by the same rule,
+  counted from the error. A leave in the cycle in which a code is checked
+  discards that mark.
 
 So no hit record and no slow sum with a wrong tick leaves a partition. The
 records still queued when a partition leaves the live state are dropped and
@@ -432,7 +435,9 @@ address name           bits  reset   description
                                      FIFO overflow, frame, sync, lane stopped
 0x14    STATUS         8     0       live, read-only
 0x15    HIT_DROPS      15:0  0       records dropped at the hit FIFO or
-                                     flushed, write clears
+                                     flushed, write clears (the drops of
+                                     the cycle of the write are counted
+                                     after it)
 0x16    TICK           31:0  0       tick counter, read-only, valid only
                                      while the partition is live
 0x17    HIT_WINDOW     3:0   4       constant
@@ -461,12 +466,15 @@ the reset is released, and the first command is then accepted within a few
 cycles.
 
 The shift mode leaves scan data in every flop, so a core reset must follow it
-before the block is used. The partitions then go live at their marks.
+before the block is used. The partitions then go live at their marks. The
+shift also clocks the SRAMs with scan data on their pins, so it can change
+the x-y map, which software writes again after the shift mode.
 
 ``laneN_rst_n`` reaches partition N's core side through a two-flop
 synchronizer on ``core_clk``, so it takes effect at the second core clock edge
 after it falls (the third when the first stage resolves late), and it is
-released the same way. While it is in effect, partition N is not live (without
+released the same way. It must stay low for at least two core cycles (15 ns).
+A shorter pulse may act for one core cycle or not at all. While it is in effect, partition N is not live (without
 the lane-stopped error), its hit FIFO is emptied (the records are counted in
 ``HIT_DROPS``), its lane FIFO is emptied as it is written, and the framer's
 mark record is cleared. After release the partition goes live again at its

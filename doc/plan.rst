@@ -471,8 +471,8 @@ one retiming flop and then reaches the partitions, where it clears the register
 bank, the hit FIFO and the tick counter directly, while the top's own logic
 takes it through a second retiming flop. The partitions' registers therefore
 leave reset one core cycle before the top's logic, and their stream logic
-(the lane FIFO's read side, framer, channel pipes and boxcar) two core cycles
-after their registers, when the core-clock synchronizer of the lane reset,
+(the framer, channel pipes, boxcar and the lane FIFO's stop detector) two core
+cycles after their registers, when the core-clock synchronizer of the lane reset,
 which the core reset clears, lets go. The assertion reaches every core register
 at once. The core reset also reaches each lane FIFO's write side through the
 lane clock's reset synchronizer, so it flushes both sides, and the FIFO
@@ -483,17 +483,25 @@ synchronizer on ``core_clk``, whose output, combined with the core reset,
 clears the stream logic. Its assertion, like its release, therefore comes at a
 core clock edge, and the registers that the core reset alone clears (the
 register bank, the hit FIFO and, at the top, the S2 finder's inputs) never
-sample a value that it changes between edges. It does not reach the lane side.
-While it is in effect the lane FIFO's read side follows the synchronized write
-pointer and reads nothing, so the FIFO is emptied as it is written and the
-writer never finds it full.
+sample a value that it changes between edges. The path from the synchronizer
+through the clear pins of the stream flops to those registers is a timed path
+of one cycle, which the sign-off timer leaves out (it times no path through a
+clear pin), so the project's flat timing check times it with those arcs on.
+The lane reset does not reach the lane side. The lane FIFO's pointers, their
+synchronizers and the core side of the overflow report run on the core reset
+alone, and while the lane reset is in effect the read side follows the
+synchronized write pointer and reads nothing, so the FIFO is emptied as it is
+written and the writer never finds it full.
 
 The x-y map keeps its contents through a core reset, which can come at any
 time. The registers on its write, address and data pins therefore have no
 reset and change only at a clock edge, and so do the command decoder's
 registers that feed them, but for the one request flag, which the reset
 clears. Once the reset has cleared the flag no write can start, and a write
-already under way completes with its own address and data. The engine's own
+already under way completes with its own address and data. The pending flag
+that takes the request can go metastable when the clear lands at its edge, and
+has a whole cycle to settle before the macro samples it, as a synchronizer's
+first stage has, while its address and data are settled. The engine's own
 reads may still fall with the reset, since a read does not change the map. The
 S1 list and the record FIFO are emptied by reset and the boxcar's delay
 memories are refilled, so their pins need no such care.
