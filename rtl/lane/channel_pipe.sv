@@ -4,6 +4,7 @@ module channel_pipe #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             flush,           // lane reset in effect
   input  logic             scan_en,
   input  logic             word_valid,
   input  logic [1:0]       word_index,
@@ -245,14 +246,24 @@ module channel_pipe #(
     always_ff @(posedge state_clk[entry] or negedge rst_n) begin
       if (!rst_n) begin
         peak_context[entry]    <= '0;
-        seeded_context[entry]  <= 1'b0;
         pulse_context[entry]   <= 1'b0;
         emitted_context[entry] <= 1'b0;
       end else begin
         peak_context[entry]    <= next_peak;
-        seeded_context[entry]  <= 1'b1;
         pulse_context[entry]   <= next_pulse;
         emitted_context[entry] <= next_emitted;
+      end
+    end
+
+    // A lane reset clears the seeded flags, so that the first sample after it
+    // seeds the baseline again.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seeded_context[entry] <= 1'b0;
+      end else if (flush) begin
+        seeded_context[entry] <= 1'b0;
+      end else if (entry_write) begin
+        seeded_context[entry] <= 1'b1;
       end
     end
 

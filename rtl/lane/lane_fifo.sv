@@ -10,7 +10,7 @@ module lane_fifo (
   input  logic [49:0] write_word,
   output logic        read_valid,
   output logic [49:0] read_word,
-  output logic        stream_rst_n,     // core reset or synchronized lane reset
+  output logic        lane_run,         // lane reset released, in step with core_clk
   output logic        write_stalled,    // writes stopped or fell short
   output logic        overflow          // one core cycle per overflow report
 );
@@ -31,12 +31,9 @@ module lane_fifo (
   // RESETS
   // The lane side takes the core reset alone, from the capture. The lane
   // reset reaches the core side only, through a plain two-flop synchronizer,
-  // so that it asserts and releases in step with core_clk and nothing that
-  // the core side reads changes with it asynchronously. The stream logic
-  // takes it with the core reset. Scan takes the raw pin directly, so that
-  // the pins control every flop in shift.
+  // and acts there as a synchronous flush, so that nothing changes with it
+  // between clock edges. Scan takes the raw pin directly.
   logic lane_reset_synced;
-  logic lane_reset_core_n;
 
   sync_bit u_lane_reset_core (
     .clk   (core_clk),
@@ -49,10 +46,8 @@ module lane_fifo (
     .A0 (lane_reset_synced),
     .A1 (lane_rst_n),
     .S  (test_mode),
-    .X  (lane_reset_core_n)
+    .X  (lane_run)
   );
-
-  assign stream_rst_n = core_rst_n & lane_reset_core_n;
 
   // POINTER SYNCHRONIZERS
   logic [3:0] write_pointer;
@@ -171,8 +166,8 @@ module lane_fifo (
 
   assign write_moved = write_gray_core != write_gray_seen;
 
-  always_ff @(posedge core_clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       write_gray_seen <= '0;
       still_cycles    <= '0;
       write_history   <= '0;
@@ -209,7 +204,7 @@ module lane_fifo (
       read_gray    <= '0;
       read_valid   <= 1'b0;
       read_word    <= '0;
-    end else if (!lane_reset_core_n) begin
+    end else if (!lane_run) begin
       read_pointer <= from_gray(write_gray_core);
       read_gray    <= write_gray_core;
       read_valid   <= 1'b0;

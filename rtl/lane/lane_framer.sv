@@ -2,7 +2,7 @@
 module lane_framer (
   input  logic        clk,
   input  logic        core_rst_n,
-  input  logic        stream_rst_n,     // core reset or synchronized lane reset
+  input  logic        lane_run,         // lane reset released, in step with clk
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [49:0] in_word,          // {sync, frame, data}
@@ -22,9 +22,15 @@ module lane_framer (
 
   logic sync_value;
   logic frame_value;
+  logic flush;
 
   assign sync_value  = in_word[49];
   assign frame_value = in_word[48];
+
+  // A lane reset clears the framing and the mark record at a clock edge,
+  // like any input, so that the registers on the core reset alone never see
+  // them change between edges. No word is taken during it.
+  assign flush = !lane_run;
 
   // WORD INDEX
   // A word is taken in every cycle that the lane FIFO offers one. Two word 0s
@@ -43,13 +49,17 @@ module lane_framer (
   logic [1:0] held_index [2];
 
   assign starts_frame = frame_value || (framed && index == 2'd3);
-  assign take = in_valid && (framed || frame_value);
+  assign take = in_valid && !flush && (framed || frame_value);
   assign take_start = take && starts_frame;
   assign index_error = take && framed && (frame_value != (index == 2'd3));
   assign next_index = frame_value ? 2'd0 : index + 2'd1;
 
-  always_ff @(posedge clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      framed      <= 1'b0;
+      index       <= '0;
+      frame_error <= 1'b0;
+    end else if (flush) begin
       framed      <= 1'b0;
       index       <= '0;
       frame_error <= 1'b0;
@@ -68,8 +78,13 @@ module lane_framer (
   logic [31:0] code;
   logic [4:0]  mark_frames;                // frames begun since the mark
 
-  always_ff @(posedge clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      receiving   <= 1'b0;
+      code_bits   <= '0;
+      mark_frames <= '0;
+      check_first <= 1'b0;
+    end else if (flush) begin
       receiving   <= 1'b0;
       code_bits   <= '0;
       mark_frames <= '0;
@@ -99,13 +114,13 @@ module lane_framer (
 
   clock_gate u_code_gate (
     .clk         (clk),
-    .enable      (!stream_rst_n || (take && receiving)),
+    .enable      (!core_rst_n || (take && receiving)),
     .test_enable (scan_en),
     .gated_clk   (code_clk)
   );
 
-  always_ff @(posedge code_clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge code_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       code <= '0;
     end else begin
       code <= {code[30:0], sync_value};
@@ -130,7 +145,7 @@ module lane_framer (
   logic        slip;
 
   assign tick_match = expected == tick;
-  assign load_tick = check_second && !live && !armed;
+  assign load_tick = check_second && !live && !armed && !flush;
   assign slip = index_error || write_stalled;
 
   // The sum is compared only while check_second is high, so it loads only
@@ -139,21 +154,28 @@ module lane_framer (
 
   clock_gate u_expected_gate (
     .clk         (clk),
-    .enable      (!stream_rst_n || check_first),
+    .enable      (!core_rst_n || check_first),
     .test_enable (scan_en),
     .gated_clk   (expected_clk)
   );
 
-  always_ff @(posedge expected_clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge expected_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       expected <= '0;
     end else begin
       expected <= code + {27'd0, mark_frames};
     end
   end
 
-  always_ff @(posedge clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mark_valid   <= 1'b0;
+      check_second <= 1'b0;
+      armed        <= 1'b0;
+      live         <= 1'b0;
+      sync_error   <= 1'b0;
+      lane_stopped <= 1'b0;
+    end else if (flush) begin
       mark_valid   <= 1'b0;
       check_second <= 1'b0;
       armed        <= 1'b0;
@@ -219,13 +241,13 @@ module lane_framer (
   for (genvar word = 0; word < 2; word++) begin : g_hold
     clock_gate u_hold_gate (
       .clk         (clk),
-      .enable      (!stream_rst_n || take),
+      .enable      (!core_rst_n || take),
       .test_enable (scan_en),
       .gated_clk   (hold_clk[word])
     );
 
-    always_ff @(posedge hold_clk[word] or negedge stream_rst_n) begin
-      if (!stream_rst_n) begin
+    always_ff @(posedge hold_clk[word] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         held_data[word] <= '0;
       end else begin
         held_data[word] <= word == 0 ? in_word[47:0] : held_data[0];
@@ -233,8 +255,13 @@ module lane_framer (
     end
   end
 
-  always_ff @(posedge clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_valid    <= '0;
+      held_index[0] <= '0;
+      held_index[1] <= '0;
+      held_live     <= '0;
+    end else if (flush) begin
       held_valid    <= '0;
       held_index[0] <= '0;
       held_index[1] <= '0;
@@ -250,12 +277,15 @@ module lane_framer (
   end
 
   // WORD OUTPUT
-  always_ff @(posedge clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       word_valid <= 1'b0;
       word_index <= '0;
       word_data  <= '0;
       word_tick  <= '0;
+      word_live  <= 1'b0;
+    end else if (flush) begin
+      word_valid <= 1'b0;
       word_live  <= 1'b0;
     end else begin
       word_valid <= release_word;

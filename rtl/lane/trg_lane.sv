@@ -52,7 +52,7 @@ module trg_lane #(
   // LANE CAPTURE AND CROSSING
   logic        lane_reset_n;
   logic [49:0] capture_word;
-  logic        stream_rst_n;
+  logic        lane_run;
   logic        fifo_valid;
   logic [49:0] fifo_word;
   logic        overflow;
@@ -80,7 +80,7 @@ module trg_lane #(
     .write_word    (capture_word),
     .read_valid    (fifo_valid),
     .read_word     (fifo_word),
-    .stream_rst_n  (stream_rst_n),
+    .lane_run      (lane_run),
     .write_stalled (write_stalled),
     .overflow      (overflow)
   );
@@ -101,7 +101,7 @@ module trg_lane #(
   lane_framer u_framer (
     .clk           (core_clk),
     .core_rst_n    (core_rst_n),
-    .stream_rst_n  (stream_rst_n),
+    .lane_run      (lane_run),
     .scan_en       (scan_en),
     .in_valid      (fifo_valid),
     .in_word       (fifo_word),
@@ -166,7 +166,8 @@ module trg_lane #(
     .SAMPLE (2'd0)
   ) u_pipe0 (
     .clk              (core_clk),
-    .rst_n            (stream_rst_n),
+    .rst_n            (core_rst_n),
+    .flush            (!lane_run),
     .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_index       (word_index),
@@ -187,7 +188,8 @@ module trg_lane #(
     .SAMPLE (2'd1)
   ) u_pipe1 (
     .clk              (core_clk),
-    .rst_n            (stream_rst_n),
+    .rst_n            (core_rst_n),
+    .flush            (!lane_run),
     .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_index       (word_index),
@@ -208,7 +210,8 @@ module trg_lane #(
     .SAMPLE (2'd2)
   ) u_pipe2 (
     .clk              (core_clk),
-    .rst_n            (stream_rst_n),
+    .rst_n            (core_rst_n),
+    .flush            (!lane_run),
     .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_index       (word_index),
@@ -229,7 +232,8 @@ module trg_lane #(
     .SAMPLE (2'd3)
   ) u_pipe3 (
     .clk              (core_clk),
-    .rst_n            (stream_rst_n),
+    .rst_n            (core_rst_n),
+    .flush            (!lane_run),
     .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_index       (word_index),
@@ -273,7 +277,7 @@ module trg_lane #(
   // SLOW SUMS
   boxcar u_boxcar (
     .clk           (core_clk),
-    .rst_n         (stream_rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .checks_on     (checks_on),
     .word_valid    (word_valid),
