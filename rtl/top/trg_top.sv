@@ -77,11 +77,10 @@ module trg_top (
   );
 
   // CORE RESET
-  // The partitions take the first retiming flop and the top logic the second. The partitions'
-  // register banks, hit FIFOs and tick counters therefore leave reset one core cycle before the top
-  // logic, and their stream logic two core cycles after those, through the reset synchronizer of
-  // each lane FIFO. In test mode the raw pin drives both, so that scan shift never resets through a
-  // chain flop.
+  // The partitions take the first retiming flop and the top logic the second, so the partitions
+  // leave reset one core cycle before the top logic. Their framers take a first lane word two core
+  // cycles after their release, when the lane reset synchronizer that the core reset clears lets go.
+  // In test mode the raw pin drives both, so that scan shift never resets through a chain flop.
   logic reset_synced_n;
   logic reset_partition_q;
   logic reset_top_q;
