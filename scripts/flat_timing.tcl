@@ -203,6 +203,49 @@ report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} >> $report
 report_checks -path_delay min -fields {slew cap fanout} >> $report
 
+# LANE RESET
+# The synchronized lane reset must act as a synchronous flush: it reaches no reset pin, so that the
+# registers on the core reset alone (the hit FIFO, the register bank, the top's S2 finder inputs) never
+# sample a value that it changes between edges. Paths through clear arcs, which the timer leaves out by
+# default, are timed here with the arcs on, from the synchronizer's last stage of each partition.
+if {$mode eq "func"} {
+  set stages {}
+  foreach partition $partitions {
+    set stage $partition/u_lane_fifo.u_lane_reset_core.u_stage2
+    if {[get_cells -quiet $stage] eq ""} {
+      report_item lane_reset/$partition/$corner 0 "no lane reset synchronizer found in $partition"
+      continue
+    }
+    set cleared {}
+    foreach pin [get_fanout -from [get_pins $stage/Q] -flat -endpoints_only] {
+      if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+        lappend cleared [get_full_name $pin]
+      }
+    }
+    dict set stages $partition $cleared
+  }
+  if {[info exists ::sta_preset_clear_arcs_enabled]} {
+    set ::sta_preset_clear_arcs_enabled 1
+  } else {
+    sta::set_preset_clr_arcs_enabled 1
+  }
+  dict for {partition cleared} $stages {
+    set ends [find_timing_paths -from [get_pins $partition/u_lane_fifo.u_lane_reset_core.u_stage2/CLK] \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst ""
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    report_item lane_reset/$partition/$corner [expr {[llength $cleared] == 0 && $worst ne "" && [lindex $worst 0] >= 0.0}] \
+      [format "%d reset pins reached (none allowed) %s, %d endpoints, worst slack %s ns at %s" \
+        [llength $cleared] [lrange $cleared 0 1] [llength $ends] \
+        [expr {$worst eq "" ? "none" : [format %.3f [lindex $worst 0]]}] [lindex $worst 1]]
+  }
+}
+
 if {$failures} {
   puts "flat timing $mode $corner: $failures failed"
   exit 1
