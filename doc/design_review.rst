@@ -458,9 +458,13 @@ or together with a core reset, and the release order of the core reset to hold.
        through their reset pins, and registers on the core reset alone sample
        what those flops drive at the next edge. The timer times no path through
        a clear pin by default, so that path of one cycle was not timed.
-     - The own flat timing check times the paths from each partition's lane
-       reset synchronizer with the clear arcs on, at both corners.
-     - ``check-flat``, item ``lane_reset``.
+     - The lane reset acts as a synchronous flush: the stream logic keeps the
+       core reset alone on its reset pins, and the synchronized lane reset
+       clears the framer's state and the pipes' seeded flags at a clock edge.
+       With the clear arcs on, the first layout with the reset pins had shown
+       paths from the synchronizer into the hit FIFO at -1.54 ns.
+     - ``check-flat``, item ``lane_reset``: no reset pin reached from the
+       synchronizer, and the paths from it timed with the clear arcs on.
    * - M8
      - minor
      - A write that clears ``HIT_DROPS`` in the cycle of a flush: whether the

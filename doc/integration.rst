@@ -236,7 +236,7 @@ specification (Resets). In short:
   after release.
 * ``laneN_rst_n`` resets lane N alone. Partition N brings it into its core
   domain through a two-flop synchronizer, so ``core_clk`` must run for it to
-  take effect, at the second core clock edge after each of its edges, and it
+  take effect, at the third core clock edge after each of its edges, and it
   must stay low for at least two core cycles (15 ns). The
   partition stops being live without the lane-stopped error, empties its hit
   FIFO (the records are counted in ``HIT_DROPS``) and its lane FIFO, and goes

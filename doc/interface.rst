@@ -471,9 +471,9 @@ shift also clocks the SRAMs with scan data on their pins, so it can change
 the x-y map, which software writes again after the shift mode.
 
 ``laneN_rst_n`` reaches partition N's core side through a two-flop
-synchronizer on ``core_clk``, so it takes effect at the second core clock edge
-after it falls (the third when the first stage resolves late), and it is
-released the same way. It must stay low for at least two core cycles (15 ns).
+synchronizer on ``core_clk`` and acts at a core clock edge, the third after it
+falls (the fourth when the first stage resolves late), and it is released the
+same way. It must stay low for at least two core cycles (15 ns).
 A shorter pulse may act for one core cycle or not at all. While it is in effect, partition N is not live (without
 the lane-stopped error), its hit FIFO is emptied (the records are counted in
 ``HIT_DROPS``), its lane FIFO is emptied as it is written, and the framer's

@@ -470,24 +470,25 @@ Resets and modes
 one retiming flop and then reaches the partitions, where it clears the register
 bank, the hit FIFO and the tick counter directly, while the top's own logic
 takes it through a second retiming flop. The partitions' registers therefore
-leave reset one core cycle before the top's logic, and their stream logic
-(the framer, channel pipes, boxcar and the lane FIFO's stop detector) two core
-cycles after their registers, when the core-clock synchronizer of the lane reset,
-which the core reset clears, lets go. The assertion reaches every core register
-at once. The core reset also reaches each lane FIFO's write side through the
+leave reset one core cycle before the top's logic, and their framers take a
+first lane word two core cycles after that release, when the core-clock
+synchronizer of the lane reset, which the core reset clears, lets go. The
+assertion reaches every core register at once. The core reset also reaches each lane FIFO's write side through the
 lane clock's reset synchronizer, so it flushes both sides, and the FIFO
 restarts only when both are out of reset.
 
 ``laneN_rst_n`` enters its partition's core domain through a plain two-flop
-synchronizer on ``core_clk``, whose output, combined with the core reset,
-clears the stream logic. Its assertion, like its release, therefore comes at a
-core clock edge, and the registers that the core reset alone clears (the
-register bank, the hit FIFO and, at the top, the S2 finder's inputs) never
-sample a value that it changes between edges. The path from the synchronizer
-through the clear pins of the stream flops to those registers is a timed path
-of one cycle, which the sign-off timer leaves out (it times no path through a
-clear pin), so the project's flat timing check times it with those arcs on.
-The lane reset does not reach the lane side. The lane FIFO's pointers, their
+synchronizer on ``core_clk`` and acts there as a synchronous flush. While it
+is in effect the framer takes no word, and at the first edge it clears the
+framing, the mark record and the live state, and the channel pipes clear their
+seeded flags. The stream logic (framer, channel pipes, boxcar) keeps the core
+reset alone on its reset pins, so nothing in the partition changes with the
+lane reset between clock edges, and the registers on the core reset alone (the
+register bank, the hit FIFO and, at the top, the S2 finder's inputs) see it as
+an ordinary timed input. The boxcar needs no flush, since its sums are cleared
+when the partition goes live. The project's flat timing check holds the
+synchronizer to reaching no reset pin. The lane reset does not reach the lane
+side. The lane FIFO's pointers, their
 synchronizers and the core side of the overflow report run on the core reset
 alone, and while the lane reset is in effect the read side follows the
 synchronized write pointer and reads nothing, so the FIFO is emptied as it is
