@@ -214,6 +214,7 @@ package trg_model_pkg;
     bit [11:0]   samples[];     // [(lane * nt + tick) * 16 + channel]
     bit          sync_bits[];   // [(lane * nt + tick) * 4 + word]
     stop_t       stops[$];
+    int          frame_bits[$];  // lane words (part * 4 * nt + word number) with a frame bit off word 0
 
     log_entry_t  top_log[$];
     log_entry_t  lane_log[$];
@@ -294,6 +295,10 @@ package trg_model_pkg;
       stops.push_back(stop);
     endfunction
 
+    function void log_frame(int part, int word_number);
+      frame_bits.push_back(part * 4 * nt + word_number);
+    endfunction
+
     function void log_interval(log_kind_e kind, int target, int first, int last);
       log_entry_t entry;
       entry.kind = kind;
@@ -360,9 +365,14 @@ package trg_model_pkg;
       int words;
       bit lost[];
       int gap[];
+      bit extra[];
       words = 4 * nt;
       lost = new[4 * words];
       gap = new[4 * words];
+      extra = new[4 * words];
+      foreach (frame_bits[i])
+        if (frame_bits[i] >= 0 && frame_bits[i] < 4 * words)
+          extra[frame_bits[i]] = 1;
       foreach (stops[i]) begin
         for (int n = stops[i].first; n < stops[i].first + stops[i].edges && n < words; n++)
           lost[stops[i].part * words + n] = 1;
@@ -485,7 +495,7 @@ package trg_model_pkg;
           end
 
           // frame bit
-          frame = (word == 0);
+          frame = (word == 0) || extra[part * words + n];
           if (!framed && !frame)
             continue;
           error = framed && (frame != (index == 3));

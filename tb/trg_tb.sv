@@ -140,6 +140,15 @@ module trg_tb;
   int  step_tick  [4] = '{-1, -1, -1, -1};
   real step_ns    [4] = '{0.0, 0.0, 0.0, 0.0};
   int  step_count [4] = '{1, 1, 1, 1};       // steps 20 ticks apart
+  int  frame_lanes[$];                       // frame bits off word 0
+  int  frame_words[$];
+
+  function automatic bit extra_frame_bit(int lane, int word_number);
+    foreach (frame_lanes[i])
+      if (frame_lanes[i] == lane && frame_words[i] == word_number)
+        return 1;
+    return 0;
+  endfunction
 
   task automatic drive_word(int lane, int tick, int word);
     logic [47:0] data;
@@ -152,7 +161,7 @@ module trg_tb;
     end
     sync = (tick < model.nt) ? model.sync_bits[model.sync_index(lane, tick, word)] : 1'b0;
     lane_data[lane] = data;
-    lane_frame[lane] = (word == 0);
+    lane_frame[lane] = (word == 0) || extra_frame_bit(lane, 4 * tick + word);
     lane_sync[lane] = sync;
   endtask
 
@@ -1608,10 +1617,11 @@ module trg_tb;
     int restart_tick;
     int live_tick;
     int during;
+    int next;
     int start;
 
     start = 400;
-    plan_start(start + 2400, 32'h0500_0000, 88);
+    plan_start(start + 4360, 32'h0500_0000, 88);
     lane_phase = '{3.0, 0.4, 6.1, 2.2};
     stop_tick = mark_after(start + 240) + 30;
     restart_tick = stop_tick + 150;
@@ -1639,7 +1649,23 @@ module trg_tb;
     for (int chan = 41; chan <= 43; chan++)
       add_tile_level(chan, stop_tick - 25, 31, 2500);
     plan_stop(1, stop_tick + 1, restart_tick, 1);
-    plan_stop_lengths(start + 900);
+    next = plan_stop_lengths(start + 900);
+
+    // Frame bits on words 1 to 3 of the one to four frames before a mark, and
+    // stops of 3, 7 and 11 cycles from each word, each on every lane once. The
+    // lane FIFO never overflows, so none of them sets STATUS[0].
+    next = plan_frame_round("frame bit A", next, '{1, 2, 3, 1}, '{1, 2, 3, 4});
+    next = plan_frame_round("frame bit B", next, '{2, 3, 1, 2}, '{1, 2, 3, 4});
+    next = plan_frame_round("frame bit C", next, '{3, 1, 2, 3}, '{1, 2, 3, 4});
+    next = plan_stop_round("out of frame A", next, '{3, 7, 11, 3}, '{0, 1, 2, 3});
+    next = plan_stop_round("out of frame B", next, '{7, 11, 3, 7}, '{0, 1, 2, 3});
+    next = plan_stop_round("out of frame C", next, '{11, 3, 7, 11}, '{0, 1, 2, 3});
+    next = plan_frame_round("frame bit D", next, '{3, 1, 1, 2}, '{3, 4, 1, 2});
+    next = plan_frame_round("frame bit E", next, '{1, 2, 2, 3}, '{3, 4, 1, 2});
+    next = plan_frame_round("frame bit F", next, '{2, 3, 3, 1}, '{3, 4, 1, 2});
+    $display("NOTE stop cases end at tick index %0d of %0d", next, model.nt);
+    if (next + 10 > model.nt)
+      fail("stop cases longer than the run");
 
     start_run();
     issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
@@ -2088,6 +2114,9 @@ module trg_tb;
     int       reset_tick;    // lane or core reset around the stop
     int       reset_kind;
     int       pulse_tick;    // pulse on the stopped lane that the stop cuts off
+    bit       frame_bit;     // a frame bit on the word instead of a stop
+    int       group;         // first case of a round driven side by side, -1 alone
+    int       join_tick;     // first live tick of a round, checked to the frame
     int       slot;
   } stop_case_t;
 
@@ -2106,6 +2135,12 @@ module trg_tb;
       if (stop_lanes[i] == lane && word >= stop_words[i] && word < stop_words[i] + stop_edges[i])
         return 1;
     return 0;
+  endfunction
+
+  function automatic void plan_frame_bit(int lane, int tick, int word);
+    frame_lanes.push_back(lane);
+    frame_words.push_back(4 * tick + word);
+    model.log_frame(lane, 4 * tick + word);
   endfunction
 
   function automatic void plan_lane_stop(int lane, int tick, int word, int edges);
@@ -2152,6 +2187,9 @@ module trg_tb;
     c.reset_tick = -1;
     c.reset_kind = RESET_NONE;
     c.pulse_tick = -1;
+    c.frame_bit = 0;
+    c.group = -1;
+    c.join_tick = -1;
     c.slot = 100 + 10 * stop_cases.size();
     return c;
   endfunction
@@ -2168,13 +2206,15 @@ module trg_tb;
       c.check_tick = live_after(c.reset_tick + 12) + 12;
     fill_flat(c.lanes, c.tick - 12, c.live_tick + 6);
     for (int lane = 0; lane < 4; lane++)
-      if (c.lanes[lane])
+      if (c.lanes[lane] && c.frame_bit)
+        plan_frame_bit(lane, c.tick, c.word);
+      else if (c.lanes[lane])
         plan_lane_stop(lane, c.tick, c.word, c.edges);
     equal_tick_pulses(c.check_tick, stop_cases.size() % 16);
 
     // records of the other banks that the stopped lane's watermark holds up, and
     // an S1 of theirs while the partition is out
-    if (others.size() > 0 && c.reset_kind != RESET_CORE) begin
+    if (others.size() > 0 && c.reset_kind != RESET_CORE && c.group < 0) begin
       foreach (others[k])
         add_pulse(others[k], 12 + k, c.tick - 3, 700);
       c.during_tick = c.tick + 3;
@@ -2223,56 +2263,87 @@ module trg_tb;
     return plan_stop_case(c);
   endfunction
 
-  // The reads of each case, in the order of its ticks
+  // The reads of each case, in the order of its ticks. The cases of a round
+  // share their reads' ticks.
   task automatic drive_stop_cases();
-    foreach (stop_cases[i]) begin
-      stop_case_t c;
-      c = stop_cases[i];
-      if (c.reset_kind == RESET_CORE || (c.reset_kind == RESET_LANE && c.reset_tick < c.tick))
-        wait_tick(c.reset_tick - 8);
-      else
-        wait_tick(c.tick - 8);
-      issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
-      issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0, 0, c.slot);
+    int first;
+    int last;
+    first = 0;
+    while (first < stop_cases.size()) begin
+      last = first;
+      while (stop_cases[first].group >= 0 && last + 1 < stop_cases.size()
+             && stop_cases[last + 1].group == stop_cases[first].group)
+        last++;
+      drive_stop_round(first, last);
+      first = last + 1;
+    end
+  endtask
+
+  task automatic drive_stop_round(int first, int last);
+    stop_case_t c;
+    int earliest;
+    int restart;
+    c = stop_cases[first];
+    earliest = c.tick;
+    restart = c.restart;
+    for (int i = first + 1; i <= last; i++) begin
+      if (stop_cases[i].tick < earliest)
+        earliest = stop_cases[i].tick;
+      if (stop_cases[i].restart > restart)
+        restart = stop_cases[i].restart;
+    end
+
+    if (c.reset_kind == RESET_CORE || (c.reset_kind == RESET_LANE && c.reset_tick < c.tick))
+      wait_tick(c.reset_tick - 8);
+    else
+      wait_tick(earliest - 8);
+    issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0);
+    for (int i = first; i <= last; i++) begin
+      issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0, 0, stop_cases[i].slot);
       for (int lane = 0; lane < 4; lane++)
-        if (c.lanes[lane])
-          issue_read(lane, LANE_HIT_DROPS, 0, 0, c.slot + 1 + lane);
-      if (c.reset_kind == RESET_LANE && c.reset_tick < c.tick) begin
-        wait_tick(c.reset_tick);
-        lane_reset($clog2(c.lanes), 4);
-      end else if (c.reset_kind == RESET_CORE && c.reset_tick < c.tick) begin
-        wait_tick(c.reset_tick);
-        core_reset(12, 0);
-      end
-      wait_tick(c.tick);
-      if (c.pulse_tick >= 0)
+        if (stop_cases[i].lanes[lane])
+          issue_read(lane, LANE_HIT_DROPS, 0, 0, stop_cases[i].slot + 1 + lane);
+    end
+    if (c.reset_kind == RESET_LANE && c.reset_tick < c.tick) begin
+      wait_tick(c.reset_tick);
+      lane_reset($clog2(c.lanes), 4);
+    end else if (c.reset_kind == RESET_CORE && c.reset_tick < c.tick) begin
+      wait_tick(c.reset_tick);
+      core_reset(12, 0);
+    end
+    wait_tick(earliest);
+    if (c.pulse_tick >= 0)
       add_pulse($clog2(c.lanes), 5, c.pulse_tick, 800);
 
     if (c.config_chan >= 0) begin
-        issue_write($clog2(c.lanes), LANE_THRESHOLD + c.config_chan, CONFIG_THRESHOLD);
-        read_config($clog2(c.lanes), LANE_THRESHOLD + c.config_chan);
-      end
-      wait_tick(c.restart + 6);
-      issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0, c.slot + 5);
-      // Reads take about a tick and a half each, so the four of a case on all lanes
-      // start well before the partitions may go live.
-      wait_tick(c.live_tick - 10);
+      issue_write($clog2(c.lanes), LANE_THRESHOLD + c.config_chan, CONFIG_THRESHOLD);
+      read_config($clog2(c.lanes), LANE_THRESHOLD + c.config_chan);
+    end
+    wait_tick(restart + 6);
+    for (int i = first; i <= last; i++)
+      issue_read(TARGET_TOP, TOP_HIT_LATENCY, 0, 0, stop_cases[i].slot + 5);
+    // Reads take about a tick and a half each, so the four of a case on all lanes
+    // start well before the partitions may go live.
+    wait_tick(c.live_tick - 10);
+    for (int i = first; i <= last; i++)
       for (int lane = 0; lane < 4; lane++)
-        if (c.lanes[lane])
-          issue_read(lane, LANE_STATUS, c.status, c.status_mask);
-      wait_tick(c.live_tick + 3);
+        if (stop_cases[i].lanes[lane])
+          issue_read(lane, LANE_STATUS, stop_cases[i].status, stop_cases[i].status_mask);
+    wait_tick(c.live_tick + 3);
+    for (int i = first; i <= last; i++)
       for (int lane = 0; lane < 4; lane++)
-        if (c.lanes[lane])
-          issue_read(lane, LANE_STATUS, 'h100 | c.status, c.status_mask);
-      wait_tick(c.check_tick + 10);
+        if (stop_cases[i].lanes[lane])
+          issue_read(lane, LANE_STATUS, 'h100 | stop_cases[i].status, stop_cases[i].status_mask);
+    wait_tick(c.check_tick + 10);
+    for (int i = first; i <= last; i++) begin
       for (int lane = 0; lane < 4; lane++)
-        if (c.lanes[lane]) begin
+        if (stop_cases[i].lanes[lane]) begin
           issue_write(lane, LANE_STATUS, 'hF);
           issue_read(lane, LANE_STATUS, 'h100, 'h10F);
-          issue_read(lane, LANE_HIT_DROPS, 0, 0, c.slot + 6 + lane);
+          issue_read(lane, LANE_HIT_DROPS, 0, 0, stop_cases[i].slot + 6 + lane);
           issue_write(lane, LANE_HIT_DROPS, 0);
         end
-      issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0, 0, c.slot + 6 + 4);
+      issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0, 0, stop_cases[i].slot + 6 + 4);
     end
   endtask
 
@@ -2374,7 +2445,73 @@ module trg_tb;
             fail($sformatf("stop case %s: the model emits the hit that the stop cut off", c.name));
       if (c.config_chan >= 0 && s1_cycle_at(c.check_tick + 6) < 0)
         fail($sformatf("stop case %s: the threshold written while the lane was stopped did not apply", c.name));
+
+      // The pulses of the tick before the join give hits only from the first
+      // live frame on, all four of that one tick.
+      if (c.join_tick >= 0) begin
+        bit found;
+        found = 0;
+        foreach (s1_seen[k])
+          if (s1_seen[k][60:29] == model.base + c.join_tick) begin
+            found = 1;
+            if (s1_seen[k][21:18] != 0)
+              fail($sformatf("stop case %s: a partition took part before tick index %0d, %s", c.name, c.join_tick,
+                             describe(s1_seen[k])));
+          end
+        if (!found || s1_cycle_at(c.join_tick - 1) >= 0 || s1_cycle_at(c.join_tick + 1) >= 0)
+          fail($sformatf("stop case %s: the partitions did not all take part again from tick index %0d", c.name, c.join_tick));
+      end
     end
+  endfunction
+
+  // ROUNDS OF STOP CASES
+  // Each round has one case on every lane, planned so that all four rejoin at
+  // the same mark. A pulse on every bank on the frame of the last code bit
+  // shows the frame on which they take part again.
+  function automatic int finish_round(int first);
+    int live;
+    live = stop_cases[first].live_tick;
+    for (int i = first + 1; i < stop_cases.size(); i++)
+      if (stop_cases[i].live_tick != live)
+        fail($sformatf("stimulus: stop case %s rejoins at tick index %0d, its round at %0d", stop_cases[i].name,
+                       stop_cases[i].live_tick, live));
+    for (int lane = 0; lane < 4; lane++)
+      add_pulse(lane, 0, live - 1, 800);
+    stop_cases[first].join_tick = live;
+    return stop_cases[first].check_tick + 40;
+  endfunction
+
+  // An extra frame bit on a word of a frame a few frames before a mark. That
+  // mark loads the tick counter and the next one makes the partition live.
+  function automatic int plan_frame_round(string name, int earliest, int word [4], int frames_before [4]);
+    int mark;
+    int first;
+    mark = mark_after(earliest + 12);
+    first = stop_cases.size();
+    for (int lane = 0; lane < 4; lane++) begin
+      stop_case_t c;
+      c = new_stop_case($sformatf("%s, lane %0d", name, lane), 4'(1 << lane), mark - frames_before[lane], word[lane], 0);
+      c.frame_bit = 1;
+      c.status = 'h2;
+      c.group = first;
+      void'(plan_stop_case(c));
+    end
+    return finish_round(first);
+  endfunction
+
+  // Stops that leave the lane out of frame, three ticks apart from lane to lane
+  function automatic int plan_stop_round(string name, int earliest, int edges [4], int word [4]);
+    int tick;
+    int first;
+    tick = quiet_stop_tick(earliest, 11 + 4 * 9);
+    first = stop_cases.size();
+    for (int lane = 0; lane < 4; lane++) begin
+      stop_case_t c;
+      c = new_stop_case($sformatf("%s, lane %0d", name, lane), 4'(1 << lane), tick + 3 * lane, word[lane], edges[lane]);
+      c.group = first;
+      void'(plan_stop_case(c));
+    end
+    return finish_round(first);
   endfunction
 
   // S1 settings of the stop cases, written in a quiet stretch before them
@@ -2384,7 +2521,7 @@ module trg_tb;
     issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
   endtask
 
-  function automatic void plan_stop_lengths(int first);
+  function automatic int plan_stop_lengths(int first);
     stop_case_t c;
     int next;
     fill_noise(4'hF, first, model.nt - 1);
@@ -2404,6 +2541,7 @@ module trg_tb;
     next = plan_stop_case(c);
     if (next + 10 > model.nt)
       fail("stop cases longer than the run");
+    return next;
   endfunction
 
   function automatic void plan_stop_positions(int first);
