@@ -1473,8 +1473,10 @@ module trg_tb;
   task automatic test_overflow();
     int unsigned status_ok [4] = '{'h100, 'h100, 'h100, 'h100};
     int held;
+    int bank_tick [16];
+    int full_tick;
 
-    plan_start(800, 32'h0300_0000, 66);
+    plan_start(1020, 32'h0300_0000, 66);
     lane_phase = '{0.0, 2.0, 4.0, 6.0};
     fill_noise(4'hF, 100, 799);
     for (int burst = 0; burst < 10; burst++)
@@ -1484,6 +1486,21 @@ module trg_tb;
       add_pulse_global((i * 11) % 64, 330 + 2 * i, 600);
     for (int i = 0; i < 24; i++)
       add_pulse_global((i * 13) % 64, 640 + 2 * i, 600);
+
+    // Hit FIFO bursts from one bank at a time. Ten hits (channels 0 to 9) fit
+    // a FIFO that starts empty, so with S1_COUNT 10 each tick gives an S1 only
+    // if every record arrives. Bursts 11 ticks apart meet the core clock at a
+    // new phase on each lane. Sixteen hits lose exactly 5 records, and S1_COUNT
+    // 11 shows that the other 11 arrive.
+    fill_noise(4'hF, 800, 1019);
+    for (int i = 0; i < 16; i++) begin
+      bank_tick[i] = 760 + 11 * i;
+      for (int chan = 0; chan < 10; chan++)
+        add_pulse(i % 4, chan, bank_tick[i], 700);
+    end
+    full_tick = 970;
+    for (int chan = 0; chan < 16; chan++)
+      add_pulse(2, chan, full_tick, 700);
 
     start_run();
     issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
@@ -1533,10 +1550,32 @@ module trg_tb;
     rec_ready_mode = 0;
     wait_tick(730);
     issue_read(TARGET_TOP, TOP_RECORD_DROPS, 0, 0, 30);
+
+    wait_tick(745);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 10);
+    wait_tick(940);
+    for (int part = 0; part < 4; part++) begin
+      issue_read(part, LANE_HIT_DROPS, 0);
+      issue_write(part, LANE_HIT_DROPS, 0);
+    end
+    wait_tick(950);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 11);
+    wait_tick(full_tick + 15);
+    issue_read(2, LANE_HIT_DROPS, 5, 32'hFFFF_FFFF, 31);
+    issue_write(2, LANE_HIT_DROPS, 0);
+    issue_read(TARGET_TOP, TOP_MERGE_DROPS, 0);
     read_end_state(status_ok, 1);
     optional_first = 320;
     optional_last = 700;
     finish_run();
+
+    for (int i = 0; i < 16; i++)
+      if (s1_cycle_at(bank_tick[i]) < 0)
+        fail($sformatf("ten hits of partition %0d at tick index %0d: not every record reached the S1 counter",
+                       i % 4, bank_tick[i]));
+    if (s1_cycle_at(full_tick) < 0)
+      fail($sformatf("sixteen hits of partition 2 at tick index %0d: fewer than 11 records reached the S1 counter", full_tick));
+    check_slot(31, 5, 5, "HIT_DROPS after sixteen hits in one tick");
 
     if (overflow_records < 2)
       fail($sformatf("%0d overflow records, two overflows were made", overflow_records));
