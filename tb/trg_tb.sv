@@ -113,10 +113,16 @@ module trg_tb;
   // CLOCKS
   real core_period = 7.5;
   longint cycle = 0;
+  bit  clocks_held = 0;    // core and lane clocks stopped low
+  bit  shift_active = 0;   // lane inputs follow the scan clock
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clk || !clocks_held)
+        core_clk = ~core_clk;
+    end
   end
 
   always @(posedge core_clk)
@@ -140,6 +146,7 @@ module trg_tb;
   int  step_tick  [4] = '{-1, -1, -1, -1};
   real step_ns    [4] = '{0.0, 0.0, 0.0, 0.0};
   int  step_count [4] = '{1, 1, 1, 1};       // steps 20 ticks apart
+  longint edge_word [4] = '{0, 0, 0, 0};    // word of the last clock edge
   int  frame_lanes[$];                       // frame bits off word 0
   int  frame_words[$];
 
@@ -174,11 +181,14 @@ module trg_tb;
       forever begin
         int tick;
         tick = int'(words / 4);
-        drive_word(lane, tick, int'(words % 4));
+        if (!shift_active)
+          drive_word(lane, tick, int'(words % 4));
         #(LANE_PERIOD / 2.0);
         if (!(words >= 4 * stop_first[lane] + stop_word[lane] && words < 4 * stop_last[lane] + stop_word[lane])
-            && !(tick == short_tick[lane] && words % 4 >= 2) && !edge_missing(lane, words))
+            && !(tick == short_tick[lane] && words % 4 >= 2) && !edge_missing(lane, words) && !clocks_held) begin
           lane_clk[lane] = 1;
+          edge_word[lane] = words;
+        end
         #(LANE_PERIOD / 2.0);
         lane_clk[lane] = 0;
         words++;
@@ -692,6 +702,73 @@ module trg_tb;
       if (commands_done < wanted)
         fail("command after the core reset not accepted within 8 cycles");
     end
+  endtask
+
+  // SCAN SHIFT
+  // The lane inputs change 5 ns after every scan clock edge, past the hold
+  // time that the tester keeps. In the first half of the shift the frame bits
+  // go on from the last word before the stop, so that the partitions stay live
+  // on the scan data, and in the second half they are random too.
+  int unsigned shift_state = 32'h2468_ACE1;
+  int          shift_words = 0;   // lane words captured on the scan clock
+  int          shift_length = 0;
+
+  function automatic void drive_shift_word();
+    for (int lane = 0; lane < 4; lane++) begin
+      shift_state = shift_state * 1664525 + 1013904223;
+      lane_data[lane] = {shift_state, shift_state[31:16] ^ shift_state[15:0]};
+      if (shift_words < shift_length / 2)
+        lane_frame[lane] = (edge_word[lane] + 1 + shift_words) % 4 == 0;
+      else
+        lane_frame[lane] = shift_state[9];
+      lane_sync[lane] = shift_state[13];
+    end
+  endfunction
+
+  always @(scan_clk)
+    if (shift_active) begin
+      if (scan_clk)
+        shift_words++;
+      #5.0;
+      if (shift_active)
+        drive_shift_word();
+    end
+
+  // The core and lane clocks stop low before test_mode and scan_en rise, and
+  // run again after both have fallen. A core reset follows, so the model takes
+  // the whole stretch from the stop as a core reset. The record port is held
+  // off from the end of the shift until the reset, since the flops hold shift
+  // data by then.
+  task automatic scan_shift(int scan_cycles, int low_ticks);
+    int first;
+    wait_commands();
+    wait_readbacks();
+    @(negedge core_clk);
+    first = tick_now();
+    clocks_held = 1;
+    #(LANE_PERIOD);
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1;
+    scan_en = 1;
+    shift_words = 0;
+    shift_length = scan_cycles;
+    shift_active = 1;
+    drive_shift_word();
+    repeat (scan_cycles) @(posedge scan_clk);
+    @(negedge scan_clk);
+    #1.0;
+    shift_active = 0;
+    rec_ready_mode = 2;
+    rec_ready = 0;
+    test_mode = 0;
+    scan_en = 0;
+    #1.0;
+    clocks_held = 0;
+    repeat (4) @(posedge core_clk);
+    core_reset(low_ticks, 1);
+    model.log_interval(LOG_CORE_RESET, 0, first, tick_now());
+    rec_ready_mode = 0;
   endtask
 
   task automatic lane_reset(int lane, int low_ticks);
@@ -1226,11 +1303,13 @@ module trg_tb;
     int live_tick;
     int single_hit;
     int reset_tick;
+    int shift_tick;
+    int shift_live;
     int start;
 
     start = 400;
     reset_tick = start + 400;
-    plan_start(start + 1500, 32'h0123_4000, 44);
+    plan_start(start + 1560, 32'h0123_4000, 44);
     lane_phase = '{0.5, 3.1, 1.7, 6.2};
     fill_noise(4'hF, 100, start + 759);
     random_pulses(4'hF, start + 150, reset_tick - 8, 15);
@@ -1242,6 +1321,22 @@ module trg_tb;
     add_light(3, 3, 1600, live_tick + 60, 10);
     random_pulses(4'hF, live_tick + 100, live_tick + 160, 15);
     plan_stop_core_resets(start + 760);
+
+    // Scan shift in mid-traffic, with the records of a hit on every channel
+    // queued in the hit FIFOs when the clocks stop. The shift and the reset
+    // after it end about 45 ticks after the clocks stop, before the next mark.
+    shift_tick = start + 1190;
+    shift_live = live_after(shift_tick + 45);
+    random_pulses(4'hF, start + 1150, shift_tick - 14, 20);
+    for (int chan = 0; chan < 64; chan++)
+      add_pulse_global(chan, shift_tick - 5, 700);
+    fill_flat(4'hF, shift_tick, shift_live + 6);
+    equal_tick_pulses(shift_live + 12, 3);
+    equal_tick_pulses(shift_live + 30, 8);
+    add_light(5, 2, 1600, shift_live + 50, 10);
+    random_pulses(4'hF, shift_live + 80, shift_live + 130, 15);
+    if (shift_live + 150 > model.nt)
+      fail("scan shift plan longer than the run");
 
     start_run();
     issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
@@ -1265,15 +1360,63 @@ module trg_tb;
     wait_tick(live_tick + 200);
     stop_case_counting(start + 760);
     drive_stop_cases();
+
+    wait_tick(start + 1130);
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
+    wait_tick(start + 1150);
+    rec_ready_mode = 1;
+    wait_tick(shift_tick);
+    scan_shift(24, 4);
+    if (live_after(tick_now()) != shift_live)
+      fail($sformatf("stimulus: the reset after the scan shift ended at tick index %0d, too close to a mark", tick_now()));
+
+    // The shift may have written the map, so the cells of the light are written again.
+    issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
+    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
+    write_map_range(8, 12, 2, 6, 2, 400);
+    finish_setup(shift_live);
+    wait_tick(shift_live - 10);
+    for (int part = 0; part < 4; part++)
+      issue_read(part, LANE_STATUS, 'h000, 'h10F);
+    wait_tick(shift_live + 3);
+    for (int part = 0; part < 4; part++)
+      issue_read(part, LANE_STATUS, 'h100, 'h10F);
+    wait_tick(shift_live + 140);
     read_end_state(status_ok, 1);
     finish_run();
     check_stop_cases();
+
+    for (int lane = 0; lane < 4; lane++) begin
+      bit found;
+      found = 0;
+      foreach (model.live_ticks[lane][k])
+        if (model.live_ticks[lane][k] == shift_live)
+          found = 1;
+        else if (model.live_ticks[lane][k] > shift_tick && model.live_ticks[lane][k] < shift_live)
+          fail($sformatf("model has partition %0d live at tick index %0d after the scan shift, before its second good mark",
+                         lane, model.live_ticks[lane][k]));
+      if (!found)
+        fail($sformatf("model does not have partition %0d live at tick index %0d after the scan shift", lane, shift_live));
+    end
+    check_equal_ticks(4'hF, shift_live + 12);
+    check_equal_ticks(4'hF, shift_live + 30);
+    begin
+      bit found;
+      found = 0;
+      foreach (events_seen[i])
+        if ($signed(events_seen[i][62:31] - (model.base + shift_live)) > 0)
+          found = 1;
+      if (!found)
+        fail("no event after the scan shift");
+    end
 
     begin
       int found;
       found = 0;
       foreach (events_seen[i])
-        if ($signed(events_seen[i][62:31] - (model.base + reset_tick)) > 0) begin
+        if ($signed(events_seen[i][62:31] - (model.base + reset_tick)) > 0
+            && $signed(events_seen[i][62:31] - (model.base + shift_tick)) < 0) begin
           found++;
           if (events_seen[i][5:0] != 1)
             fail($sformatf("event after the reset paired with %0d S1s, expected the one post-reset S1", events_seen[i][5:0]));
