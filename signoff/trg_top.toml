@@ -242,3 +242,19 @@ name = "framer_stopped_not_live_core"
 patch = "tests/cases/framer_stopped_not_live.patch"
 fails = "bench:run/test=core_reset"
 
+# A held lane FIFO reader, a hit FIFO one record short and assertions on in shift, each caught by its bench case.
+[[fault]]
+name = "framer_holds_reader"
+patch = "tests/cases/framer_holds_reader.patch"
+fails = "bench:run/test=stopped_lane"
+
+[[fault]]
+name = "hit_fifo_send_not_free"
+patch = "tests/cases/hit_fifo_send_not_free.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+name = "checks_on_in_shift"
+patch = "tests/cases/checks_on_in_shift.patch"
+fails = "bench:run/test=core_reset"
+
