@@ -288,7 +288,7 @@ the clock of every register bank that loads under a condition.
   and the gates follow their enables, so capture tests the enable logic like
   any other logic.
 
-The partition gates 2,836 of its 4,442 flops behind 117 gates:
+The partition gates 2,820 of its 4,359 flops behind 117 gates:
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,7 @@ The partition gates 2,836 of its 4,442 flops behind 117 gates:
      - 5
    * - channel_pipe (x4)
      - previous, peak, start and baseline contexts
-     - 4 x 240
+     - 4 x 236
      - context entry of the word, or of the sample in stage 1
      - 4 x 16
    * - hit_fifo
@@ -329,7 +329,7 @@ The partition gates 2,836 of its 4,442 flops behind 117 gates:
      - register write, frame start
      - 23
 
-The top gates 4,766 of its 7,545 flops behind 127 gates:
+The top gates 4,766 of its 7,545 flops behind 126 gates:
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ The top gates 4,766 of its 7,545 flops behind 127 gates:
      - gates
    * - cmd_decoder
      - skid words, header fields, readback record, S2 threshold, map write fields
-     - 184
+     - 204
      - skid load, header taken, readback load, register write, map start
      - 6
    * - merge_tree
@@ -365,10 +365,10 @@ The top gates 4,766 of its 7,545 flops behind 127 gates:
      - neighbourhood valid, moment taken, moment end
      - 4
    * - pairing_engine
-     - S2 queue entries, S1 write record, list and walk state, map fields, event record
-     - 577
-     - queue push to that entry, S1 write, list read, map request and read, walk start, issue and end
-     - 18
+     - S2 queue entries, S1 write record, list and walk state, map read data, event record
+     - 557
+     - queue push to that entry, S1 write, list read, map read, walk start, issue and end
+     - 17
    * - record_fifo
      - S1 queue, event hold, pointers, SRAM write and read data, output buffer
      - 431
