@@ -114,6 +114,7 @@ module trg_tb;
   real core_period = 7.5;
   longint cycle = 0;
   bit  clocks_held = 0;    // core and lane clocks stopped low
+  bit  lanes_held = 0;     // lane clocks stopped low
   bit  shift_active = 0;   // lane inputs follow the scan clock
 
   initial begin
@@ -185,7 +186,7 @@ module trg_tb;
           drive_word(lane, tick, int'(words % 4));
         #(LANE_PERIOD / 2.0);
         if (!(words >= 4 * stop_first[lane] + stop_word[lane] && words < 4 * stop_last[lane] + stop_word[lane])
-            && !(tick == short_tick[lane] && words % 4 >= 2) && !edge_missing(lane, words) && !clocks_held) begin
+            && !(tick == short_tick[lane] && words % 4 >= 2) && !edge_missing(lane, words) && !clocks_held && !lanes_held) begin
           lane_clk[lane] = 1;
           edge_word[lane] = words;
         end
@@ -706,22 +707,25 @@ module trg_tb;
 
   // SCAN SHIFT
   // The lane inputs change 5 ns after every scan clock edge, past the hold
-  // time that the tester keeps. In the first half of the shift the frame bits
-  // go on from the last word before the stop, so that the partitions stay live
-  // on the scan data, and in the second half they are random too.
+  // time that the tester keeps. The frame bits stay in order and the sync bits
+  // low through the whole shift, so that the partitions stay live on the scan
+  // data and their assertions see it.
+  //
+  // With every clock gate open, the lane FIFO entries all load on each scan
+  // edge, so the framer loses the words still queued at the stop. With the
+  // stop and the lane phases of the core_reset run that is two words on lanes
+  // 0 and 2 and three on lanes 1 and 3, and the frame bits go on from the
+  // framer's count, not the lane's.
+  int          shift_lead [4] = '{3, 2, 3, 2};   // first shift word past the last edge
   int unsigned shift_state = 32'h2468_ACE1;
   int          shift_words = 0;   // lane words captured on the scan clock
-  int          shift_length = 0;
 
   function automatic void drive_shift_word();
     for (int lane = 0; lane < 4; lane++) begin
       shift_state = shift_state * 1664525 + 1013904223;
       lane_data[lane] = {shift_state, shift_state[31:16] ^ shift_state[15:0]};
-      if (shift_words < shift_length / 2)
-        lane_frame[lane] = (edge_word[lane] + 1 + shift_words) % 4 == 0;
-      else
-        lane_frame[lane] = shift_state[9];
-      lane_sync[lane] = shift_state[13];
+      lane_frame[lane] = (edge_word[lane] + shift_lead[lane] + shift_words) % 4 == 0;
+      lane_sync[lane] = 1'b0;
     end
   endfunction
 
@@ -734,15 +738,17 @@ module trg_tb;
         drive_shift_word();
     end
 
-  // The core and lane clocks stop low before test_mode and scan_en rise, and
-  // run again after both have fallen. A core reset follows, so the model takes
-  // the whole stretch from the stop as a core reset. The record port is held
-  // off from the end of the shift until the reset, since the flops hold shift
-  // data by then.
+  // The lane clocks stop low, then the core clock at its next falling edge,
+  // before test_mode and scan_en rise, and all run again after both have
+  // fallen. A core reset follows, so the model takes the whole stretch from
+  // the stop as a core reset. The record port is held off from the end of the
+  // shift until the reset, since the flops hold shift data by then.
   task automatic scan_shift(int scan_cycles, int low_ticks);
     int first;
     wait_commands();
     wait_readbacks();
+    #16.0;
+    lanes_held = 1;
     @(negedge core_clk);
     first = tick_now();
     clocks_held = 1;
@@ -752,7 +758,6 @@ module trg_tb;
     test_mode = 1;
     scan_en = 1;
     shift_words = 0;
-    shift_length = scan_cycles;
     shift_active = 1;
     drive_shift_word();
     repeat (scan_cycles) @(posedge scan_clk);
@@ -765,6 +770,7 @@ module trg_tb;
     scan_en = 0;
     #1.0;
     clocks_held = 0;
+    lanes_held = 0;
     repeat (4) @(posedge core_clk);
     core_reset(low_ticks, 1);
     model.log_interval(LOG_CORE_RESET, 0, first, tick_now());
@@ -1323,13 +1329,14 @@ module trg_tb;
     plan_stop_core_resets(start + 760);
 
     // Scan shift in mid-traffic, with the records of a hit on every channel
-    // queued in the hit FIFOs when the clocks stop. The shift and the reset
-    // after it end about 45 ticks after the clocks stop, before the next mark.
+    // on their way to the hit FIFOs when the clocks stop. The shift and the
+    // reset after it end about 45 ticks after the clocks stop, before the next
+    // mark.
     shift_tick = start + 1190;
     shift_live = live_after(shift_tick + 45);
     random_pulses(4'hF, start + 1150, shift_tick - 14, 20);
     for (int chan = 0; chan < 64; chan++)
-      add_pulse_global(chan, shift_tick - 5, 700);
+      add_pulse_global(chan, shift_tick - 7, 700);
     fill_flat(4'hF, shift_tick, shift_live + 6);
     equal_tick_pulses(shift_live + 12, 3);
     equal_tick_pulses(shift_live + 30, 8);
