@@ -395,7 +395,7 @@ package trg_model_pkg;
         int          frames;
         int          code_left;
         int unsigned code;
-        bit          tainted;
+        int          code_end;       // stream position of the last code bit
         int          mark_tick;
         int          mark_frames;
         int unsigned join_code;
@@ -416,7 +416,7 @@ package trg_model_pkg;
         frames = 0;
         code_left = 0;
         code = 0;
-        tainted = 0;
+        code_end = -8;
         mark_tick = 0;
         mark_frames = 0;
         join_code = 0;
@@ -514,8 +514,9 @@ package trg_model_pkg;
             is_live = 0;
             pending_live = 0;
             have_previous = 0;
-            if (code_left > 0)
-              tainted = 1;
+            if (stream[part].size() - code_end <= 2)
+              problems.push_back($sformatf("partition %0d leaves the live state too close to the check of the code of tick index %0d",
+                                           part, mark_tick));
             leaves[part].push_back(stream[part].size());
           end
 
@@ -538,9 +539,9 @@ package trg_model_pkg;
             code_left--;
             if (code_left == 0 && alternate_live != is_live)
               problems.push_back($sformatf("partition %0d: a code ends while a two-cycle stop may or may not be seen", part));
-            if (code_left == 0 && tainted) begin
-              tainted = 0;
-            end else if (code_left == 0 && is_live) begin
+            if (code_left == 0)
+              code_end = stream[part].size();
+            if (code_left == 0 && is_live) begin
               if (code != base + int'(mark_tick - mark_offset))
                 sync_errors[part]++;
             end else if (code_left == 0) begin
@@ -560,7 +561,6 @@ package trg_model_pkg;
           end else if (index == 0 && sync) begin
             code_left = 32;
             code = 0;
-            tainted = 0;
             mark_tick = tick;
             mark_frames = frames;
             mark_offset = offset;
@@ -957,6 +957,15 @@ package trg_model_pkg;
     endfunction
 
     // S2 FINDER
+    // The finder counts a partition's sums only once its hit_live is up, which
+    // is after the slow sum of its first live word.
+    function bit goes_live(int part, int tick);
+      foreach (live_ticks[part][i])
+        if (live_ticks[part][i] == tick)
+          return 1;
+      return 0;
+    endfunction
+
     function void run_s2(bit alternate);
       bit in_pulse;
       s2_t best;
@@ -990,7 +999,7 @@ package trg_model_pkg;
           part = chan / 16;
           index = part * nt + tick;
           tile[chan] = 0;
-          if (mask[part] && (alternate ? live_alternate[index] : live[index]))
+          if (mask[part] && (alternate ? live_alternate[index] : live[index]) && !goes_live(part, tick))
             tile[chan] = alternate ? sums_alternate[index * 16 + chan % 16] : sums[index * 16 + chan % 16];
           total += tile[chan];
           if (tile[chan] > tile[largest])
