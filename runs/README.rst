@@ -268,3 +268,13 @@ specification's uncertainty, in ns.
      - 0
      - 1,001,099 (top)
      - signoff-11.rst
+   * - signoff-12
+     - both
+     - release 1.4, first sign-off: make signoff SIGNOFF_ARGS=--record at d5c3071 on the new layout of both levels; every layout, timing and logic check passed at both levels; failed: partition mutants (25 of 30), rebuilt before the views release, the top's faults on the shift case of that bench; own checks passed but crosstalk (2 nets in the partition); partition 41.01 mW, block 201.83 mW
+     - +0.133 (partition), +0.080 (top)
+     - 0
+     - +0.085
+     - detailed route clean
+     - 0
+     - 1,002,911 (top)
+     - signoff-12.rst
