@@ -11,25 +11,24 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The latest signed-off release is 1.3, which adds the lane-stop rules: a lane
-that stops for any length leaves the live state and rejoins at its marks
-without a lane reset. One `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of its commit (00450f3), with build/ empty, gave SIGNOFF PASS at both
-levels with the record compared, every own check of the project passed, the
-routed top was proved equal to its RTL, and each own check failed on its bad
-input (runs/release-5.rst). Its power at the typical corner is 4.5% above
-release 1.2 in the partition and 3.4% in the block, against the 2% asked;
-the run record says what costs it (see Open). The kit's extra DRC rules, which
-the sign-off run leaves out at this size, were run apart on the release GDS
-of both levels and found no marker (runs/release-5.rst), and its density
-rules are not run, since the block is handed over unfilled (see Open).
+The latest signed-off release is 1.3 (00450f3, runs/release-5.rst), which
+adds the lane-stop rules: a lane that stops for any length leaves the live
+state and rejoins at its marks without a lane reset.
 
-The first release run of 1.3, on 572ddb0 (runs/release-4.rst), missed two of
-the project's own checks (the partition's shift views on scan_in[1], and the
-crosstalk check passing on its bad input); a third, the four-state reset
-check, was recorded there as passed but fails on that commit's RTL
-(runs/signoff-11.rst). Release 1.2 (ea1c3a2, runs/release-3.rst) gated the
-clocks of the register banks for power.
+Release 1.4 mends six faults of release 1.3, with a new layout of both levels:
+the framer held the lane FIFO's reader after a frame error, so the FIFO could
+overflow and lose marks; the hit FIFO held one record fewer than its burst
+rule; the RTL assertions failed in the shift mode; a core reset during an x-y
+map write could write another entry; the lane reset's assertion reached
+logic on the core reset between clock edges; and two comments on the core
+reset were not true. It is not signed off. Its sign-off run passed every
+layout, timing and logic check at both levels and the proof of the routed top
+against its RTL, and leaves two items open: the partition's mutants (25 of 30
+caught, 26 asked, and the five survivors cannot show at the top's pins, where
+the bench sees the partition) and two partition nets in the crosstalk
+estimate (runs/signoff-12.rst, see Open). Its power at the typical corner is
+within 2% of release 1.2 again: 41.01 mW in the partition (+0.7%) and 201.83
+mW in the block (+0.3%).
 
 ## Releases
 
@@ -39,11 +38,12 @@ clocks of the register banks for power.
 | 1.1 | c1badbc | runs/release-2.rst | test clock window carried as clock uncertainty in the partition's shift constraints, and the layout that follows from it |
 | 1.2 | ea1c3a2 | runs/release-3.rst | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs, repeaters on the top's reset cone |
 | 1.3 | 00450f3 | runs/release-5.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins, no scan chain starting on a lane FIFO window receiver, strong drivers on every net of the reset trees; its first release run, on 572ddb0 (runs/release-4.rst), missed own checks |
+| 1.4 | not signed off | runs/signoff-12.rst | the framer takes every lane word, the hit FIFO frees the place of the record it sends, assertions off in the shift mode until the core reset, no reset on the x-y map's write registers, the lane reset as a synchronous flush in the core domain; open: partition mutants (25 of 30), 2 partition nets in the crosstalk estimate |
 
 ## Targets and results
 
-Figures of release 1.3 from its release run release-5 (records in runs/),
-with release 1.2 (run release-3) in brackets where a figure moved.
+Figures of release 1.4 from its sign-off run signoff-12 (records in runs/),
+with release 1.3 (run release-5) in brackets where a figure moved.
 Timing is from the sign-off command at the slow (1.08 V, 125 C) and fast
 corners with extracted parasitics, 5% derates and the specification's
 uncertainty, in both modes, unless the row says otherwise. Power is the
@@ -52,36 +52,36 @@ workload run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, partition | at most 2% above release 1.2 (40.74 mW) | 42.59 mW, 4.5% above: missed, cost named in runs/signoff-8.rst and runs/signoff-11.rst; 27.7% under release 1.1's 58.9 mW [30.8%] | release-5 |
-| power, block | at most 2% above release 1.2 (201.31 mW) | 208.21 mW, 3.4% above: missed (top's own cells 37.85 mW [38.36]); 30.7% under release 1.1's 300.3 mW [33.0%] | release-5 |
-| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,836 of 4,442 flops behind 117 gates (partition), 4,807 of 7,545 behind 127 (top), counted on the routed netlists by tracing each gate's output through the clock buffers [2,740 of 4,315 behind 115; 4,766 behind 127, counted in release 1.2] | release-5 |
-| partition cells | 17,000 (estimate) | 14,487 logic cells (sign-off's count, buffers and ties aside), 4,442 flops [14,300 and 4,315] | release-5 |
-| top cells | 15,000 (estimate) | 39,834 logic cells, 7,545 flops [39,653], 2.7 times the estimate | release-5 |
+| power, partition | at most 2% above release 1.2 (40.74 mW) | 41.01 mW, 0.7% above [42.59 mW, 4.5% above]; 30.4% under release 1.1's 58.9 mW | signoff-12 |
+| power, block | at most 2% above release 1.2 (201.31 mW) | 201.83 mW, 0.3% above [208.21 mW, 3.4% above] (top's own cells 37.73 mW [37.85]); 32.8% under release 1.1's 300.3 mW | signoff-12 |
+| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,820 of 4,359 flops behind 117 gates (partition), 4,766 of 7,545 behind 126 (top), counted on the routed netlists by tracing each gate's output through the clock buffers [2,836 of 4,442 behind 117; 127 gates at the top] | signoff-12 |
+| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops [14,487 and 4,442] | signoff-12 |
+| top cells | 15,000 (estimate) | 39,645 logic cells, 7,545 flops [39,834], 2.6 times the estimate | signoff-12 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 3,940.80 x 1,626.66 um (2.42:1), routed top at 52.6% of its free area (band 56.9%) [53.7%, 58.2%] | release-5 |
-| block die area | at most 6,700,000 um2 | 6,410,342 um2 | release-5 |
-| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2, 52.9% | release-5 |
-| channels between partitions | at most 40 um | 38.4 um | release-5 |
-| setup slack, partition | 0 or more | +0.330 ns [+0.240] | release-5 |
-| hold slack, partition | 0 or more | +0.090 ns (fast) [+0.091] | release-5 |
-| setup slack, top | 0 or more | +0.356 ns [+0.332] | release-5 |
-| hold slack, top | 0 or more | +0.165 ns [+0.164] | release-5 |
-| flat timing across both levels | 0 or more | func: setup +0.330 ns (slow), hold +0.130 ns (fast); shift: hold +0.309 ns (slow), +0.130 ns (fast) [+0.239, +0.091; +0.297, +0.091] | release-5 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.626 ns, hold 0.403 ns slow; 0.635 / 0.617 ns fast [0.590 / 0.381; 0.627 / 0.613] | release-5 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.854 ns slow, 0.369 ns fast [0.946, 0.406] | release-5 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.006 ns fast [0.104, 0.046] | release-5 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns (release 1.3: 0.2 ns at slow) | 0.149 ns slow, 0.062 ns fast [0.289, 0.111] | release-5 (runs/lane_table.rst) |
-| core clock insertion, flat, through the gates | at most 5.1 ns | 3.659 ns slow, 1.593 ns fast [3.591, 1.581] | release-5 |
-| core clock skew, flat, through the gates | 0.7 ns | 0.515 ns slow, 0.238 ns fast [0.442, 0.167] | release-5 |
-| hit port to S1 counter | at most 5 cycles | 3 | release-5 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-5 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | release-5 |
-| static IR drop | 1.5% a level | 0.074% partition, 0.078% top [0.064%, 0.108%] | release-5 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-5 |
-| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top, held nets counted (release 1.2's 0 and 0 left held nets out) | release-5 (check-crosstalk) |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.4 ps (within 1%) [9.8 ps] | release-5 |
-| coverage | 90% of lines and branches | 100% / 99.5% partition, 99.3% / 98.5% top [99.2% / 98.0% top] | release-5 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top [28 and 18; 29 and 16] | release-5 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 52.3% of its free area (band 56.6%) [1,626.66 um high, 52.6%, 56.9%] | signoff-12 |
+| block die area | at most 6,700,000 um2 | 6,425,238 um2 [6,410,342] | signoff-12 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2 | signoff-12 |
+| channels between partitions | at most 40 um | 38.4 um | signoff-12 |
+| setup slack, partition | 0 or more | +0.133 ns [+0.330] | signoff-12 |
+| hold slack, partition | 0 or more | +0.085 ns (shift, typical), +0.107 ns (func, fast) [+0.090] | signoff-12 |
+| setup slack, top | 0 or more | +0.080 ns [+0.356] | signoff-12 |
+| hold slack, top | 0 or more | +0.165 ns | signoff-12 |
+| flat timing across both levels | 0 or more | func: setup +0.080 ns (slow), hold +0.108 ns (fast); shift: hold +0.265 ns (slow), +0.108 ns (fast) [+0.330, +0.130; +0.309, +0.130] | signoff-12 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.592 ns, hold 0.399 ns slow; 0.621 / 0.619 ns fast [0.626 / 0.403; 0.635 / 0.617] | signoff-12 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.850 ns slow, 0.363 ns fast [0.854, 0.369] | signoff-12 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.007 ns slow, 0.007 ns fast [0.006, 0.006] | signoff-12 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns (release 1.3: 0.2 ns at slow) | 0.201 ns slow (lane 1), 0.077 ns fast [0.149, 0.062]: 1 ps over release 1.3's 0.2 ns | signoff-12 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 3.589 ns slow, 1.586 ns fast [3.659, 1.593] | signoff-12 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.441 ns slow, 0.216 ns fast [0.515, 0.238] | signoff-12 |
+| hit port to S1 counter | at most 5 cycles | 3 | signoff-12 (bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-12 (bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | signoff-12 |
+| static IR drop | 1.5% a level | 0.067% partition, 0.062% top [0.074%, 0.078%] | signoff-12 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-12 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 2 in the partition: missed; 0 at the top [0 and 0] | signoff-12 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 13.2 ps (within 1%) [10.4 ps] | signoff-12 |
+| coverage | 90% of lines and branches | 99.7% / 98.7% partition, 99.2% / 98.2% top [100% / 99.5%, 99.3% / 98.5%] | signoff-12 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30: missed, and 20 of 20 partition; 28 of 30 and 19 of 20 top [27 and 20; 30 and 19] | signoff-12 |
 
 ## Status
 
@@ -92,10 +92,24 @@ Closed:
   (doc/design_review.rst), and integration notes (doc/integration.rst).
 - Full RTL of both levels with all 11 SRAMs behind wrappers, frozen at commit
   ed3b228 and changed since only for release 1.2's clock gating, release
-  1.3's lane-stop rules (framer and lane FIFO), and the reset term of the
-  clock-gate load assertions that the four-state reset check asked for.
+  1.3's lane-stop rules (framer and lane FIFO), the reset term of the
+  clock-gate load assertions that the four-state reset check asked for, and
+  release 1.4's mends.
+- Release 1.4's mends, each with a bench case that fails on release 1.3's RTL
+  and a planted fault that the sign-off command's faults check catches
+  (runs/signoff-12.rst): the framer takes every lane word, so the lane FIFO is
+  read whenever it is not empty (`stopped_lane`); the hit FIFO frees the
+  place of the record it sends (`overflow`); the assertions of both levels
+  are off from the rise of `test_mode` to the core reset after the shift
+  (`core_reset`). The x-y map's write registers carry no reset but for the
+  request flag, held by the own check `check-kept-memory`, which fails on
+  release 1.3's routed top. The lane reset enters the partition's core domain
+  through a two-flop synchronizer and acts as a synchronous flush, which the
+  sign-off crossing check verifies and which failed it on release 1.3, and the
+  flat timing check holds its synchronizer to reaching no reset pin. The
+  changes were reviewed (doc/design_review.rst, M1 to M11).
 - Lane-stop rules (release 1.3): a lane that stops for any length leaves the
-  live state and rejoins at the second good mark without a lane reset; the
+  live state and rejoins at its marks without a lane reset; the
   specification, the integration notes' duties of the SoC, the review of the
   change (doc/design_review.rst, L1 to L6, V1 closed), bench cases for every
   stop case each seen to fail on a planted framer fault, and tests for the
@@ -105,7 +119,6 @@ Closed:
   corner at most, against 0.2 and 0.05 ns (runs/lane_table.rst).
 - Testbench and reference model: twelve runs, every record checked, with the
   directed cases of the design review, each seen to fail on a planted fault.
-  The bench passes unchanged on the gated design.
 - Clock gating (release 1.2): every register bank of 8 flops or more that
   loads under a condition and saves at least 4 flops' worth of clock edges is
   gated behind the clock gate wrapper, with scan_en as its test enable. The
@@ -119,12 +132,10 @@ Closed:
   driver and keeps its pins within 400 um of it through repeaters, the cone
   nets whose pins span more than 500 um get drivers of sixteen times the unit
   strength, and the cone nets that must cross a partition are routed with
-  wide spacing. The layout tool's estimate, with held nets counted, finds no
-  net at either level that switching neighbours could flip (check-crosstalk,
-  which fails on its bad input; runs/signoff-11.rst, runs/release-5.rst).
-  Before release 1.3's second release run the check left held nets out, and
-  the flow holds every reset net, so its counts of 0 in release-3 and
-  release-4 did not cover them.
+  wide spacing. On release 1.3 the layout tool's estimate, with held nets
+  counted, found no net at either level that switching neighbours could flip
+  (check-crosstalk, which fails on its bad input; runs/release-5.rst); on
+  release 1.4 it finds 2 in the partition (see Open).
 - Outline at 2.42:1 within both die-area goals, derived from the routed
   growth of the gated top (53.7% of its free area), and the test clock budgeted
   between the levels, so that flat timing passes in both modes. The window of
@@ -134,9 +145,9 @@ Closed:
 - Hand-off views of both levels (`make views`), with LEF and Liberty
   committed under views/ and checked against flat routed timing.
 - The routed top is proved equal to its RTL (`make top-eq`, with the
-  partition compared at its pins), and the proof fails on a planted OR. It
-  ran on a netlist byte for byte the same as release-3's, and is part of
-  `make check-routed` from the commit after the release (runs/release-3.rst).
+  partition compared at its pins), and the proof fails on a planted OR
+  (runs/release-3.rst); release 1.4's routed top is equivalent
+  (runs/signoff-12.rst).
 
 Open:
 
@@ -148,12 +159,27 @@ Open:
   runs/release-5.rst). The density rules fail on every metal layer and on
   Activ (last run on release 1.1, runs/drc-extra-2.rst; not run on 1.2 or
   1.3). The integration notes say what the SoC's fill must cover.
-- Release 1.3, power: 42.59 mW in the partition and 208.21 mW in the block
-  (release-5), 4.5% and 3.4% above release 1.2 against the 2% asked; the
-  framer's held words and the lane FIFO's window count cost most of it, and
-  the strong drivers of the reset trees 0.3 mW a partition (runs/signoff-8.rst,
-  runs/signoff-11.rst). The partition is now 27.7% under release 1.1's 58.9
-  mW, short of release 1.2's goal of 30%; the block is 30.7% under.
+- Release 1.4 is not signed off (runs/signoff-12.rst). The partition's
+  mutants: 25 of 30 caught against 26 asked. The five survivors (listed in
+  signoff/pending) cannot show at the top's pins, where the bench sees the
+  partition: a data register without its reset that is read only after being
+  written, a test-mode input, the framer's late-record guard that no input
+  reaches, a hit peak bit that no top record carries, and the lane reset's
+  redundant term in the framer's take.
+- Release 1.4, crosstalk: the layout tool's estimate finds 2 nets in the
+  partition that switching neighbours could flip (none at the top). The
+  estimate names no net, and the layout was not redone for it; the
+  partition's reset trees changed when the stream logic moved to the core
+  reset.
+- Release 1.4, lane capture: the pin-to-flop spread of lane 1 is 0.201 ns at
+  the slow corner, inside the 0.3 ns limit but 1 ps over the 0.2 ns that
+  release 1.3 reached. Setup slack fell to +0.133 ns in the partition and
+  +0.080 ns at the top (release 1.3: +0.330 and +0.356).
+- The two own checks added in release 1.4 (`check-kept-memory` and the
+  `lane_reset` item of flat timing) were seen to fail on real layouts
+  (release 1.3's routed top, and the first layout of the new RTL), and have no
+  planted fault in `make check-routed-faults`, which was not run on
+  release 1.4.
 - The four-state reset check failed on release 1.3's first commit (572ddb0)
   while its release record (release-4) gave it as passed: the excerpts held
   the bench's own summary line, and not the simulator's exit status on the
@@ -161,7 +187,7 @@ Open:
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
-- The top is 2.7 times its cell estimate (39,834 logic cells, release-5). The
+- The top is 2.6 times its cell estimate (39,645 logic cells, signoff-12). The
   S2 finder alone has about 22,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick. Their clock gates take covering enables,
   so their multiplexers stay.
@@ -170,9 +196,9 @@ Open:
   RM_IHPSG13_1P_256x64_c2_bm_bist and 512 in RM_IHPSG13_1P_256x32_c2_bm_bist).
   The flow cannot mend them, and the sign-off DRC passes.
 - The equivalence proof of the routed top holds scan_en and test_mode low, so
-  the shift and test paths are not proved; sign-off's own RTL check rests 145
-  of the top's 23,846 compare points (43 of 14,021 in the partition) on random
-  cycles rather than a proof (release-5).
+  the shift and test paths are not proved; sign-off's own RTL check rests 138
+  of the top's 23,846 compare points (44 of 13,778 in the partition) on random
+  cycles rather than a proof (signoff-12 and its partition run).
 - Nets that switching neighbours could flip are counted by the layout tool's
   own estimate only (check-crosstalk). The scratch repair that makes it logs
   that its parasitics are estimated from the placement, so whether the
@@ -182,12 +208,10 @@ Open:
 - Timing at the typical corner is judged by the sign-off command only. The
   own checks (flat timing, lane table, core clock, clock window) run at the
   slow and fast corners.
-- Surviving mutants of release 1.3 (signoff-8, signoff-11, release-5): partition 16
-  (shown equivalent: no input sequence tells it apart, runs/signoff-8.rst),
-  19 and 28 (not visible at the top's pins, whose bench is the partition's);
-  top 100, a threshold copy gate's enable stuck open, caught by the RTL
-  assertion on the gate's load condition in the bench but not by the
-  mutation check, which reads the RTL without assertions.
+- Surviving mutants at the top (signoff-12): 22, the capture flops without
+  their reset, and 24, the test-mode input of a lane's reset synchronizer,
+  neither visible at the top's pins; 99, a threshold gate's enable stuck
+  open, which changes only power.
 
 ## Building the design and its views
 
@@ -210,8 +234,10 @@ project's own checks on the routed data: flat timing across both levels in
 both modes, the lane table (runs/lane_table.rst, written by
 scripts/lane_table.tcl), the core clock tree, the clock window at the
 partition pins, the top floorplan, a scan shift through every chain, a
-four-state reset check, the count of nets ahead of resets or into blocks
-that switching neighbours could flip, the check of the views, and the proof
+four-state reset check, the write path of the x-y map, whose contents a reset
+keeps (the sign-off crossing check does not judge reset-domain crossings), the
+count of nets ahead of resets or into blocks that switching neighbours could
+flip, the check of the views, and the proof
 that the routed top, with the partition as a box of its timing view, equals
 its RTL in the functional mode. `SIGNOFF_ARGS=--record`
 writes runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
