@@ -435,7 +435,8 @@ or together with a core reset, and the release order of the core reset to hold.
        the bench could not predict them.
      - The integration notes state that the lowest channels of the word are
        kept.
-     - The bench's 16-hit case in ``overflow``.
+     - Document change. The bench's 16-hit case in ``overflow`` checks how
+       many records are lost (5), not which.
    * - M5
      - moderate
      - A lane reset pulse of 5 ns with no core edge inside it is ignored, and
