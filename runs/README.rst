@@ -278,3 +278,13 @@ specification's uncertainty, in ns.
      - 0
      - 1,002,911 (top)
      - signoff-12.rst
+   * - signoff-13
+     - both
+     - release 1.4 on a clean checkout of 127f9cf: make signoff with the final bench; partition SIGNOFF OPEN (mutants), top failed only faults (the planted shift fault not caught); own checks passed but crosstalk (2 nets in the partition); figures equal to signoff-12's
+     - +0.133 (partition), +0.080 (top)
+     - 0
+     - +0.085
+     - detailed route clean
+     - 0
+     - 1,002,911 (top)
+     - signoff-13.rst

@@ -21,12 +21,14 @@ overflow and lose marks; the hit FIFO held one record fewer than its burst
 rule; the RTL assertions failed in the shift mode; a core reset during an x-y
 map write could write another entry; the lane reset's assertion reached
 logic on the core reset between clock edges; and two comments on the core
-reset were not true. It is not signed off. Its sign-off run passed every
-layout, timing and logic check at both levels and the proof of the routed top
-against its RTL, and leaves two items open: the partition's mutants (25 of 30
-caught, 26 asked, and the five survivors cannot show at the top's pins, where
-the bench sees the partition) and two partition nets in the crosstalk
-estimate (runs/signoff-12.rst, see Open). Its power at the typical corner is
+reset were not true. It is not signed off. Its sign-off on a clean checkout
+of 127f9cf passed every layout, timing and logic check at both levels and the
+proof of the routed top against its RTL, and leaves three items open: the
+partition's mutants (25 of 30 caught, 26 asked, and the five survivors cannot
+show at the top's pins, where the bench sees the partition), one planted
+fault that the bench does not catch (the assertions left on in the shift
+mode), and two partition nets in the crosstalk estimate (runs/signoff-13.rst,
+runs/signoff-12.rst, see Open). Its power at the typical corner is
 within 2% of release 1.2 again: 41.01 mW in the partition (+0.7%) and 201.83
 mW in the block (+0.3%).
 
@@ -38,11 +40,12 @@ mW in the block (+0.3%).
 | 1.1 | c1badbc | runs/release-2.rst | test clock window carried as clock uncertainty in the partition's shift constraints, and the layout that follows from it |
 | 1.2 | ea1c3a2 | runs/release-3.rst | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs, repeaters on the top's reset cone |
 | 1.3 | 00450f3 | runs/release-5.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins, no scan chain starting on a lane FIFO window receiver, strong drivers on every net of the reset trees; its first release run, on 572ddb0 (runs/release-4.rst), missed own checks |
-| 1.4 | not signed off | runs/signoff-12.rst | the framer takes every lane word, the hit FIFO frees the place of the record it sends, assertions off in the shift mode until the core reset, no reset on the x-y map's write registers, the lane reset as a synchronous flush in the core domain; open: partition mutants (25 of 30), 2 partition nets in the crosstalk estimate |
+| 1.4 | 127f9cf, not signed off | runs/signoff-13.rst | the framer takes every lane word, the hit FIFO frees the place of the record it sends, assertions off in the shift mode until the core reset, no reset on the x-y map's write registers, the lane reset as a synchronous flush in the core domain; open: partition mutants (25 of 30), the planted shift fault not caught, 2 partition nets in the crosstalk estimate |
 
 ## Targets and results
 
-Figures of release 1.4 from its sign-off run signoff-12 (records in runs/),
+Figures of release 1.4 from its sign-off run signoff-12, which signoff-13
+repeated figure for figure on a clean checkout (records in runs/),
 with release 1.3 (run release-5) in brackets where a figure moved.
 Timing is from the sign-off command at the slow (1.08 V, 125 C) and fast
 corners with extracted parasitics, 5% derates and the specification's
@@ -96,8 +99,8 @@ Closed:
   clock-gate load assertions that the four-state reset check asked for, and
   release 1.4's mends.
 - Release 1.4's mends, each with a bench case that fails on release 1.3's RTL
-  and a planted fault that the sign-off command's faults check catches
-  (runs/signoff-12.rst): the framer takes every lane word, so the lane FIFO is
+  and a planted fault for the sign-off command's faults check
+  (runs/signoff-12.rst; the shift fault is not caught, see Open): the framer takes every lane word, so the lane FIFO is
   read whenever it is not empty (`stopped_lane`); the hit FIFO frees the
   place of the record it sends (`overflow`); the assertions of both levels
   are off from the rise of `test_mode` to the core reset after the shift
@@ -166,6 +169,10 @@ Open:
   written, a test-mode input, the framer's late-record guard that no input
   reaches, a hit peak bit that no top record carries, and the lane reset's
   redundant term in the framer's take.
+- Release 1.4, planted faults: the top's faults check catches 20 of 21. The
+  shift case of `core_reset` fails on release 1.3's RTL, but on release 1.4's
+  RTL with the assertions left on in the shift mode no assertion fires on it,
+  so the planted fault `checks_on_in_shift` is not caught (runs/signoff-13.rst).
 - Release 1.4, crosstalk: the layout tool's estimate finds 2 nets in the
   partition that switching neighbours could flip (none at the top). The
   estimate names no net, and the layout was not redone for it; the
