@@ -148,9 +148,9 @@ leave its tick counter behind the other lanes.
   before the leave counts) loads the tick counter, and the next mark that
   agrees with it makes the partition live on the frame after its last code
   bit. Its tick counter then equals the other lanes'. A code that lost words,
-  or whose frames the error miscounted, never agrees with the next mark, so it
-  can delay the rejoin by one mark interval but never gives a wrong tick. No
-  lane reset is needed.
+  or whose frames the error miscounted, agrees with the next mark only where it
+  still gives the right tick, so it can delay the rejoin by one mark interval
+  but never gives a wrong tick. No lane reset is needed.
 * A frame error or a lane stop also clears the mark record of a partition that
   is not live, because frames may have been lost between its marks. That
   includes a partition that an agreeing mark has armed and that has not yet
@@ -473,7 +473,9 @@ the x-y map, which software writes again after the shift mode.
 ``laneN_rst_n`` reaches partition N's core side through a two-flop
 synchronizer on ``core_clk`` and acts at a core clock edge, the third after it
 falls (the fourth when the first stage resolves late), and it is released the
-same way. It must stay low for at least two core cycles (15 ns).
+same way. Words written into the lane FIFO in the four lane edges before
+``laneN_rst_n`` falls may or may not be taken before it acts, and later words
+are not. It must stay low for at least two core cycles (15 ns).
 A shorter pulse may act for one core cycle or not at all. While it is in effect, partition N is not live (without
 the lane-stopped error), its hit FIFO is emptied (the records are counted in
 ``HIT_DROPS``), its lane FIFO is emptied as it is written, and the framer's
