@@ -147,7 +147,6 @@ module trg_tb;
   int  step_tick  [4] = '{-1, -1, -1, -1};
   real step_ns    [4] = '{0.0, 0.0, 0.0, 0.0};
   int  step_count [4] = '{1, 1, 1, 1};       // steps 20 ticks apart
-  longint edge_word [4] = '{0, 0, 0, 0};    // word of the last clock edge
   int  frame_lanes[$];                       // frame bits off word 0
   int  frame_words[$];
 
@@ -186,10 +185,8 @@ module trg_tb;
           drive_word(lane, tick, int'(words % 4));
         #(LANE_PERIOD / 2.0);
         if (!(words >= 4 * stop_first[lane] + stop_word[lane] && words < 4 * stop_last[lane] + stop_word[lane])
-            && !(tick == short_tick[lane] && words % 4 >= 2) && !edge_missing(lane, words) && !clocks_held && !lanes_held) begin
+            && !(tick == short_tick[lane] && words % 4 >= 2) && !edge_missing(lane, words) && !clocks_held && !lanes_held)
           lane_clk[lane] = 1;
-          edge_word[lane] = words;
-        end
         #(LANE_PERIOD / 2.0);
         lane_clk[lane] = 0;
         words++;
@@ -657,11 +654,15 @@ module trg_tb;
   end
 
   // RESETS AND LANE EVENTS
-  task automatic start_run();
+  function automatic int unsigned run_seed();
     int unsigned seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    bench_state = bench_state ^ seed;
+    return seed;
+  endfunction
+
+  task automatic start_run();
+    bench_state = bench_state ^ run_seed();
     shadow_reset();
     plan_ready = 1;
     wait_tick(2);
@@ -706,33 +707,29 @@ module trg_tb;
   endtask
 
   // SCAN SHIFT
-  // The lane inputs change 5 ns after every scan clock edge, past the hold
-  // time that the tester keeps. The frame bits stay in order and the sync bits
-  // low through the whole shift, so that the partitions stay live on the scan
-  // data and their assertions see it.
-  //
-  // With every clock gate open, the lane FIFO entries all load on each scan
-  // edge, so the framer loses the words still queued at the stop. With the
-  // stop and the lane phases of the core_reset run that is two words on lanes
-  // 0 and 2 and three on lanes 1 and 3, and the frame bits go on from the
-  // framer's count, not the lane's.
-  int          shift_lead [4] = '{3, 2, 3, 2};   // first shift word past the last edge
+  // Every lane input changes to a random value 5 ns after each scan clock
+  // edge, past the 3 ns hold that the tester keeps. The frame bit is high on
+  // about a third of the edges and the sync bit on about a fifth, drawn
+  // apart for each lane, so that every partition frames, loses and marks on
+  // scan data the way a tester would drive it.
   int unsigned shift_state = 32'h2468_ACE1;
-  int          shift_words = 0;   // lane words captured on the scan clock
+  int          shift_edges = 0;   // scan clock edges of the shift
+
+  function automatic int unsigned shift_random();
+    shift_state = shift_state * 1664525 + 1013904223;
+    return shift_state >> 8;
+  endfunction
 
   function automatic void drive_shift_word();
     for (int lane = 0; lane < 4; lane++) begin
-      shift_state = shift_state * 1664525 + 1013904223;
-      lane_data[lane] = {shift_state, shift_state[31:16] ^ shift_state[15:0]};
-      lane_frame[lane] = (edge_word[lane] + shift_lead[lane] + shift_words) % 4 == 0;
-      lane_sync[lane] = 1'b0;
+      lane_data[lane] = {24'(shift_random()), 24'(shift_random())};
+      lane_frame[lane] = shift_random() % 3 == 0;
+      lane_sync[lane] = shift_random() % 5 == 0;
     end
   endfunction
 
   always @(scan_clk)
     if (shift_active) begin
-      if (scan_clk)
-        shift_words++;
       #5.0;
       if (shift_active)
         drive_shift_word();
@@ -740,10 +737,12 @@ module trg_tb;
 
   // The lane clocks stop low, then the core clock at its next falling edge,
   // before test_mode and scan_en rise, and all run again after both have
-  // fallen. A core reset follows, so the model takes the whole stretch from
-  // the stop as a core reset. The record port is held off from the end of the
-  // shift until the reset, since the flops hold shift data by then.
-  task automatic scan_shift(int scan_cycles, int low_ticks);
+  // fallen. The shift starts after a falling scan edge and takes an even
+  // number of edges, so that scan_clk is low again when test_mode falls. A
+  // core reset follows, so the model takes the whole stretch from the stop as
+  // a core reset. The record port is held off from the end of the shift until
+  // the reset, since the flops hold shift data by then.
+  task automatic scan_shift(int edges, int low_ticks);
     int first;
     wait_commands();
     wait_readbacks();
@@ -757,11 +756,9 @@ module trg_tb;
     #1.0;
     test_mode = 1;
     scan_en = 1;
-    shift_words = 0;
     shift_active = 1;
     drive_shift_word();
-    repeat (scan_cycles) @(posedge scan_clk);
-    @(negedge scan_clk);
+    repeat (edges) @(scan_clk);
     #1.0;
     shift_active = 0;
     rec_ready_mode = 2;
@@ -1310,12 +1307,25 @@ module trg_tb;
     int single_hit;
     int reset_tick;
     int shift_tick;
+    int shift_end;
     int shift_live;
     int start;
 
+    // The scan shift takes 50 to 400 scan edges, drawn again while the reset
+    // after it would end close to a mark. Marks do not depend on the length of
+    // the run, so a first plan gives them, and the run ends a fixed stretch
+    // after the partitions are live again.
     start = 400;
     reset_tick = start + 400;
-    plan_start(start + 1560, 32'h0123_4000, 44);
+    shift_tick = start + 1190;
+    plan_start(shift_tick + 1000, 32'h0123_4000, 44);
+    shift_state = shift_state ^ run_seed();
+    do begin
+      shift_edges = 50 + 2 * int'(shift_random() % 176);
+      shift_end = shift_tick + (shift_edges * 25 + 122) / 32 + 5;
+    end while (live_after(shift_end - 4) != live_after(shift_end + 4));
+    shift_live = live_after(shift_end);
+    plan_start(shift_live + 190, 32'h0123_4000, 44);
     lane_phase = '{0.5, 3.1, 1.7, 6.2};
     fill_noise(4'hF, 100, start + 759);
     random_pulses(4'hF, start + 150, reset_tick - 8, 15);
@@ -1329,11 +1339,7 @@ module trg_tb;
     plan_stop_core_resets(start + 760);
 
     // Scan shift in mid-traffic, with the records of a hit on every channel
-    // on their way to the hit FIFOs when the clocks stop. The shift and the
-    // reset after it end about 45 ticks after the clocks stop, before the next
-    // mark.
-    shift_tick = start + 1190;
-    shift_live = live_after(shift_tick + 45);
+    // on their way to the hit FIFOs when the clocks stop
     random_pulses(4'hF, start + 1150, shift_tick - 14, 20);
     for (int chan = 0; chan < 64; chan++)
       add_pulse_global(chan, shift_tick - 7, 700);
@@ -1373,7 +1379,8 @@ module trg_tb;
     wait_tick(start + 1150);
     rec_ready_mode = 1;
     wait_tick(shift_tick);
-    scan_shift(24, 4);
+    scan_shift(shift_edges, 4);
+    $display("NOTE scan shift of %0d edges, reset released at tick index %0d, planned for %0d", shift_edges, tick_now(), shift_end);
     if (live_after(tick_now()) != shift_live)
       fail($sformatf("stimulus: the reset after the scan shift ended at tick index %0d, too close to a mark", tick_now()));
 
