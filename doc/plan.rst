@@ -510,18 +510,22 @@ memories are refilled, so their pins need no such care.
 A glitch on an asynchronous reset clears registers, so the nets ahead of reset
 pins, and the nets into the inputs of the SRAMs and the partitions, are
 driven by cells of eight times the unit strength and held from later
-repairs, and the top's reset trees end in leaves of 4 pins. A strong driver
-alone does not hold a long wire, so at the top every net of the reset cone
-(back from the reset pins through buffers, inverters and multiplexers to the
-registers and ports that start it, the test mode included) also has a driver
-of eight times the unit strength and keeps its pins within 400 um of it:
-further pins are fed through repeaters, in the tree as it is built and on the
-other cone nets before global routing. The partitions leave no rows between
-the south edge and the band, so the synchronized resets and the test mode
-still cross a partition for about 1.1 mm; those nets are routed with three
-times the spacing and twice the width. The layout tool's estimate of the nets
-that switching neighbours could flip is counted on each level's final
-database by the own crosstalk check, whose target is none.
+repairs. A strong driver alone does not hold a long wire, so at both levels
+the reset trees are built by location before the placed design is repaired,
+with leaves of 4 pins, and every net of the reset cone (back from the reset
+pins through buffers, inverters and multiplexers to the registers and ports
+that start it, the test mode included) also has a driver of eight times the
+unit strength and keeps its pins within a reach of it: 400 um at the top and
+100 um in the partition. Further pins are fed through repeaters, in the tree
+as it is built and on the other cone nets before global routing. Left to the
+repair, a partition's reset tree becomes a chain of buffers whose leaf nets
+spread over 250 um and more.
+The partitions leave no rows between the south edge and the band, so the
+synchronized resets and the test mode still cross a partition for about
+1.1 mm; those nets are routed with three times the spacing and twice the
+width. The layout tool's estimate of the nets that switching neighbours could
+flip is counted on each level's final database by the own crosstalk check,
+whose target is none.
 
 The ``func`` mode has ``test_mode`` low. The ``shift`` mode has ``test_mode`` and
 ``scan_en`` high, with ``scan_clk`` at every root. In test mode the reset

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../reset_drivers.tcl
+source [file dirname [info script]]/../reset_reach.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]

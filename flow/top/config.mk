@@ -68,12 +68,15 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TOP_SCAN_CHAINS = 16
 export TOP_SCAN_FIRST_BIT = 40
 export TOP_SCAN_MAX_LENGTH = 500
-export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/fanout_trees.tcl
-export TOP_TREE_LEAF_FANOUT = 8
-export TOP_RESET_LEAF_FANOUT = 4
-export TOP_RESET_REACH = 400
-export TOP_RESET_WIDE_SPAN = 500
-export TOP_TREE_BRANCH_FANOUT = 4
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/fanout_trees.tcl
+export TREE_PORTS = scan_en
+export RESET_TREE_DRIVERS = *reset_mux*
+export RESET_TREE_PINS = 0
+export TREE_LEAF_FANOUT = 8
+export RESET_LEAF_FANOUT = 4
+export RESET_REACH = 400
+export RESET_WIDE_SPAN = 500
+export TREE_BRANCH_FANOUT = 4
 
 # CLOCK TREE
 export TOP_CTS_CLUSTER_SIZE = 8

@@ -10,7 +10,7 @@ set reports $::env(TOP_BUILD)/route
 
 # RESET AND SRAM INPUT DRIVERS
 source [file dirname [info script]]/../reset_drivers.tcl
-source [file dirname [info script]]/reset_reach.tcl
+source [file dirname [info script]]/../reset_reach.tcl
 
 # PARTITION DIODES
 source [file dirname [info script]]/partition_diodes.tcl

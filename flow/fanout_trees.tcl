@@ -2,22 +2,52 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # HIGH FANOUT NETS
-# The scan enable and the retimed core resets each reach thousands of pins.
-# The reset trees' leaves are strong and drive fewer pins, because switching
+# The scan enable and the core resets each reach thousands of pins. The
+# reset trees' leaves are strong and drive fewer pins, because switching
 # neighbours could flip a longer leaf net of a weaker buffer, and a glitch on
 # a reset clears registers. For the same reason no wire of a reset tree runs
-# further than TOP_RESET_REACH from its driver to a pin: repeaters cut the
-# longer ones (the branch nets across the die reached 1.4 mm in signoff-6).
-# Left to the repair they become long buffer chains (the first placement lost
-# 2.62 ns of recovery on the reset), so each gets a tree by location here,
-# before the repair of the placed design.
+# further than RESET_REACH from its driver to a pin: repeaters cut the
+# longer ones (the branch nets across the top reached 1.4 mm in signoff-6).
+# Left to the repair they become long buffer chains (the top's first
+# placement lost 2.62 ns of recovery on the reset, and the partition of
+# release 1.4 had chains of ten buffers whose leaf nets spread over
+# 265 um), so each gets a tree by location here, before the repair of the
+# placed design. The roots are the nets of the ports in TREE_PORTS, the
+# outputs of the cells that RESET_TREE_DRIVERS names, and every net with at
+# least RESET_TREE_PINS reset or set pins (0 for none). Synthesis drives the
+# partition's core reset pins from one inverter, behind logic that also uses
+# the reset, so that net is the root there.
 proc tree_roots {} {
-  set roots [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *reset_mux* [$inst getName]]} continue
+  set block [ord::get_db_block]
+  set roots {}
+  foreach port $::env(TREE_PORTS) {
+    lappend roots [list [[$block findBTerm $port] getNet] plain]
+  }
+  foreach inst [$block getInsts] {
+    set driver 0
+    foreach pattern $::env(RESET_TREE_DRIVERS) {
+      if {[string match $pattern [$inst getName]]} {
+        set driver 1
+      }
+    }
+    if {!$driver} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend roots [$iterm getNet]
+        lappend roots [list [$iterm getNet] reset]
+      }
+    }
+  }
+  if {$::env(RESET_TREE_PINS) > 0} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [lsearch -exact -index 0 $roots $net] >= 0} continue
+      set pins 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+          incr pins
+        }
+      }
+      if {$pins >= $::env(RESET_TREE_PINS)} {
+        lappend roots [list $net reset]
       }
     }
   }
@@ -88,12 +118,14 @@ proc split_groups {sinks size} {
 # with _net added, since a netlist can't give a cell and a wire one name.
 # Buffers and nets are marked dont_touch, because the repairs would
 # otherwise rebuild the trees.
-set leaf_fanout $::env(TOP_TREE_LEAF_FANOUT)
-set branch_fanout $::env(TOP_TREE_BRANCH_FANOUT)
+set leaf_fanout $::env(TREE_LEAF_FANOUT)
+set branch_fanout $::env(TREE_BRANCH_FANOUT)
 set um [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set reach [expr {round($::env(TOP_RESET_REACH) * $um)}]
+set reach [expr {round($::env(RESET_REACH) * $um)}]
 set tree_index 0
-foreach root [tree_roots] {
+foreach entry [tree_roots] {
+  lassign $entry root kind
+  set reset [expr {$kind eq "reset"}]
   set repeaters 0
   set removed [collapse_buffers $root]
   set sinks {}
@@ -109,11 +141,11 @@ foreach root [tree_roots] {
   }
   set loads [llength $sinks]
   set level 0
-  set fanout [expr {$tree_index > 0 ? $::env(TOP_RESET_LEAF_FANOUT) : $leaf_fanout}]
+  set fanout [expr {$reset ? $::env(RESET_LEAF_FANOUT) : $leaf_fanout}]
   set counts {}
   set tree {}
   while {[llength $sinks] > $branch_fanout} {
-    set master [$db findMaster [expr {$level || $tree_index > 0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    set master [$db findMaster [expr {$level || $reset ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
     set next {}
     set index 0
     foreach group [split_groups $sinks $fanout] {
@@ -126,7 +158,7 @@ foreach root [tree_roots] {
         set pin [lindex $sink 2]
         $pin disconnect
         set feed $net
-        if {$tree_index > 0} {
+        if {$reset} {
           # A reset tree's pin further than its reach from the group's buffer
           # is fed through repeaters spread evenly on the way to it.
           set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]

@@ -3,14 +3,16 @@
 # glitch on an asynchronous reset clears registers. Every net of the reset cone (the nets into reset or
 # set pins, and back from them through buffers, inverters and multiplexers to the registers and ports
 # that start them, the test mode's select of the reset bypass included) therefore has a driver of eight
-# times the unit strength and keeps each of its pins within TOP_RESET_REACH of its driver. Pins further
+# times the unit strength and keeps each of its pins within RESET_REACH of its driver. Pins further
 # away are taken in groups, each as wide as half the reach, and each group is fed through strong
-# repeaters spread evenly from the driver to the group's centre. In signoff-6 and on the first outline of 53% the nets that the layout tool's estimate found
-# were of this kind: the synchronized reset from the south edge to the band (1.1 mm) and the test mode
-# across all four partitions (4.2 mm), besides a branch of the reset tree (fanout_trees.tcl).
+# repeaters spread evenly from the driver to the group's centre. The nets that the layout tool's
+# estimate found were of this kind at both levels: at the top the synchronized reset from the south edge
+# to the band (1.1 mm), the test mode across all four partitions (4.2 mm) and a branch of the reset tree
+# (fanout_trees.tcl), and in the partition leaf nets of the reset tree whose pins spread over 140 to
+# 265 um behind drivers of eight times the unit strength.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set reach_um $::env(TOP_RESET_REACH)
+set reach_um $::env(RESET_REACH)
 set reach [expr {round($reach_um * [[$db getTech] getDbUnitsPerMicron])}]
 set repeater_master [$db findMaster sg13g2_buf_8]
 
@@ -168,11 +170,11 @@ detailed_placement
 puts "reset reach: [dict size $cone] nets in the reset cone, $fed pins further than $reach_um um fed through $repeaters repeaters"
 
 # SPACE FOR THE WIRES THAT NO REPEATER CAN CUT
-# The partitions leave no row between the south edge and the band, so a repeater meant for the way over
-# a partition is legalized to one of its ends, and the synchronized resets and the test mode still run
-# over a partition for about 1.1 mm. Each cone net that keeps a pin beyond the reach after legalization
-# is routed with three times the spacing and twice the width of its layers, which cuts its coupling to
-# the neighbours' wires.
+# Legalization can move a repeater away from its place, as at the top, where the partitions leave no row
+# between the south edge and the band, so a repeater meant for the way over a partition lands at one of
+# its ends and the synchronized resets and the test mode still run over a partition for about 1.1 mm.
+# Each cone net that keeps a pin beyond the reach after legalization is routed with three times the
+# spacing and twice the width of its layers, which cuts its coupling to the neighbours' wires.
 create_ndr -name reset_space -spacing {*3} -width {*2}
 set spaced {}
 foreach net [concat [dict values $cone] [lmap {inst net} $added {set net}]] {
@@ -201,11 +203,11 @@ puts "reset reach: [llength $spaced] nets beyond the reach after legalization ro
 
 # SIXTEEN TIMES THE UNIT STRENGTH ON THE WIDEST NETS
 # Eight times the unit strength is not enough for a cone net whose pins span more than
-# TOP_RESET_WIDE_SPAN (half the perimeter of their box): in the layout of release 1.3 the crosstalk
+# RESET_WIDE_SPAN (half the perimeter of their box): in the layout of release 1.3 the crosstalk
 # estimate, with held nets counted, found the two upper levels of the core reset tree (pins over about
 # 600 um) and the synchronized reset that runs 1.1 mm over a partition, and none of them with drivers of
 # sixteen times the unit strength in a scratch session.
-set wide_span [expr {round($::env(TOP_RESET_WIDE_SPAN) * [[$db getTech] getDbUnitsPerMicron])}]
+set wide_span [expr {round($::env(RESET_WIDE_SPAN) * [[$db getTech] getDbUnitsPerMicron])}]
 set widened {}
 foreach net [concat [dict values $cone] [lmap {inst net} $added {set net}]] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
@@ -235,4 +237,4 @@ foreach net [concat [dict values $cone] [lmap {inst net} $added {set net}]] {
 }
 global_connect
 detailed_placement
-puts "reset reach: [llength $widened] drivers of cone nets wider than $::env(TOP_RESET_WIDE_SPAN) um sized up to sixteen times the unit strength: $widened"
+puts "reset reach: [llength $widened] drivers of cone nets wider than $::env(RESET_WIDE_SPAN) um sized up to sixteen times the unit strength: $widened"
