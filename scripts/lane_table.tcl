@@ -2,6 +2,7 @@ set slack_limit 0.0 ;# the eye in the constraints is already narrowed by the 0.1
 set insertion_limit 1.2
 set skew_limit 0.2
 set spread_limit 0.3
+set spread_goal 0.2 ;# the layout's own aim, inside the limit
 set failures 0
 
 proc report_item {name passed detail} {
@@ -145,6 +146,8 @@ foreach lane {0 1 2 3} {
     [format "%.3f ns, limit %.1f ns" $skew($lane) $skew_limit]
   report_item lane$lane/$corner/spread [expr {$spread($lane) <= $spread_limit}] \
     [format "%.3f ns, limit %.1f ns" $spread($lane) $spread_limit]
+  report_item lane$lane/$corner/spread_goal [expr {$spread($lane) <= $spread_goal}] \
+    [format "%.3f ns, layout goal %.1f ns" $spread($lane) $spread_goal]
   puts $rows [list $lane $corner [format %.3f $setup_slack($lane)] [format %.3f $hold_slack($lane)] \
     [format %.3f $insertion($lane)] [format %.3f $skew($lane)] [format %.3f $spread($lane)]]
 }
