@@ -154,6 +154,19 @@ Closed:
 
 Open:
 
+- The layout flow on main has moved on from release 1.4 and has not been
+  signed off: both levels' reset trees are built by location with a reach
+  (200 um in the partition, 400 um at the top), and the top's lane input
+  buffers are one held cell under each pin. A scratch layout of the partition
+  with it gave no net in the crosstalk estimate and +0.185 ns of slow setup in
+  the flow's own report; the top has not been laid out with it. Release 1.4's
+  figures below stay those of signoff-12 and signoff-13.
+- The partition's hit peak survivor can show at the partition's own hit
+  port, but the sign-off's design check refuses a bench that reads inside the
+  design, and the partition has no bench of its own. The shift case now
+  drives random lane inputs through the shift, and still does not catch the
+  planted shift fault, because every partition leaves the live state within
+  five scan edges.
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
   the GDS carries no metal fill. The extra rules were run apart, in parallel
