@@ -159,8 +159,11 @@ Open:
   (200 um in the partition, 400 um at the top), and the top's lane input
   buffers are one held cell under each pin. A scratch layout of the partition
   with it gave no net in the crosstalk estimate and +0.185 ns of slow setup in
-  the flow's own report; the top has not been laid out with it. Release 1.4's
-  figures below stay those of signoff-12 and signoff-13.
+  the flow's own report. A scratch layout of the top on it routed with no
+  violation but read -0.214 ns of slow setup in the flow's own report, on the
+  S2 finder's partition 3 assembly (release 1.4's layout read -0.016 ns there
+  and +0.080 ns at sign-off), so the top needs work before a sign-off run.
+  Release 1.4's figures below stay those of signoff-12 and signoff-13.
 - The partition's hit peak survivor can show at the partition's own hit
   port, but the sign-off's design check refuses a bench that reads inside the
   design, and the partition has no bench of its own. The shift case now
