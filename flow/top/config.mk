@@ -62,7 +62,7 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_joins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TOP_SCAN_CHAINS = 16
