@@ -41,43 +41,22 @@
     }
   ],
   "bench": {
-    "top": "trg_tb",
+    "top": "trg_lane_tb",
     "files": [
-      "rtl/lib/clock_mux.sv",
-      "rtl/lib/sram_1p_256x64.sv",
-      "rtl/lib/sram_1p_256x32.sv",
-      "rtl/top/reset_mux.sv",
-      "rtl/top/merge_input_fifo.sv",
-      "rtl/top/merge_node.sv",
-      "rtl/top/merge_tree.sv",
-      "rtl/top/s1_counter.sv",
-      "rtl/top/s2_assembly.sv",
-      "rtl/top/s2_finder.sv",
-      "rtl/top/pairing_engine.sv",
-      "rtl/top/record_fifo.sv",
-      "rtl/top/cmd_decoder.sv",
-      "rtl/top/trg_top.sv",
       "tb/trg_model.sv",
-      "tb/trg_tb.sv"
+      "tb/trg_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=backlog",
-      "+test=phases",
-      "+test=core_reset",
-      "+test=lane_reset",
-      "+test=overflow",
       "+test=boxcar",
-      "+test=stopped_lane",
-      "+test=sync_error",
-      "+test=pairing",
-      "+test=pedestal",
-      "+test=position"
+      "+test=resets",
+      "+test=stops",
+      "+test=overflow",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",
