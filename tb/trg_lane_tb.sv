@@ -548,8 +548,11 @@ module trg_lane_tb;
     // watermark and live flag
     if ($isunknown(hit_time) && hit_live)
       fail("hit_time unknown while hit_live");
-    if (hit_live && !live_before)
+    if (hit_live && !live_before) begin
       rises.push_back('{cycle, hit_time});
+      if (hit_time == time_before)
+        fail($sformatf("hit_live rose at edge %0d without a new watermark on hit_time (%08h)", cycle, hit_time));
+    end
     if (!hit_live && live_before)
       falls.push_back(cycle);
     if (hit_live && live_before && earlier(hit_time, time_before))
@@ -567,7 +570,7 @@ module trg_lane_tb;
     if (fall_after >= 0 && !hit_live)
       fall_after = -1;
     if (fall_after >= 0 && cycle >= fall_after && hit_live) begin
-      fail($sformatf("hit_live still high %0d cycles after the partition had to leave the live state", cycle - fall_after));
+      fail($sformatf("hit_live still high at edge %0d, by which the partition had to leave the live state", fall_after));
       fall_after = -1;
     end
     if (fall_before >= 0 && cycle < fall_before && !hit_live) begin
@@ -656,8 +659,8 @@ module trg_lane_tb;
   endtask
 
   // The reset acts at the third core edge after it falls, so a live partition
-  // shows hit_live high after that edge and low after the next (or one later
-  // where the first synchronizer stage resolves late).
+  // shows hit_live high after that edge and low after the next. One edge
+  // later is allowed, as where the first synchronizer stage resolves late.
   task automatic lane_reset(int low_ticks, int from_tick = -1);
     int first;
     @(negedge core_clk);
@@ -665,7 +668,7 @@ module trg_lane_tb;
     lane_rst_n = 0;
     if (hit_live) begin
       fall_before = cycle + 4;
-      fall_after = cycle + 6;
+      fall_after = cycle + 5;
     end
     wait_tick(first + low_ticks);
     @(posedge core_clk);
@@ -687,7 +690,7 @@ module trg_lane_tb;
     lane_rst_n = 0;
     if (hit_live) begin
       fall_before = cycle + 4;
-      fall_after = cycle + 6;
+      fall_after = cycle + 5;
     end
     #(2.0 * core_period);
     lane_rst_n = 1;
