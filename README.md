@@ -122,6 +122,12 @@ Closed:
   corner at most, against 0.2 and 0.05 ns (runs/lane_table.rst).
 - Testbench and reference model: twelve runs, every record checked, with the
   directed cases of the design review, each seen to fail on a planted fault.
+- The partition's own testbench (tb/trg_lane_tb.sv, on the same model): six
+  runs at the partition's ports that check every hit record field, the
+  watermark, hit_live, the hit credit, every slow sum and every register read.
+  The partition's mutant check now catches 26 of 30 and 20 of 20 in control
+  logic, and the four survivors cannot show at the partition's ports either
+  (runs/lane-bench-1.rst).
 - Clock gating (release 1.2): every register bank of 8 flops or more that
   loads under a condition and saves at least 4 flops' worth of clock edges is
   gated behind the clock gate wrapper, with scan_en as its test enable. The
@@ -164,12 +170,11 @@ Open:
   S2 finder's partition 3 assembly (release 1.4's layout read -0.016 ns there
   and +0.080 ns at sign-off), so the top needs work before a sign-off run.
   Release 1.4's figures below stay those of signoff-12 and signoff-13.
-- The partition's hit peak survivor can show at the partition's own hit
-  port, but the sign-off's design check refuses a bench that reads inside the
-  design, and the partition has no bench of its own. The shift case now
-  drives random lane inputs through the shift, and still does not catch the
-  planted shift fault, because every partition leaves the live state within
-  five scan edges.
+- The partition's mutants pass on its own testbench in the check run of the
+  bench's commits, not yet in a sign-off run. The shift case of the top's
+  bench drives random lane inputs through the shift, and still does not
+  catch the planted shift fault, because every partition leaves the live
+  state within five scan edges.
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
   the GDS carries no metal fill. The extra rules were run apart, in parallel
@@ -287,7 +292,7 @@ The project needs:
 | folder | contents |
 |---|---|
 | rtl/ | RTL: lib/ (wrappers of kit cells and SRAMs), lane/ (partition), top/ |
-| tb/ | testbench and reference model |
+| tb/ | testbenches of the top and of the partition, and the reference model |
 | tests/cases/ | the bad inputs and planted faults that show each check failing |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, repair, extraction, views and picture scripts |
