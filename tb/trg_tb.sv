@@ -7,6 +7,7 @@ module trg_tb;
   localparam real ORIGIN_NS   = 20.0;
   localparam int  PARTIAL_THRESHOLD = 150000;   // S2 threshold of the partial-tick case
   localparam int  SHORT_STOP_TICKS = 3;         // lane stop of the lane reset run
+  localparam int  SHIFTS = 3;                   // scan shifts of the core reset run
 
   // DUT PORTS
   logic        core_clk = 0;
@@ -747,6 +748,7 @@ module trg_tb;
     wait_commands();
     wait_readbacks();
     #16.0;
+    #(real'(shift_random() % 64) / 2.0);
     lanes_held = 1;
     @(negedge core_clk);
     first = tick_now();
@@ -1306,25 +1308,33 @@ module trg_tb;
     int live_tick;
     int single_hit;
     int reset_tick;
+    int shift_ticks [SHIFTS];
+    int shift_lengths [SHIFTS];
+    int shift_ends [SHIFTS];
+    int shift_lives [SHIFTS];
     int shift_tick;
-    int shift_end;
     int shift_live;
     int start;
 
-    // The scan shift takes 50 to 400 scan edges, drawn again while the reset
-    // after it would end close to a mark. Marks do not depend on the length of
-    // the run, so a first plan gives them, and the run ends a fixed stretch
-    // after the partitions are live again.
+    // Each scan shift takes 50 to 400 scan edges, drawn again while the reset
+    // after it would end close to a mark, and the next one starts 40 ticks
+    // after the partitions are live again. Marks do not depend on the length
+    // of the run, so a first plan gives them, and the run ends a fixed
+    // stretch after the last shift.
     start = 400;
     reset_tick = start + 400;
-    shift_tick = start + 1190;
-    plan_start(shift_tick + 1000, 32'h0123_4000, 44);
+    plan_start(start + 1190 + 1000 * SHIFTS, 32'h0123_4000, 44);
     shift_state = shift_state ^ run_seed();
-    do begin
-      shift_edges = 50 + 2 * int'(shift_random() % 176);
-      shift_end = shift_tick + (shift_edges * 25 + 122) / 32 + 5;
-    end while (live_after(shift_end - 4) != live_after(shift_end + 4));
-    shift_live = live_after(shift_end);
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      shift_ticks[shift] = shift == 0 ? start + 1190 : shift_lives[shift - 1] + 40;
+      do begin
+        shift_lengths[shift] = 50 + 2 * int'(shift_random() % 176);
+        shift_ends[shift] = shift_ticks[shift] + (shift_lengths[shift] * 25 + 122) / 32 + 5;
+      end while (live_after(shift_ends[shift] - 4) != live_after(shift_ends[shift] + 4));
+      shift_lives[shift] = live_after(shift_ends[shift]);
+    end
+    shift_tick = shift_ticks[0];
+    shift_live = shift_lives[SHIFTS - 1];
     plan_start(shift_live + 190, 32'h0123_4000, 44);
     lane_phase = '{0.5, 3.1, 1.7, 6.2};
     fill_noise(4'hF, 100, start + 759);
@@ -1338,12 +1348,14 @@ module trg_tb;
     random_pulses(4'hF, live_tick + 100, live_tick + 160, 15);
     plan_stop_core_resets(start + 760);
 
-    // Scan shift in mid-traffic, with the records of a hit on every channel
+    // Scan shifts in mid-traffic, with the records of a hit on every channel
     // on their way to the hit FIFOs when the clocks stop
-    random_pulses(4'hF, start + 1150, shift_tick - 14, 20);
-    for (int chan = 0; chan < 64; chan++)
-      add_pulse_global(chan, shift_tick - 7, 700);
-    fill_flat(4'hF, shift_tick, shift_live + 6);
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      random_pulses(4'hF, shift == 0 ? start + 1150 : shift_lives[shift - 1] + 8, shift_ticks[shift] - 14, 20);
+      for (int chan = 0; chan < 64; chan++)
+        add_pulse_global(chan, shift_ticks[shift] - 7, 700);
+      fill_flat(4'hF, shift_ticks[shift], shift_lives[shift] + 6);
+    end
     equal_tick_pulses(shift_live + 12, 3);
     equal_tick_pulses(shift_live + 30, 8);
     add_light(5, 2, 1600, shift_live + 50, 10);
@@ -1378,24 +1390,28 @@ module trg_tb;
     issue_write(TARGET_TOP, TOP_S1_COUNT, 1);
     wait_tick(start + 1150);
     rec_ready_mode = 1;
-    wait_tick(shift_tick);
-    scan_shift(shift_edges, 4);
-    $display("NOTE scan shift of %0d edges, reset released at tick index %0d, planned for %0d", shift_edges, tick_now(), shift_end);
-    if (live_after(tick_now()) != shift_live)
-      fail($sformatf("stimulus: the reset after the scan shift ended at tick index %0d, too close to a mark", tick_now()));
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      wait_tick(shift_ticks[shift]);
+      shift_edges = shift_lengths[shift];
+      scan_shift(shift_edges, 4);
+      $display("NOTE scan shift of %0d edges, reset released at tick index %0d, planned for %0d", shift_edges, tick_now(),
+               shift_ends[shift]);
+      if (live_after(tick_now()) != shift_lives[shift])
+        fail($sformatf("stimulus: the reset after the scan shift ended at tick index %0d, too close to a mark", tick_now()));
 
-    // The shift may have written the map, so the cells of the light are written again.
-    issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
-    issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
-    issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
-    write_map_range(8, 12, 2, 6, 2, 400);
-    finish_setup(shift_live);
-    wait_tick(shift_live - 10);
-    for (int part = 0; part < 4; part++)
-      issue_read(part, LANE_STATUS, 'h000, 'h10F);
-    wait_tick(shift_live + 3);
-    for (int part = 0; part < 4; part++)
-      issue_read(part, LANE_STATUS, 'h100, 'h10F);
+      // The shift may have written the map, so the cells of the light are written again.
+      issue_write(TARGET_TOP, TOP_S1_COUNT, 4);
+      issue_write(TARGET_TOP, TOP_S1_WINDOW, 2);
+      issue_write(TARGET_TOP, TOP_S2_THRESHOLD, 40000);
+      write_map_range(8, 12, 2, 6, 2, 400);
+      finish_setup(shift_lives[shift]);
+      wait_tick(shift_lives[shift] - 10);
+      for (int part = 0; part < 4; part++)
+        issue_read(part, LANE_STATUS, 'h000, 'h10F);
+      wait_tick(shift_lives[shift] + 3);
+      for (int part = 0; part < 4; part++)
+        issue_read(part, LANE_STATUS, 'h100, 'h10F);
+    end
     wait_tick(shift_live + 140);
     read_end_state(status_ok, 1);
     finish_run();
@@ -1407,9 +1423,11 @@ module trg_tb;
       foreach (model.live_ticks[lane][k])
         if (model.live_ticks[lane][k] == shift_live)
           found = 1;
-        else if (model.live_ticks[lane][k] > shift_tick && model.live_ticks[lane][k] < shift_live)
-          fail($sformatf("model has partition %0d live at tick index %0d after the scan shift, before its second good mark",
-                         lane, model.live_ticks[lane][k]));
+        else
+          for (int shift = 0; shift < SHIFTS; shift++)
+            if (model.live_ticks[lane][k] > shift_ticks[shift] && model.live_ticks[lane][k] < shift_lives[shift])
+              fail($sformatf("model has partition %0d live at tick index %0d after the scan shift, before its second good mark",
+                             lane, model.live_ticks[lane][k]));
       if (!found)
         fail($sformatf("model does not have partition %0d live at tick index %0d after the scan shift", lane, shift_live));
     end
