@@ -488,6 +488,7 @@ module trg_lane_tb;
   bit [31:0]   floor_time = 0;       // latest watermark while live
   bit          floor_valid = 0;
   bit [31:0]   last_record = 0;
+  bit [3:0]    last_channel = 0;
   bit          have_record = 0;
   int          live_run = 0;
   int          ready_run = 0;
@@ -540,7 +541,10 @@ module trg_lane_tb;
         fail($sformatf("record of tick %08h behind a watermark of %08h", hit_data[63:32], floor_time));
       if (have_record && earlier(hit_data[63:32], last_record))
         fail($sformatf("record of tick %08h after one of tick %08h", hit_data[63:32], last_record));
+      if (have_record && hit_data[63:32] == last_record && hit_data[29:26] <= last_channel)
+        fail($sformatf("record of tick %08h on channel %0d after one on channel %0d", hit_data[63:32], hit_data[29:26], last_channel));
       last_record = hit_data[63:32];
+      last_channel = hit_data[29:26];
       have_record = 1;
       hits_seen.push_back('{hit_data, cycle, era});
     end
