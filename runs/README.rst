@@ -288,3 +288,13 @@ specification's uncertainty, in ns.
      - 0
      - 1,002,911 (top)
      - signoff-13.rst
+   * - signoff-14
+     - both
+     - the layout after release 1.4 (reset trees by location in the partition, held lane input buffers and timing-driven placement at the top) at 021bbf1, with the partition's own bench: SIGNOFF PASS at both levels, top faults 21 of 21, partition mutants 26 of 30; own checks passed (crosstalk 0 nets at both levels, worst lane spread 0.033 ns), views check passed, routed top equivalent; partition 42.06 mW (own bench), block 205.67 mW, both over the 2% power target
+     - +0.237 (partition), +0.266 (top)
+     - 0
+     - +0.124
+     - detailed route clean
+     - 0
+     - 974,955 (top)
+     - signoff-14.rst

@@ -21,16 +21,17 @@ overflow and lose marks; the hit FIFO held one record fewer than its burst
 rule; the RTL assertions failed in the shift mode; a core reset during an x-y
 map write could write another entry; the lane reset's assertion reached
 logic on the core reset between clock edges; and two comments on the core
-reset were not true. It is not signed off. Its sign-off on a clean checkout
-of 127f9cf passed every layout, timing and logic check at both levels and the
-proof of the routed top against its RTL, and leaves three items open: the
-partition's mutants (25 of 30 caught, 26 asked, and the five survivors cannot
-show at the top's pins, where the bench sees the partition), one planted
-fault that the bench does not catch (the assertions left on in the shift
-mode), and two partition nets in the crosstalk estimate (runs/signoff-13.rst,
-runs/signoff-12.rst, see Open). Its power at the typical corner is
-within 2% of release 1.2 again: 41.01 mW in the partition (+0.7%) and 201.83
-mW in the block (+0.3%).
+reset were not true. Release 1.4 itself (127f9cf) is not signed off
+(runs/signoff-13.rst).
+
+The flow after it signs off at both levels (runs/signoff-14.rst, commit
+021bbf1, not yet a release run): the partition's reset trees are built by
+location, so no net is left that switching neighbours could flip; the top's
+lane input buffers are held under their pins, so the worst pin-to-flop spread
+is 0.033 ns; the top is placed timing-driven; the partition has a testbench
+of its own at its ports (26 of 30 mutants caught); and the top's bench
+catches every planted fault. Its power does not meet the 2% target over
+release 1.2 (see Open).
 
 ## Releases
 
@@ -44,47 +45,48 @@ mW in the block (+0.3%).
 
 ## Targets and results
 
-Figures of release 1.4 from its sign-off run signoff-12, which signoff-13
-repeated figure for figure on a clean checkout (records in runs/),
-with release 1.3 (run release-5) in brackets where a figure moved.
-Timing is from the sign-off command at the slow (1.08 V, 125 C) and fast
-corners with extracted parasitics, 5% derates and the specification's
-uncertainty, in both modes, unless the row says otherwise. Power is the
-sign-off command's power check at the typical corner on the bench's
-workload run.
+Figures of the layout after release 1.4 from its sign-off run signoff-14
+(runs/signoff-14.rst, commit 021bbf1), with release 1.4 (signoff-12) in
+brackets where a figure moved. Timing is from the sign-off command at the
+slow (1.08 V, 125 C) and fast corners with extracted parasitics, 5% derates
+and the specification's uncertainty, in both modes, unless the row says
+otherwise. Power is the sign-off command's power check at the typical corner
+on the workload run of each level's bench: the partition's own bench from
+signoff-14 on, the top's bench before.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, partition | at most 2% above release 1.2 (40.74 mW) | 41.01 mW, 0.7% above [42.59 mW, 4.5% above]; 30.4% under release 1.1's 58.9 mW | signoff-12 |
-| power, block | at most 2% above release 1.2 (201.31 mW) | 201.83 mW, 0.3% above [208.21 mW, 3.4% above] (top's own cells 37.73 mW [37.85]); 32.8% under release 1.1's 300.3 mW | signoff-12 |
-| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,820 of 4,359 flops behind 117 gates (partition), 4,766 of 7,545 behind 126 (top), counted on the routed netlists by tracing each gate's output through the clock buffers [2,836 of 4,442 behind 117; 127 gates at the top] | signoff-12 |
-| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops [14,487 and 4,442] | signoff-12 |
-| top cells | 15,000 (estimate) | 39,645 logic cells, 7,545 flops [39,834], 2.6 times the estimate | signoff-12 |
+| power, partition | at most 2% above release 1.2 (40.74 mW) | 42.06 mW on its own bench's workload, 3.2% above; 41.57 mW on the top's workload, 2.04% above: missed [41.01 mW, 0.7% above] | signoff-14; top's workload: partition run build/check/lane_pre of the same layout |
+| power, block | at most 2% above release 1.2 (201.31 mW) | 205.67 mW, 2.2% above: missed (top's own cells 37.43 mW, four partitions at 42.06 mW) [201.83 mW] | signoff-14 |
+| clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,820 of 4,359 flops behind 117 gates (partition), 4,766 of 7,545 behind 126 (top); RTL unchanged since, not counted again on this layout | signoff-12 |
+| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops | signoff-14 |
+| top cells | 15,000 (estimate) | 39,837 logic cells (sign-off's count, buffers and ties aside), 7,545 flops [39,645], 2.7 times the estimate | signoff-14 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 52.3% of its free area (band 56.6%) [1,626.66 um high, 52.6%, 56.9%] | signoff-12 |
-| block die area | at most 6,700,000 um2 | 6,425,238 um2 [6,410,342] | signoff-12 |
-| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2 | signoff-12 |
-| channels between partitions | at most 40 um | 38.4 um | signoff-12 |
-| setup slack, partition | 0 or more | +0.133 ns [+0.330] | signoff-12 |
-| hold slack, partition | 0 or more | +0.085 ns (shift, typical), +0.107 ns (func, fast) [+0.090] | signoff-12 |
-| setup slack, top | 0 or more | +0.080 ns [+0.356] | signoff-12 |
-| hold slack, top | 0 or more | +0.165 ns | signoff-12 |
-| flat timing across both levels | 0 or more | func: setup +0.080 ns (slow), hold +0.108 ns (fast); shift: hold +0.265 ns (slow), +0.108 ns (fast) [+0.330, +0.130; +0.309, +0.130] | signoff-12 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.592 ns, hold 0.399 ns slow; 0.621 / 0.619 ns fast [0.626 / 0.403; 0.635 / 0.617] | signoff-12 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.850 ns slow, 0.363 ns fast [0.854, 0.369] | signoff-12 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.007 ns slow, 0.007 ns fast [0.006, 0.006] | signoff-12 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns (release 1.3: 0.2 ns at slow) | 0.201 ns slow (lane 1), 0.077 ns fast [0.149, 0.062]: 1 ps over release 1.3's 0.2 ns | signoff-12 (runs/lane_table.rst) |
-| core clock insertion, flat, through the gates | at most 5.1 ns | 3.589 ns slow, 1.586 ns fast [3.659, 1.593] | signoff-12 |
-| core clock skew, flat, through the gates | 0.7 ns | 0.441 ns slow, 0.216 ns fast [0.515, 0.238] | signoff-12 |
-| hit port to S1 counter | at most 5 cycles | 3 | signoff-12 (bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-12 (bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all 66 shifted through | signoff-12 |
-| static IR drop | 1.5% a level | 0.067% partition, 0.062% top [0.074%, 0.078%] | signoff-12 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-12 |
-| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 2 in the partition: missed; 0 at the top [0 and 0] | signoff-12 (check-crosstalk) |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 13.2 ps (within 1%) [10.4 ps] | signoff-12 |
-| coverage | 90% of lines and branches | 99.7% / 98.7% partition, 99.2% / 98.2% top [100% / 99.5%, 99.3% / 98.5%] | signoff-12 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30: missed, and 20 of 20 partition; 28 of 30 and 19 of 20 top [27 and 20; 30 and 19] | signoff-12 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 50.8% of its free area (band 54.6%) [52.3%, 56.6%] | signoff-14 |
+| block die area | at most 6,700,000 um2 | 6,425,238 um2 | signoff-14 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2; cell area 464,655 um2 [445,735] | signoff-14 |
+| channels between partitions | at most 40 um | 38.4 um | signoff-14 |
+| setup slack, partition | 0 or more | +0.237 ns [+0.133] | signoff-14 |
+| hold slack, partition | 0 or more | +0.124 ns (fast) [+0.085] | signoff-14 |
+| setup slack, top | 0 or more | +0.266 ns [+0.080] | signoff-14 |
+| hold slack, top | 0 or more | +0.164 ns [+0.165] | signoff-14 |
+| flat timing across both levels | 0 or more | func: setup +0.237 ns (slow), hold +0.123 ns (fast); shift: hold +0.333 ns (slow), +0.123 ns (fast) [+0.080, +0.108; +0.265, +0.108] | signoff-14 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.772 ns, hold 0.361 ns slow; 0.685 / 0.610 ns fast [0.592 / 0.399; 0.621 / 0.619] | signoff-14 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.860 ns slow, 0.365 ns fast [0.850, 0.363] | signoff-14 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.005 ns fast [0.007, 0.007] | signoff-14 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns (layout goal 0.2 ns at slow) | 0.033 ns slow, 0.011 ns fast [0.201, 0.077] | signoff-14 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 3.102 ns slow, 1.304 ns fast [3.589, 1.586] | signoff-14 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.444 ns slow, 0.189 ns fast [0.441, 0.216] | signoff-14 |
+| hit port to S1 counter | at most 5 cycles | 3 | signoff-14 (top bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-14 (top bench) |
+| scan chains | at most 500 flops | 471 (partition), 471 (top), all shifted through | signoff-14 |
+| static IR drop | 1.5% a level | 0.072% partition, 0.075% top [0.067%, 0.062%] | signoff-14 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-14 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top [2 and 0] | signoff-14 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.3 ps (within 1%) [13.2 ps] | signoff-14 |
+| coverage | 90% of lines and branches | 100% / 99.6% partition (own bench), 99.2% / 98.2% top | signoff-14 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 partition (own bench); 28 of 30 and 19 of 20 top [25 and 20; 28 and 19] | signoff-14 |
+| planted faults | every one caught | 21 of 21 at the top [20 of 21] | signoff-14 |
 
 ## Status
 
@@ -100,7 +102,7 @@ Closed:
   release 1.4's mends.
 - Release 1.4's mends, each with a bench case that fails on release 1.3's RTL
   and a planted fault for the sign-off command's faults check
-  (runs/signoff-12.rst; the shift fault is not caught, see Open): the framer takes every lane word, so the lane FIFO is
+  (runs/signoff-12.rst; the shift fault is caught from signoff-14 on): the framer takes every lane word, so the lane FIFO is
   read whenever it is not empty (`stopped_lane`); the hit FIFO frees the
   place of the record it sends (`overflow`); the assertions of both levels
   are off from the rise of `test_mode` to the core reset after the shift
@@ -144,7 +146,10 @@ Closed:
   wide spacing. On release 1.3 the layout tool's estimate, with held nets
   counted, found no net at either level that switching neighbours could flip
   (check-crosstalk, which fails on its bad input; runs/release-5.rst); on
-  release 1.4 it finds 2 in the partition (see Open).
+  release 1.4 it found 2 in the partition, whose reset trees the placed
+  repair had built as chains with long leaves. The partition's core and lane
+  reset trees are now built by location, with leaves of four pins within
+  200 um, and the estimate finds none at either level (signoff-14).
 - Outline at 2.42:1 within both die-area goals, derived from the routed
   growth of the gated top (53.7% of its free area), and the test clock budgeted
   between the levels, so that flat timing passes in both modes. The window of
@@ -155,26 +160,30 @@ Closed:
   committed under views/ and checked against flat routed timing.
 - The routed top is proved equal to its RTL (`make top-eq`, with the
   partition compared at its pins), and the proof fails on a planted OR
-  (runs/release-3.rst); release 1.4's routed top is equivalent
-  (runs/signoff-12.rst).
+  (runs/release-3.rst); the routed top of signoff-14 is equivalent
+  (runs/signoff-14.rst).
 
 Open:
 
-- The layout flow on main has moved on from release 1.4 and has not been
-  signed off: both levels' reset trees are built by location with a reach
-  (200 um in the partition, 400 um at the top), and the top's lane input
-  buffers are one held cell under each pin. A scratch layout of the partition
-  with it gave no net in the crosstalk estimate and +0.185 ns of slow setup in
-  the flow's own report. A scratch layout of the top on it routed with no
-  violation but read -0.214 ns of slow setup in the flow's own report, on the
-  S2 finder's partition 3 assembly (release 1.4's layout read -0.016 ns there
-  and +0.080 ns at sign-off), so the top needs work before a sign-off run.
-  Release 1.4's figures below stay those of signoff-12 and signoff-13.
-- The partition's mutants pass on its own testbench in the check run of the
-  bench's commits, not yet in a sign-off run. The shift case of the top's
-  bench drives random lane inputs through the shift, and still does not
-  catch the planted shift fault, because every partition leaves the live
-  state within five scan edges.
+- Power (signoff/pending): neither level meets the 2% target over release
+  1.2. The partition reads 42.06 mW on its own bench's workload and 41.57 mW
+  on the top's workload for the same layout (2.04% above 40.74 mW), and the
+  block 205.67 mW (2.2% above 201.31 mW), since sign-off counts each
+  partition copy at its own bench's figure. The partition's reset trees of
+  four-pin leaves, which cleared the crosstalk estimate, raised its cell area
+  by 4.2% (runs/signoff-14.rst).
+- The layout after release 1.4 is signed off (signoff-14) but has had no
+  release run on a clean checkout, and `make check-routed-faults` was not
+  run on it.
+- The partition's four surviving mutants cannot show at its ports: a data
+  register without its reset that is read only after being written, a
+  test-mode input of the lane clock's reset synchronizer, the framer's
+  late-record guard that no input reaches, and the lane reset's redundant
+  term in the framer's take (runs/lane-bench-1.rst).
+- The top's shift case catches the planted shift fault only where a
+  partition still sends slow sums in the first scan edges: the three shifts
+  of `core_reset` caught it for 18 of seeds 1 to 24 (seed 1, the one the
+  faults check runs, among them), so another seed can miss it.
 - The kit's extra DRC rules and its density rules are not part of the
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
   the GDS carries no metal fill. The extra rules were run apart, in parallel
@@ -183,26 +192,10 @@ Open:
   runs/release-5.rst). The density rules fail on every metal layer and on
   Activ (last run on release 1.1, runs/drc-extra-2.rst; not run on 1.2 or
   1.3). The integration notes say what the SoC's fill must cover.
-- Release 1.4 is not signed off (runs/signoff-12.rst). The partition's
-  mutants: 25 of 30 caught against 26 asked. The five survivors (listed in
-  signoff/pending) cannot show at the top's pins, where the bench sees the
-  partition: a data register without its reset that is read only after being
-  written, a test-mode input, the framer's late-record guard that no input
-  reaches, a hit peak bit that no top record carries, and the lane reset's
-  redundant term in the framer's take.
-- Release 1.4, planted faults: the top's faults check catches 20 of 21. The
-  shift case of `core_reset` fails on release 1.3's RTL, but on release 1.4's
-  RTL with the assertions left on in the shift mode no assertion fires on it,
-  so the planted fault `checks_on_in_shift` is not caught (runs/signoff-13.rst).
-- Release 1.4, crosstalk: the layout tool's estimate finds 2 nets in the
-  partition that switching neighbours could flip (none at the top). The
-  estimate names no net, and the layout was not redone for it; the
-  partition's reset trees changed when the stream logic moved to the core
-  reset.
-- Release 1.4, lane capture: the pin-to-flop spread of lane 1 is 0.201 ns at
-  the slow corner, inside the 0.3 ns limit but 1 ps over the 0.2 ns that
-  release 1.3 reached. Setup slack fell to +0.133 ns in the partition and
-  +0.080 ns at the top (release 1.3: +0.330 and +0.356).
+- Release 1.4 (127f9cf) is not signed off: partition mutants 25 of 30, the
+  planted shift fault not caught, 2 partition nets in the crosstalk estimate
+  and 0.201 ns of lane 1 spread (runs/signoff-12.rst, runs/signoff-13.rst).
+  The layout after it mends all four (signoff-14).
 - The two own checks added in release 1.4 (`check-kept-memory` and the
   `lane_reset` item of flat timing) were seen to fail on real layouts
   (release 1.3's routed top, and the first layout of the new RTL), and have no
@@ -215,7 +208,7 @@ Open:
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
-- The top is 2.6 times its cell estimate (39,645 logic cells, signoff-12). The
+- The top is 2.7 times its cell estimate (39,837 logic cells, signoff-14). The
   S2 finder alone has about 22,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick. Their clock gates take covering enables,
   so their multiplexers stay.
@@ -236,7 +229,7 @@ Open:
 - Timing at the typical corner is judged by the sign-off command only. The
   own checks (flat timing, lane table, core clock, clock window) run at the
   slow and fast corners.
-- Surviving mutants at the top (signoff-12): 22, the capture flops without
+- Surviving mutants at the top (signoff-14): 22, the capture flops without
   their reset, and 24, the test-mode input of a lane's reset synchronizer,
   neither visible at the top's pins; 99, a threshold gate's enable stuck
   open, which changes only power.
