@@ -25,7 +25,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
-# The top's SRAMs, for the top's bench that tests this partition where it stands
+# The top's SRAMs, which the partition's own bench does not instantiate
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
