@@ -14,7 +14,10 @@ runs/signoff.csv, both committed with this record:
 * ``signoff run signoff/trg_top.toml -j 8 --out build/signoff/trg_top
   --record``, 18:57 to 19:38;
 * ``make check-routed`` (own checks, views check, equivalence of the routed
-  top), from 19:38.
+  top), 19:38 to 19:41;
+* ``make check-routed-faults`` on the same build, 20:05 to 20:07: every own
+  check failed on its bad input, the views check failed on its fault and the
+  equivalence proof found the planted OR (runs/reports/signoff-14_faults.txt).
 
 A first partition run of the same layout with ``--record`` (18:33 to 18:44,
 at 1727f07 with the committed views of release 1.4) wrote the
@@ -34,6 +37,7 @@ Result
    own checks: all passed
    check views: all passed
    top-eq: EQUIVALENT (exit 0)
+   own checks on their faults: every one failed, the views check failed, top-eq-fault found the planted OR
 
 Causes and fixes
 ----------------
