@@ -516,7 +516,7 @@ with leaves of 4 pins, and every net of the reset cone (back from the reset
 pins through buffers, inverters and multiplexers to the registers and ports
 that start it, the test mode included) also has a driver of eight times the
 unit strength and keeps its pins within a reach of it: 400 um at the top and
-100 um in the partition. Further pins are fed through repeaters, in the tree
+200 um in the partition. Further pins are fed through repeaters, in the tree
 as it is built and on the other cone nets before global routing. Left to the
 repair, a partition's reset tree becomes a chain of buffers whose leaf nets
 spread over 250 um and more.

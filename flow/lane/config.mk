@@ -59,11 +59,7 @@ export LANE_SCAN_MAX_LENGTH = 500
 export PRE_RESIZE_TCL = $(LANE_DIR)/trees.tcl
 export LANE_SCAN_ENABLE_FANOUT = 8
 
-# The core reset and the lane clock's reset get trees by location with strong leaves of eight pins, the
-# library's fanout limit, and no wire of them runs further than 100 um from its driver to a pin. On the
-# routed partition of release 1.4, whose reset trees the repair had built as chains with leaf nets of up
-# to 265 um, a scratch session gave the crosstalk estimate 1 net at a reach of 150 um and none at 100 um
-# or 60 um.
+# Reset trees by location: leaves of four pins within 200 um of their driver.
 export TREE_PORTS =
 export RESET_TREE_DRIVERS = u_capture.u_reset_sync.u_bypass
 export RESET_TREE_PINS = 32
