@@ -221,7 +221,8 @@ def main():
     columns, rows = (int(count) for count in arguments.grid.lower().split("x"))
     if arguments.margin < MARGIN:
         raise SystemExit(f"FAIL margin {arguments.margin:g} um is below the {MARGIN:g} um that the deck looks across")
-    work = arguments.work or Path("/var/cache/marudi/drc_tiles") / f"{arguments.gds.stem}_{columns}x{rows}"
+    # The deck writes its report relative to the window's GDS, so the folder is made absolute.
+    work = (arguments.work or Path("build/drc_extra") / f"{arguments.gds.stem}_{columns}x{rows}").resolve()
 
     start = time.time()
     windows = cut_windows(str(arguments.gds), arguments.topcell, columns, rows, arguments.margin, work)
