@@ -298,3 +298,23 @@ specification's uncertainty, in ns.
      - 0
      - 974,955 (top)
      - signoff-14.rst
+   * - release-6
+     - both
+     - release 1.5: make signoff SIGNOFF_ARGS=--release on a clean clone of dbe1a83 (the layout of signoff-14): SIGNOFF PASS at both levels with lock, rebuilt and record passed, top faults 21 of 21, partition mutants 26 of 30; own checks passed, views check passed, routed top equivalent; every own check failed on its bad input; every figure equal to signoff-14's, GDS the same as a first clone's record by record; partition extra DRC 0 markers; partition 42.06 mW, block 205.67 mW, over the 2% power target
+     - +0.237 (partition), +0.266 (top)
+     - 0
+     - +0.124
+     - detailed route clean
+     - 0
+     - 974,955 (top)
+     - release-6.rst
+   * - power-2
+     - trg_lane
+     - the partition's power check on its own bench for release 1.4's layout (laid out again from 127f9cf): 41.49 mW against 42.06 mW for release 1.5's; 0.42 mW of the difference in the core clock tree, whose builder chose stronger buffers
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - power-2.rst

@@ -11,9 +11,9 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The latest signed-off release is 1.3 (00450f3, runs/release-5.rst), which
-adds the lane-stop rules: a lane that stops for any length leaves the live
-state and rejoins at its marks without a lane reset.
+The latest signed-off release is 1.5 (dbe1a83, runs/release-6.rst): release
+1.4's RTL on the layout after it, signed off at both levels from a clean
+checkout. Its power misses the 2% target over release 1.2 (see Open).
 
 Release 1.4 mends six faults of release 1.3, with a new layout of both levels:
 the framer held the lane FIFO's reader after a frame error, so the FIFO could
@@ -24,14 +24,13 @@ logic on the core reset between clock edges; and two comments on the core
 reset were not true. Release 1.4 itself (127f9cf) is not signed off
 (runs/signoff-13.rst).
 
-The flow after it signs off at both levels (runs/signoff-14.rst, commit
-021bbf1, not yet a release run): the partition's reset trees are built by
+Release 1.5 signs off at both levels (runs/release-6.rst, on the layout first
+signed off in runs/signoff-14.rst): the partition's reset trees are built by
 location, so no net is left that switching neighbours could flip; the top's
 lane input buffers are held under their pins, so the worst pin-to-flop spread
 is 0.033 ns; the top is placed timing-driven; the partition has a testbench
 of its own at its ports (26 of 30 mutants caught); and the top's bench
-catches every planted fault. Its power does not meet the 2% target over
-release 1.2 (see Open).
+catches every planted fault.
 
 ## Releases
 
@@ -42,12 +41,14 @@ release 1.2 (see Open).
 | 1.2 | ea1c3a2 | runs/release-3.rst | clock gating of the register banks at both levels, outline derived again for the gated cells, strong drivers on reset nets and block inputs, repeaters on the top's reset cone |
 | 1.3 | 00450f3 | runs/release-5.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins, no scan chain starting on a lane FIFO window receiver, strong drivers on every net of the reset trees; its first release run, on 572ddb0 (runs/release-4.rst), missed own checks |
 | 1.4 | 127f9cf, not signed off | runs/signoff-13.rst | the framer takes every lane word, the hit FIFO frees the place of the record it sends, assertions off in the shift mode until the core reset, no reset on the x-y map's write registers, the lane reset as a synchronous flush in the core domain; open: partition mutants (25 of 30), the planted shift fault not caught, 2 partition nets in the crosstalk estimate |
+| 1.5 | dbe1a83 | runs/release-6.rst | release 1.4's RTL on a new layout: the partition's reset trees built by location (no net in the crosstalk estimate), one held input buffer under each lane pin at the top (spread 0.033 ns), timing-driven top placement; the partition's own bench (26 of 30 mutants) and three mid-traffic scan shifts in the top bench (21 of 21 planted faults); open: power 3.2% (partition) and 2.2% (block) above release 1.2 |
 
 ## Targets and results
 
-Figures of the layout after release 1.4 from its sign-off run signoff-14
-(runs/signoff-14.rst, commit 021bbf1), with release 1.4 (signoff-12) in
-brackets where a figure moved. Timing is from the sign-off command at the
+Figures of release 1.5 from its release run release-6 (runs/release-6.rst,
+commit dbe1a83), whose figures all equal those of signoff-14, the first
+sign-off of its layout, with release 1.4 (signoff-12) in brackets where a
+figure moved. Timing is from the sign-off command at the
 slow (1.08 V, 125 C) and fast corners with extracted parasitics, 5% derates
 and the specification's uncertainty, in both modes, unless the row says
 otherwise. Power is the sign-off command's power check at the typical corner
@@ -56,37 +57,37 @@ signoff-14 on, the top's bench before.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, partition | at most 2% above release 1.2 (40.74 mW) | 42.06 mW on its own bench's workload, 3.2% above; 41.57 mW on the top's workload, 2.04% above: missed [41.01 mW, 0.7% above] | signoff-14; top's workload: partition run build/check/lane_pre of the same layout |
-| power, block | at most 2% above release 1.2 (201.31 mW) | 205.67 mW, 2.2% above: missed (top's own cells 37.43 mW, four partitions at 42.06 mW) [201.83 mW] | signoff-14 |
+| power, partition | at most 2% above release 1.2 (40.74 mW) | 42.06 mW on its own bench's workload, 3.2% above: missed; on that workload release 1.4's layout reads 41.49 mW (1.8% above); on the top's workload this layout reads 41.57 mW (2.04% above) [41.01 mW on the top's workload] | release-6; power-2 (runs/power-2.rst); top's workload: partition run build/check/lane_pre (runs/signoff-14.rst) |
+| power, block | at most 2% above release 1.2 (201.31 mW) | 205.67 mW, 2.2% above: missed (top's own cells 37.43 mW, four partitions at 42.06 mW) [201.83 mW] | release-6 |
 | clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,820 of 4,359 flops behind 117 gates (partition), 4,766 of 7,545 behind 126 (top); RTL unchanged since, not counted again on this layout | signoff-12 |
-| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops | signoff-14 |
-| top cells | 15,000 (estimate) | 39,837 logic cells (sign-off's count, buffers and ties aside), 7,545 flops [39,645], 2.7 times the estimate | signoff-14 |
+| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops | release-6 |
+| top cells | 15,000 (estimate) | 39,837 logic cells (sign-off's count, buffers and ties aside), 7,545 flops [39,645], 2.7 times the estimate | release-6 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 50.8% of its free area (band 54.6%) [52.3%, 56.6%] | signoff-14 |
-| block die area | at most 6,700,000 um2 | 6,425,238 um2 | signoff-14 |
-| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2; cell area 464,655 um2 [445,735] | signoff-14 |
-| channels between partitions | at most 40 um | 38.4 um | signoff-14 |
-| setup slack, partition | 0 or more | +0.237 ns [+0.133] | signoff-14 |
-| hold slack, partition | 0 or more | +0.124 ns (fast) [+0.085] | signoff-14 |
-| setup slack, top | 0 or more | +0.266 ns [+0.080] | signoff-14 |
-| hold slack, top | 0 or more | +0.164 ns [+0.165] | signoff-14 |
-| flat timing across both levels | 0 or more | func: setup +0.237 ns (slow), hold +0.123 ns (fast); shift: hold +0.333 ns (slow), +0.123 ns (fast) [+0.080, +0.108; +0.265, +0.108] | signoff-14 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.772 ns, hold 0.361 ns slow; 0.685 / 0.610 ns fast [0.592 / 0.399; 0.621 / 0.619] | signoff-14 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.860 ns slow, 0.365 ns fast [0.850, 0.363] | signoff-14 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.005 ns fast [0.007, 0.007] | signoff-14 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns (layout goal 0.2 ns at slow) | 0.033 ns slow, 0.011 ns fast [0.201, 0.077] | signoff-14 (runs/lane_table.rst) |
-| core clock insertion, flat, through the gates | at most 5.1 ns | 3.102 ns slow, 1.304 ns fast [3.589, 1.586] | signoff-14 |
-| core clock skew, flat, through the gates | 0.7 ns | 0.444 ns slow, 0.189 ns fast [0.441, 0.216] | signoff-14 |
-| hit port to S1 counter | at most 5 cycles | 3 | signoff-14 (top bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | signoff-14 (top bench) |
-| scan chains | at most 500 flops | 471 (partition), 471 (top), all shifted through | signoff-14 |
-| static IR drop | 1.5% a level | 0.072% partition, 0.075% top [0.067%, 0.062%] | signoff-14 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | signoff-14 |
-| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top [2 and 0] | signoff-14 (check-crosstalk) |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.3 ps (within 1%) [13.2 ps] | signoff-14 |
-| coverage | 90% of lines and branches | 100% / 99.6% partition (own bench), 99.2% / 98.2% top | signoff-14 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 partition (own bench); 28 of 30 and 19 of 20 top [25 and 20; 28 and 19] | signoff-14 |
-| planted faults | every one caught | 21 of 21 at the top [20 of 21] | signoff-14 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 50.8% of its free area (band 54.6%) [52.3%, 56.6%] | release-6 |
+| block die area | at most 6,700,000 um2 | 6,425,238 um2 | release-6 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2; cell area 464,655 um2 [445,735] | release-6 |
+| channels between partitions | at most 40 um | 38.4 um | release-6 |
+| setup slack, partition | 0 or more | +0.237 ns [+0.133] | release-6 |
+| hold slack, partition | 0 or more | +0.124 ns (fast) [+0.085] | release-6 |
+| setup slack, top | 0 or more | +0.266 ns [+0.080] | release-6 |
+| hold slack, top | 0 or more | +0.164 ns [+0.165] | release-6 |
+| flat timing across both levels | 0 or more | func: setup +0.237 ns (slow), hold +0.123 ns (fast); shift: hold +0.333 ns (slow), +0.123 ns (fast) [+0.080, +0.108; +0.265, +0.108] | release-6 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.772 ns, hold 0.361 ns slow; 0.685 / 0.610 ns fast [0.592 / 0.399; 0.621 / 0.619] | release-6 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.860 ns slow, 0.365 ns fast [0.850, 0.363] | release-6 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.005 ns fast [0.007, 0.007] | release-6 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns (layout goal 0.2 ns at slow) | 0.033 ns slow, 0.011 ns fast [0.201, 0.077] | release-6 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 3.102 ns slow, 1.304 ns fast [3.589, 1.586] | release-6 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.444 ns slow, 0.189 ns fast [0.441, 0.216] | release-6 |
+| hit port to S1 counter | at most 5 cycles | 3 | release-6 (top bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-6 (top bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all shifted through | release-6 |
+| static IR drop | 1.5% a level | 0.072% partition, 0.075% top [0.067%, 0.062%] | release-6 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-6 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top [2 and 0] | release-6 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.3 ps (within 1%) [13.2 ps] | release-6 |
+| coverage | 90% of lines and branches | 100% / 99.6% partition (own bench), 99.2% / 98.2% top | release-6 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 partition (own bench); 28 of 30 and 19 of 20 top [25 and 20; 28 and 19] | release-6 |
+| planted faults | every one caught | 21 of 21 at the top [20 of 21] | release-6 |
 
 ## Status
 
@@ -160,21 +161,21 @@ Closed:
   committed under views/ and checked against flat routed timing.
 - The routed top is proved equal to its RTL (`make top-eq`, with the
   partition compared at its pins), and the proof fails on a planted OR
-  (runs/release-3.rst); the routed top of signoff-14 is equivalent
-  (runs/signoff-14.rst).
+  (runs/release-3.rst); the routed top of release 1.5 is equivalent
+  (runs/release-6.rst).
 
 Open:
 
-- Power (signoff/pending): neither level meets the 2% target over release
-  1.2. The partition reads 42.06 mW on its own bench's workload and 41.57 mW
-  on the top's workload for the same layout (2.04% above 40.74 mW), and the
-  block 205.67 mW (2.2% above 201.31 mW), since sign-off counts each
-  partition copy at its own bench's figure. The partition's reset trees of
-  four-pin leaves, which cleared the crosstalk estimate, raised its cell area
-  by 4.2% (runs/signoff-14.rst).
-- The layout after release 1.4 is signed off (signoff-14) but has had no
-  release run on a clean checkout. Every own check failed on its bad input on
-  this build (`make check-routed-faults`, runs/reports/signoff-14_faults.txt).
+- Power (signoff/pending): neither level of release 1.5 meets the 2% target
+  over release 1.2. The partition reads 42.06 mW on its own bench's workload
+  (3.2% above 40.74 mW) and 41.57 mW on the top's workload (2.04% above), and
+  the block 205.67 mW (2.2% above 201.31 mW), since sign-off counts each
+  partition copy at its own bench's figure. On the own bench's workload
+  release 1.4's layout reads 41.49 mW: 0.42 of the 0.57 mW between them is
+  in the partition's core clock tree, whose builder chose stronger buffers on
+  the layout with the reset trees by location (runs/power-2.rst). The reset
+  trees of four-pin leaves, which cleared the crosstalk estimate, also raised
+  the partition's cell area by 4.2% (runs/signoff-14.rst).
 - The partition's four surviving mutants cannot show at its ports: a data
   register without its reset that is read only after being written, a
   test-mode input of the lane clock's reset synchronizer, the framer's
@@ -188,18 +189,18 @@ Open:
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
   the GDS carries no metal fill. The extra rules were run apart, in parallel
   windows (scripts/drc_extra.py), on the release GDS of both levels of 1.2
-  and 1.3 and on the 1.1 top, and found no marker (runs/drc-extra-3.rst,
-  runs/release-5.rst). The density rules fail on every metal layer and on
-  Activ (last run on release 1.1, runs/drc-extra-2.rst; not run on 1.2 or
-  1.3). The integration notes say what the SoC's fill must cover.
+  and 1.3, on the 1.1 top and on the 1.5 partition, and found no marker
+  (runs/drc-extra-3.rst, runs/release-5.rst, runs/release-6.rst). The density
+  rules fail on every metal layer and on Activ (last run on release 1.1,
+  runs/drc-extra-2.rst; not run since). The integration notes say what the SoC's fill must cover.
 - Release 1.4 (127f9cf) is not signed off: partition mutants 25 of 30, the
   planted shift fault not caught, 2 partition nets in the crosstalk estimate
   and 0.201 ns of lane 1 spread (runs/signoff-12.rst, runs/signoff-13.rst).
-  The layout after it mends all four (signoff-14).
+  Release 1.5 mends all four (runs/signoff-14.rst, runs/release-6.rst).
 - The two own checks added in release 1.4 (`check-kept-memory` and the
   `lane_reset` item of flat timing) were seen to fail on real layouts
   (release 1.3's routed top, and the first layout of the new RTL), and have no
-  planted fault in `make check-routed-faults` (last run on signoff-14's
+  planted fault in `make check-routed-faults` (last run on release-6's
   build).
 - The four-state reset check failed on release 1.3's first commit (572ddb0)
   while its release record (release-4) gave it as passed: the excerpts held
@@ -208,7 +209,7 @@ Open:
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
-- The top is 2.7 times its cell estimate (39,837 logic cells, signoff-14). The
+- The top is 2.7 times its cell estimate (39,837 logic cells, release-6). The
   S2 finder alone has about 22,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick. Their clock gates take covering enables,
   so their multiplexers stay.
@@ -229,7 +230,7 @@ Open:
 - Timing at the typical corner is judged by the sign-off command only. The
   own checks (flat timing, lane table, core clock, clock window) run at the
   slow and fast corners.
-- Surviving mutants at the top (signoff-14): 22, the capture flops without
+- Surviving mutants at the top (release-6): 22, the capture flops without
   their reset, and 24, the test-mode input of a lane's reset synchronizer,
   neither visible at the top's pins; 99, a threshold gate's enable stuck
   open, which changes only power.
