@@ -12,32 +12,31 @@ and in the registers is in the Marudi-TRG interface specification, and the
 structure and the derivation of the sizes are in the Marudi-TRG design plan
 (Floorplan).
 
-The figures below come from release-3, the release run of version 1.2
-(commit ea1c3a2) with its clock gating and new outline, unless a row names
-another run. Figures of release-2, the release run of version 1.1 (commit
-c1badbc), are named as such.
+The figures below come from release-6, the release run of version 1.5
+(commit dbe1a83), unless a row names another run. Figures of release-3, the
+release run of version 1.2 (commit ea1c3a2), are named as such.
 
 Outline and pins
 ----------------
 
 =========================== =================================== ===============================
-item                        release-3 (version 1.2)             release-2 (version 1.1)
+item                        release-6 (version 1.5)             release-3 (version 1.2)
 =========================== =================================== ===============================
-block outline               3,940.80 x 1,626.66 um (2.42:1)     4,075.20 x 1,641.78 um (2.48:1)
-block die area              6,410,342 um2                       6,690,582 um2
-partition outline           926.4 x 1,077.3 um                  960 x 1,137.78 um
-partition die area          998,010 um2                         1,092,269 um2
-partition pitch             964.8 um, channels of 38.4 um       998.4 um, channels of 38.4 um
-TopMetal1 strap pitch       96.48 um                            99.84 um
-logic cells, partition      14,300                              19,083
-logic cells, top            39,653                              42,127
+block outline               3,940.80 x 1,630.44 um (2.42:1)     3,940.80 x 1,626.66 um (2.42:1)
+block die area              6,425,238 um2                       6,410,342 um2
+partition outline           926.4 x 1,077.3 um                  926.4 x 1,077.3 um
+partition die area          998,010 um2                         998,010 um2
+partition pitch             964.8 um, channels of 38.4 um       964.8 um, channels of 38.4 um
+TopMetal1 strap pitch       96.48 um                            96.48 um
+logic cells, partition      14,952                              14,300
+logic cells, top            39,837                              39,653
 =========================== =================================== ===============================
 
 Logic cells are the sign-off command's count of the synthesized netlist,
 buffers and ties aside, without the cells inside the partitions.
 
 The partitions stand about 20 um above the south edge and about 20 um from the
-west edge. The top's band, 529.36 um tall, spans the die above them, and a
+west edge. The top's band, 532.98 um tall, spans the die above them, and a
 channel of about 100 um east of partition 3 holds the registers of the command
 and record streams. The block's LEF gives the outline and the pin shapes to the
 grid, so no coordinates are repeated here.
@@ -66,8 +65,8 @@ TopMetal2        not used
 ================ ============================================================
 
 The LEF blocks Metal1 to TopMetal1 over the whole outline, so SoC wiring can
-cross the block only on TopMetal2. The top floorplan check of release-2 found
-nothing of the block on TopMetal2.
+cross the block only on TopMetal2. The top floorplan check of release-6 found
+no shape of the block on TopMetal2.
 
 Supply
 ------
@@ -103,10 +102,10 @@ a static analysis at 1.20 V with the power of the workload (see Power) and ideal
 supplies on all TopMetal1 pin shapes of the level.
 
 =========== ====== ============================== ==============================
-level       limit  release-3 (version 1.2)        release-2 (version 1.1)
+level       limit  release-6 (version 1.5)        release-3 (version 1.2)
 =========== ====== ============================== ==============================
-trg_lane    1.5%   0.064% (0.77 mV)               0.112% (1.34 mV)
-trg_top     1.5%   0.108% (1.30 mV)               0.082% (0.99 mV)
+trg_lane    1.5%   0.072% (0.86 mV)               0.064% (0.77 mV)
+trg_top     1.5%   0.075% (0.90 mV)               0.108% (1.30 mV)
 =========== ====== ============================== ==============================
 
 Power
@@ -114,18 +113,22 @@ Power
 
 Power is taken from the power check of the sign-off run. It is computed at the
 typical corner (1.20 V, 25 C) in the functional mode, with the switching
-activity of the testbench's workload run, in which all four merge inputs are
-kept busy. The activity comes from a simulation without cell delays, so glitch
-power is left out. The block's figure counts each partition with the figure of
-the partition's run.
+activity of a testbench's workload run: the top's, in which all four merge
+inputs are kept busy, and for the partition the workload run of its own
+testbench at its ports (from version 1.5 on; the top's before). The activity
+comes from a simulation without cell delays, so glitch power is left out. The
+block's figure counts each partition with the figure of the partition's run.
 
-================================ ============== ========================
-figure                           release-3      release-2 (version 1.1)
-================================ ============== ========================
-block, with its four partitions  201.3 mW       300.3 mW
-one partition                    40.7 mW        58.9 mW
-the top's own cells              38.4 mW        64.9 mW
-================================ ============== ========================
+================================ ============== ==============
+figure                           release-6      release-3
+================================ ============== ==============
+block, with its four partitions  205.7 mW       201.3 mW
+one partition                    42.1 mW        40.7 mW
+the top's own cells              37.4 mW        38.4 mW
+================================ ============== ==============
+
+On the top's workload the partition of version 1.5 draws 41.6 mW
+(runs/signoff-14.rst).
 
 Version 1.2 gates the clocks of the register banks. A gated bank's clock runs
 only in the cycles in which the bank loads, so the power follows the load
@@ -206,12 +209,12 @@ SoC drives ``scan_clk`` on its single pin and needs to do nothing else about
 it.
 
 ======== ============= ============================ ============================
-lane     buffers       lead at slow, release-2      lead at fast, release-2
+lane     buffers       lead at slow                 lead at fast
 ======== ============= ============================ ============================
-0        38            -1.717 to -1.017 ns          -0.688 to -0.396 ns
-1        40            -1.993 to -1.266 ns          -0.766 to -0.466 ns
-2        34            -1.392 to -0.723 ns          -0.576 to -0.295 ns
-3        32            -1.384 to -0.714 ns          -0.582 to -0.301 ns
+0        24            -1.506 to -1.073 ns          -0.636 to -0.459 ns
+1        26            -1.647 to -1.199 ns          -0.694 to -0.512 ns
+2        20            -1.200 to -0.791 ns          -0.502 to -0.334 ns
+3        18            -0.963 to -0.574 ns          -0.416 to -0.254 ns
 ======== ============= ============================ ============================
 
 The leads are those of the top's clock window check on the routed layout, at
@@ -341,8 +344,8 @@ The stream and scan budgets count from the mean arrival of their clock at the
 block's registers, not from the clock pin. The Liberty models carry the block's
 clock insertion in their arcs, so SoC timing against the models needs no
 correction. The latest core clock arrival, flat across both levels, is
-3.591 ns at the slow corner and 1.581 ns at the fast corner in release-3
-(3.575 ns and 1.587 ns in release-2). The clock gates stand inside the
+3.102 ns at the slow corner and 1.304 ns at the fast corner in release-6
+(3.591 ns and 1.581 ns in release-3). The clock gates stand inside the
 block's trees, so the SoC sees no gated clock at a pin, and the scan enable
 opens every gate in the shift mode.
 
@@ -358,7 +361,7 @@ Lane capture timing
 The lane table is written by scripts/lane_table.tcl, the lane table check of
 ``make signoff``, from flat timing of both levels on the routed netlists with
 the parasitics of the sign-off runs. Each ``make signoff`` rewrites it, and it
-is included here as written. The table below is from release-2.
+is included here as written. The table below is from release-6.
 
 .. include:: ../runs/lane_table.rst
 
@@ -388,7 +391,7 @@ The rule assumes that the tree reads the partition in each cycle. When other
 partitions send in the same cycles, the tree shares its one record a cycle among
 them and more can be lost. The depth sets only the burst capacity. The
 sustained rate is set by the merge tree, which passed 1.0000 hit a cycle from
-one input alone and from all four in the bench runs of release-2.
+one input alone and from all four in the bench runs of release-6.
 
 Lost records are counted in the partition's ``HIT_DROPS`` register (address
 0x15 of targets 0 to 3, 16 bits, stops at its largest value, cleared by a
@@ -420,7 +423,7 @@ The chains are stitched during layout, so in the RTL ``scan_out`` is tied low
 and ``scan_in`` and ``scan_en`` drive nothing.
 
 =================================== =============================
-figure                              release-2
+figure                              release-6
 =================================== =============================
 longest chain, partition            471 flops
 longest chain, top                  472 flops
@@ -506,9 +509,9 @@ Besides these totals the kit's windowed fill rules fail (``AFil.g``,
 well in the block). Fill on Activ and GatPoly
 must keep out of every cell's outline, and metal fill must keep its spacing
 from the block's wires and straps. Fill adds capacitance that the block's
-timing did not see. The slowest figures of the release leave 0.383 ns of setup
-and 0.091 ns of hold slack in flat timing across both levels, so we expect
-ordinary floating fill to keep timing met, but this was not analysed.
+timing did not see. The slowest figures of release-6 leave 0.237 ns of setup
+and 0.123 ns of hold slack in flat timing across both levels, which ordinary
+floating fill is expected to keep, but this was not analysed.
 
 Not checked
 -----------
@@ -516,15 +519,16 @@ Not checked
 * The kit's extra DRC rules are outside the sign-off runs (a release of a
   design over 10,000 cells leaves them out). Run on their own, in parallel
   windows, they found nothing on either level of release 1.2 nor on the top
-  of release 1.1 (runs/drc-extra-3.rst), and run whole they found nothing on
+  of release 1.1 (runs/drc-extra-3.rst), nor on the partition of release
+  1.5 (runs/release-6.rst), and run whole they found nothing on
   the partition of 1.1 nor on either level of 1.0 (runs/drc-extra-2.rst,
   runs/drc-extra-1.rst). The kit's grid table finds 1,536 off-grid Metal1 pin
   shapes inside its single-port SRAMs at the top. The block carries no fill,
-  and its density is as given above (release 1.1; not run on 1.2).
+  and its density is as given above (release 1.1; not run since).
 * Flat timing across both levels is the project's own check, run on the
-  routed netlists with sign-off's parasitics. In release-3 it passed in both
-  modes at both corners (func setup +0.239 ns at slow and hold +0.091 ns at
-  fast, shift hold +0.297 ns at slow and +0.091 ns at fast), including the
+  routed netlists with sign-off's parasitics. In release-6 it passed in both
+  modes at both corners (func setup +0.237 ns at slow and hold +0.123 ns at
+  fast, shift hold +0.333 ns at slow and +0.123 ns at fast), including the
   lane FIFO crossings in the shift mode, which failed in signoff-3 before the
   test clock buffers.
 * Timing is signed off at the slow corner (setup and hold) and the fast corner
