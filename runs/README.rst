@@ -300,7 +300,7 @@ specification's uncertainty, in ns.
      - signoff-14.rst
    * - release-6
      - both
-     - release 1.5: make signoff SIGNOFF_ARGS=--release on a clean clone of dbe1a83 (the layout of signoff-14): SIGNOFF PASS at both levels with lock, rebuilt and record passed, top faults 21 of 21, partition mutants 26 of 30; own checks passed, views check passed, routed top equivalent; every own check failed on its bad input; every figure equal to signoff-14's, GDS the same as a first clone's record by record; partition extra DRC 0 markers; partition 42.06 mW, block 205.67 mW, over the 2% power target
+     - release 1.5: make signoff SIGNOFF_ARGS=--release on a clean clone of dbe1a83 (the layout of signoff-14): SIGNOFF PASS at both levels with lock, rebuilt and record passed, top faults 21 of 21, partition mutants 26 of 30; own checks passed, views check passed, routed top equivalent; every own check failed on its bad input; every figure equal to signoff-14's, GDS the same as a first clone's record by record; extra DRC 0 markers at both levels; partition 42.06 mW, block 205.67 mW, over the 2% power target
      - +0.237 (partition), +0.266 (top)
      - 0
      - +0.124

@@ -106,9 +106,13 @@ first clone, which equals release-6's record by record:
 level     GDS                      windows jobs  wall      result
 ========= ======================== ======= ===== ========= ============================
 trg_lane  release-6 (first clone)  12      3     28 min    0 markers, all windows done
+trg_top   release-6 (first clone)  48      4     112 min   0 markers, all windows done
 ========= ======================== ======= ===== ========= ============================
 
-Excerpt: runs/reports/drc-extra_1.5_trg_lane.txt. A first start of these
+Excerpts: runs/reports/drc-extra_1.5_trg_lane.txt and
+runs/reports/drc-extra_1.5_trg_top.txt. The top's windows ran from 22:27 to
+00:20, beside the release run; its longest window took 13 minutes. The kit's
+extra rules find nothing on either level of release 1.5. A first start of these
 windows with a relative work folder ended with every window failed for want
 of its report, since the deck writes the report relative to the window's GDS;
 the script now makes the folder absolute (ed95cb5). The density rules were

@@ -189,7 +189,7 @@ Open:
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
   the GDS carries no metal fill. The extra rules were run apart, in parallel
   windows (scripts/drc_extra.py), on the release GDS of both levels of 1.2
-  and 1.3, on the 1.1 top and on the 1.5 partition, and found no marker
+  and 1.3, on the 1.1 top and on both levels of 1.5, and found no marker
   (runs/drc-extra-3.rst, runs/release-5.rst, runs/release-6.rst). The density
   rules fail on every metal layer and on Activ (last run on release 1.1,
   runs/drc-extra-2.rst; not run since). The integration notes say what the SoC's fill must cover.
