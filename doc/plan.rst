@@ -257,6 +257,15 @@ partition is registered on both sides, so a boundary path is one register to
 another with a wire between. The partition's port budgets leave half the period
 to each side.
 
+In the partition the core tree and the lane FIFO branch aim at a slew of
+0.15 ns at the register clock pins at the slow corner, 2% of the core period.
+The tree builder's own aim, 84 ps, comes from the library and not from the
+design. At 0.15 ns the scan flop's clock-to-output delay grows by about 30 ps
+(kit Liberty, slow corner, 23 fF load), and the leaves can be weaker buffers,
+which saves about 1.2 mW of the partition's power (runs/power-3.rst). The
+capture branch keeps the builder's aim, because its edge sets the lane's data
+eye.
+
 Clock gating
 ~~~~~~~~~~~~
 

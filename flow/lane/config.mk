@@ -88,6 +88,11 @@ export SLEW_MARGIN = 20
 # repair runs from the post hook once the SDC has been read again with the tree.
 export PRE_CTS_TCL = $(LANE_DIR)/clock_branches.tcl
 export LANE_MAX_SKEW = 0.15
+# The core tree and the lane FIFO branch aim at 0.15 ns of slew at the register clock pins, 2% of the
+# core period, in place of the builder's own 84 ps from the library. It adds about 30 ps to a flop's
+# clock-to-output delay at the slow corner, and the weaker leaves save about 1.2 mW. The capture branch
+# keeps the builder's aim, because its edge sets the data eye.
+export LANE_CLOCK_SLEW = 0.15
 export CTS_ARGS = -sink_clustering_size 8 -max_skew $(LANE_MAX_SKEW) -clk_nets {lane_clk_capture}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/cts_repair.tcl
