@@ -264,7 +264,9 @@ design. At 0.15 ns the scan flop's clock-to-output delay grows by about 30 ps
 (kit Liberty, slow corner, 23 fF load), and the leaves can be weaker buffers,
 which saves about 1.2 mW of the partition's power (runs/power-3.rst). The
 capture branch keeps the builder's aim, because its edge sets the lane's data
-eye.
+eye. The core tree starts at a buffer under the partition's ``core_clk`` pin,
+so the pin carries one cell's input and the partition's timing model holds
+the tree's insertion as the flat routed timing does.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -45,6 +45,30 @@ if {[dict get $moved lane_clk_capture] != 50} {
 }
 puts "clock branches: [dict get $moved lane_clk_capture] capture flops and [dict get $moved lane_clk_fifo] FIFO sinks split at lane_clk"
 
+# CORE CLOCK ROOT
+# The core tree starts at a buffer under the core_clk pin, as the lane branches do at theirs. Left to
+# itself, the tree builder put its root near the middle of the partition, so the pin drove some 700 um of
+# wire and 108 fF, and the partition's timing model, which lumps that load on the pin, read the core
+# clock 27 ps later than the flat routed timing.
+set port [$block findBTerm core_clk]
+set source [$port getNet]
+set pin [[lindex [$port getBPins] 0] getBBox]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10000)}]
+set cell [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] core_clk_root]
+set net [odb::dbNet_create $block core_clk_tree]
+$net setSigType CLOCK
+foreach iterm [$source getITerms] {
+  $iterm disconnect
+  $iterm connect $net
+}
+[$cell findITerm X] connect $net
+[$cell findITerm A] connect $source
+$cell setLocation $x $y
+$cell setPlacementStatus PLACED
+$cell setDoNotTouch 1
+global_connect
+
 source [file dirname [info script]]/../clock_gates.tcl
 
 # CORE TREE AND FIFO BRANCH
