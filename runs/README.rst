@@ -318,3 +318,23 @@ specification's uncertainty, in ns.
      - --
      - --
      - power-2.rst
+   * - signoff-15
+     - both
+     - make signoff SIGNOFF_ARGS=--record at aac0558 (the partition's core tree and lane FIFO branch aim at 0.15 ns of clock slew): partition 40.83 mW; rebuilt failed before the views release; the top's run did not take the partition's (LVS stopped for want of proof that the partition is clean, and power counted it by its Liberty alone, 37.41 mW), cause not found, not seen in signoff-16; own checks passed (crosstalk 0 nets at both levels); views check failed, the partition's model reading the core clock about 27 ps late through a 700 um wire from the core_clk pin to the tree's root
+     - +0.269 (partition), +0.612 (top)
+     - 0
+     - +0.119
+     - detailed route clean
+     - 0
+     - 461,772 (partition)
+     - power-3.rst
+   * - signoff-16
+     - both
+     - make signoff SIGNOFF_ARGS=--record at 85d9270 (a buffer under the partition's core_clk pin starts the core tree): partition 40.86 mW, block 200.09 mW, both within 2% of release 1.2; every check passed but rebuilt (before the views release) and the top's levels, which follows it; lock and rebuilt passed at both levels after the views release; own checks passed, views check passed (largest difference 9.3 ps), routed top equivalent
+     - +0.206 (partition), +0.530 (top)
+     - 0
+     - +0.095
+     - detailed route clean
+     - 0
+     - 461,667 (partition), 967,616 (top)
+     - power-3.rst
