@@ -12,15 +12,15 @@ and in the registers is in the Marudi-TRG interface specification, and the
 structure and the derivation of the sizes are in the Marudi-TRG design plan
 (Floorplan).
 
-The figures below come from release-6, the release run of version 1.5
-(commit dbe1a83), unless a row names another run. Figures of release-3, the
+The figures below come from release-7, the release run of version 1.6
+(commit 3d96fbe), unless a row names another run. Figures of release-3, the
 release run of version 1.2 (commit ea1c3a2), are named as such.
 
 Outline and pins
 ----------------
 
 =========================== =================================== ===============================
-item                        release-6 (version 1.5)             release-3 (version 1.2)
+item                        release-7 (version 1.6)             release-3 (version 1.2)
 =========================== =================================== ===============================
 block outline               3,940.80 x 1,630.44 um (2.42:1)     3,940.80 x 1,626.66 um (2.42:1)
 block die area              6,425,238 um2                       6,410,342 um2
@@ -29,7 +29,7 @@ partition die area          998,010 um2                         998,010 um2
 partition pitch             964.8 um, channels of 38.4 um       964.8 um, channels of 38.4 um
 TopMetal1 strap pitch       96.48 um                            96.48 um
 logic cells, partition      14,952                              14,300
-logic cells, top            39,837                              39,653
+logic cells, top            39,695                              39,653
 =========================== =================================== ===============================
 
 Logic cells are the sign-off command's count of the synthesized netlist,
@@ -65,7 +65,7 @@ TopMetal2        not used
 ================ ============================================================
 
 The LEF blocks Metal1 to TopMetal1 over the whole outline, so SoC wiring can
-cross the block only on TopMetal2. The top floorplan check of release-6 found
+cross the block only on TopMetal2. The top floorplan check of release-7 found
 no shape of the block on TopMetal2.
 
 Supply
@@ -102,10 +102,10 @@ a static analysis at 1.20 V with the power of the workload (see Power) and ideal
 supplies on all TopMetal1 pin shapes of the level.
 
 =========== ====== ============================== ==============================
-level       limit  release-6 (version 1.5)        release-3 (version 1.2)
+level       limit  release-7 (version 1.6)        release-3 (version 1.2)
 =========== ====== ============================== ==============================
-trg_lane    1.5%   0.072% (0.86 mV)               0.064% (0.77 mV)
-trg_top     1.5%   0.075% (0.90 mV)               0.108% (1.30 mV)
+trg_lane    1.5%   0.066% (0.79 mV)               0.064% (0.77 mV)
+trg_top     1.5%   0.049% (0.59 mV)               0.108% (1.30 mV)
 =========== ====== ============================== ==============================
 
 Power
@@ -120,15 +120,15 @@ comes from a simulation without cell delays, so glitch power is left out. The
 block's figure counts each partition with the figure of the partition's run.
 
 ================================ ============== ==============
-figure                           release-6      release-3
+figure                           release-7      release-3
 ================================ ============== ==============
-block, with its four partitions  205.7 mW       201.3 mW
-one partition                    42.1 mW        40.7 mW
-the top's own cells              37.4 mW        38.4 mW
+block, with its four partitions  200.1 mW       201.3 mW
+one partition                    40.9 mW        40.7 mW
+the top's own cells              36.7 mW        38.4 mW
 ================================ ============== ==============
 
-On the top's workload the partition of version 1.5 draws 41.6 mW
-(runs/signoff-14.rst).
+On the top's workload the partition of version 1.5 drew 41.6 mW
+(runs/signoff-14.rst). That of version 1.6 was not run on it.
 
 Version 1.2 gates the clocks of the register banks. A gated bank's clock runs
 only in the cycles in which the bank loads, so the power follows the load
@@ -211,10 +211,10 @@ it.
 ======== ============= ============================ ============================
 lane     buffers       lead at slow                 lead at fast
 ======== ============= ============================ ============================
-0        24            -1.506 to -1.073 ns          -0.636 to -0.459 ns
-1        26            -1.647 to -1.199 ns          -0.694 to -0.512 ns
-2        20            -1.200 to -0.791 ns          -0.502 to -0.334 ns
-3        18            -0.963 to -0.574 ns          -0.416 to -0.254 ns
+0        22            -1.587 to -1.193 ns          -0.645 to -0.484 ns
+1        24            -1.802 to -1.394 ns          -0.744 to -0.581 ns
+2        17            -1.180 to -0.822 ns          -0.528 to -0.381 ns
+3        15            -1.078 to -0.728 ns          -0.467 to -0.321 ns
 ======== ============= ============================ ============================
 
 The leads are those of the top's clock window check on the routed layout, at
@@ -344,7 +344,7 @@ The stream and scan budgets count from the mean arrival of their clock at the
 block's registers, not from the clock pin. The Liberty models carry the block's
 clock insertion in their arcs, so SoC timing against the models needs no
 correction. The latest core clock arrival, flat across both levels, is
-3.102 ns at the slow corner and 1.304 ns at the fast corner in release-6
+2.618 ns at the slow corner and 1.106 ns at the fast corner in release-7
 (3.591 ns and 1.581 ns in release-3). The clock gates stand inside the
 block's trees, so the SoC sees no gated clock at a pin, and the scan enable
 opens every gate in the shift mode.
@@ -361,7 +361,7 @@ Lane capture timing
 The lane table is written by scripts/lane_table.tcl, the lane table check of
 ``make signoff``, from flat timing of both levels on the routed netlists with
 the parasitics of the sign-off runs. Each ``make signoff`` rewrites it, and it
-is included here as written. The table below is from release-6.
+is included here as written. The table below is from release-7.
 
 .. include:: ../runs/lane_table.rst
 
@@ -391,7 +391,7 @@ The rule assumes that the tree reads the partition in each cycle. When other
 partitions send in the same cycles, the tree shares its one record a cycle among
 them and more can be lost. The depth sets only the burst capacity. The
 sustained rate is set by the merge tree, which passed 1.0000 hit a cycle from
-one input alone and from all four in the bench runs of release-6.
+one input alone and from all four in the bench runs of release-7.
 
 Lost records are counted in the partition's ``HIT_DROPS`` register (address
 0x15 of targets 0 to 3, 16 bits, stops at its largest value, cleared by a
@@ -423,7 +423,7 @@ The chains are stitched during layout, so in the RTL ``scan_out`` is tied low
 and ``scan_in`` and ``scan_en`` drive nothing.
 
 =================================== =============================
-figure                              release-6
+figure                              release-7
 =================================== =============================
 longest chain, partition            471 flops
 longest chain, top                  472 flops
@@ -509,8 +509,8 @@ Besides these totals the kit's windowed fill rules fail (``AFil.g``,
 well in the block). Fill on Activ and GatPoly
 must keep out of every cell's outline, and metal fill must keep its spacing
 from the block's wires and straps. Fill adds capacitance that the block's
-timing did not see. The slowest figures of release-6 leave 0.237 ns of setup
-and 0.123 ns of hold slack in flat timing across both levels, which ordinary
+timing did not see. The slowest figures of release-7 leave 0.203 ns of setup
+and 0.095 ns of hold slack in flat timing across both levels, which ordinary
 floating fill is expected to keep, but this was not analysed.
 
 Not checked
@@ -526,9 +526,9 @@ Not checked
   shapes inside its single-port SRAMs at the top. The block carries no fill,
   and its density is as given above (release 1.1; not run since).
 * Flat timing across both levels is the project's own check, run on the
-  routed netlists with sign-off's parasitics. In release-6 it passed in both
-  modes at both corners (func setup +0.237 ns at slow and hold +0.123 ns at
-  fast, shift hold +0.333 ns at slow and +0.123 ns at fast), including the
+  routed netlists with sign-off's parasitics. In release-7 it passed in both
+  modes at both corners (func setup +0.203 ns at slow and hold +0.095 ns at
+  fast, shift hold +0.297 ns at slow and +0.095 ns at fast), including the
   lane FIFO crossings in the shift mode, which failed in signoff-3 before the
   test clock buffers.
 * Timing is signed off at the slow corner (setup and hold) and the fast corner

@@ -338,3 +338,13 @@ specification's uncertainty, in ns.
      - 0
      - 461,667 (partition), 967,616 (top)
      - power-3.rst
+   * - release-7
+     - both
+     - release 1.6: make signoff SIGNOFF_ARGS=--release on a clean clone of 3d96fbe (the layout of signoff-16): SIGNOFF PASS at both levels with lock, rebuilt and record passed, top faults 21 of 21, partition mutants 26 of 30; own checks passed, views check passed, routed top equivalent; every own check failed on its bad input; every figure equal to signoff-16's, GDS the same record by record; partition 40.86 mW, block 200.09 mW, within the 2% power target
+     - +0.206 (partition), +0.530 (top)
+     - 0
+     - +0.095
+     - detailed route clean
+     - 0
+     - 967,616 (top)
+     - release-7.rst

@@ -11,9 +11,10 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The latest signed-off release is 1.5 (dbe1a83, runs/release-6.rst): release
-1.4's RTL on the layout after it, signed off at both levels from a clean
-checkout. Its power misses the 2% target over release 1.2 (see Open).
+The latest signed-off release is 1.6 (3d96fbe, runs/release-7.rst): release
+1.4's RTL on the layout after it, with the partition's clock tree built for
+power, signed off at both levels from a clean checkout. Its power is within
+2% of release 1.2 at both levels.
 
 Release 1.4 mends six faults of release 1.3, with a new layout of both levels:
 the framer held the lane FIFO's reader after a frame error, so the FIFO could
@@ -32,6 +33,12 @@ is 0.033 ns; the top is placed timing-driven; the partition has a testbench
 of its own at its ports (26 of 30 mutants caught); and the top's bench
 catches every planted fault.
 
+Release 1.6 keeps release 1.5's layout but for the partition's clock tree,
+which aims at 0.15 ns of slew at the register clock pins and starts at a
+buffer under the `core_clk` pin. The partition draws 40.86 mW on its own
+bench's workload and the block 200.09 mW, against 42.06 and 205.67 mW in
+release 1.5 (runs/power-3.rst, runs/release-7.rst).
+
 ## Releases
 
 | release | commit | sign-off run | change |
@@ -42,12 +49,13 @@ catches every planted fault.
 | 1.3 | 00450f3 | runs/release-5.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins, no scan chain starting on a lane FIFO window receiver, strong drivers on every net of the reset trees; its first release run, on 572ddb0 (runs/release-4.rst), missed own checks |
 | 1.4 | 127f9cf, not signed off | runs/signoff-13.rst | the framer takes every lane word, the hit FIFO frees the place of the record it sends, assertions off in the shift mode until the core reset, no reset on the x-y map's write registers, the lane reset as a synchronous flush in the core domain; open: partition mutants (25 of 30), the planted shift fault not caught, 2 partition nets in the crosstalk estimate |
 | 1.5 | dbe1a83 | runs/release-6.rst | release 1.4's RTL on a new layout: the partition's reset trees built by location (no net in the crosstalk estimate), one held input buffer under each lane pin at the top (spread 0.033 ns), timing-driven top placement; the partition's own bench (26 of 30 mutants) and three mid-traffic scan shifts in the top bench (21 of 21 planted faults); open: power 3.2% (partition) and 2.2% (block) above release 1.2 |
+| 1.6 | 3d96fbe | runs/release-7.rst | release 1.5's layout with the partition's core tree and lane FIFO branch at a slew aim of 0.15 ns from a buffer under the `core_clk` pin: partition 40.86 mW, block 200.09 mW, within 2% of release 1.2 |
 
 ## Targets and results
 
-Figures of release 1.5 from its release run release-6 (runs/release-6.rst,
-commit dbe1a83), whose figures all equal those of signoff-14, the first
-sign-off of its layout, with release 1.4 (signoff-12) in brackets where a
+Figures of release 1.6 from its release run release-7 (runs/release-7.rst,
+commit 3d96fbe), whose figures all equal those of signoff-16, the first
+sign-off of its layout, with release 1.5 (release-6) in brackets where a
 figure moved. Timing is from the sign-off command at the
 slow (1.08 V, 125 C) and fast corners with extracted parasitics, 5% derates
 and the specification's uncertainty, in both modes, unless the row says
@@ -57,37 +65,37 @@ signoff-14 on, the top's bench before.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, partition | at most 2% above release 1.2 (40.74 mW) | 42.06 mW on its own bench's workload, 3.2% above: missed; on that workload release 1.4's layout reads 41.49 mW (1.8% above); on the top's workload this layout reads 41.57 mW (2.04% above) [41.01 mW on the top's workload] | release-6; power-2 (runs/power-2.rst); top's workload: partition run build/check/lane_pre (runs/signoff-14.rst) |
-| power, block | at most 2% above release 1.2 (201.31 mW) | 205.67 mW, 2.2% above: missed (top's own cells 37.43 mW, four partitions at 42.06 mW) [201.83 mW] | release-6 |
+| power, partition | at most 2% above release 1.2 (40.74 mW) | 40.86 mW on its own bench's workload, 0.3% above [42.06 mW, 3.2% above] | release-7 |
+| power, block | at most 2% above release 1.2 (201.31 mW) | 200.09 mW, 0.6% below (top's own cells 36.66 mW, four partitions at 40.86 mW) [205.67 mW] | release-7 |
 | clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,820 of 4,359 flops behind 117 gates (partition), 4,766 of 7,545 behind 126 (top); RTL unchanged since, not counted again on this layout | signoff-12 |
-| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops | release-6 |
-| top cells | 15,000 (estimate) | 39,837 logic cells (sign-off's count, buffers and ties aside), 7,545 flops [39,645], 2.7 times the estimate | release-6 |
+| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops | release-7 |
+| top cells | 15,000 (estimate) | 39,695 logic cells (sign-off's count, buffers and ties aside), 7,545 flops [39,837], 2.6 times the estimate | release-7 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 50.8% of its free area (band 54.6%) [52.3%, 56.6%] | release-6 |
-| block die area | at most 6,700,000 um2 | 6,425,238 um2 | release-6 |
-| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2; cell area 464,655 um2 [445,735] | release-6 |
-| channels between partitions | at most 40 um | 38.4 um | release-6 |
-| setup slack, partition | 0 or more | +0.237 ns [+0.133] | release-6 |
-| hold slack, partition | 0 or more | +0.124 ns (fast) [+0.085] | release-6 |
-| setup slack, top | 0 or more | +0.266 ns [+0.080] | release-6 |
-| hold slack, top | 0 or more | +0.164 ns [+0.165] | release-6 |
-| flat timing across both levels | 0 or more | func: setup +0.237 ns (slow), hold +0.123 ns (fast); shift: hold +0.333 ns (slow), +0.123 ns (fast) [+0.080, +0.108; +0.265, +0.108] | release-6 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.772 ns, hold 0.361 ns slow; 0.685 / 0.610 ns fast [0.592 / 0.399; 0.621 / 0.619] | release-6 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.860 ns slow, 0.365 ns fast [0.850, 0.363] | release-6 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.005 ns fast [0.007, 0.007] | release-6 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns (layout goal 0.2 ns at slow) | 0.033 ns slow, 0.011 ns fast [0.201, 0.077] | release-6 (runs/lane_table.rst) |
-| core clock insertion, flat, through the gates | at most 5.1 ns | 3.102 ns slow, 1.304 ns fast [3.589, 1.586] | release-6 |
-| core clock skew, flat, through the gates | 0.7 ns | 0.444 ns slow, 0.189 ns fast [0.441, 0.216] | release-6 |
-| hit port to S1 counter | at most 5 cycles | 3 | release-6 (top bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-6 (top bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all shifted through | release-6 |
-| static IR drop | 1.5% a level | 0.072% partition, 0.075% top [0.067%, 0.062%] | release-6 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-6 |
-| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top [2 and 0] | release-6 (check-crosstalk) |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 10.3 ps (within 1%) [13.2 ps] | release-6 |
-| coverage | 90% of lines and branches | 100% / 99.6% partition (own bench), 99.2% / 98.2% top | release-6 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 partition (own bench); 28 of 30 and 19 of 20 top [25 and 20; 28 and 19] | release-6 |
-| planted faults | every one caught | 21 of 21 at the top [20 of 21] | release-6 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 50.4% of its free area (band 54.2%) [50.8%, 54.6%] | release-7 |
+| block die area | at most 6,700,000 um2 | 6,425,238 um2 | release-7 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2; cell area 461,667 um2 [464,655; release 1.4 445,735] | release-7 |
+| channels between partitions | at most 40 um | 38.4 um | release-7 |
+| setup slack, partition | 0 or more | +0.206 ns [+0.237] | release-7 |
+| hold slack, partition | 0 or more | +0.095 ns (fast) [+0.124] | release-7 |
+| setup slack, top | 0 or more | +0.530 ns [+0.266] | release-7 |
+| hold slack, top | 0 or more | +0.162 ns [+0.164] | release-7 |
+| flat timing across both levels | 0 or more | func: setup +0.203 ns (slow), hold +0.095 ns (fast); shift: hold +0.297 ns (slow), +0.095 ns (fast) [+0.237, +0.123; +0.333, +0.123] | release-7 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.780 ns, hold 0.369 ns slow; 0.686 / 0.612 ns fast [0.772 / 0.361; 0.685 / 0.610] | release-7 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.853 ns slow, 0.363 ns fast [0.860, 0.365] | release-7 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.005 ns fast | release-7 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns (layout goal 0.2 ns at slow) | 0.031 ns slow, 0.011 ns fast [0.033, 0.011] | release-7 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 2.618 ns slow, 1.106 ns fast [3.102, 1.304] | release-7 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.422 ns slow, 0.181 ns fast [0.444, 0.189] | release-7 |
+| hit port to S1 counter | at most 5 cycles | 3 | release-7 (top bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-7 (top bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all shifted through | release-7 |
+| static IR drop | 1.5% a level | 0.066% partition, 0.049% top [0.072%, 0.075%] | release-7 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-7 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top | release-7 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 9.3 ps (within 1%) [10.3 ps] | release-7 |
+| coverage | 90% of lines and branches | 100% / 99.6% partition (own bench), 99.2% / 98.2% top | release-7 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 partition (own bench); 28 of 30 and 19 of 20 top | release-7 |
+| planted faults | every one caught | 21 of 21 at the top | release-7 |
 
 ## Status
 
@@ -161,21 +169,23 @@ Closed:
   committed under views/ and checked against flat routed timing.
 - The routed top is proved equal to its RTL (`make top-eq`, with the
   partition compared at its pins), and the proof fails on a planted OR
-  (runs/release-3.rst); the routed top of release 1.5 is equivalent
-  (runs/release-6.rst).
+  (runs/release-3.rst); the routed top of release 1.6 is equivalent
+  (runs/release-7.rst).
+- Power within 2% of release 1.2 at both levels (release 1.6): the
+  partition's core tree and lane FIFO branch aim at 0.15 ns of slew at the
+  register clock pins in place of the tree builder's 84 ps, and the core tree
+  starts at a buffer under the `core_clk` pin, so the partition's timing model
+  holds its insertion. The partition draws 40.86 mW (0.3% above 40.74 mW) and
+  the block 200.09 mW (0.6% below 201.31 mW), from 42.06 and 205.67 mW in
+  release 1.5 (runs/power-3.rst).
 
 Open:
 
-- Power (signoff/pending): neither level of release 1.5 meets the 2% target
-  over release 1.2. The partition reads 42.06 mW on its own bench's workload
-  (3.2% above 40.74 mW) and 41.57 mW on the top's workload (2.04% above), and
-  the block 205.67 mW (2.2% above 201.31 mW), since sign-off counts each
-  partition copy at its own bench's figure. On the own bench's workload
-  release 1.4's layout reads 41.49 mW: 0.42 of the 0.57 mW between them is
-  in the partition's core clock tree, whose builder chose stronger buffers on
-  the layout with the reset trees by location (runs/power-2.rst). The reset
-  trees of four-pin leaves, which cleared the crosstalk estimate, also raised
-  the partition's cell area by 4.2% (runs/signoff-14.rst).
+- The partition's cell area and wire length stay 3.6% and 2.3% above release
+  1.4's (461,667 against 445,735 um2, 2.492 against 2.435 m). The reset trees
+  of four-pin leaves with strong drivers, which clear the crosstalk estimate,
+  account for them; leaves of eight pins left 5 nets in the estimate
+  (runs/power-3.rst).
 - The partition's four surviving mutants cannot show at its ports: a data
   register without its reset that is read only after being written, a
   test-mode input of the lane clock's reset synchronizer, the framer's
@@ -200,7 +210,7 @@ Open:
 - The two own checks added in release 1.4 (`check-kept-memory` and the
   `lane_reset` item of flat timing) were seen to fail on real layouts
   (release 1.3's routed top, and the first layout of the new RTL), and have no
-  planted fault in `make check-routed-faults` (last run on release-6's
+  planted fault in `make check-routed-faults` (last run on release-7's
   build).
 - The four-state reset check failed on release 1.3's first commit (572ddb0)
   while its release record (release-4) gave it as passed: the excerpts held
@@ -209,7 +219,7 @@ Open:
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
-- The top is 2.7 times its cell estimate (39,837 logic cells, release-6). The
+- The top is 2.6 times its cell estimate (39,695 logic cells, release-7). The
   S2 finder alone has about 22,000, most of them the registers and multiplexers that
   hold the 64 slow sums of a tick. Their clock gates take covering enables,
   so their multiplexers stay.
@@ -218,9 +228,9 @@ Open:
   RM_IHPSG13_1P_256x64_c2_bm_bist and 512 in RM_IHPSG13_1P_256x32_c2_bm_bist).
   The flow cannot mend them, and the sign-off DRC passes.
 - The equivalence proof of the routed top holds scan_en and test_mode low, so
-  the shift and test paths are not proved; sign-off's own RTL check rests 138
+  the shift and test paths are not proved; sign-off's own RTL check rests 142
   of the top's 23,846 compare points (44 of 13,778 in the partition) on random
-  cycles rather than a proof (signoff-12 and its partition run).
+  cycles rather than a proof (release-7).
 - Nets that switching neighbours could flip are counted by the layout tool's
   own estimate only (check-crosstalk). The scratch repair that makes it logs
   that its parasitics are estimated from the placement, so whether the
@@ -230,7 +240,7 @@ Open:
 - Timing at the typical corner is judged by the sign-off command only. The
   own checks (flat timing, lane table, core clock, clock window) run at the
   slow and fast corners.
-- Surviving mutants at the top (release-6): 22, the capture flops without
+- Surviving mutants at the top (release-7): 22, the capture flops without
   their reset, and 24, the test-mode input of a lane's reset synchronizer,
   neither visible at the top's pins; 99, a threshold gate's enable stuck
   open, which changes only power.
