@@ -99,3 +99,13 @@ Extra DRC
 
 The kit's extra rules ran in windows (scripts/drc_extra.py) on the GDS of
 signoff-16, which equals release-7's record by record.
+
+========= ========================== ======= ===== ========= ============================
+level     GDS                        windows jobs  wall      result
+========= ========================== ======= ===== ========= ============================
+trg_lane  signoff-16 (= release-7)   12      2     53 min    0 markers, all windows done
+========= ========================== ======= ===== ========= ============================
+
+Excerpt: runs/reports/drc-extra_1.6_trg_lane.txt. The partition's windows ran
+from 03:15 to 04:08, beside the release run. The density rules were not run;
+the block is handed over unfilled.

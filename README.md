@@ -186,6 +186,9 @@ Open:
   of four-pin leaves with strong drivers, which clear the crosstalk estimate,
   account for them; leaves of eight pins left 5 nets in the estimate
   (runs/power-3.rst).
+- The 2% power target is compared by hand with the sign-off command's power
+  figures (runs/release-7.rst); no own check holds it, and `record` only holds
+  each run within 2% of the last recorded one.
 - The partition's four surviving mutants cannot show at its ports: a data
   register without its reset that is read only after being written, a
   test-mode input of the lane clock's reset synchronizer, the framer's
