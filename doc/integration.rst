@@ -487,20 +487,21 @@ keeping the kit's fill spacing to the block's shapes. The SRAMs (their
 outlines are in the GDS) must be kept clear on every layer, as the kit's
 fill rules require.
 
-The kit's density rules, run alone on the released GDS of each level
-(release-2 layout, ``run_drc.py --density_only``, runs/drc-extra-2.rst), read:
+The kit's density rules, run alone on the GDS of each level of version 1.6
+(signoff-16's, the same record by record as release-7's, ``run_drc.py
+--density_only``, runs/release-7.rst), read:
 
 =========== ============ ============ ==============
 layer       partition    block        kit's limits
 =========== ============ ============ ==============
-Activ       32.69%       32.17%       35% to 55%
-GatPoly     18.62%       19.19%       15% or more
-Metal1      27.94%       27.20%       35% to 60%
-Metal2      16.32%       14.24%       35% to 60%
-Metal3      16.91%       16.68%       35% to 60%
-Metal4      25.01%       20.42%       35% to 60%
-Metal5      11.17%       12.33%       35% to 60%
-TopMetal1   9.90%        10.49%       25% to 70%
+Activ       33.77%       32.87%       35% to 55%
+GatPoly     18.43%       19.46%       15% or more
+Metal1      29.34%       27.85%       35% to 60%
+Metal2      18.85%       15.48%       35% to 60%
+Metal3      18.38%       17.33%       35% to 60%
+Metal4      26.19%       20.60%       35% to 60%
+Metal5      12.18%       12.81%       35% to 60%
+TopMetal1   10.25%       10.99%       25% to 70%
 TopMetal2   0.00%        0.00%        25% to 70%
 =========== ============ ============ ==============
 
@@ -524,7 +525,7 @@ Not checked
   the partition of 1.1 nor on either level of 1.0 (runs/drc-extra-2.rst,
   runs/drc-extra-1.rst). The kit's grid table finds 1,536 off-grid Metal1 pin
   shapes inside its single-port SRAMs at the top. The block carries no fill,
-  and its density is as given above (release 1.1; not run since).
+  and its density is as given above.
 * Flat timing across both levels is the project's own check, run on the
   routed netlists with sign-off's parasitics. In release-7 it passed in both
   modes at both corners (func setup +0.203 ns at slow and hold +0.095 ns at

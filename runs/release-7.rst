@@ -109,3 +109,13 @@ trg_lane  signoff-16 (= release-7)   12      2     53 min    0 markers, all wind
 Excerpt: runs/reports/drc-extra_1.6_trg_lane.txt. The partition's windows ran
 from 03:15 to 04:08, beside the release run. The density rules were not run;
 the block is handed over unfilled.
+
+Density
+-------
+
+The kit's density rules ran alone (``run_drc.py --density_only``) on the same
+GDS of both levels, for the first time since release 1.1. They fail as they
+did then: the block is unfilled, and the partition reads 33.77% Activ, 29.34%
+Metal1 and 10.25% TopMetal1 against minimums of 35%, 35% and 25%. The same
+rules fail as on release 1.1 at both levels (runs/drc-extra-2.rst). Figures:
+runs/reports/density_1.6.txt and the integration notes (Fill).

@@ -204,8 +204,9 @@ Open:
   windows (scripts/drc_extra.py), on the release GDS of both levels of 1.2
   and 1.3, on the 1.1 top and on both levels of 1.5, and found no marker
   (runs/drc-extra-3.rst, runs/release-5.rst, runs/release-6.rst). The density
-  rules fail on every metal layer and on Activ (last run on release 1.1,
-  runs/drc-extra-2.rst; not run since). The integration notes say what the SoC's fill must cover.
+  rules fail on every metal layer and on Activ, as on release 1.1 (run on the
+  GDS of release 1.6, runs/release-7.rst). The integration notes say what the
+  SoC's fill must cover.
 - Release 1.4 (127f9cf) is not signed off: partition mutants 25 of 30, the
   planted shift fault not caught, 2 partition nets in the crosstalk estimate
   and 0.201 ns of lane 1 spread (runs/signoff-12.rst, runs/signoff-13.rst).
