@@ -520,8 +520,8 @@ Not checked
 * The kit's extra DRC rules are outside the sign-off runs (a release of a
   design over 10,000 cells leaves them out). Run on their own, in parallel
   windows, they found nothing on either level of release 1.2 nor on the top
-  of release 1.1 (runs/drc-extra-3.rst), nor on either level of release
-  1.5 (runs/release-6.rst), and run whole they found nothing on
+  of release 1.1 (runs/drc-extra-3.rst), nor on either level of releases
+  1.5 and 1.6 (runs/release-6.rst, runs/release-7.rst), and run whole they found nothing on
   the partition of 1.1 nor on either level of 1.0 (runs/drc-extra-2.rst,
   runs/drc-extra-1.rst). The kit's grid table finds 1,536 off-grid Metal1 pin
   shapes inside its single-port SRAMs at the top. The block carries no fill,

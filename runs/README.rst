@@ -340,7 +340,7 @@ specification's uncertainty, in ns.
      - power-3.rst
    * - release-7
      - both
-     - release 1.6: make signoff SIGNOFF_ARGS=--release on a clean clone of 3d96fbe (the layout of signoff-16): SIGNOFF PASS at both levels with lock, rebuilt and record passed, top faults 21 of 21, partition mutants 26 of 30; own checks passed, views check passed, routed top equivalent; every own check failed on its bad input; every figure equal to signoff-16's, GDS the same record by record; partition 40.86 mW, block 200.09 mW, within the 2% power target
+     - release 1.6: make signoff SIGNOFF_ARGS=--release on a clean clone of 3d96fbe (the layout of signoff-16): SIGNOFF PASS at both levels with lock, rebuilt and record passed, top faults 21 of 21, partition mutants 26 of 30; own checks passed, views check passed, routed top equivalent; every own check failed on its bad input; every figure equal to signoff-16's, GDS the same record by record; extra DRC 0 markers at both levels, density rules failed unfilled as on release 1.1; partition 40.86 mW, block 200.09 mW, within the 2% power target
      - +0.206 (partition), +0.530 (top)
      - 0
      - +0.095

@@ -104,11 +104,14 @@ signoff-16, which equals release-7's record by record.
 level     GDS                        windows jobs  wall      result
 ========= ========================== ======= ===== ========= ============================
 trg_lane  signoff-16 (= release-7)   12      2     53 min    0 markers, all windows done
+trg_top   signoff-16 (= release-7)   48      4     125 min   0 markers, all windows done
 ========= ========================== ======= ===== ========= ============================
 
-Excerpt: runs/reports/drc-extra_1.6_trg_lane.txt. The partition's windows ran
-from 03:15 to 04:08, beside the release run. The density rules were not run;
-the block is handed over unfilled.
+Excerpts: runs/reports/drc-extra_1.6_trg_lane.txt and
+runs/reports/drc-extra_1.6_trg_top.txt. Both ran from 03:15, beside the
+release run, the partition's until 04:08 and the top's until 05:20; the
+top's longest window took 14 minutes. The kit's extra rules find nothing on
+either level of release 1.6. The block is handed over unfilled.
 
 Density
 -------

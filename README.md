@@ -202,8 +202,9 @@ Open:
   sign-off runs (a release over 10,000 cells leaves the extra rules out), and
   the GDS carries no metal fill. The extra rules were run apart, in parallel
   windows (scripts/drc_extra.py), on the release GDS of both levels of 1.2
-  and 1.3, on the 1.1 top and on both levels of 1.5, and found no marker
-  (runs/drc-extra-3.rst, runs/release-5.rst, runs/release-6.rst). The density
+  and 1.3, on the 1.1 top and on both levels of 1.5 and 1.6, and found no
+  marker (runs/drc-extra-3.rst, runs/release-5.rst, runs/release-6.rst,
+  runs/release-7.rst). The density
   rules fail on every metal layer and on Activ, as on release 1.1 (run on the
   GDS of release 1.6, runs/release-7.rst). The integration notes say what the
   SoC's fill must cover.
