@@ -1,10 +1,11 @@
 Release 1.6: the release run of the partition's new clock tree
 ==============================================================
 
-Release 1.6 is release 1.4's RTL on the layout of release 1.5, except for the
-partition's clock tree: its core tree and lane FIFO branch aim at 0.15 ns of
-slew at the register clock pins, and the core tree starts at a buffer under
-the ``core_clk`` pin (runs/power-3.rst). Its commit 3d96fbe adds to 85d9270,
+Release 1.6 is release 1.4's RTL on release 1.5's flow with one change in
+the partition's clock tree: its core tree and lane FIFO branch aim at 0.15 ns
+of slew at the register clock pins, and the core tree starts at a buffer
+under the ``core_clk`` pin (runs/power-3.rst). Both levels were laid out
+again, the top around the partition's new views. Its commit 3d96fbe adds to 85d9270,
 the commit of signoff-16, only run records and the views released from that
 layout.
 

@@ -33,9 +33,10 @@ is 0.033 ns; the top is placed timing-driven; the partition has a testbench
 of its own at its ports (26 of 30 mutants caught); and the top's bench
 catches every planted fault.
 
-Release 1.6 keeps release 1.5's layout but for the partition's clock tree,
-which aims at 0.15 ns of slew at the register clock pins and starts at a
-buffer under the `core_clk` pin. The partition draws 40.86 mW on its own
+Release 1.6 changes only the partition's clock tree, which aims at 0.15 ns
+of slew at the register clock pins and starts at a buffer under the
+`core_clk` pin; the top is laid out again around the new partition views
+with the same flow. The partition draws 40.86 mW on its own
 bench's workload and the block 200.09 mW, against 42.06 and 205.67 mW in
 release 1.5 (runs/power-3.rst, runs/release-7.rst).
 
@@ -49,7 +50,7 @@ release 1.5 (runs/power-3.rst, runs/release-7.rst).
 | 1.3 | 00450f3 | runs/release-5.rst | lane-stop rules (a stopped lane leaves live and rejoins at its marks without a lane reset), capture flops in a fixed array by the lane pins, no scan chain starting on a lane FIFO window receiver, strong drivers on every net of the reset trees; its first release run, on 572ddb0 (runs/release-4.rst), missed own checks |
 | 1.4 | 127f9cf, not signed off | runs/signoff-13.rst | the framer takes every lane word, the hit FIFO frees the place of the record it sends, assertions off in the shift mode until the core reset, no reset on the x-y map's write registers, the lane reset as a synchronous flush in the core domain; open: partition mutants (25 of 30), the planted shift fault not caught, 2 partition nets in the crosstalk estimate |
 | 1.5 | dbe1a83 | runs/release-6.rst | release 1.4's RTL on a new layout: the partition's reset trees built by location (no net in the crosstalk estimate), one held input buffer under each lane pin at the top (spread 0.033 ns), timing-driven top placement; the partition's own bench (26 of 30 mutants) and three mid-traffic scan shifts in the top bench (21 of 21 planted faults); open: power 3.2% (partition) and 2.2% (block) above release 1.2 |
-| 1.6 | 3d96fbe | runs/release-7.rst | release 1.5's layout with the partition's core tree and lane FIFO branch at a slew aim of 0.15 ns from a buffer under the `core_clk` pin: partition 40.86 mW, block 200.09 mW, within 2% of release 1.2 |
+| 1.6 | 3d96fbe | runs/release-7.rst | release 1.5's flow with the partition's core tree and lane FIFO branch at a slew aim of 0.15 ns from a buffer under the `core_clk` pin: partition 40.86 mW, block 200.09 mW, within 2% of release 1.2 |
 
 ## Targets and results
 
