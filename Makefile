@@ -94,7 +94,7 @@ $(eval $(call content_sum,place,$(LANE_RESULTS)/2_floorplan.odb flow/lane/scan_s
 $(eval $(call content_sum,resize,$(LANE_RESULTS)/3_3_place_gp.odb flow/lane/trees.tcl flow/lane/scan_enable_tree.tcl flow/fanout_trees.tcl flow/lane/config.mk))
 $(eval $(call content_sum,repair,$(LANE_RESULTS)/3_5_place_dp.odb $(LANE_FUNC_SDC) flow/lane/place_repair.tcl flow/port_buffers.tcl flow/lane/check_constraints.tcl flow/lane/config.mk))
 $(eval $(call content_sum,export,$(LANE_RESULTS)/3_6_place_repair.odb flow/lane/export.tcl flow/lane/place_timing.tcl))
-$(eval $(call content_sum,cts,$(LANE_RESULTS)/3_6_place_repair.odb $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) flow/lane/clock_branches.tcl flow/clock_gates.tcl flow/lane/cts_repair.tcl flow/lane/shift_hold.tcl flow/reset_drivers.tcl flow/lane/config.mk))
+$(eval $(call content_sum,cts,$(LANE_RESULTS)/3_6_place_repair.odb $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) flow/lane/clock_branches.tcl flow/clock_gates.tcl flow/lane/cts_repair.tcl flow/lane/shift_hold.tcl flow/reset_drivers.tcl flow/lane/config.mk tools/lane_cts.mk tools/lane_cts.tcl))
 $(eval $(call content_sum,grt,$(LANE_RESULTS)/4_cts.odb flow/reset_drivers.tcl flow/reset_reach.tcl flow/lane/port_diodes.tcl flow/lane/fastroute.tcl flow/lane/config.mk))
 $(eval $(call content_sum,route,$(LANE_RESULTS)/5_1_grt.odb flow/lane/config.mk))
 $(eval $(call content_sum,final,$(LANE_RESULTS)/5_route.odb flow/lane/route_timing.tcl flow/extract_corner.tcl flow/lane/config.mk))

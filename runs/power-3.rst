@@ -12,9 +12,8 @@ Cause
 -----
 
 The tree builder sizes its cells for a slew aim at the register clock pins.
-The partition's hook gave it none, so it took its own from the library: its
-log reads "leaves of the tree aim at a slew of 83.6 ps at the registers (the
-libraries' pace ...)". That aim is not a figure of the design. The core clock
+The partition's hook gave it none, so it took its own from the library, 83.6
+ps, as its log states (tools/logs/power-3_tree_aim.txt). That aim is not a figure of the design. The core clock
 has a period of 7.5 ns and its budget (plan, Core clock budget) bounds
 insertion and skew, not the edge rate. At an aim that tight the sizing of the
 leaves under the clock gates turns on small moves of the flops, and the
@@ -49,9 +48,10 @@ because its edge sets the lane's data eye.
 Fix
 ---
 
-``LANE_CLOCK_SLEW = 0.15`` in the partition's flow settings, passed as
-``-max_slew`` to the core tree and the lane FIFO branch (aac0558). The tree
-builder's log now reads "aim at a slew of 150.0 ps at the registers".
+``LANE_CLOCK_SLEW = 0.15`` in the partition's flow settings, passed as the
+tree builder's slew aim for the core tree and the lane FIFO branch (aac0558;
+the options now stand in tools/, with the same layout). The builder's log
+then gives an aim of 150.0 ps (tools/logs/power-3_tree_aim.txt).
 
 signoff-15 (``make signoff SIGNOFF_ARGS=--record`` at aac0558, 01:25 to
 02:12 on 2026-12-24) read 40.83 mW in the partition. A scratch layout of

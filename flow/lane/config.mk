@@ -93,7 +93,7 @@ export LANE_MAX_SKEW = 0.15
 # clock-to-output delay at the slow corner, and the weaker leaves save about 1.2 mW. The capture branch
 # keeps the builder's aim, because its edge sets the data eye.
 export LANE_CLOCK_SLEW = 0.15
-export CTS_ARGS = -sink_clustering_size 8 -max_skew $(LANE_MAX_SKEW) -clk_nets {lane_clk_capture}
+include $(LANE_ROOT)/tools/lane_cts.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/cts_repair.tcl
 
