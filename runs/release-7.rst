@@ -123,3 +123,13 @@ did then: the block is unfilled, and the partition reads 33.77% Activ, 29.34%
 Metal1 and 10.25% TopMetal1 against minimums of 35%, 35% and 25%. The same
 rules fail as on release 1.1 at both levels (runs/drc-extra-2.rst). Figures:
 runs/reports/density_1.6.txt and the integration notes (Fill).
+
+After the release
+-----------------
+
+The layout tool's own clock tree options of the partition (skew bound, slew
+aim, buffer list) moved from the partition's flow files to tools/ in a295743,
+as the top's already stood. ``make lane-final`` from the floorplan on that
+tree gave a partition GDS equal to release-7's record by record
+(scripts/gds_same.py). The top and the sign-off runs were not made again on
+it.
