@@ -13,8 +13,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # pins of the lane FIFO's crossing flops, so that hold repair pads them: a core-to-lane crossing is captured
 # up to -least_lead late, which the hold check of the lane receivers must cover, and a lane-to-core crossing
 # is launched up to -least_lead late, which the setup check of the core receivers must cover. The other two
-# checks keep the window's late end of zero, the ordinary check. The uncertainty holds for every path into
-# those pins, the scan inputs included. The early end is wide, because the top's buffer chain is sized on
+# checks keep the window's late end of zero, so they keep the clock's own uncertainty. A pin's uncertainty
+# replaces the clock's for both checks, so each set of pins is given both. The uncertainty holds for every
+# path into those pins, the scan inputs included. The early end is wide, because the top's buffer chain is sized on
 # placement estimates, which its routed wires exceed by up to 0.45 ns at the slow corner. A session without
 # a corner role takes the slow corner's window.
 set clock_windows {slow {-2.5 0.0} typical {-1.8 0.0} fast {-1.2 0.0}}
@@ -25,8 +26,10 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 lassign [dict get $clock_windows $clock_role] least_lead most_lead
 set lane_receivers [get_pins -of_objects [get_cells {u_lane_fifo.g_pointer_sync*.u_read_sync.u_stage1 u_lane_fifo.u_acknowledge_sync.u_stage1}] -filter "is_register_clock"]
 set core_receivers [get_pins -of_objects [get_cells {u_lane_fifo.read_word* u_lane_fifo.g_pointer_sync*.u_write_sync.u_stage1 u_lane_fifo.u_overflow_sync.u_stage1}] -filter "is_register_clock"]
+set_clock_uncertainty -setup 1.5 $lane_receivers
 set_clock_uncertainty -hold [expr {0.05 - $least_lead}] $lane_receivers
 set_clock_uncertainty -setup [expr {1.5 - $least_lead}] $core_receivers
+set_clock_uncertainty -hold 0.05 $core_receivers
 
 # MODE
 # The raw resets pass the bypass muxes, and every scan flop loads its scan input.
