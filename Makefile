@@ -124,10 +124,34 @@ check-function:
 	signoff run signoff/trg_top.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out build/check/trg_top
 	signoff run signoff/trg_lane.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out build/check/trg_lane
 
+# CONSTRAINT TEXT
+# Every clock uncertainty that names pins or a pair of clocks gives both the setup and the hold check,
+# since it replaces the clock's own uncertainty for both (scripts/check_sdc_uncertainty.py). The fault
+# target runs the same check on a copy of the partition's shift constraints with one check left out on
+# each set of crossing flops, and fails if the check passes there.
+.PHONY: check-sdc check-sdc-fault
+SDC_FAULT = build/checks/sdc_fault
+check-sdc:
+	python3 scripts/check_sdc_uncertainty.py constraints/*.sdc
+
+check-sdc-fault:
+	rm -rf $(SDC_FAULT)
+	mkdir -p $(SDC_FAULT)
+	cp constraints/*.sdc $(SDC_FAULT)/
+	sed -i -f tests/cases/uncertainty_one_check.sed $(SDC_FAULT)/trg_lane_shift.sdc
+	@if python3 scripts/check_sdc_uncertainty.py $(SDC_FAULT)/*.sdc > $(SDC_FAULT)/check.log 2>&1; then \
+	  cat $(SDC_FAULT)/check.log; echo "sdc uncertainty: passed on its fault"; exit 1; \
+	fi; \
+	grep -E '^FAIL ' $(SDC_FAULT)/check.log; \
+	grep -q 'lane_receivers: -hold alone' $(SDC_FAULT)/check.log && grep -q 'core_receivers: -setup alone' $(SDC_FAULT)/check.log \
+	  || { echo "sdc uncertainty: failed on its fault, but not for the pins left with one check"; exit 1; }; \
+	echo "sdc uncertainty: failed on its fault"
+
 # CONTINUOUS INTEGRATION
-# The lane partition is taken through placement with its own checks, equivalence and the early sign-off
-# check. The top is judged early on its synthesized netlist, which needs the partition's views.
-ci: check-function lane-ci top-early-synth
+# The constraint text is checked, and its check seen to fail on its bad input. The lane partition is
+# taken through placement with its own checks, equivalence and the early sign-off check. The top is
+# judged early on its synthesized netlist, which needs the partition's views.
+ci: check-sdc check-sdc-fault check-function lane-ci top-early-synth
 
 all: lane-ci top-export top-timing top-early
 
@@ -175,6 +199,7 @@ signoff:
 
 check-routed:
 	status=0; \
+	$(MAKE) --no-print-directory check-sdc || status=1; \
 	$(MAKE) --no-print-directory check-own $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory top-eq || status=1; \
@@ -184,6 +209,7 @@ check-routed:
 .PHONY: check-routed-faults
 check-routed-faults:
 	status=0; \
+	$(MAKE) --no-print-directory check-sdc-fault || status=1; \
 	$(MAKE) --no-print-directory check-faults $(ROUTED_INPUTS) || status=1; \
 	$(MAKE) --no-print-directory check-views-fault || status=1; \
 	$(MAKE) --no-print-directory top-eq-fault || status=1; \

@@ -127,9 +127,13 @@ We treat the crossing as a budget between the levels:
   as clock uncertainty on the clock pins of the crossing flops, not as a
   timing exception: the hold uncertainty of the five lane-side receivers
   and the setup uncertainty of the core-side receivers grow by the window's
-  width. The partition's hold repair pads them, one corner a session, since
-  the two windows differ. The uncertainty holds for every path into those
-  pins, so the scan inputs of the five synchronizer first stages, which
+  width, and their other check keeps the clock's uncertainty (1.5 ns setup,
+  0.05 ns hold). The partition's hold repair pads the lane-side receivers,
+  one corner a session, since the two windows differ. A pin's uncertainty
+  replaces the clock's for both checks, so the constraints give each set of
+  pins both, and the own check ``check-sdc`` holds every pin or clock-pair
+  uncertainty of the constraints to naming both. The uncertainty holds for
+  every path into those pins, so the scan inputs of the five synchronizer first stages, which
   come from lane flops, are padded too, though they need it less. It also
   holds for the removal checks of the lane-side receivers, whose reset comes
   through the lane reset bypass. The strong reset drivers (Resets and modes)

@@ -257,18 +257,21 @@ Open:
     make signoff     # both levels to GDS, their views, both sign-off runs and the own checks
     make views       # the hand-off views of both levels under build/views, with a manifest
     make check-views # each level's LEF and Liberty timed in a wrapper against flat routed timing
+    make check-sdc   # every pin or clock-pair uncertainty in the constraints gives both setup and hold
     make check-routed-faults   # after make signoff: each own check run once on its bad input
     make check-crosstalk       # after make signoff: nets that switching neighbours could flip, both levels
     make top-eq                # after make signoff: the routed top proved equal to its RTL (functional mode)
 
-`make ci` runs the sign-off command's lock, design, bench, coverage and mutant
-checks on both levels, takes the lane partition from RTL through placement
+`make ci` checks the clock uncertainty of the constraint text
+(`check-sdc`, and the same check on its bad input), runs the sign-off
+command's lock, design, bench, coverage and mutant checks on both levels, takes the lane partition from RTL through placement
 with its floorplan and scan check, proves the placed netlist equal to the RTL,
 writes its views, and runs the early sign-off check on the placed partition
 and on the top's synthesized netlist. `make signoff` rebuilds both levels from
 a clean checkout to GDS, writes the hand-off views and the routed pictures,
 runs the sign-off command whole on the partition and then on the top, and the
-project's own checks on the routed data: flat timing across both levels in
+project's own checks: the constraint text's clock uncertainty, and on the
+routed data flat timing across both levels in
 both modes, the lane table (runs/lane_table.rst, written by
 scripts/lane_table.tcl), the core clock tree, the clock window at the
 partition pins, the top floorplan, a scan shift through every chain, a
