@@ -348,3 +348,13 @@ specification's uncertainty, in ns.
      - 0
      - 967,616 (top)
      - release-7.rst
+   * - signoff-17
+     - both
+     - make signoff SIGNOFF_ARGS=--record at 7e2b2d6 (the partition's shift constraints give the crossing flops' clock pins both setup and hold uncertainty; own check check-sdc): SIGNOFF PASS at both levels; runs/signoff.csv written again unchanged, views rebuilt equal to release 1.6's; own checks passed, check-sdc passed, views check passed, routed top equivalent; every own check failed on its bad input, check-sdc included; in the sign-off timer the lane-side receivers' shift setup now carries 1.5 ns of uncertainty and the core-side receivers' shift hold 0.05 ns (core-side hold +0.129 ns fast, from +0.179 ns)
+     - +0.206 (partition), +0.530 (top)
+     - 0
+     - +0.095
+     - detailed route clean
+     - 0
+     - 461,667 (partition), 967,616 (top)
+     - signoff-17.rst

@@ -165,7 +165,10 @@ Closed:
   between the levels, so that flat timing passes in both modes. The window of
   the test clock stands in the partition's shift constraints as clock
   uncertainty on the lane FIFO's crossing flops, with no timing exception
-  (runs/release-2.rst).
+  (runs/release-2.rst). Each set of those pins is given both the setup and
+  the hold uncertainty, since a pin's uncertainty replaces the clock's for
+  both checks, and the own check `check-sdc` holds every pin or clock-pair
+  uncertainty of the constraints to that (runs/signoff-17.rst).
 - Hand-off views of both levels (`make views`), with LEF and Liberty
   committed under views/ and checked against flat routed timing.
 - The routed top is proved equal to its RTL (`make top-eq`, with the
@@ -222,6 +225,10 @@ Open:
   while its release record (release-4) gave it as passed: the excerpts held
   the bench's own summary line, and not the simulator's exit status on the
   assertions. Fixed in the assertions (runs/signoff-11.rst).
+- `check-sdc` reads the constraint text and groups the uncertainty commands
+  by the objects as written, so two commands that name the same pins through
+  different expressions would be taken as different objects; it does not ask
+  the timer which uncertainty each pin gets (runs/signoff-17.rst).
 - The window's clock uncertainty holds for every path into the crossing
   flops' clock pins, so the scan inputs of five synchronizer first stages,
   which come from lane flops, are padded for a window they do not see.
