@@ -358,3 +358,13 @@ specification's uncertainty, in ns.
      - 0
      - 461,667 (partition), 967,616 (top)
      - signoff-17.rst
+   * - release-8
+     - both
+     - release 1.7: make signoff SIGNOFF_ARGS=--release on a clean clone of 164c7c5 (signoff-17's layout with the mended shift constraints): SIGNOFF PASS at both levels with lock, rebuilt and record passed, top faults 21 of 21, partition mutants 26 of 30; check-sdc, own checks and views check passed, routed top equivalent; every own check failed on its bad input; every figure equal to release-7's, GDS the same as signoff-17's record by record; CI passed on a clean clone of 164c7c5 in 765 s
+     - +0.206 (partition), +0.530 (top)
+     - 0
+     - +0.095
+     - detailed route clean
+     - 0
+     - 461,667 (partition), 967,616 (top)
+     - release-8.rst

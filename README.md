@@ -11,10 +11,11 @@ three SRAMs in the band above them (11 SRAMs in all).
 
 ![Routed block: the top with its four partitions, Metal2 and up](runs/trg_top_routed.png)
 
-The latest signed-off release is 1.6 (3d96fbe, runs/release-7.rst): release
-1.4's RTL on the layout after it, with the partition's clock tree built for
-power, signed off at both levels from a clean checkout. Its power is within
-2% of release 1.2 at both levels.
+The latest signed-off release is 1.7 (164c7c5, runs/release-8.rst): release
+1.6's layout with the partition's shift constraints mended, signed off at both
+levels from a clean checkout. Release 1.6 (3d96fbe, runs/release-7.rst) is
+release 1.4's RTL on the layout after it, with the partition's clock tree
+built for power; its power is within 2% of release 1.2 at both levels.
 
 Release 1.4 mends six faults of release 1.3, with a new layout of both levels:
 the framer held the lane FIFO's reader after a frame error, so the FIFO could
@@ -40,6 +41,15 @@ with the same flow. The partition draws 40.86 mW on its own
 bench's workload and the block 200.09 mW, against 42.06 and 205.67 mW in
 release 1.5 (runs/power-3.rst, runs/release-7.rst).
 
+Release 1.7 gives the lane FIFO's crossing flops in the partition's shift
+constraints both the setup and the hold clock uncertainty. Release 1.6's
+named one check a set of pins, and since a pin's uncertainty replaces the
+clock's for both checks, the sign-off timer gave the lane-side receivers'
+setup and the core-side receivers' hold no uncertainty. The own check
+`check-sdc` now holds every pin or clock-pair uncertainty of the constraints
+to naming both. The layout and every figure are release 1.6's
+(runs/signoff-17.rst, runs/release-8.rst).
+
 ## Releases
 
 | release | commit | sign-off run | change |
@@ -51,13 +61,14 @@ release 1.5 (runs/power-3.rst, runs/release-7.rst).
 | 1.4 | 127f9cf, not signed off | runs/signoff-13.rst | the framer takes every lane word, the hit FIFO frees the place of the record it sends, assertions off in the shift mode until the core reset, no reset on the x-y map's write registers, the lane reset as a synchronous flush in the core domain; open: partition mutants (25 of 30), the planted shift fault not caught, 2 partition nets in the crosstalk estimate |
 | 1.5 | dbe1a83 | runs/release-6.rst | release 1.4's RTL on a new layout: the partition's reset trees built by location (no net in the crosstalk estimate), one held input buffer under each lane pin at the top (spread 0.033 ns), timing-driven top placement; the partition's own bench (26 of 30 mutants) and three mid-traffic scan shifts in the top bench (21 of 21 planted faults); open: power 3.2% (partition) and 2.2% (block) above release 1.2 |
 | 1.6 | 3d96fbe | runs/release-7.rst | release 1.5's flow with the partition's core tree and lane FIFO branch at a slew aim of 0.15 ns from a buffer under the `core_clk` pin: partition 40.86 mW, block 200.09 mW, within 2% of release 1.2 |
+| 1.7 | 164c7c5 | runs/release-8.rst | release 1.6's layout with the partition's shift constraints giving the crossing flops both setup and hold uncertainty, and the own check `check-sdc` |
 
 ## Targets and results
 
-Figures of release 1.6 from its release run release-7 (runs/release-7.rst,
-commit 3d96fbe), whose figures all equal those of signoff-16, the first
-sign-off of its layout, with release 1.5 (release-6) in brackets where a
-figure moved. Timing is from the sign-off command at the
+Figures of release 1.7 from its release run release-8 (runs/release-8.rst,
+commit 164c7c5), whose figures all equal those of release-7 (release 1.6) and
+signoff-16, the first sign-off of that layout, with release 1.5 (release-6)
+in brackets where a figure moved. Timing is from the sign-off command at the
 slow (1.08 V, 125 C) and fast corners with extracted parasitics, 5% derates
 and the specification's uncertainty, in both modes, unless the row says
 otherwise. Power is the sign-off command's power check at the typical corner
@@ -66,37 +77,37 @@ signoff-14 on, the top's bench before.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, partition | at most 2% above release 1.2 (40.74 mW) | 40.86 mW on its own bench's workload, 0.3% above [42.06 mW, 3.2% above] | release-7 |
-| power, block | at most 2% above release 1.2 (201.31 mW) | 200.09 mW, 0.6% below (top's own cells 36.66 mW, four partitions at 40.86 mW) [205.67 mW] | release-7 |
+| power, partition | at most 2% above release 1.2 (40.74 mW) | 40.86 mW on its own bench's workload, 0.3% above [42.06 mW, 3.2% above] | release-8 |
+| power, block | at most 2% above release 1.2 (201.31 mW) | 200.09 mW, 0.6% below (top's own cells 36.66 mW, four partitions at 40.86 mW) [205.67 mW] | release-8 |
 | clock gates | every bank of 8 flops or more that loads under a condition and saves 4 flops' worth of edges | 2,820 of 4,359 flops behind 117 gates (partition), 4,766 of 7,545 behind 126 (top); RTL unchanged since, not counted again on this layout | signoff-12 |
-| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops | release-7 |
-| top cells | 15,000 (estimate) | 39,695 logic cells (sign-off's count, buffers and ties aside), 7,545 flops [39,837], 2.6 times the estimate | release-7 |
+| partition cells | 17,000 (estimate) | 14,952 logic cells (sign-off's count, buffers and ties aside), 4,359 flops | release-8 |
+| top cells | 15,000 (estimate) | 39,695 logic cells (sign-off's count, buffers and ties aside), 7,545 flops [39,837], 2.6 times the estimate | release-8 |
 | hit FIFO depth | 8 to 32 | 8 | first-synthesis |
-| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 50.4% of its free area (band 54.2%) [50.8%, 54.6%] | release-7 |
-| block die area | at most 6,700,000 um2 | 6,425,238 um2 | release-7 |
-| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2; cell area 461,667 um2 [464,655; release 1.4 445,735] | release-7 |
-| channels between partitions | at most 40 um | 38.4 um | release-7 |
-| setup slack, partition | 0 or more | +0.206 ns [+0.237] | release-7 |
-| hold slack, partition | 0 or more | +0.095 ns (fast) [+0.124] | release-7 |
-| setup slack, top | 0 or more | +0.530 ns [+0.266] | release-7 |
-| hold slack, top | 0 or more | +0.162 ns [+0.164] | release-7 |
-| flat timing across both levels | 0 or more | func: setup +0.203 ns (slow), hold +0.095 ns (fast); shift: hold +0.297 ns (slow), +0.095 ns (fast) [+0.237, +0.123; +0.333, +0.123] | release-7 |
-| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.780 ns, hold 0.369 ns slow; 0.686 / 0.612 ns fast [0.772 / 0.361; 0.685 / 0.610] | release-7 (runs/lane_table.rst) |
-| lane clock insertion, from the block pin | at most 1.2 ns | 0.853 ns slow, 0.363 ns fast [0.860, 0.365] | release-7 (runs/lane_table.rst) |
-| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.005 ns fast | release-7 (runs/lane_table.rst) |
-| pin-to-flop spread in a lane | 0.3 ns (layout goal 0.2 ns at slow) | 0.031 ns slow, 0.011 ns fast [0.033, 0.011] | release-7 (runs/lane_table.rst) |
-| core clock insertion, flat, through the gates | at most 5.1 ns | 2.618 ns slow, 1.106 ns fast [3.102, 1.304] | release-7 |
-| core clock skew, flat, through the gates | 0.7 ns | 0.422 ns slow, 0.181 ns fast [0.444, 0.189] | release-7 |
-| hit port to S1 counter | at most 5 cycles | 3 | release-7 (top bench) |
-| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-7 (top bench) |
-| scan chains | at most 500 flops | 471 (partition), 472 (top), all shifted through | release-7 |
-| static IR drop | 1.5% a level | 0.066% partition, 0.049% top [0.072%, 0.075%] | release-7 |
-| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-7 |
-| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top | release-7 (check-crosstalk) |
-| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 9.3 ps (within 1%) [10.3 ps] | release-7 |
-| coverage | 90% of lines and branches | 100% / 99.6% partition (own bench), 99.2% / 98.2% top | release-7 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 partition (own bench); 28 of 30 and 19 of 20 top | release-7 |
-| planted faults | every one caught | 21 of 21 at the top | release-7 |
+| block outline | about 2.5:1, 53% | 3,940.80 x 1,630.44 um (2.42:1), routed top at 50.4% of its free area (band 54.2%) [50.8%, 54.6%] | release-8 |
+| block die area | at most 6,700,000 um2 | 6,425,238 um2 | release-8 |
+| partition outline | at most 1,100,000 um2, 53% | 926.4 x 1,077.3 um, 998,010 um2; cell area 461,667 um2 [464,655; release 1.4 445,735] | release-8 |
+| channels between partitions | at most 40 um | 38.4 um | release-8 |
+| setup slack, partition | 0 or more | +0.206 ns [+0.237] | release-8 |
+| hold slack, partition | 0 or more | +0.095 ns (fast) [+0.124] | release-8 |
+| setup slack, top | 0 or more | +0.530 ns [+0.266] | release-8 |
+| hold slack, top | 0 or more | +0.162 ns [+0.164] | release-8 |
+| flat timing across both levels | 0 or more | func: setup +0.203 ns (slow), hold +0.095 ns (fast); shift: hold +0.297 ns (slow), +0.095 ns (fast) [+0.237, +0.123; +0.333, +0.123] | release-8 |
+| lane capture slack | 0.15 ns (zero slack against the narrowed eye) | worst lane, flat: setup 0.780 ns, hold 0.369 ns slow; 0.686 / 0.612 ns fast [0.772 / 0.361; 0.685 / 0.610] | release-8 (runs/lane_table.rst) |
+| lane clock insertion, from the block pin | at most 1.2 ns | 0.853 ns slow, 0.363 ns fast [0.860, 0.365] | release-8 (runs/lane_table.rst) |
+| lane capture skew | 0.2 ns (release 1.3: 0.05 ns at slow) | 0.006 ns slow, 0.005 ns fast | release-8 (runs/lane_table.rst) |
+| pin-to-flop spread in a lane | 0.3 ns (layout goal 0.2 ns at slow) | 0.031 ns slow, 0.011 ns fast [0.033, 0.011] | release-8 (runs/lane_table.rst) |
+| core clock insertion, flat, through the gates | at most 5.1 ns | 2.618 ns slow, 1.106 ns fast [3.102, 1.304] | release-8 |
+| core clock skew, flat, through the gates | 0.7 ns | 0.422 ns slow, 0.181 ns fast [0.444, 0.189] | release-8 |
+| hit port to S1 counter | at most 5 cycles | 3 | release-8 (top bench) |
+| merge throughput | 1.0 hit a cycle | 1.0000, one input alone and all four | release-8 (top bench) |
+| scan chains | at most 500 flops | 471 (partition), 472 (top), all shifted through | release-8 |
+| static IR drop | 1.5% a level | 0.066% partition, 0.049% top [0.072%, 0.075%] | release-8 |
+| DRC, LVS, antenna | clean | 0 markers with the kit's main rules, LVS clean, 0 antenna violations at both levels | release-8 |
+| nets that switching neighbours could flip (resets, SRAM and partition inputs) | none | 0 in the partition, 0 at the top | release-8 (check-crosstalk) |
+| hand-off views against flat timing | 1% or 5 ps | every port side of both levels, largest difference 9.3 ps (within 1%) [10.3 ps] | release-8 |
+| coverage | 90% of lines and branches | 100% / 99.6% partition (own bench), 99.2% / 98.2% top | release-8 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 partition (own bench); 28 of 30 and 19 of 20 top | release-8 |
+| planted faults | every one caught | 21 of 21 at the top | release-8 |
 
 ## Status
 
